@@ -1,0 +1,472 @@
+Komarom-LLC bank interface
+==========================
+
+This document specifies what is seen at the ports and registers of one bank,
+fully enough to verify the bank from the outside. Names of fields and opcodes
+are those of ``rtl/komarom_pkg.sv``. Times are counted in cycles of ``clk``
+unless a ring cycle (``ring_clk``) is named.
+
+Chip context
+------------
+
+The chip has 128 banks in eight clusters of 16. Bank ``b`` sits in cluster
+``b[6:4]`` at index ``b[3:0]``. The bank learns its own number from the strap
+``cfg_bank_id``, which is static while either reset is released.
+
+Node numbers are 8 bits wide:
+
+============  =========  ==============================================
+nodes         kind       cluster
+============  =========  ==============================================
+0 to 127      bank       ``node[6:4]``
+128 to 191    core       ``(node - 128) / 8``, eight cores a cluster
+192 to 199    memory     memory controller ``node - 192``
+200 to 207    agent      the snoop agent of cluster ``node - 200``
+============  =========  ==============================================
+
+Physical addresses are 44 bits. A line is 64 bytes, so the tag is address
+bits 43:13 and the set is bits 12:6. The home bank of a line is
+
+``home = a[19:13] ^ a[26:20] ^ a[33:27] ^ a[40:34] ^ {4'b0, a[43:41]}``
+
+so the set bits take part in no bank choice and every set of a bank is used.
+The memory controller of every line whose home is bank ``h`` is node
+``192 + h[2:0]``.
+
+A core sends its reads and writes (``GETS``, ``GETX``, ``UPGR``) to its local
+bank, the bank of its own cluster with the home's index,
+``{cluster, home[3:0]}``. When that bank is the home it serves the request
+itself. Otherwise it answers a ``GETS`` from a replica when it holds one, and
+sends every other request on to the home unchanged. Write-backs and evictions
+(``PUTX``, ``PUTS``) go straight to the home.
+
+Ports
+-----
+
+================================  =====  ======  =========================================
+port                              dir    width   use
+================================  =====  ======  =========================================
+``clk``                           in     1       core and mesh clock, 850 MHz
+``rst_n``                         in     1       core reset, active low, asynchronous
+``mesh_V_in_valid``               in     1       a flit for the bank on network ``V``
+``mesh_V_in_flit``                in     288     the flit
+``mesh_V_in_credit``              out    1       one pulse for each freed ingress slot
+``mesh_V_out_valid``              out    1       a flit from the bank on network ``V``
+``mesh_V_out_flit``               out    288     the flit
+``mesh_V_out_credit``             in     1       one pulse for each slot the router frees
+``link_west_in_valid``, ``_flit`` in     1, 288  eastbound link from the west neighbour
+``link_east_out_valid``, ``_flit`` out   1, 288  eastbound link to the east neighbour
+``link_east_in_valid``, ``_flit`` in     1, 288  westbound link from the east neighbour
+``link_west_out_valid``, ``_flit`` out   1, 288  westbound link to the west neighbour
+``ring_clk``                      in     1       configuration ring clock, 100 MHz
+``ring_rst_n``                    in     1       ring reset, active low, asynchronous
+``ring_in_valid``, ``ring_in_data``  in  1, 52   ring frame from the previous slave
+``ring_out_valid``, ``ring_out_data`` out 1, 52  ring frame to the next slave
+``test_clk``                      in     1       scan shift clock, 100 MHz
+``test_mode``                     in     1       1 in scan test: clocks from ``test_clk``
+``scan_en``                       in     1       1 while scan chains shift
+``scan_in``, ``scan_out``         in/out 16      scan chains (stitched in layout)
+``cfg_bank_id``                   in     7       strap: this bank's number
+================================  =====  ======  =========================================
+
+``V`` is one of ``req``, ``rsp`` and ``snp``. Every output is driven from a
+flip-flop. In functional operation ``test_mode`` and ``scan_en`` are 0.
+
+Flits and messages
+------------------
+
+A flit is a 32-bit header in bits 287:256 and a 256-bit body in bits 255:0.
+
+======  ======  ==================================================
+bits    field   meaning
+======  ======  ==================================================
+31:24   dest    destination node
+23:16   src     sending node
+15:10   opcode  message type
+9:2     txn     transaction number
+1:0     seq     0 head, 1 first data beat, 2 second data beat
+======  ======  ==================================================
+
+The body of a head flit carries the line address in bits 43:0 (bits 5:0 are
+zero), the requesting core in bits 51:44 and the core's transaction number in
+bits 59:52. Other body bits are zero. A data beat's body is 32 bytes of the
+line: beat 1 (``seq`` 1) holds bytes 0 to 31, beat 2 bytes 32 to 63.
+
+Messages have one of three shapes: a head flit alone, a head followed by two
+beats (three flits), or two beats alone whose headers carry the transaction
+number. The flits of one message are sent on consecutive cycles whenever the
+sender has the credits, but a receiver must accept gaps between them.
+
+=============  ==  =======  ======  =====================  ============================================
+message        op  network  flits   from, to               meaning
+=============  ==  =======  ======  =====================  ============================================
+``GETS``       1   req      1       core or bank, bank     read a shared copy
+``GETX``       2   req      1       core or bank, bank     read with ownership
+``UPGR``       3   req      1       core or bank, bank     ownership of a line the cluster shares
+``PUTX``       4   req      3       core, home             write-back of a dirty line
+``PUTS``       5   req      1       core, home             the cluster dropped a clean line
+``MEM_RD``     8   req      1       home, memory           read a line from memory
+``MEM_WR``     9   req      3       home, memory           write a line to memory
+``DATA_S``     16  rsp      2 beats bank, core             shared data
+``DATA_X``     17  rsp      2 beats home, core             data with ownership
+``GRANT``      18  rsp      1       home, core             ownership without data
+``RETRY``      19  rsp      1       bank, core             request refused, send it again later
+``PUT_ACK``    20  rsp      1       home, core             ``PUTX`` or ``PUTS`` taken
+``MEM_DATA``   21  rsp      2 beats memory, home           line read from memory
+``SNP_ACK``    22  rsp      1       agent, home            snoop done, the cluster holds no dirty data
+``SNP_DATA``   23  rsp      2 beats agent, home            snoop done, with the cluster's dirty line
+``SNP_ACK_WB`` 24  rsp      1       agent, home            snoop done, a ``PUTX`` of the line is under way
+``REP_ACK``    25  rsp      1       bank, home             replica invalidation done
+``SNP_SHR``    32  snp      1       home, agent            keep at most a shared copy, return dirty data
+``SNP_INV``    33  snp      1       home, agent            drop the line, return dirty data
+``REP_FILL``   34  snp      3       home, bank             install a replica
+``REP_INV``    35  snp      1       home, bank             remove a replica
+=============  ==  =======  ======  =====================  ============================================
+
+Transaction numbers follow the requester. A core's request carries its own
+number in the header and again in the body. A bank that sends a request on
+copies the body and puts the core's number in the header too. Every answer to
+a core (``DATA_S``, ``DATA_X``, ``GRANT``, ``RETRY``, ``PUT_ACK``) goes to the
+body's requesting core with the body's transaction number, whichever bank
+sends it. Requests that the home makes itself (``MEM_RD``, ``MEM_WR``,
+``SNP_SHR``, ``SNP_INV``, ``REP_FILL``, ``REP_INV``) carry the index of its
+transaction-table entry (0 to 15), and their answers echo it. A ``SNP_INV``
+names in its requester field the core that keeps its copy, or ``8'hff`` for
+none. ``SNP_SHR`` names the reading core.
+
+Credits
+-------
+
+Each network has its own credits in each direction. The bank has
+``INGRESS_DEPTH`` (4) ingress slots a network and pulses ``mesh_V_in_credit``
+for one cycle each time it frees one. The router may send a flit only while
+it holds a credit. After a core reset the router holds none, and the bank
+returns ``INGRESS_DEPTH`` credits a network, one a cycle, once it is ready.
+
+The bank has two egress flits a network. Its egress credit counter starts at
+``ROUTER_DEPTH`` (8) after a core reset, falls by one for each flit sent and
+rises by one for each ``mesh_V_out_credit`` pulse. The router pulses only for
+slots that it frees. A router that returns each credit within two cycles of
+taking the flit lets every egress send one flit a cycle.
+
+Progress rules:
+
+- a ``rsp`` flit is always consumed without waiting for egress space;
+- consuming a ``req`` or ``snp`` flit may wait for ``rsp`` egress space only;
+- requests that the bank sends (to memory, to a home, snoops and replica
+  messages) wait in the transaction table for ``req`` or ``snp`` space.
+
+So the bank never holds a ``rsp`` flit for want of credits, and a withheld
+``rsp`` egress credit stalls only ``req`` and ``snp`` ingress.
+
+Directory
+---------
+
+Each way of each set has a directory entry. Its fields are the line state,
+the cluster sharer vector, the replica bit, a 2-bit reuse count for each of
+the eight clusters, the way's LRU rank (0 most recent, 7 least) and parity.
+
+===================  ==  ======================================================
+state                    meaning
+===================  ==  ======================================================
+``ST_INVALID``       0   the way is free
+``ST_REPLICA``       1   a clean copy of another bank's line, for this cluster
+``ST_SHARED``        2   home line, this copy equals memory, sharers listed
+``ST_SHARED_DIRTY``  3   home line, this copy is newer than memory
+``ST_OWNED``         4   home line owned by the one cluster in the vector
+``ST_OWNED_DIRTY``   5   as ``ST_OWNED``, and this copy is newer than memory
+===================  ==  ======================================================
+
+An owned line's copy here may be older than the owner's. The replica bit says
+that a replica of the line may exist in the local bank of some sharer
+cluster. The threshold of replication is ``CTRL[1:0]``, 3 after reset; 0
+turns replication off.
+
+Home behaviour
+--------------
+
+A request at the home first checks the transaction table. If an entry holds
+the line, as its own line or as the victim it is clearing, the line is busy.
+``GETS``, ``GETX`` and ``UPGR`` to a busy line get ``RETRY``. So does a
+request that needs a table entry when all 16 are taken, and a miss whose set
+has every way held by the table. ``c`` below is the requesting core's cluster
+and ``hc`` the home's own cluster, ``cfg_bank_id[6:4]``.
+
+``GETS`` hit, state shared or shared-dirty
+  ``DATA_S`` at once (the read hit). ``c`` joins the sharers and its reuse
+  count rises by one, saturating at 3. If ``c`` is not ``hc``, the threshold
+  is not 0 and the new count is at least the threshold, the home sends
+  ``REP_FILL`` to bank ``{c, cfg_bank_id[3:0]}``, sets the replica bit and
+  sets the count of ``c`` to 1. It sends the fill only if ``snp`` egress has
+  room at that moment. Otherwise it sends none and the count keeps its new
+  value, so a later read hit tries again. The fill's two beats are the same
+  data as the ``DATA_S`` beats.
+
+``GETS`` hit, owned
+  The home takes a table entry and sends ``SNP_SHR`` to the owner's agent.
+  With ``SNP_DATA`` it writes the data, and the owner stays a sharer
+  (``ST_SHARED_DIRTY``). With ``SNP_ACK`` the owner stays a sharer and the
+  state becomes shared (shared-dirty if it was owned-dirty). With
+  ``SNP_ACK_WB`` it waits for the ``PUTX`` too, and the owner leaves the
+  sharers. Then ``c`` joins the sharers and the home sends ``DATA_S``. The
+  reuse count does not change on this path.
+
+``GETX``, or ``UPGR`` from a cluster that is not a sharer
+  With no sharers and the replica bit clear: ``DATA_X`` at once, the state
+  becomes owned by ``c`` (owned-dirty if it was shared-dirty). Otherwise the
+  home takes a table entry. If the replica bit is set it first sends
+  ``REP_INV`` to bank ``{s, cfg_bank_id[3:0]}`` of every sharer cluster
+  ``s`` other than ``hc`` and waits for all their ``REP_ACK``. Only then does
+  it send ``SNP_INV`` to the agent of every sharer cluster, the owner
+  included, and ``c`` too if ``c`` is a sharer, naming the requesting core as
+  the one that keeps its copy. When every snoop is answered (and every
+  ``PUTX`` announced by ``SNP_ACK_WB`` has arrived) it sends ``DATA_X``. The
+  line becomes owned by ``c``, dirty if any dirty data came back or it was
+  dirty before, the replica bit is cleared and every other cluster's reuse
+  count is set to 0.
+
+``UPGR`` from a sharer cluster
+  As ``GETX``, but the answer is ``GRANT`` instead of ``DATA_X``. Because the
+  requester's own cluster is always snooped, an upgrade always takes a table
+  entry.
+
+Miss
+  The home chooses a victim way in the set: the invalid way of lowest index,
+  else the way of highest LRU rank that no table entry holds. It writes the
+  new tag into that way in the same lookup and takes a table entry. A replica
+  victim is dropped silently. A home-line victim is cleared first: if its
+  replica bit is set, ``REP_INV`` to the local bank of every sharer cluster
+  other than ``hc`` and all ``REP_ACK``; then ``SNP_INV`` (naming no core)
+  to every sharer's agent and all answers; then, if the line is dirty here or
+  a snoop returned data, ``MEM_WR`` with the line. Then ``MEM_RD``. The
+  ``MEM_DATA`` beats are written into the way and the home answers as for a
+  hit on a line with no sharers: ``DATA_S`` (state shared, sharers ``{c}``,
+  reuse count of ``c`` 1) or ``DATA_X`` (owned by ``c``).
+
+``PUTX`` from cluster ``c``
+  Never refused. If the line is present and ``c`` owns it, in the directory
+  or in the record of the busy entry, the data is written and the home
+  answers ``PUT_ACK``. When the line is not busy it becomes shared-dirty with
+  no sharers. When it is busy, the entry notes the write-back and goes on.
+  A ``PUTX`` from a cluster that does not own the line is answered with
+  ``PUT_ACK`` and its data dropped.
+
+``PUTS`` from cluster ``c``
+  Never refused, answered with ``PUT_ACK``. When the line is not busy: an
+  owner's ``PUTS`` makes the line shared (shared-dirty if it was owned-dirty)
+  with no sharers; a sharer's ``PUTS`` removes ``c`` from the sharers unless
+  the replica bit is set, because the replica bank of ``c`` may still hold
+  the line. When the line is busy, or absent, nothing else changes.
+
+Replica bank behaviour
+----------------------
+
+A bank that is not the line's home keeps replicas for its own cluster.
+
+``GETS`` that hits a replica
+  ``DATA_S`` from the replica, with the same timing as a read hit at a home.
+
+``GETS`` that misses, ``GETX``, ``UPGR``
+  Sent on to the home on ``req``, the body unchanged. It waits in the table
+  for ``req`` egress space; with the table full the core gets ``RETRY``.
+
+``REP_FILL``
+  If the line is already a replica its data is replaced. Otherwise it goes
+  into the invalid way of lowest index, else over the replica of highest LRU
+  rank, else it is dropped. No answer is sent.
+
+``REP_INV``
+  The replica, if any, is removed, and ``REP_ACK`` goes to the sender.
+
+A replica is clean and is dropped silently when its way is chosen as a
+victim. ``REP_FILL`` and ``REP_INV`` from one home arrive in the order sent,
+because the mesh keeps one network in order between one source and one
+destination. An invalidation therefore never overtakes the fill it removes.
+
+Outside agents
+--------------
+
+The bank relies on these rules of the cores and agents, which the testbench
+follows.
+
+- A cluster sends no request for a line while its ``PUTX`` or ``PUTS`` of
+  that line awaits ``PUT_ACK``.
+- An agent answers ``SNP_SHR`` or ``SNP_INV`` with ``SNP_DATA`` when its
+  cluster holds the line dirty, with ``SNP_ACK_WB`` when a ``PUTX`` of the
+  line has been sent and not acknowledged, and with ``SNP_ACK`` otherwise.
+- An agent holds a snoop while its cluster has a request outstanding on that
+  line, until that request's data, grant or retry has arrived. Without this a
+  snoop could overtake read data or a grant sent earlier on ``rsp`` and leave
+  a stale copy or two owners.
+- A core that gets ``RETRY`` sends the request again later.
+
+Order where requests meet
+-------------------------
+
+=====================================================  =====================================================
+case                                                   outcome
+=====================================================  =====================================================
+two lookups of one set on consecutive cycles           the second sees the first's directory and tag writes
+a miss writes a tag while another lookup of the set    the second is replayed inside the bank and then sees
+is already past its tag read                           the new tag; neither write is lost
+a lookup of the other set of the same tag macro        served in order; the tag write owns the macro for
+while a tag is written                                 one cycle and the lookup waits one cycle
+a request to a line that the table holds               ``RETRY`` (``PUTX``, ``PUTS`` excepted)
+``PUTX`` meets the snoop of its own cluster            taken; the entry completes once both the snoop
+                                                       answer and the ``PUTX`` have arrived
+a replica fill and a write to the same line            the fill is earlier on ``snp`` than the write's
+                                                       ``REP_INV``, so the invalidation removes it
+a replica read and a write to the same line            the read may return old data only if it completes
+                                                       before the replica's ``REP_ACK`` is sent
+a home miss picks a line with replicas                 replicas are invalidated before the agents
+BIST request while the bank carries traffic            refused with ``RING_ERROR``
+two requests on different networks at one cycle        order free; each is answered as if alone
+=====================================================  =====================================================
+
+Read-hit latency and throughput
+-------------------------------
+
+A ``GETS`` that hits with no contention, whose head flit is on
+``mesh_req_in_flit`` with ``mesh_req_in_valid`` in cycle 0, puts the first
+``DATA_S`` beat on ``mesh_rsp_out_flit`` in cycle 6 at the latest, and the
+second beat in the next cycle. The same holds for a replica hit.
+
+With ``INGRESS_DEPTH`` 4 and a router that returns credits within two
+cycles, the bank sustains
+
+- one lookup a cycle, for lookups that move no data and take no table entry
+  (``PUTS`` at the home, ``GETS`` that miss a replica and are sent on, and
+  ``REP_INV``);
+- one line out every two cycles, for back-to-back read hits;
+- one line in every two cycles, for ``PUTX`` on ``req`` and ``REP_FILL`` on
+  ``snp`` arriving together;
+- memory fills at ``16 / (7 + R)`` lines a cycle for a memory round trip of
+  ``R`` cycles. The testbench's memory answers after 20 cycles.
+
+With a depth below 4 these rates scale by depth / 4.
+
+Link stage
+----------
+
+``link_east_out_valid`` and ``link_east_out_flit`` are ``link_west_in_valid``
+and ``link_west_in_flit`` one ``clk`` cycle later, every cycle, and the
+westbound pair likewise. The link stage has no reset, so a core reset never
+drops or delays link flits.
+
+Configuration ring
+------------------
+
+The ring is a chain of slaves clocked by ``ring_clk``. A frame is 52 bits:
+
+======  ======  =================================================
+bits    field   meaning
+======  ======  =================================================
+51:50   kind    0 idle, 1 request, 2 response
+49:43   bank    the addressed bank
+42      write   1 write, 0 read
+41:34   reg     register address
+33:32   status  response only: 0 ``RING_OK``, 1 ``RING_NOT_READY``, 2 ``RING_ERROR``
+31:0    data    write data, or read data in a response
+======  ======  =================================================
+
+The slave forwards every valid frame that is not a request to its own bank
+unchanged, one ring cycle later. It takes a request whose bank equals
+``cfg_bank_id``, forwards nothing for it, and sends a response frame (the
+request's bank, write and register fields, with status and data) when the
+access is done. A write's response echoes the written data. A frame to
+forward has priority, and the response then waits a cycle. The ring master
+has at most one request outstanding on the whole ring.
+
+Ring-domain registers answer within two ring cycles. A core-domain register
+is reached by a request and acknowledge handshake, and answers within 16
+ring cycles. While the core is in reset, a core-domain register answers at
+once with ``RING_NOT_READY`` and nothing changes.
+
+============  ============  ====  ====================================================
+address       name          kind  fields
+============  ============  ====  ====================================================
+0x00          ID            ring  RO: ``32'h4b4c0000 | cfg_bank_id``
+0x01          HOLD          ring  RW bit 0, reset 0: withhold the first credits
+0x02          RING_STATUS   ring  RO bit 0: the core is in reset
+0x10          CTRL          core  RW bits 1:0 replication threshold, reset 3
+0x11          STATUS        core  RO bit 0 ready (sweep done), 1 live (credits
+                                  returned), 2 BIST running, 3 BIST done, 4 BIST
+                                  failed, 5 tag parity error seen, 6 directory
+                                  parity error seen
+0x12          BIST_CMD      core  W bit 0 = 1 starts BIST; reads 0
+0x13          BIST_RESULT   core  RO bit 0 done, 1 failed, 7:4 first failing macro,
+                                  15:8 its row
+0x20          ARRAY_ADDR    core  RW 3:0 macro, 11:4 row, 14:12 word
+0x21          ARRAY_DATA    core  RW the addressed 32-bit word
+0x30 to 0x36  counters      core  RO, 32 bits, wrapping: lookups, read hits, misses,
+                                  replica fills sent, replica hits, retries sent,
+                                  parity errors
+============  ============  ====  ====================================================
+
+An unknown address, and a write to a read-only register, answer
+``RING_ERROR`` and change nothing. Parity error bits and counters clear only
+with a core reset.
+
+``HOLD`` acts only between a core reset and the first credit return: while
+it is 1 the bank, once ready, keeps its credits and stays out of traffic.
+Clearing it lets the bank return its credits. Setting it later has no effect.
+
+Memory BIST and array access
+----------------------------
+
+A write of 1 to ``BIST_CMD`` is accepted (``RING_OK``) only while the bank is
+not live, that is after a core reset and before the first credit return, and
+while no BIST runs. Otherwise it answers ``RING_ERROR``, because BIST would
+erase dirty lines and sharer state. With ``HOLD`` set first, BIST can be
+started at any time before the bank goes live.
+
+BIST runs a March C- test (up w0; up r0 w1; up r1 w0; down r0 w1; down r1
+w0; down r0) on every row of all 14 macros together, the data words all
+zeros or all ones. It records the first failing macro and row, ends with the
+directory sweep, and sets ``STATUS`` bit 3 (and bit 4 on a failure). The
+bank then returns its credits unless ``HOLD`` is set.
+
+The array registers reach any macro directly while the bank is not live;
+when it is live they answer ``RING_ERROR``. Macros 0 to 7 are the data ways
+(row ``{set, half}``), 8 and 9 the tag macros for set bit 6 equal to 0 and 1
+(row set bits 5:0), 10 to 13 the directory register files for ways 0-1, 2-3,
+4-5 and 6-7 (row = set). A row is read in 32-bit words, word ``k`` holding
+bits ``32k+31:32k``. A write of ``ARRAY_ADDR`` reads the addressed row into a
+row buffer. A read of ``ARRAY_DATA`` returns the buffered word. A write of
+``ARRAY_DATA`` replaces that word in the buffer and writes the whole row back.
+Tag rows hold way ``w`` in bits ``32w+31:32w``, tag in bits 30:0 and even
+parity of the tag in bit 31.
+
+Resets
+------
+
+The two resets are asynchronous in assertion and released through
+synchronizers, so each domain leaves reset on its own clock two cycles after
+its pin rises.
+
+``rst_n`` alone
+  The core domain is reset: tables, queues, directory pipeline, registers of
+  the core domain (``CTRL`` back to 3), counters. While in reset the bank
+  ignores flits on every ``mesh_V_in`` port, drives no ``mesh_V_out_valid``
+  and no credits. The router's side of the port is reset by the same pin.
+  After reset the bank writes every directory entry invalid (128 cycles),
+  then returns ``INGRESS_DEPTH`` credits on each network unless ``HOLD`` is
+  set, and its egress counters start at ``ROUTER_DEPTH``. The link stage
+  and the ring domain keep running; core-domain register accesses meanwhile
+  answer ``RING_NOT_READY``.
+
+``ring_rst_n`` alone
+  The ring slave is reset: ``HOLD`` is 0, ``ring_out_valid`` is 0 and frames
+  arriving are dropped. A half-done access returns to idle on both sides of
+  the crossing. The core keeps running with its configuration.
+
+Both
+  Each domain behaves as above.
+
+Test modes
+----------
+
+``test_mode`` selects ``test_clk`` for every flip-flop and bypasses the
+reset synchronizers, so both resets then act directly. With ``scan_en`` set
+the sixteen chains shift: chain 15 holds the ring domain and chains 0 to 14
+the core. Clock gates are enabled while ``scan_en`` is set.
