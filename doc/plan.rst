@@ -1,0 +1,246 @@
+Komarom-LLC bank specification
+==============================
+
+Komarom-LLC is one bank of the shared last-level cache of a 64-core server
+processor. The chip has 128 banks (8 MB) in eight clusters of 16, joined by a
+mesh whose clock is the bank's core clock, 850 MHz. A bank is home for the
+lines that the chip's address hash sends to it, and it also keeps replicas of
+other banks' hot lines for the cores of its own cluster, following the
+selective replication scheme of "Selective Cache Line Replication Scheme in
+Shared Last Level Cache" (section 4). This document is the plan of the bank:
+its units, pipeline, memories, clocks, floorplan and power grid, with the
+sizes and margins derived. What is seen at the ports and registers is
+specified in ``doc/interface.rst``.
+
+The bank holds 64 KB in eight ways of 64-byte lines, so 128 sets. It is
+built as one flat block in ASAP7 at about 50,000 placed cells and 14 SRAM
+macros.
+
+Units
+-----
+
+=======================  ===================================================
+unit                     job
+=======================  ===================================================
+mesh port                ingress FIFOs of ``INGRESS_DEPTH`` flits and egress
+                         buffers of two flits for each of ``req``, ``rsp``
+                         and ``snp``, with credit counters both ways
+tag-directory pipeline   arbitration, tag compare with parity, protocol
+                         decisions, directory write with forwarding, LRU,
+                         and the 16-entry transaction table
+data path                data macro scheduling, half-line writes from the
+                         ingress beats, the way multiplexer, egress staging
+replication controller   reuse counting, the replica decision, replica fills
+                         and invalidations at the holding bank
+link stage               one register stage each way for the 289-bit
+                         east-west link
+ring slave and BIST      ring frames, configuration and status registers,
+                         the crossing to the core clock, memory BIST and
+                         direct array access
+=======================  ===================================================
+
+Each mesh network is its own physical channel, so a lookup a cycle on
+``req`` and a line every two cycles on ``rsp`` can run together.
+
+Memories
+--------
+
+======================  ===================  =====  ==========================================
+use                     macro                count  organisation
+======================  ===================  =====  ==========================================
+data, one way each      fakeram7_256x256     8      row ``{set, half}``, 256 bits = half a line
+tags                    fakeram7_64x256      2      set bit 6 picks the macro, row = set bits
+                                                    5:0, eight ways of 31-bit tag and parity
+directory               fakeregfile_128x64   4      row = set, two ways of 32 bits each, two
+                                                    ports with a bit write mask
+======================  ===================  =====  ==========================================
+
+A directory entry is 32 bits: line state (3), cluster sharer vector (8),
+replica bit (1), eight 2-bit reuse counts (16), LRU rank (3) and parity (1).
+Every macro sits behind a wrapper that also holds its BIST multiplexer. The
+kit ships an empty model for the 64x256 macro and a register-file model with
+the wrong ports, so ``models/`` holds our own simulation models of all three.
+
+The macros' Liberty views are typical-only, so every timing figure that
+crosses a macro is an estimate. Sign-off derates them by 10% instead of 5%.
+
+Pipeline and latency
+--------------------
+
+A read hit runs through these stages, counted from the cycle in which its
+request flit is on the port.
+
+=====  =====  =================================================================
+cycle  stage  work
+=====  =====  =================================================================
+0      IN     flit written into the ingress FIFO
+1      P0     arbitration, set index, read address to the tag macro and the
+              four directory register files
+2      P1     tag compare and parity, directory decode with forwarding,
+              table match, protocol decision
+3      P2     directory write, tag write on allocation, data macro address of
+              beat 0
+4      D0     data macro output through a 4:1 multiplexer in its group's
+              channel, then a 2:1 at the centre, into the data register
+5      D1     data register into the ``rsp`` egress buffer, beat 1 in the
+              data register
+6      OUT    beat 0 on ``mesh_rsp_out_flit``
+=====  =====  =================================================================
+
+This meets the six-cycle limit with no cycle to spare, so no stage can be
+added on this path. A lookup of the same set one cycle behind reads the
+directory before the P2 write lands, so that write is forwarded into P1, and
+so is the write of the cycle before, because a register-file read and write
+of one row in the same cycle return the old data.
+
+Tags are written only on allocation. The tag macros have one port and no
+write mask, so a P2 tag write rewrites the whole row from the P1 copy and
+owns its macro for that cycle. P0 then issues a lookup for the other tag
+macro or leaves a bubble. A lookup of the same set that is in P1 during the
+tag write read the old row, so it is replayed and its directory and tag
+writes are dropped. Lookups issued after the write read the new row and need
+no replay.
+
+The data macros have one port. Reads and writes take two-cycle slots on one
+macro, so a line moves in two cycles. Lookups that move no data and allocate
+nothing (clean evictions, replica misses sent on, replica invalidations) go
+one a cycle. Lines in are measured with write-backs on ``req`` and replica
+fills on ``snp`` arriving together, because each is a three-flit message and
+one network alone brings a line every three cycles. A memory fill holds a
+table entry for the round trip ``R`` to memory plus about seven cycles in the
+bank, so 16 entries allow ``16 / (7 + R)`` lines a cycle. The testbench's
+memory answers in 20 cycles, which allows 0.59 lines a cycle.
+
+Egress credits
+~~~~~~~~~~~~~~
+
+The bank has two egress flits a network, fewer than the flits a read hit
+keeps in flight between its decision and the port. A read is therefore
+committed only when the egress credit counter covers every flit already
+committed and not yet sent, plus its own. Every committed flit then leaves in
+the cycle after it reaches the buffer, and the two slots never overflow. With
+one flit a cycle leaving and credits coming back within two cycles, about six
+flits are committed at once, so the router's input depth ``ROUTER_DEPTH`` is
+8.
+
+Protocol
+--------
+
+The protocol is given in full in ``doc/interface.rst``. Sharers are tracked
+per cluster, and a snoop goes to the cluster's snoop agent, which answers
+once for the cluster. A write first invalidates the replica bank of every
+sharer cluster, when the replica bit is set, and only after all their
+acknowledgements snoops the sharer clusters' agents, the writer's own cluster
+included. Replica fills and invalidations both travel on ``snp``, in order
+between one home and one replica bank. Both rules were checked with the
+message model in ``model/`` before the pipeline RTL was written.
+
+Clocks, resets and modes
+------------------------
+
+=============  ========  ==========================================================
+clock          period    use
+=============  ========  ==========================================================
+``clk``        1.176 ns  core and mesh, through the core clock multiplexer at the
+                         block's centre
+``ring_clk``   10 ns     ring slave, through its own multiplexer near the slave,
+                         asynchronous to ``clk``
+``test_clk``   10 ns     scan shift, selected by ``test_mode`` in both multiplexers
+=============  ========  ==========================================================
+
+Registers reset synchronously from a reset synchronizer in each domain. The
+synchronizers hold the only asynchronous flops, which are bypassed in
+``test_mode`` and left out of scan, because ASAP7 has no scan flop with an
+asynchronous reset. Clock gates are ICG cells in a wrapper, with the test
+enable on ``scan_en``. The ring registers reach the core by a request and
+acknowledge handshake with held data, the two single-bit handshake signals
+through two-flop synchronizers. Signals that cross are bounded by
+``set_max_delay`` of one core period.
+
+=========  =====================================================================
+mode       setting
+=========  =====================================================================
+``func``   ``test_mode`` 0, ``scan_en`` 0, BIST select 0, ``clk`` and ``ring_clk``
+``bist``   as ``func`` with the BIST select register held at 1
+``shift``  ``test_mode`` 1, ``scan_en`` 1, ``test_clk`` only
+=========  =====================================================================
+
+Sixteen scan chains are stitched after placement. Chain 15 holds the ring
+domain, chains 0 to 14 the core.
+
+Floorplan
+---------
+
+The outline is a rectangle 1.4 times as wide as tall, sized so that the
+synthesized cells and the macros fill 53% of the core. The macros cover
+
+``8 x 33.25 x 84 + 2 x 33.25 x 46.8 + 4 x 8.36 x 33.6 = 26,580 um2``
+
+so for a cell area ``A`` the core is ``(26,580 + A) / 0.53`` and its height
+``sqrt(area / 1.4)``. The first estimate, ``A`` near 7,000 um2, gives a core
+near 298 x 213 um. The outline is fixed from the first full synthesis.
+
+From south to north:
+
+- a south band of about 12 um holds the ring slave, BIST, configuration, the
+  reset synchronizers, and the ring and test pins;
+- the middle band, two data macros tall (2 x 84 um plus a gap), holds two
+  macro groups and a centre column. The west group holds ways 0 to 3 in two
+  columns of two stacked macros, mirrored (R0 and MY) so that their pin edges
+  face a shared channel. That channel holds the write-data fan-out and the
+  first 4:1 of the way multiplexer. The east group holds ways 4 to 7 alike.
+  The centre column holds the tag macros, the directory register files, the
+  pipeline, the transaction table, the final 2:1 of the way multiplexer, and
+  the link stage at the block's centre;
+- a north band of about 28 um holds the mesh port, with ``rsp`` egress near
+  the centre above the data path.
+
+============  =====================================================  =====
+edge          pins                                                   count
+============  =====================================================  =====
+north         three networks of ``valid``, 288-bit flit and credit,  1742
+              in and out (3 x 2 x 290), ``clk``, ``rst_n``
+west          ``link_west_in`` and ``link_west_out`` (2 x 289)       578
+east          ``link_east_in`` and ``link_east_out`` (2 x 289)       578
+south         ring (108), test and scan (35), ``cfg_bank_id`` (7)    150
+============  =====================================================  =====
+
+The link pins sit at mid-height on M6 and cross the macro groups on M6,
+because the macros block only M1 to M4. Macros are placed R0 or MY on the
+manufacturing grid, flush with the core edge where a short row would
+otherwise lose its taps.
+
+Power grid
+----------
+
+Signals use M1 to M7, and M8 and M9 carry only power. Rails run on M1 and
+M2, with straps on M5 to M7. The M8 and M9 straps line up with the bumps,
+which sit on a 50 um pitch starting 25 um in from the block's lower-left
+corner, VDD where column plus row is even. Each bump's 20 um pad covers a
+pair of straps, one of each net, and feeds the one of its own net. The bumps
+are the grid's only sources.
+
+The drop limit is 3% of 0.63 V at 1.25 times peak power. Drop is linear in
+current, so the limit at peak power is ``3% / 1.25 = 2.4%``, 15.1 mV, at the
+SS corner. The bank is one level of the chip, so the chip's own grid and
+package drop come on top of this budget.
+
+Peak power is the testbench's workload window of back-to-back read hits with
+replicas going out and random link data every cycle. SRAM power is the
+stated figure for a macro accessed every cycle (4.0 mW for a 256x256,
+1.5 mW for a 64x256, 1.2 mW for a two-port 128x64) times each macro type's
+access rate in that window, as the workload run prints it. The kit's macro
+views carry their own clock-pin energy and leakage, which would count the
+SRAMs about five times over, so the power check reads run-time copies of
+those views without power groups.
+
+Budgets
+-------
+
+Timing is checked at SS (0.63 V, 100 C) with 5% OCV, 10% on the
+typical-only SRAM views, and hold also at FF. Setup uncertainty is 35 ps on
+``clk`` and 300 ps on ``ring_clk`` and ``test_clk``, and hold uncertainty is
+8 ps. Port budgets against the mean clock arrival are 470 ps for the mesh,
+590 ps for the link and 4.5 ns for the ring (and every port in ``shift``).
+Drivers are ``BUFx4_ASAP7_75t_R`` with 5 fF loads. SLVT cells are at most
+28% of all cells, for leakage.
