@@ -1,0 +1,29 @@
+// Simulation model of the kit macro fakeram7_256x256
+module fakeram7_256x256 (
+  output logic [255:0] rd_out,
+  input  logic [7:0]   addr_in,
+  input  logic         we_in,
+  input  logic [255:0] wd_in,
+  input  logic         clk,
+  input  logic         ce_in
+);
+
+  logic [255:0] memory [0:255];
+
+  // read port, old data on a write
+  always_ff @(posedge clk) begin
+    if (ce_in) begin
+      rd_out <= memory[addr_in];
+    end else begin
+      rd_out <= 'x;
+    end
+  end
+
+  // write port
+  always_ff @(posedge clk) begin
+    if (ce_in && we_in) begin
+      memory[addr_in] <= wd_in;
+    end
+  end
+
+endmodule
