@@ -1,0 +1,611 @@
+// Data path: the eight data ways, beat writes from ingress, and the read engine
+//
+// Each network has a one-beat staging register. A req or snp beat takes its way and row from
+// the write context that P2 opened for its head; a rsp beat takes them from its table entry.
+// Jobs from P2 (a line read to send on one or more networks, or one reply flit) start in order,
+// at P2 itself when nothing waits: a read takes its macro for two cycles and its flits go to
+// egress at fixed offsets from the start, head first, so the start waits until those egress
+// cycles are free. A write of a line waits for reads of that line queued before it, and a
+// queued read waits for a write context opened before it.
+module komarom_datapath
+  import komarom_pkg::*;
+  import komarom_core_pkg::*;
+(
+  input  logic                        clk,
+  input  logic                        rst_n,
+  input  logic                        scan_en,
+  input  logic [6:0]                  bank_id,
+
+  // ingress heads, indexed req, rsp, snp
+  input  logic [2:0]                  head_valid,
+  input  logic [2:0][FLIT_WIDTH-1:0]  head_flit,
+  output logic [2:0]                  beat_take,
+
+  // rsp beats and their table entries
+  output logic [3:0]                  beat_entry,
+  input  logic [2:0]                  beat_way,
+  input  logic [SET_WIDTH-1:0]        beat_set,
+  output logic                        beat_written,
+  output logic [3:0]                  written_entry,
+  output logic                        written_half,
+  output logic                        written_snoop_data,
+  output logic [2:0]                  written_cluster,
+
+  // write contexts opened by P2
+  input  logic                        context_create,
+  input  logic                        context_network,
+  input  logic                        context_drop,
+  input  logic [2:0]                  context_way,
+  input  logic [SET_WIDTH-1:0]        context_set,
+  output logic [1:0]                  context_busy,
+
+  // jobs from P2
+  input  logic                        job_valid,
+  input  job_t                        job,
+  output logic                        job_accept,
+  output logic [1:0]                  job_count,
+  input  logic [SET_WIDTH-1:0]        pending_set,
+  output logic [WAYS-1:0]             pending_ways,
+
+  // egress, indexed req, rsp, snp
+  output logic [2:0]                  primary_valid,
+  output logic [2:0]                  primary_beat,
+  output logic [2:0][FLIT_WIDTH-1:0]  primary_flit,
+  input  logic [3:0]                  rsp_budget,
+  output logic [2:0]                  rsp_reserve,
+
+  // BIST access to the macros
+  input  logic                        test_select,
+  input  logic [7:0]                  data_test_ce,
+  input  logic [7:0]                  data_test_we,
+  input  logic [7:0]                  data_test_addr,
+  input  logic [255:0]                data_test_wdata,
+  output logic [7:0][255:0]           data_rdata
+);
+
+  localparam int REQ = 0;
+  localparam int RSP = 1;
+  localparam int SNP = 2;
+
+  logic [7:0] node;
+
+  assign node = {1'b0, bank_id};
+
+  // ------------------------------------------------------------------
+  // write contexts of req and snp
+
+  logic [1:0]                      context_valid_q;
+  logic [1:0]                      context_drop_q;
+  logic [1:0][2:0]                 context_way_q;
+  logic [1:0][SET_WIDTH-1:0]       context_set_q;
+  logic [1:0]                      context_opening;
+  logic [1:0]                      context_closing;
+  logic [1:0]                      target_known;
+  logic [1:0]                      target_drop;
+  logic [1:0][2:0]                 target_way;
+  logic [1:0][SET_WIDTH-1:0]       target_set;
+
+  // A beat taken before P2 has decided on its head uses P2's decision in the same cycle.
+  always_comb begin
+    for (int index = 0; index < 2; index++) begin
+      context_opening[index] = context_create && (context_network == 1'(index));
+      target_known[index] = context_valid_q[index] || context_opening[index];
+      target_drop[index] = context_valid_q[index] ? context_drop_q[index] : context_drop;
+      target_way[index] = context_valid_q[index] ? context_way_q[index] : context_way;
+      target_set[index] = context_valid_q[index] ? context_set_q[index] : context_set;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      context_valid_q <= '0;
+    end else begin
+      for (int index = 0; index < 2; index++) begin
+        if (context_closing[index]) begin
+          context_valid_q[index] <= 1'b0;
+        end else if (context_opening[index]) begin
+          context_valid_q[index] <= 1'b1;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int index = 0; index < 2; index++) begin
+      if (context_opening[index]) begin
+        context_drop_q[index] <= context_drop;
+        context_way_q[index] <= context_way;
+        context_set_q[index] <= context_set;
+      end
+    end
+  end
+
+  assign context_busy = context_valid_q;
+
+  // ------------------------------------------------------------------
+  // job queue and engine stages
+
+  logic [JOB_DEPTH-1:0]            queue_valid_q;
+  job_t [JOB_DEPTH-1:0]            queue_q;
+  logic [JOB_DEPTH-1:0][1:0]       queue_wait_q;
+  logic                            e1_valid_q;
+  logic                            e2_valid_q;
+  logic                            e3_valid_q;
+  job_t                            e1_q;
+  job_t                            e2_q;
+  job_t                            e3_q;
+  logic [2:0][1:0]                 booked_q;
+
+  // staging registers, indexed req, rsp, snp
+  logic [2:0]                      stage_valid_q;
+  logic [2:0]                      stage_half_q;
+  logic [2:0][255:0]               stage_data_q;
+  logic [3:0]                      stage_entry_q;
+  logic                            stage_snoop_data_q;
+  logic [2:0]                      stage_cluster_q;
+  logic [2:0]                      stage_way_q;
+  logic [SET_WIDTH-1:0]            stage_set_q;
+
+  // writes of req and snp beats wait for reads of the line queued before their context
+  logic [1:0]                      read_ahead;
+
+  always_comb begin
+    for (int index = 0; index < 2; index++) begin
+      read_ahead[index] = 1'b0;
+      for (int slot = 0; slot < JOB_DEPTH; slot++) begin
+        if (queue_valid_q[slot] && queue_q[slot].read && !queue_wait_q[slot][index]
+            && (queue_q[slot].way == target_way[index]) && (queue_q[slot].set == target_set[index])) begin
+          read_ahead[index] = 1'b1;
+        end
+      end
+    end
+  end
+
+  // ------------------------------------------------------------------
+  // staging writes into the ways
+
+  logic [2:0]                      write_ready;
+  logic [2:0]                      discard;
+  logic [2:0][2:0]                 write_way;
+  logic [2:0][7:0]                 write_row;
+  logic [2:0]                      write_grant;
+  logic [2:0]                      leaving;
+  logic [WAYS-1:0]                 e1_reading;
+  logic [WAYS-1:0]                 write_claimed;
+
+  always_comb begin
+    write_ready[REQ] = stage_valid_q[REQ] && target_known[0] && !target_drop[0] && !read_ahead[0];
+    write_ready[SNP] = stage_valid_q[SNP] && target_known[1] && !target_drop[1] && !read_ahead[1];
+    write_ready[RSP] = stage_valid_q[RSP];
+    discard[REQ] = stage_valid_q[REQ] && target_known[0] && target_drop[0];
+    discard[SNP] = stage_valid_q[SNP] && target_known[1] && target_drop[1];
+    discard[RSP] = 1'b0;
+    write_way[REQ] = target_way[0];
+    write_way[SNP] = target_way[1];
+    write_way[RSP] = stage_way_q;
+    write_row[REQ] = {target_set[0], stage_half_q[REQ]};
+    write_row[SNP] = {target_set[1], stage_half_q[SNP]};
+    write_row[RSP] = {stage_set_q, stage_half_q[RSP]};
+  end
+
+  // the second beat of a started read owns its way; then rsp, req and snp in that order
+  always_comb begin
+    for (int way = 0; way < WAYS; way++) begin
+      e1_reading[way] = e1_valid_q && e1_q.read && (e1_q.way == 3'(way));
+    end
+    write_claimed = e1_reading;
+    write_grant = '0;
+    if (write_ready[RSP] && !write_claimed[write_way[RSP]]) begin
+      write_grant[RSP] = 1'b1;
+      write_claimed[write_way[RSP]] = 1'b1;
+    end
+    if (write_ready[REQ] && !write_claimed[write_way[REQ]]) begin
+      write_grant[REQ] = 1'b1;
+      write_claimed[write_way[REQ]] = 1'b1;
+    end
+    if (write_ready[SNP] && !write_claimed[write_way[SNP]]) begin
+      write_grant[SNP] = 1'b1;
+    end
+  end
+
+  assign leaving = write_grant | discard;
+
+  // the last beat of a message closes its context
+  assign context_closing[0] = leaving[REQ] && stage_half_q[REQ];
+  assign context_closing[1] = leaving[SNP] && stage_half_q[SNP];
+
+  assign beat_written = write_grant[RSP];
+  assign written_entry = stage_entry_q;
+  assign written_half = stage_half_q[RSP];
+  assign written_snoop_data = stage_snoop_data_q;
+  assign written_cluster = stage_cluster_q;
+
+  // ------------------------------------------------------------------
+  // beats taken from ingress
+
+  logic [2:0] head_is_beat;
+  logic [2:0] stage_load;
+
+  always_comb begin
+    for (int index = 0; index < 3; index++) begin
+      head_is_beat[index] = head_valid[index] && (head_flit[index][BODY_WIDTH + HDR_SEQ_LSB +: 2] != SEQ_HEAD);
+      beat_take[index] = head_is_beat[index] && (!stage_valid_q[index] || leaving[index]);
+    end
+  end
+
+  assign stage_load = beat_take;
+  assign beat_entry = head_flit[RSP][BODY_WIDTH + HDR_TXN_LSB +: 4];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      stage_valid_q <= '0;
+    end else begin
+      for (int index = 0; index < 3; index++) begin
+        if (stage_load[index]) begin
+          stage_valid_q[index] <= 1'b1;
+        end else if (leaving[index]) begin
+          stage_valid_q[index] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int index = 0; index < 3; index++) begin
+      if (stage_load[index]) begin
+        stage_half_q[index] <= (head_flit[index][BODY_WIDTH + HDR_SEQ_LSB +: 2] == SEQ_BEAT1);
+      end
+    end
+    if (stage_load[RSP]) begin
+      stage_entry_q <= beat_entry;
+      stage_snoop_data_q <= (head_flit[RSP][BODY_WIDTH + HDR_OPCODE_LSB +: 6] == OP_SNP_DATA);
+      stage_cluster_q <= head_flit[RSP][BODY_WIDTH + HDR_SRC_LSB +: 3];
+      stage_way_q <= beat_way;
+      stage_set_q <= beat_set;
+    end
+  end
+
+  for (genvar index = 0; index < 3; index++) begin : g_stage
+    logic         stage_clk;
+    logic [255:0] stage_data;
+
+    komarom_clock_gate u_gate (
+      .clk       (clk),
+      .enable    (stage_load[index]),
+      .scan_en   (scan_en),
+      .gated_clk (stage_clk)
+    );
+
+    always_ff @(posedge stage_clk) begin
+      stage_data <= head_flit[index][255:0];
+    end
+
+    assign stage_data_q[index] = stage_data;
+  end
+
+  // ------------------------------------------------------------------
+  // engine start
+
+  job_t       candidate;
+  logic       candidate_valid;
+  logic [1:0] candidate_wait;
+  logic [1:0] incoming_wait;
+  logic       from_queue;
+  logic       start;
+  logic [2:0] uses;
+  logic [2:0][1:0] first_slot;
+  logic [2:0][1:0] last_slot;
+  logic [2:0] slot_free;
+  logic [1:0] rsp_flits;
+  logic       candidate_write_pending;
+
+  // a read pushed while a write context of its line is open waits for that context
+  always_comb begin
+    for (int index = 0; index < 2; index++) begin
+      incoming_wait[index] = job.read && context_valid_q[index] && !context_drop_q[index]
+                          && (context_way_q[index] == job.way) && (context_set_q[index] == job.set);
+    end
+  end
+
+  assign from_queue = queue_valid_q[0];
+  assign candidate = from_queue ? queue_q[0] : job;
+  assign candidate_valid = from_queue || job_valid;
+  assign candidate_wait = from_queue ? queue_wait_q[0] : incoming_wait;
+
+  // egress cycles after the start: a head at 1, beats at 2 and 3, a single flit at 2
+  always_comb begin
+    uses = {candidate.snp_valid, candidate.rsp_valid, candidate.req_valid};
+    for (int index = 0; index < 3; index++) begin
+      first_slot[index] = (candidate.read && (index != RSP)) ? 2'd1 : 2'd2;
+      last_slot[index] = candidate.read ? 2'd3 : 2'd2;
+      slot_free[index] = !uses[index] || (first_slot[index] > booked_q[index]);
+    end
+  end
+
+  assign rsp_flits = !candidate.rsp_valid ? 2'd0 : (candidate.read ? 2'd2 : 2'd1);
+  assign candidate_write_pending = |(write_ready & {write_way[SNP] == candidate.way, write_way[RSP] == candidate.way, write_way[REQ] == candidate.way});
+
+  assign start = candidate_valid
+              && (&slot_free)
+              && ({2'b0, rsp_flits} <= rsp_budget)
+              && !(candidate.read && ((e1_valid_q && e1_q.read) || candidate_write_pending || (|candidate_wait)));
+
+  assign rsp_reserve = start ? {1'b0, rsp_flits} : 3'd0;
+
+  // queue
+  logic           incoming_queued;
+  logic [1:0]     count;
+
+  always_comb begin
+    count = '0;
+    for (int slot = 0; slot < JOB_DEPTH; slot++) begin
+      count = count + {1'b0, queue_valid_q[slot]};
+    end
+  end
+
+  assign job_count = count;
+  assign job_accept = !queue_valid_q[JOB_DEPTH - 1];
+  assign incoming_queued = job_valid && (from_queue || !start);
+
+  job_t [JOB_DEPTH-1:0]      queue_next;
+  logic [JOB_DEPTH-1:0][1:0] queue_wait_next;
+  logic [JOB_DEPTH-1:0]      queue_valid_next;
+
+  always_comb begin
+    queue_next = queue_q;
+    queue_wait_next = queue_wait_q;
+    queue_valid_next = queue_valid_q;
+    if (start && from_queue) begin
+      for (int slot = 0; slot < JOB_DEPTH - 1; slot++) begin
+        queue_next[slot] = queue_q[slot + 1];
+        queue_wait_next[slot] = queue_wait_q[slot + 1];
+        queue_valid_next[slot] = queue_valid_q[slot + 1];
+      end
+      queue_valid_next[JOB_DEPTH - 1] = 1'b0;
+    end
+    for (int slot = JOB_DEPTH - 1; slot >= 0; slot--) begin
+      if (incoming_queued && !queue_valid_next[slot] && ((slot == 0) || queue_valid_next[slot - 1])) begin
+        queue_next[slot] = job;
+        queue_wait_next[slot] = incoming_wait;
+        queue_valid_next[slot] = 1'b1;
+      end
+    end
+    // a context that closes no longer holds back the reads that waited for it
+    for (int slot = 0; slot < JOB_DEPTH; slot++) begin
+      queue_wait_next[slot] = queue_wait_next[slot] & ~context_closing;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      queue_valid_q <= '0;
+    end else begin
+      queue_valid_q <= queue_valid_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    queue_q <= queue_next;
+    queue_wait_q <= queue_wait_next;
+  end
+
+  // engine stages
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      e1_valid_q <= 1'b0;
+      e2_valid_q <= 1'b0;
+      e3_valid_q <= 1'b0;
+      booked_q <= '0;
+    end else begin
+      e1_valid_q <= start;
+      e2_valid_q <= e1_valid_q;
+      e3_valid_q <= e2_valid_q && e2_q.read;
+      for (int index = 0; index < 3; index++) begin
+        if (start && uses[index]) begin
+          booked_q[index] <= last_slot[index] - 2'd1;
+        end else if (booked_q[index] != '0) begin
+          booked_q[index] <= booked_q[index] - 2'd1;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (start) begin
+      e1_q <= candidate;
+    end
+    if (e1_valid_q) begin
+      e2_q <= e1_q;
+    end
+    if (e2_valid_q) begin
+      e3_q <= e2_q;
+    end
+  end
+
+  // ways still to be read or written in the set that P1 looks at
+  always_comb begin
+    pending_ways = '0;
+    for (int slot = 0; slot < JOB_DEPTH; slot++) begin
+      if (queue_valid_q[slot] && queue_q[slot].read && (queue_q[slot].set == pending_set)) begin
+        pending_ways[queue_q[slot].way] = 1'b1;
+      end
+    end
+    for (int index = 0; index < 2; index++) begin
+      if (context_valid_q[index] && !context_drop_q[index] && (context_set_q[index] == pending_set)) begin
+        pending_ways[context_way_q[index]] = 1'b1;
+      end
+    end
+  end
+
+  // ------------------------------------------------------------------
+  // data ways
+
+  logic [WAYS-1:0]         way_ce;
+  logic [WAYS-1:0]         way_we;
+  logic [WAYS-1:0][7:0]    way_addr;
+  logic [WAYS-1:0][255:0]  way_wdata;
+  logic [WAYS-1:0][255:0]  way_rdata;
+
+  always_comb begin
+    for (int way = 0; way < WAYS; way++) begin
+      logic       start_read;
+      logic [2:0] write_here;
+      start_read = start && candidate.read && (candidate.way == 3'(way));
+      for (int source = 0; source < 3; source++) begin
+        write_here[source] = write_grant[source] && (write_way[source] == 3'(way));
+      end
+      way_we[way] = |write_here;
+      way_ce[way] = start_read || e1_reading[way] || way_we[way];
+      if (e1_reading[way]) begin
+        way_addr[way] = {e1_q.set, 1'b1};
+      end else if (write_here[RSP]) begin
+        way_addr[way] = write_row[RSP];
+      end else if (write_here[REQ]) begin
+        way_addr[way] = write_row[REQ];
+      end else if (write_here[SNP]) begin
+        way_addr[way] = write_row[SNP];
+      end else begin
+        way_addr[way] = {candidate.set, 1'b0};
+      end
+      if (write_here[REQ]) begin
+        way_wdata[way] = stage_data_q[REQ];
+      end else if (write_here[SNP]) begin
+        way_wdata[way] = stage_data_q[SNP];
+      end else begin
+        way_wdata[way] = stage_data_q[RSP];
+      end
+    end
+  end
+
+  komarom_data_ram u_way0 (.clk(clk), .ce(way_ce[0]), .we(way_we[0]), .addr(way_addr[0]), .wdata(way_wdata[0]), .rdata(way_rdata[0]),
+                           .test_select(test_select), .test_ce(data_test_ce[0]), .test_we(data_test_we[0]), .test_addr(data_test_addr), .test_wdata(data_test_wdata));
+  komarom_data_ram u_way1 (.clk(clk), .ce(way_ce[1]), .we(way_we[1]), .addr(way_addr[1]), .wdata(way_wdata[1]), .rdata(way_rdata[1]),
+                           .test_select(test_select), .test_ce(data_test_ce[1]), .test_we(data_test_we[1]), .test_addr(data_test_addr), .test_wdata(data_test_wdata));
+  komarom_data_ram u_way2 (.clk(clk), .ce(way_ce[2]), .we(way_we[2]), .addr(way_addr[2]), .wdata(way_wdata[2]), .rdata(way_rdata[2]),
+                           .test_select(test_select), .test_ce(data_test_ce[2]), .test_we(data_test_we[2]), .test_addr(data_test_addr), .test_wdata(data_test_wdata));
+  komarom_data_ram u_way3 (.clk(clk), .ce(way_ce[3]), .we(way_we[3]), .addr(way_addr[3]), .wdata(way_wdata[3]), .rdata(way_rdata[3]),
+                           .test_select(test_select), .test_ce(data_test_ce[3]), .test_we(data_test_we[3]), .test_addr(data_test_addr), .test_wdata(data_test_wdata));
+  komarom_data_ram u_way4 (.clk(clk), .ce(way_ce[4]), .we(way_we[4]), .addr(way_addr[4]), .wdata(way_wdata[4]), .rdata(way_rdata[4]),
+                           .test_select(test_select), .test_ce(data_test_ce[4]), .test_we(data_test_we[4]), .test_addr(data_test_addr), .test_wdata(data_test_wdata));
+  komarom_data_ram u_way5 (.clk(clk), .ce(way_ce[5]), .we(way_we[5]), .addr(way_addr[5]), .wdata(way_wdata[5]), .rdata(way_rdata[5]),
+                           .test_select(test_select), .test_ce(data_test_ce[5]), .test_we(data_test_we[5]), .test_addr(data_test_addr), .test_wdata(data_test_wdata));
+  komarom_data_ram u_way6 (.clk(clk), .ce(way_ce[6]), .we(way_we[6]), .addr(way_addr[6]), .wdata(way_wdata[6]), .rdata(way_rdata[6]),
+                           .test_select(test_select), .test_ce(data_test_ce[6]), .test_we(data_test_we[6]), .test_addr(data_test_addr), .test_wdata(data_test_wdata));
+  komarom_data_ram u_way7 (.clk(clk), .ce(way_ce[7]), .we(way_we[7]), .addr(way_addr[7]), .wdata(way_wdata[7]), .rdata(way_rdata[7]),
+                           .test_select(test_select), .test_ce(data_test_ce[7]), .test_we(data_test_we[7]), .test_addr(data_test_addr), .test_wdata(data_test_wdata));
+
+  assign data_rdata = way_rdata;
+
+  // ------------------------------------------------------------------
+  // way multiplexer: a 4:1 in each group's channel, then a 2:1 at the centre
+
+  logic [2:0]   select_way;
+  logic [3:0]   west_select;
+  logic [3:0]   east_select;
+  logic [255:0] west_data;
+  logic [255:0] east_data;
+  logic [255:0] line_data;
+  logic         data_load;
+  logic         data_clk;
+  logic [255:0] data_q;
+
+  assign select_way = (e1_valid_q && e1_q.read) ? e1_q.way : e2_q.way;
+
+  always_comb begin
+    for (int way = 0; way < 4; way++) begin
+      west_select[way] = (select_way == 3'(way));
+      east_select[way] = (select_way == 3'(way + 4));
+    end
+  end
+
+  komarom_way_mux u_west_mux (
+    .way_data (way_rdata[3:0]),
+    .select   (west_select),
+    .data     (west_data)
+  );
+
+  komarom_way_mux u_east_mux (
+    .way_data (way_rdata[7:4]),
+    .select   (east_select),
+    .data     (east_data)
+  );
+
+  assign line_data = select_way[2] ? east_data : west_data;
+  assign data_load = (e1_valid_q && e1_q.read) || (e2_valid_q && e2_q.read);
+
+  komarom_clock_gate u_data_gate (
+    .clk       (clk),
+    .enable    (data_load),
+    .scan_en   (scan_en),
+    .gated_clk (data_clk)
+  );
+
+  always_ff @(posedge data_clk) begin
+    data_q <= line_data;
+  end
+
+  // ------------------------------------------------------------------
+  // flits to egress
+
+  always_comb begin
+    logic [2:0][5:0] opcode;
+    logic [2:0][7:0] dest;
+    logic [2:0][7:0] txn;
+    logic [2:0]      valid_e1;
+    logic [2:0]      valid_e2;
+    logic [2:0]      valid_e3;
+    logic [BODY_WIDTH-1:0] e1_body;
+    logic [BODY_WIDTH-1:0] e2_body;
+    e1_body = make_head_body(e1_q.line, e1_q.requester, e1_q.requester_txn);
+    e2_body = make_head_body(e2_q.line, e2_q.requester, e2_q.requester_txn);
+    for (int index = 0; index < 3; index++) begin
+      case (index)
+        REQ: begin
+          valid_e1[index] = e1_valid_q && e1_q.read && e1_q.req_valid;
+          valid_e2[index] = e2_valid_q && e2_q.req_valid;
+          valid_e3[index] = e3_valid_q && e3_q.req_valid;
+        end
+        RSP: begin
+          valid_e1[index] = 1'b0;
+          valid_e2[index] = e2_valid_q && e2_q.rsp_valid;
+          valid_e3[index] = e3_valid_q && e3_q.rsp_valid;
+        end
+        default: begin
+          valid_e1[index] = e1_valid_q && e1_q.read && e1_q.snp_valid;
+          valid_e2[index] = e2_valid_q && e2_q.snp_valid;
+          valid_e3[index] = e3_valid_q && e3_q.snp_valid;
+        end
+      endcase
+    end
+    opcode[REQ] = valid_e1[REQ] ? e1_q.req_opcode : (valid_e2[REQ] ? e2_q.req_opcode : e3_q.req_opcode);
+    dest[REQ] = valid_e1[REQ] ? e1_q.req_dest : (valid_e2[REQ] ? e2_q.req_dest : e3_q.req_dest);
+    txn[REQ] = valid_e1[REQ] ? e1_q.req_txn : (valid_e2[REQ] ? e2_q.req_txn : e3_q.req_txn);
+    opcode[RSP] = valid_e2[RSP] ? e2_q.rsp_opcode : e3_q.rsp_opcode;
+    dest[RSP] = valid_e2[RSP] ? e2_q.rsp_dest : e3_q.rsp_dest;
+    txn[RSP] = valid_e2[RSP] ? e2_q.rsp_txn : e3_q.rsp_txn;
+    opcode[SNP] = valid_e1[SNP] ? e1_q.snp_opcode : (valid_e2[SNP] ? e2_q.snp_opcode : e3_q.snp_opcode);
+    dest[SNP] = valid_e1[SNP] ? e1_q.snp_dest : (valid_e2[SNP] ? e2_q.snp_dest : e3_q.snp_dest);
+    txn[SNP] = valid_e1[SNP] ? e1_q.snp_txn : (valid_e2[SNP] ? e2_q.snp_txn : e3_q.snp_txn);
+    for (int index = 0; index < 3; index++) begin
+      logic [1:0]            seq;
+      logic [BODY_WIDTH-1:0] body;
+      if (valid_e1[index]) begin
+        seq = SEQ_HEAD;
+        body = e1_body;
+      end else if (valid_e2[index] && !e2_q.read) begin
+        seq = SEQ_HEAD;
+        body = e2_body;
+      end else if (valid_e2[index]) begin
+        seq = SEQ_BEAT0;
+        body = data_q;
+      end else begin
+        seq = SEQ_BEAT1;
+        body = data_q;
+      end
+      primary_valid[index] = valid_e1[index] || valid_e2[index] || valid_e3[index];
+      primary_beat[index] = (valid_e2[index] && e2_q.read && (index != RSP)) || valid_e3[index];
+      primary_flit[index] = {make_header(dest[index], node, opcode[index], txn[index], seq), body};
+    end
+  end
+
+endmodule

@@ -1,0 +1,83 @@
+// Replication controller
+//
+// At the home it keeps the reuse counts and the replica bit of the way that P2 rewrites, and
+// decides on a read hit whether a replica fill goes to the reader's local bank. At a bank that
+// holds replicas it picks the way for an incoming fill in P1: the free way of lowest index,
+// else the replica of highest LRU rank, never a way that a transaction or a queued read or
+// write still needs.
+module komarom_replication
+  import komarom_pkg::*;
+  import komarom_core_pkg::*;
+(
+  // holding bank, P1
+  input  logic [WAYS-1:0]      way_invalid,
+  input  logic [WAYS-1:0]      way_replica,
+  input  logic [WAYS-1:0]      way_held,
+  input  logic [WAYS-1:0][2:0] way_rank,
+  output logic                 fill_way_found,
+  output logic [2:0]           fill_way,
+
+  // home, P2
+  input  logic [3:0]           word_operation,
+  input  logic [15:0]          reuse,
+  input  logic                 replica,
+  input  logic [2:0]           cluster,
+  input  logic [2:0]           home_cluster,
+  input  logic [1:0]           threshold,
+  input  logic                 snp_room,
+  output logic [15:0]          reuse_next,
+  output logic                 replica_next,
+  output logic                 fill
+);
+
+  komarom_victim_select u_fill_way (
+    .free      (way_invalid & ~way_held),
+    .candidate (way_replica & ~way_held),
+    .rank      (way_rank),
+    .found     (fill_way_found),
+    .way       (fill_way)
+  );
+
+  logic       read_share;
+  logic       fresh_share;
+  logic [1:0] count;
+  logic [1:0] count_raised;
+  logic       wanted;
+
+  assign read_share = (word_operation == WORD_READ_SHARE);
+  assign fresh_share = (word_operation == WORD_FINAL_FILL_SHARE);
+
+  // reuse count of the reader, saturating at 3
+  assign count = fresh_share ? 2'd0 : reuse[2 * cluster +: 2];
+  assign count_raised = (count == 2'd3) ? 2'd3 : count + 2'd1;
+  assign wanted = (cluster != home_cluster) && (threshold != 2'd0) && (count_raised >= threshold);
+  assign fill = (read_share || fresh_share) && wanted && snp_room;
+
+  always_comb begin
+    reuse_next = reuse;
+    replica_next = replica;
+    case (word_operation)
+      WORD_READ_SHARE: begin
+        reuse_next[2 * cluster +: 2] = fill ? 2'd1 : count_raised;
+        replica_next = replica || fill;
+      end
+      WORD_FINAL_FILL_SHARE: begin
+        reuse_next = '0;
+        reuse_next[2 * cluster +: 2] = fill ? 2'd1 : count_raised;
+        replica_next = fill;
+      end
+      WORD_FINAL_WRITE: begin
+        reuse_next = '0;
+        reuse_next[2 * cluster +: 2] = reuse[2 * cluster +: 2];
+        replica_next = 1'b0;
+      end
+      WORD_FINAL_FILL_OWN, WORD_REPLICA, WORD_INVALID: begin
+        reuse_next = '0;
+        replica_next = 1'b0;
+      end
+      default: begin
+      end
+    endcase
+  end
+
+endmodule

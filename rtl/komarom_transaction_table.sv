@@ -1,0 +1,469 @@
+// Transaction table of sixteen entries
+//
+// An entry holds a request that cannot finish in one lookup: a request sent on to its home
+// for want of req space, a read of an owned line, a write that must invalidate replicas and
+// sharers, or a miss that clears its victim and reads memory. The table sends the entry's
+// messages on req and snp as space allows, counts the answers from rsp by cluster, and hands
+// the final directory update and reply, or a victim write-back, to the pipeline as a lookup.
+// Lookups at P1 search it for busy lines and for ways that must not be chosen as victims.
+module komarom_transaction_table
+  import komarom_pkg::*;
+  import komarom_core_pkg::*;
+(
+  input  logic                        clk,
+  input  logic                        rst_n,
+  input  logic [6:0]                  bank_id,
+
+  // P1 search
+  input  logic [TAG_WIDTH-1:0]        search_tag,
+  input  logic [SET_WIDTH-1:0]        search_set,
+  input  logic [2:0]                  search_cluster,
+  output logic                        busy,
+  output logic [3:0]                  busy_entry,
+  output logic [2:0]                  busy_way,
+  output logic                        writeback_owner,
+  output logic [WAYS-1:0]             held_ways,
+  output logic                        free_one,
+  output logic                        free_two,
+  output logic [3:0]                  next_entry,
+
+  // P2 commits
+  input  logic                        allocate,
+  input  logic [1:0]                  allocate_kind,
+  input  lookup_t                     allocate_lookup,
+  input  logic [2:0]                  allocate_way,
+  input  directory_word_t             allocate_word,
+  input  logic [TAG_WIDTH-1:0]        allocate_victim_tag,
+  input  logic                        release_entry,
+  input  logic                        writeback,
+  input  logic                        memory_write_done,
+  input  logic [3:0]                  commit_entry,
+
+  // table lookups for P0
+  output logic                        operation_valid,
+  output lookup_t                     operation,
+  input  logic                        operation_taken,
+
+  // answers on rsp
+  input  logic                        answer_valid,
+  input  logic [FLIT_WIDTH-1:0]       answer_flit,
+  input  logic [3:0]                  beat_entry,
+  output logic [2:0]                  beat_way,
+  output logic [SET_WIDTH-1:0]        beat_set,
+  input  logic                        beat_written,
+  input  logic [3:0]                  written_entry,
+  input  logic                        written_half,
+  input  logic                        written_snoop_data,
+  input  logic [2:0]                  written_cluster,
+
+  // messages on req and snp
+  input  logic [3:0]                  req_budget,
+  input  logic [3:0]                  snp_budget,
+  input  logic [2:0]                  req_reserved,
+  input  logic [2:0]                  snp_reserved,
+  input  logic                        req_ready,
+  input  logic                        snp_ready,
+  output logic                        req_send,
+  output logic [FLIT_WIDTH-1:0]       req_flit,
+  output logic                        snp_send,
+  output logic [FLIT_WIDTH-1:0]       snp_flit
+);
+
+  typedef struct packed {
+    logic                 valid;
+    logic [1:0]           kind;
+    logic [5:0]           opcode;
+    logic [TAG_WIDTH-1:0] tag;
+    logic [SET_WIDTH-1:0] set;
+    logic [2:0]           way;
+    logic [7:0]           requester;
+    logic [7:0]           requester_txn;
+    logic [TAG_WIDTH-1:0] victim_tag;
+    logic                 victim_active;
+    logic                 owner_valid;
+    logic [2:0]           owner;
+    logic                 grant;
+    logic                 dirty;
+    logic [7:0]           replica_todo;
+    logic [7:0]           replica_pending;
+    logic [7:0]           snoop_todo;
+    logic [7:0]           snoop_pending;
+    logic                 writeback_announced;
+    logic                 writeback_received;
+    logic                 data_seen;
+    logic                 memory_write_done;
+    logic                 memory_read_sent;
+    logic [1:0]           memory_beats;
+    logic                 operation_busy;
+  } entry_t;
+
+  entry_t [TABLE_ENTRIES-1:0] entry_q;
+
+  logic [7:0]              node;
+  logic [2:0]              home_cluster;
+  logic [TABLE_ENTRIES-1:0] free;
+  logic [3:0]              free_index;
+
+  assign node = {1'b0, bank_id};
+  assign home_cluster = bank_id[6:4];
+
+  function automatic logic [2:0] lowest_cluster(logic [7:0] vector);
+    logic [2:0] index;
+    index = '0;
+    for (int bit_index = 7; bit_index >= 0; bit_index--) begin
+      if (vector[bit_index]) begin
+        index = 3'(bit_index);
+      end
+    end
+    return index;
+  endfunction
+
+  function automatic logic [3:0] lowest_entry(logic [TABLE_ENTRIES-1:0] vector);
+    logic [3:0] index;
+    index = '0;
+    for (int bit_index = TABLE_ENTRIES - 1; bit_index >= 0; bit_index--) begin
+      if (vector[bit_index]) begin
+        index = 4'(bit_index);
+      end
+    end
+    return index;
+  endfunction
+
+  // per-entry progress
+  logic [TABLE_ENTRIES-1:0] replicas_done;
+  logic [TABLE_ENTRIES-1:0] snoops_done;
+  logic [TABLE_ENTRIES-1:0] cleared;
+  logic [TABLE_ENTRIES-1:0] write_back_needed;
+  logic [TABLE_ENTRIES-1:0] final_ready;
+  logic [TABLE_ENTRIES-1:0] memory_write_ready;
+  logic [TABLE_ENTRIES-1:0] memory_read_ready;
+  logic [TABLE_ENTRIES-1:0] forward_ready;
+  logic [TABLE_ENTRIES-1:0] snp_wanted;
+  logic [TABLE_ENTRIES-1:0] operation_wanted;
+
+  always_comb begin
+    for (int index = 0; index < TABLE_ENTRIES; index++) begin
+      entry_t item;
+      logic   is_miss;
+      item = entry_q[index];
+      is_miss = (item.kind == ENTRY_MISS);
+      free[index] = !item.valid;
+      replicas_done[index] = (item.replica_todo == '0) && (item.replica_pending == '0);
+      snoops_done[index] = (item.snoop_todo == '0) && (item.snoop_pending == '0);
+      cleared[index] = replicas_done[index] && snoops_done[index] && (!item.writeback_announced || item.writeback_received);
+      write_back_needed[index] = item.dirty || item.data_seen || item.writeback_received;
+      final_ready[index] = item.valid && (is_miss ? (item.memory_beats == 2'b11) : (item.kind != ENTRY_FORWARD) && cleared[index]);
+      memory_write_ready[index] = item.valid && is_miss && cleared[index] && write_back_needed[index] && !item.memory_write_done;
+      memory_read_ready[index] = item.valid && is_miss && cleared[index] && (!write_back_needed[index] || item.memory_write_done) && !item.memory_read_sent;
+      forward_ready[index] = item.valid && (item.kind == ENTRY_FORWARD);
+      snp_wanted[index] = item.valid && ((item.replica_todo != '0) || (replicas_done[index] && (item.snoop_todo != '0)));
+      operation_wanted[index] = !item.operation_busy && (final_ready[index] || memory_write_ready[index]);
+    end
+  end
+
+  assign free_index = lowest_entry(free);
+  assign next_entry = free_index;
+  assign free_one = |free;
+
+  always_comb begin
+    logic seen;
+    seen = 1'b0;
+    free_two = 1'b0;
+    for (int index = 0; index < TABLE_ENTRIES; index++) begin
+      free_two = free_two || (seen && free[index]);
+      seen = seen || free[index];
+    end
+  end
+
+  // P1 search
+  logic [TABLE_ENTRIES-1:0] line_match;
+  logic [TABLE_ENTRIES-1:0] victim_match;
+  logic [TABLE_ENTRIES-1:0] owner_match;
+
+  always_comb begin
+    held_ways = '0;
+    for (int index = 0; index < TABLE_ENTRIES; index++) begin
+      entry_t item;
+      logic   same_set;
+      item = entry_q[index];
+      same_set = item.valid && (item.kind != ENTRY_FORWARD) && (item.set == search_set);
+      line_match[index] = same_set && (item.tag == search_tag);
+      victim_match[index] = same_set && item.victim_active && (item.victim_tag == search_tag);
+      owner_match[index] = item.owner_valid && (item.owner == search_cluster) && ((item.kind == ENTRY_MISS) ? victim_match[index] : line_match[index]);
+      if (same_set) begin
+        held_ways[item.way] = 1'b1;
+      end
+    end
+  end
+
+  assign busy = |(line_match | victim_match);
+  assign busy_entry = lowest_entry(line_match | victim_match);
+  assign busy_way = entry_q[busy_entry].way;
+  assign writeback_owner = |owner_match;
+
+  // rsp beats find their way through their entry
+  assign beat_way = entry_q[beat_entry].way;
+  assign beat_set = entry_q[beat_entry].set;
+
+  // answers
+  logic [5:0] answer_opcode;
+  logic [7:0] answer_source;
+  logic [3:0] answer_entry;
+  logic       answer_head;
+  logic [2:0] answer_cluster;
+
+  assign answer_opcode = answer_flit[BODY_WIDTH + HDR_OPCODE_LSB +: 6];
+  assign answer_source = answer_flit[BODY_WIDTH + HDR_SRC_LSB +: 8];
+  assign answer_entry = answer_flit[BODY_WIDTH + HDR_TXN_LSB +: 4];
+  assign answer_head = (answer_flit[BODY_WIDTH + HDR_SEQ_LSB +: 2] == SEQ_HEAD);
+  assign answer_cluster = (answer_opcode == OP_REP_ACK) ? answer_source[6:4] : answer_source[2:0];
+
+  // senders
+  logic [3:0]           snp_entry;
+  logic [2:0]           snp_cluster;
+  logic                 snp_is_replica;
+  logic [3:0]           req_entry;
+  logic                 req_is_forward;
+  logic                 snp_possible;
+  logic                 req_possible;
+  entry_t               snp_item;
+  entry_t               req_item;
+  logic [LINE_WIDTH-1:0] snp_line;
+  logic [7:0]           snp_requester;
+  logic [7:0]           snp_requester_txn;
+  logic [7:0]           snp_dest;
+  logic [5:0]           snp_opcode;
+  logic [7:0]           req_dest;
+  logic [5:0]           req_opcode;
+  logic [7:0]           req_txn;
+
+  assign snp_entry = lowest_entry(snp_wanted);
+  assign snp_item = entry_q[snp_entry];
+  assign snp_is_replica = (snp_item.replica_todo != '0);
+  assign snp_cluster = lowest_cluster(snp_is_replica ? snp_item.replica_todo : snp_item.snoop_todo);
+  assign snp_possible = (|snp_wanted) && snp_ready && (snp_budget > {1'b0, snp_reserved});
+  assign snp_send = snp_possible;
+
+  always_comb begin
+    if (snp_item.kind == ENTRY_MISS) begin
+      snp_line = {snp_item.victim_tag, snp_item.set};
+      snp_requester = NODE_NONE;
+      snp_requester_txn = '0;
+    end else begin
+      snp_line = {snp_item.tag, snp_item.set};
+      snp_requester = snp_item.requester;
+      snp_requester_txn = snp_item.requester_txn;
+    end
+    if (snp_is_replica) begin
+      snp_dest = {1'b0, snp_cluster, bank_id[3:0]};
+      snp_opcode = OP_REP_INV;
+    end else begin
+      snp_dest = NODE_AGENT_BASE + {5'b0, snp_cluster};
+      snp_opcode = (snp_item.kind == ENTRY_SHARE) ? OP_SNP_SHR : OP_SNP_INV;
+    end
+  end
+
+  assign snp_flit = {make_header(snp_dest, node, snp_opcode, {4'b0, snp_entry}, SEQ_HEAD), make_head_body(snp_line, snp_requester, snp_requester_txn)};
+
+  assign req_entry = lowest_entry(forward_ready | memory_read_ready);
+  assign req_item = entry_q[req_entry];
+  assign req_is_forward = (req_item.kind == ENTRY_FORWARD);
+  assign req_possible = (|(forward_ready | memory_read_ready)) && req_ready && (req_budget > {1'b0, req_reserved});
+  assign req_send = req_possible;
+
+  always_comb begin
+    if (req_is_forward) begin
+      req_dest = {1'b0, home_of(req_item.tag)};
+      req_opcode = req_item.opcode;
+      req_txn = req_item.requester_txn;
+    end else begin
+      req_dest = NODE_MEMORY_BASE + {5'b0, bank_id[2:0]};
+      req_opcode = OP_MEM_RD;
+      req_txn = {4'b0, req_entry};
+    end
+  end
+
+  assign req_flit = {make_header(req_dest, node, req_opcode, req_txn, SEQ_HEAD), make_head_body({req_item.tag, req_item.set}, req_item.requester, req_item.requester_txn)};
+
+  // lookups handed to the pipeline
+  logic [3:0] operation_entry;
+  logic       operation_load;
+  logic       operation_valid_q;
+  lookup_t    operation_q;
+  entry_t     operation_item;
+  lookup_t    operation_next;
+
+  assign operation_entry = lowest_entry(operation_wanted);
+  assign operation_item = entry_q[operation_entry];
+  assign operation_load = (|operation_wanted) && (!operation_valid_q || operation_taken);
+
+  always_comb begin
+    operation_next = '0;
+    operation_next.source = SOURCE_TABLE;
+    operation_next.opcode = operation_item.opcode;
+    operation_next.final_step = final_ready[operation_entry];
+    operation_next.tag = final_ready[operation_entry] ? operation_item.tag : operation_item.victim_tag;
+    operation_next.set = operation_item.set;
+    operation_next.requester = operation_item.requester;
+    operation_next.requester_txn = operation_item.requester_txn;
+    operation_next.is_home = 1'b1;
+    operation_next.entry = operation_entry;
+    operation_next.entry_kind = operation_item.kind;
+    operation_next.way = operation_item.way;
+    operation_next.grant = operation_item.grant;
+    operation_next.dirty_seen = operation_item.data_seen || operation_item.writeback_received;
+    operation_next.owner_leaves = operation_item.writeback_announced;
+    operation_next.owner = operation_item.owner;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      operation_valid_q <= 1'b0;
+    end else if (operation_load) begin
+      operation_valid_q <= 1'b1;
+    end else if (operation_taken) begin
+      operation_valid_q <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (operation_load) begin
+      operation_q <= operation_next;
+    end
+  end
+
+  assign operation_valid = operation_valid_q;
+  assign operation = operation_q;
+
+  // entry updates
+  entry_t allocated;
+  logic   allocate_home_victim;
+  logic   allocate_owned;
+  logic   allocate_dirty;
+  logic [7:0] allocate_replicas;
+
+  always_comb begin
+    allocate_home_victim = (allocate_word.state >= ST_SHARED);
+    allocate_owned = (allocate_word.state == ST_OWNED) || (allocate_word.state == ST_OWNED_DIRTY);
+    allocate_dirty = (allocate_word.state == ST_SHARED_DIRTY) || (allocate_word.state == ST_OWNED_DIRTY);
+    allocate_replicas = allocate_word.replica ? (allocate_word.sharers & ~(8'b1 << home_cluster)) : 8'b0;
+    allocated = '0;
+    allocated.valid = 1'b1;
+    allocated.kind = allocate_kind;
+    allocated.opcode = allocate_lookup.opcode;
+    allocated.tag = allocate_lookup.tag;
+    allocated.set = allocate_lookup.set;
+    allocated.way = allocate_way;
+    allocated.requester = allocate_lookup.requester;
+    allocated.requester_txn = allocate_lookup.requester_txn;
+    allocated.victim_tag = allocate_victim_tag;
+    allocated.owner = lowest_cluster(allocate_word.sharers);
+    case (allocate_kind)
+      ENTRY_SHARE: begin
+        allocated.owner_valid = 1'b1;
+        allocated.snoop_todo = allocate_word.sharers;
+        allocated.snoop_pending = allocate_word.sharers;
+      end
+      ENTRY_WRITE: begin
+        allocated.owner_valid = allocate_owned;
+        allocated.grant = (allocate_lookup.opcode == OP_UPGR) && allocate_word.sharers[allocate_lookup.requester[5:3]];
+        allocated.replica_todo = allocate_replicas;
+        allocated.replica_pending = allocate_replicas;
+        allocated.snoop_todo = allocate_word.sharers;
+        allocated.snoop_pending = allocate_word.sharers;
+      end
+      ENTRY_MISS: begin
+        allocated.victim_active = allocate_home_victim;
+        allocated.owner_valid = allocate_home_victim && allocate_owned;
+        allocated.dirty = allocate_home_victim && allocate_dirty;
+        if (allocate_home_victim) begin
+          allocated.replica_todo = allocate_replicas;
+          allocated.replica_pending = allocate_replicas;
+          allocated.snoop_todo = allocate_word.sharers;
+          allocated.snoop_pending = allocate_word.sharers;
+        end
+      end
+      default: begin
+      end
+    endcase
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      for (int index = 0; index < TABLE_ENTRIES; index++) begin
+        entry_q[index].valid <= 1'b0;
+      end
+    end else begin
+      for (int index = 0; index < TABLE_ENTRIES; index++) begin
+        entry_t item;
+        item = entry_q[index];
+
+        // messages sent
+        if (snp_send && (snp_entry == 4'(index))) begin
+          if (snp_is_replica) begin
+            item.replica_todo[snp_cluster] = 1'b0;
+          end else begin
+            item.snoop_todo[snp_cluster] = 1'b0;
+          end
+        end
+        if (req_send && (req_entry == 4'(index))) begin
+          if (req_is_forward) begin
+            item.valid = 1'b0;
+          end else begin
+            item.memory_read_sent = 1'b1;
+          end
+        end
+
+        // answers
+        if (answer_valid && answer_head && (answer_entry == 4'(index))) begin
+          case (answer_opcode)
+            OP_REP_ACK: begin
+              item.replica_pending[answer_cluster] = 1'b0;
+            end
+            OP_SNP_ACK: begin
+              item.snoop_pending[answer_cluster] = 1'b0;
+            end
+            OP_SNP_ACK_WB: begin
+              item.snoop_pending[answer_cluster] = 1'b0;
+              item.writeback_announced = 1'b1;
+            end
+            default: begin
+            end
+          endcase
+        end
+        if (beat_written && (written_entry == 4'(index))) begin
+          if (written_snoop_data) begin
+            item.data_seen = 1'b1;
+            if (written_half) begin
+              item.snoop_pending[written_cluster] = 1'b0;
+            end
+          end else begin
+            item.memory_beats[written_half] = 1'b1;
+          end
+        end
+
+        // pipeline
+        if (operation_load && (operation_entry == 4'(index))) begin
+          item.operation_busy = 1'b1;
+        end
+        if (writeback && (commit_entry == 4'(index))) begin
+          item.writeback_received = 1'b1;
+        end
+        if (memory_write_done && (commit_entry == 4'(index))) begin
+          item.memory_write_done = 1'b1;
+          item.operation_busy = 1'b0;
+        end
+        if (release_entry && (commit_entry == 4'(index))) begin
+          item.valid = 1'b0;
+          item.operation_busy = 1'b0;
+        end
+        if (allocate && (free_index == 4'(index))) begin
+          item = allocated;
+        end
+
+        entry_q[index] <= item;
+      end
+    end
+  end
+
+endmodule
