@@ -1,0 +1,2007 @@
+`timescale 1ns/1ps
+// Self-checking testbench of one bank
+module komarom_tb;
+  import komarom_pkg::*;
+  import komarom_model_pkg::*;
+
+  // clocks and resets
+  real clock_period;
+  logic clk;
+  logic ring_clk;
+  logic test_clk;
+  logic rst_n;
+  logic ring_rst_n;
+  logic router_rst_n;
+
+  // mesh, indexed by network
+  logic [2:0] in_valid;
+  logic [FLIT_WIDTH-1:0] in_flit [3];
+  logic [2:0] in_credit;
+  logic [2:0] out_valid;
+  logic [FLIT_WIDTH-1:0] out_flit [3];
+  logic [2:0] out_credit;
+
+  // link
+  logic link_west_in_valid;
+  logic [FLIT_WIDTH-1:0] link_west_in_flit;
+  logic link_east_out_valid;
+  logic [FLIT_WIDTH-1:0] link_east_out_flit;
+  logic link_east_in_valid;
+  logic [FLIT_WIDTH-1:0] link_east_in_flit;
+  logic link_west_out_valid;
+  logic [FLIT_WIDTH-1:0] link_west_out_flit;
+
+  // ring and test
+  logic ring_in_valid;
+  logic [RING_WIDTH-1:0] ring_in_data;
+  logic ring_out_valid;
+  logic [RING_WIDTH-1:0] ring_out_data;
+  logic test_mode;
+  logic scan_en;
+  logic [SCAN_CHAINS-1:0] scan_in;
+  logic [SCAN_CHAINS-1:0] scan_out;
+  logic [6:0] cfg_bank_id;
+
+  komarom_bank dut (
+    .clk                 (clk),
+    .rst_n               (rst_n),
+    .mesh_req_in_valid   (in_valid[NETWORK_REQ]),
+    .mesh_req_in_flit    (in_flit[NETWORK_REQ]),
+    .mesh_req_in_credit  (in_credit[NETWORK_REQ]),
+    .mesh_req_out_valid  (out_valid[NETWORK_REQ]),
+    .mesh_req_out_flit   (out_flit[NETWORK_REQ]),
+    .mesh_req_out_credit (out_credit[NETWORK_REQ]),
+    .mesh_rsp_in_valid   (in_valid[NETWORK_RSP]),
+    .mesh_rsp_in_flit    (in_flit[NETWORK_RSP]),
+    .mesh_rsp_in_credit  (in_credit[NETWORK_RSP]),
+    .mesh_rsp_out_valid  (out_valid[NETWORK_RSP]),
+    .mesh_rsp_out_flit   (out_flit[NETWORK_RSP]),
+    .mesh_rsp_out_credit (out_credit[NETWORK_RSP]),
+    .mesh_snp_in_valid   (in_valid[NETWORK_SNP]),
+    .mesh_snp_in_flit    (in_flit[NETWORK_SNP]),
+    .mesh_snp_in_credit  (in_credit[NETWORK_SNP]),
+    .mesh_snp_out_valid  (out_valid[NETWORK_SNP]),
+    .mesh_snp_out_flit   (out_flit[NETWORK_SNP]),
+    .mesh_snp_out_credit (out_credit[NETWORK_SNP]),
+    .link_west_in_valid  (link_west_in_valid),
+    .link_west_in_flit   (link_west_in_flit),
+    .link_east_out_valid (link_east_out_valid),
+    .link_east_out_flit  (link_east_out_flit),
+    .link_east_in_valid  (link_east_in_valid),
+    .link_east_in_flit   (link_east_in_flit),
+    .link_west_out_valid (link_west_out_valid),
+    .link_west_out_flit  (link_west_out_flit),
+    .ring_clk            (ring_clk),
+    .ring_rst_n          (ring_rst_n),
+    .ring_in_valid       (ring_in_valid),
+    .ring_in_data        (ring_in_data),
+    .ring_out_valid      (ring_out_valid),
+    .ring_out_data       (ring_out_data),
+    .test_clk            (test_clk),
+    .test_mode           (test_mode),
+    .scan_en             (scan_en),
+    .scan_in             (scan_in),
+    .scan_out            (scan_out),
+    .cfg_bank_id         (cfg_bank_id)
+  );
+
+  // run settings
+  string test_name;
+  int seed;
+  bit trace;
+  int bank_id;
+  bank_model model;
+  int cycle;
+  int bench_errors;
+  bit finished;
+
+  function automatic void fail(string text);
+    bench_errors++;
+    if (bench_errors <= 25) $display("ERROR %0t cycle %0d: %s", $realtime, cycle, text);
+  endfunction
+
+  function automatic void check(bit condition, string text);
+    if (!condition) begin
+      bench_errors++;
+      if (bench_errors <= 25) $display("ERROR %0t cycle %0d: %s", $realtime, cycle, text);
+    end
+  endfunction
+
+  // clock generators
+  initial begin
+    clk = 0;
+    forever #(clock_period / 2.0) clk = ~clk;
+  end
+
+  initial begin
+    ring_clk = 0;
+    #0.3;
+    forever #5.0 ring_clk = ~ring_clk;
+  end
+
+  initial begin
+    test_clk = 0;
+    #0.7;
+    forever #5.0 test_clk = ~test_clk;
+  end
+
+  // ------------------------------------------------------------------------------------------
+  // mesh router model
+
+  ingress_queue ingress [3];
+  int ingress_credits [3];
+  bit ingress_hold [3];
+  int ingress_gap_percent;
+  int credits_returned [3];
+  int credits_total [3];
+  int first_credit_cycle;
+
+  int egress_outstanding [3];
+  number_queue credit_due [3];
+  bit egress_block [3];
+  int egress_blocked [3];
+  int credit_delay_min;
+  int credit_delay_max;
+  int egress_flits [3];
+  int egress_stall_history [3];
+  number_queue credit_pulses [3];
+
+  bit egress_busy [3];
+  message_t egress_message [3];
+  int egress_remaining [3];
+  int egress_beat [3];
+  int egress_first_cycle [3];
+
+  logic [2:0] next_in_valid;
+  logic [FLIT_WIDTH-1:0] next_in_flit [3];
+  logic [2:0] next_out_credit;
+
+  // reset tracking
+  int core_reset_edges;
+  int core_release_cycle;
+  bit bank_live;
+  bit hold_expected;
+  bit garbage_in_reset;
+
+  // link
+  logic next_link_west_valid;
+  logic next_link_east_valid;
+  logic [FLIT_WIDTH-1:0] next_link_west_flit;
+  logic [FLIT_WIDTH-1:0] next_link_east_flit;
+  logic [FLIT_WIDTH:0] link_east_history [4];
+  logic [FLIT_WIDTH:0] link_west_history [4];
+  int link_known_cycles;
+  bit link_match [4];
+  int link_valid_percent;
+
+  // traffic
+  bit traffic_on;
+  int issue_percent;
+  logic [43:0] home_pool [$];
+  logic [43:0] foreign_pool [$];
+  int salt_counter;
+
+  // figures
+  int lines_out_at [$];
+
+  function automatic void queue_message(message_t message);
+    int network = network_of(message.opcode);
+    int count = flit_count(message.opcode);
+    for (int i = 0; i < count; i++) begin
+      ingress_entry_t entry;
+      entry.flit = make_flit(message, i);
+      entry.message = message;
+      entry.index = 2'(i);
+      entry.count = 2'(count);
+      ingress[network].push(entry);
+    end
+  endfunction
+
+  function automatic void move_outbox();
+    for (int i = 0; i < model.outbox.size(); ) begin
+      if (model.outbox_due[i] <= cycle) begin
+        queue_message(model.outbox[i]);
+        model.outbox.delete(i);
+        model.outbox_due.delete(i);
+      end else i++;
+    end
+  endfunction
+
+  function automatic void clear_router();
+    for (int n = 0; n < 3; n++) begin
+      ingress[n].clear();
+      ingress_credits[n] = 0;
+      credits_returned[n] = 0;
+      egress_outstanding[n] = 0;
+      credit_due[n].clear();
+      egress_blocked[n] = 0;
+      egress_busy[n] = 0;
+      egress_stall_history[n] = 0;
+    end
+    first_credit_cycle = -1;
+  endfunction
+
+  // one egress flit from the bank
+  function automatic void egress_flit(int network, logic [FLIT_WIDTH-1:0] flit);
+    logic [7:0] dest;
+    logic [7:0] src;
+    logic [5:0] opcode;
+    logic [7:0] txn;
+    logic [1:0] seq;
+    logic [255:0] body;
+    {dest, src, opcode, txn, seq, body} = flit;
+    if (trace)
+      $display("%t cycle %0d out %0d: %s dest %0d txn %0d seq %0d body %h", $realtime, cycle,
+               network, opcode_name(opcode), dest, txn, seq, body[63:0]);
+    egress_flits[network]++;
+    egress_outstanding[network]++;
+    if (egress_outstanding[network] > ROUTER_DEPTH)
+      fail($sformatf("network %0d sent a flit with no credit left", network));
+    if (egress_block[network]) egress_blocked[network]++;
+    else begin
+      int due = cycle + random_range(credit_delay_min, credit_delay_max);
+      if (credit_due[network].size() > 0 && credit_due[network].back() > due)
+        due = credit_due[network].back();
+      credit_due[network].push(due);
+    end
+
+    if (!egress_busy[network]) begin
+      message_t message;
+      message = '0;
+      message.dest = dest;
+      message.src = src;
+      message.opcode = opcode;
+      message.txn = txn;
+      egress_first_cycle[network] = cycle - 1;
+      if (!known_opcode(opcode)) begin
+        fail($sformatf("flit with unknown opcode %0d on network %0d", opcode, network));
+        return;
+      end
+      if (has_head(opcode)) begin
+        if (seq != SEQ_HEAD)
+          fail($sformatf("%s starts with sequence %0d", opcode_name(opcode), seq));
+        message.addr = body[BODY_ADDR_LSB +: ADDR_WIDTH];
+        message.requester = body[BODY_REQUESTER_LSB +: 8];
+        message.request_txn = body[BODY_REQ_TXN_LSB +: 8];
+        if (body[255:60] != 0 || body[5:0] != 0)
+          fail($sformatf("head of %s has stray body bits %h", opcode_name(opcode), body));
+        egress_remaining[network] = has_beats(opcode) ? 2 : 0;
+        egress_beat[network] = 0;
+      end else begin
+        if (seq != SEQ_BEAT0)
+          fail($sformatf("%s starts with sequence %0d", opcode_name(opcode), seq));
+        message.data[255:0] = body;
+        egress_remaining[network] = 1;
+        egress_beat[network] = 1;
+      end
+      egress_message[network] = message;
+      if (egress_remaining[network] == 0) model.bank_message(message, network, cycle - 1);
+      else egress_busy[network] = 1;
+    end else begin
+      message_t message = egress_message[network];
+      if (dest != message.dest || src != message.src || opcode != message.opcode ||
+          txn != message.txn)
+        fail($sformatf("flit of %s (dest %0d txn %0d) interleaved into %s", opcode_name(opcode),
+                       dest, txn, describe(message)));
+      if (seq != 2'(egress_beat[network] + 1))
+        fail($sformatf("beat of %s has sequence %0d", opcode_name(opcode), seq));
+      message.data[256*egress_beat[network] +: 256] = body;
+      egress_beat[network]++;
+      egress_remaining[network]--;
+      egress_message[network] = message;
+      if (egress_remaining[network] == 0) begin
+        egress_busy[network] = 0;
+        model.bank_message(message, network, egress_first_cycle[network]);
+      end
+    end
+  endfunction
+
+  // Credits the bank holds for certain, leaving out the pulses of the last three cycles that it
+  // may not have counted yet.
+  function automatic int bank_credits_lagging(int network);
+    int recent = 0;
+    for (int i = 0; i < credit_pulses[network].size(); i++)
+      if (credit_pulses[network].get(i) > cycle - 4) recent++;
+    return ROUTER_DEPTH - egress_outstanding[network] - recent;
+  endfunction
+
+  function automatic void sample_mesh();
+    for (int n = 0; n < 3; n++) begin
+      bit quiet_required = (core_reset_edges >= 2) && !bank_live;
+      if (quiet_required && out_valid[n])
+        fail($sformatf("network %0d valid while in reset or before credits", n));
+      if (out_valid[n] && !quiet_required && router_rst_n) egress_flit(n, out_flit[n]);
+      else if (egress_busy[n] && !out_valid[n]) begin
+        if (egress_outstanding[n] < ROUTER_DEPTH && bank_credits_lagging(n) > 0)
+          egress_stall_history[n]++;
+        else egress_stall_history[n] = 0;
+        if (egress_stall_history[n] == 1)
+          fail($sformatf("gap inside %s on network %0d while credits were free",
+                         describe(egress_message[n]), n));
+      end
+      if (out_valid[n]) egress_stall_history[n] = 0;
+
+      if (in_credit[n] === 1'b1 && core_reset_edges >= 2) begin
+        if (!rst_n || (core_release_cycle >= 0 && cycle < core_release_cycle + SETS))
+          fail($sformatf("credit on network %0d before the directory sweep ended", n));
+        if (hold_expected)
+          fail($sformatf("credit on network %0d while HOLD is set", n));
+        if (first_credit_cycle < 0) first_credit_cycle = cycle;
+        credits_total[n]++;
+        if (router_rst_n) begin
+          ingress_credits[n]++;
+          credits_returned[n]++;
+          if (ingress_credits[n] > INGRESS_DEPTH)
+            fail($sformatf("network %0d returned more credits than it has slots", n));
+        end
+      end
+    end
+
+    if (!bank_live && first_credit_cycle >= 0) begin
+      if (credits_returned[0] >= INGRESS_DEPTH && credits_returned[1] >= INGRESS_DEPTH &&
+          credits_returned[2] >= INGRESS_DEPTH)
+        bank_live = 1;
+      else if (cycle > first_credit_cycle + 2 * INGRESS_DEPTH + 4)
+        fail($sformatf("first credits incomplete: %0d %0d %0d", credits_returned[0],
+                       credits_returned[1], credits_returned[2]));
+    end
+  endfunction
+
+  function automatic void drive_mesh();
+    for (int n = 0; n < 3; n++) begin
+      next_in_valid[n] = 0;
+      next_out_credit[n] = 0;
+      if (!router_rst_n) begin
+        if (garbage_in_reset && !rst_n) begin
+          message_t message;
+          message = '0;
+          message.opcode = (n == 0) ? OP_GETS : (n == 1) ? OP_SNP_ACK : OP_REP_INV;
+          message.dest = 8'(bank_id);
+          message.src = 8'(random_range(128, 191));
+          message.addr = make_addr(7'(bank_id), 7'(random32()), 24'(random32()));
+          next_in_valid[n] = chance(50);
+          next_in_flit[n] = make_flit(message, 0);
+        end
+        continue;
+      end
+      if (ingress_credits[n] > 0 && ingress[n].size() > 0 && !ingress_hold[n] &&
+          !(ingress_gap_percent > 0 && chance(ingress_gap_percent))) begin
+        ingress_entry_t entry;
+        entry = ingress[n].pop();
+        next_in_valid[n] = 1;
+        next_in_flit[n] = entry.flit;
+        ingress_credits[n]--;
+        if (entry.index == 0) model.ingress_start(entry.message, n, cycle);
+        if (trace && entry.index == 0)
+          $display("%t cycle %0d in  %0d: %s", $realtime, cycle, n, describe(entry.message));
+        if (entry.index == entry.count - 1) model.ingress_end(entry.message, n, cycle);
+      end else begin
+        next_in_flit[n] = {random32(), 256'(0)};
+      end
+      if (credit_due[n].size() > 0 && credit_due[n].front() <= cycle) begin
+        void'(credit_due[n].pop());
+        next_out_credit[n] = 1;
+        egress_outstanding[n]--;
+        credit_pulses[n].push(cycle);
+        if (credit_pulses[n].size() > 4) void'(credit_pulses[n].pop());
+      end
+    end
+  endfunction
+
+  // ------------------------------------------------------------------------------------------
+  // link stage: outputs must equal the inputs of one cycle before
+
+  function automatic logic [FLIT_WIDTH-1:0] random_flit();
+    logic [FLIT_WIDTH-1:0] flit;
+    for (int i = 0; i < 9; i++) flit[32*i +: 32] = random32();
+    return flit;
+  endfunction
+
+  function automatic void sample_link();
+    logic [FLIT_WIDTH:0] east_now = {link_east_out_valid, link_east_out_flit};
+    logic [FLIT_WIDTH:0] west_now = {link_west_out_valid, link_west_out_flit};
+    for (int k = 3; k > 0; k--) begin
+      link_east_history[k] = link_east_history[k - 1];
+      link_west_history[k] = link_west_history[k - 1];
+    end
+    link_east_history[0] = {link_west_in_valid, link_west_in_flit};
+    link_west_history[0] = {link_east_in_valid, link_east_in_flit};
+    link_known_cycles++;
+    if (link_known_cycles < 5) return;
+    for (int k = 0; k < 4; k++)
+      if (east_now !== link_east_history[k] || west_now !== link_west_history[k])
+        link_match[k] = 0;
+    if (east_now !== link_east_history[1])
+      fail($sformatf("eastbound link out %h, expected %h", east_now, link_east_history[1]));
+    if (west_now !== link_west_history[1])
+      fail($sformatf("westbound link out %h, expected %h", west_now, link_west_history[1]));
+  endfunction
+
+  function automatic void drive_link();
+    next_link_west_valid = chance(link_valid_percent);
+    next_link_east_valid = chance(link_valid_percent);
+    next_link_west_flit = random_flit();
+    next_link_east_flit = random_flit();
+  endfunction
+
+  // ------------------------------------------------------------------------------------------
+  // random traffic
+
+  function automatic void random_traffic_step();
+    int kind;
+    if (!chance(issue_percent)) return;
+    kind = random_range(0, 99);
+    if (kind < 72 && home_pool.size() > 0) begin
+      int core = random_range(0, CORES - 1);
+      logic [43:0] addr = home_pool[random_range(0, home_pool.size() - 1)];
+      line_record record = model.line(addr);
+      int state = record.core_state[core];
+      int choice = random_range(0, 99);
+      if (state == CORE_INVALID) begin
+        if (model.may_request(core, addr))
+          void'(model.core_request(core, addr, choice < 65 ? OP_GETS : OP_GETX));
+      end else if (state == CORE_SHARED) begin
+        if (choice < 30 && model.may_request(core, addr))
+          void'(model.core_request(core, addr, OP_UPGR));
+        else if (choice < 60 && model.may_evict(core, addr))
+          void'(model.evict(core, addr));
+      end else begin
+        if (choice < 40 && !model.core_busy_on(core, addr)) model.core_write(core, addr);
+        else if (choice < 75 && model.may_evict(core, addr)) void'(model.evict(core, addr));
+      end
+    end else if (kind < 90 && foreign_pool.size() > 0) begin
+      int core = model.home_cluster * 8 + random_range(0, 7);
+      logic [43:0] addr = foreign_pool[random_range(0, foreign_pool.size() - 1)];
+      int choice = random_range(0, 99);
+      if (model.may_request(core, addr))
+        void'(model.core_request(core, addr, choice < 80 ? OP_GETS :
+                                             choice < 90 ? OP_GETX : OP_UPGR));
+    end else if (foreign_pool.size() > 0) begin
+      logic [43:0] addr = foreign_pool[random_range(0, foreign_pool.size() - 1)];
+      if (chance(60)) model.foreign_fill(addr);
+      else void'(model.foreign_write(addr));
+    end
+  endfunction
+
+  // ------------------------------------------------------------------------------------------
+  // core clock step
+
+  always @(posedge clk) begin
+    if (!finished) begin
+      cycle++;
+      model.cycle = cycle;
+
+      if (!rst_n) core_reset_edges++;
+      if (rst_n && core_reset_edges > 0 && core_release_cycle < 0) core_release_cycle = cycle;
+
+      sample_mesh();
+      sample_link();
+      model.tick();
+      if (traffic_on) random_traffic_step();
+      move_outbox();
+      drive_mesh();
+      drive_link();
+    end
+  end
+
+  always @(negedge clk) begin
+    in_valid <= next_in_valid;
+    for (int n = 0; n < 3; n++) in_flit[n] <= next_in_flit[n];
+    out_credit <= next_out_credit;
+    link_west_in_valid <= next_link_west_valid;
+    link_east_in_valid <= next_link_east_valid;
+    link_west_in_flit <= next_link_west_flit;
+    link_east_in_flit <= next_link_east_flit;
+  end
+
+  // ------------------------------------------------------------------------------------------
+  // ring master
+
+  int ring_cycle;
+  int ring_reset_edges;
+  int ring_accept_from;
+  bit ring_command;
+  bit ring_command_write;
+  logic [7:0] ring_command_register;
+  logic [31:0] ring_command_data;
+  logic [6:0] ring_command_bank;
+  bit ring_waiting;
+  int ring_request_cycle;
+  bit ring_answered;
+  logic [1:0] ring_answer_status;
+  logic [31:0] ring_answer_data;
+  int ring_answer_latency;
+  logic [RING_WIDTH-1:0] ring_request_frame;
+  logic [RING_WIDTH-1:0] ring_inject [$];
+  logic [RING_WIDTH:0] ring_expect [$];
+  int ring_expect_cycle [$];
+  logic next_ring_valid;
+  logic [RING_WIDTH-1:0] next_ring_data;
+  bit ring_drop_all;
+
+  function automatic logic [RING_WIDTH-1:0] ring_frame(logic [1:0] kind, logic [6:0] bank,
+                                                       bit write, logic [7:0] register,
+                                                       logic [1:0] status, logic [31:0] data);
+    return {kind, bank, write, register, status, data};
+  endfunction
+
+  always @(posedge ring_clk) if (!finished) ring_step();
+
+  function automatic void ring_step();
+    begin
+      ring_cycle++;
+      if (!ring_rst_n) begin
+        ring_reset_edges++;
+        ring_expect.delete();
+        ring_expect_cycle.delete();
+        ring_accept_from = -1;
+        if (ring_reset_edges >= 2 && ring_out_valid === 1'b1)
+          fail("ring output valid while the ring is in reset");
+      end else begin
+        if (ring_accept_from < 0) ring_accept_from = ring_cycle + 2;
+
+        // forwarded frames first, then the answer
+        if (ring_expect.size() > 0 && ring_expect_cycle[0] == ring_cycle) begin
+          logic [RING_WIDTH:0] expected;
+          expected = ring_expect.pop_front();
+          void'(ring_expect_cycle.pop_front());
+          if ({ring_out_valid, ring_out_data} !== expected)
+            fail($sformatf("ring forwarded %b %h, expected %h", ring_out_valid, ring_out_data,
+                           expected[RING_WIDTH-1:0]));
+        end else if (ring_out_valid === 1'b1 && ring_reset_edges >= 2) begin
+          logic [1:0] kind;
+          kind = ring_out_data[RING_KIND_LSB +: 2];
+          if (ring_waiting && kind == RING_KIND_RESPONSE &&
+              ring_out_data[RING_BANK_LSB +: 7] == ring_request_frame[RING_BANK_LSB +: 7] &&
+              ring_out_data[RING_WRITE_BIT] == ring_request_frame[RING_WRITE_BIT] &&
+              ring_out_data[RING_REG_LSB +: 8] == ring_request_frame[RING_REG_LSB +: 8]) begin
+            ring_waiting = 0;
+            ring_answered = 1;
+            ring_answer_status = ring_out_data[RING_STATUS_LSB +: 2];
+            ring_answer_data = ring_out_data[RING_DATA_LSB +: 32];
+            ring_answer_latency = ring_cycle - 1 - ring_request_cycle;
+          end else begin
+            fail($sformatf("unexpected ring frame %h", ring_out_data));
+          end
+        end else if (ring_out_valid !== 1'b0 && ring_reset_edges >= 2) begin
+          fail("ring output valid is unknown");
+        end
+      end
+
+      // drive
+      next_ring_valid = 0;
+      next_ring_data = {2'b00, 50'(random32())};
+      if (ring_command && !ring_waiting) begin
+        ring_command = 0;
+        ring_request_frame = ring_frame(RING_KIND_REQUEST, ring_command_bank, ring_command_write,
+                                        ring_command_register, 2'b00, ring_command_data);
+        next_ring_valid = 1;
+        next_ring_data = ring_request_frame;
+        if (ring_command_bank == cfg_bank_id) begin
+          ring_waiting = 1;
+          ring_request_cycle = ring_cycle;
+        end else begin
+          ring_expect.push_back({1'b1, ring_request_frame});
+          ring_expect_cycle.push_back(ring_cycle + 2);
+          ring_answered = 1;
+        end
+      end else if (ring_inject.size() > 0) begin
+        logic [RING_WIDTH-1:0] frame;
+        frame = ring_inject.pop_front();
+        next_ring_valid = 1;
+        next_ring_data = frame;
+        if (ring_rst_n && ring_accept_from >= 0 && ring_cycle + 1 >= ring_accept_from &&
+            !ring_drop_all) begin
+          ring_expect.push_back({1'b1, frame});
+          ring_expect_cycle.push_back(ring_cycle + 2);
+        end
+      end
+    end
+  endfunction
+
+  always @(negedge ring_clk) begin
+    ring_in_valid <= next_ring_valid;
+    ring_in_data <= next_ring_data;
+  end
+
+  task automatic ring_access(input bit write, input logic [7:0] register, input logic [31:0] data,
+                             output logic [1:0] status, output logic [31:0] read_data,
+                             input int limit = -1);
+    int waited = 0;
+    bit core_register = !(register inside {REG_ID, REG_HOLD, REG_RING_STATUS});
+    if (limit < 0) limit = (!core_register || !rst_n) ? 2 : 16;
+    ring_command_write = write;
+    ring_command_register = register;
+    ring_command_data = data;
+    ring_command_bank = cfg_bank_id;
+    ring_answered = 0;
+    ring_command = 1;
+    while (!ring_answered && waited < 60) begin
+      @(posedge ring_clk);
+      waited++;
+    end
+    if (!ring_answered) begin
+      fail($sformatf("no ring answer for register %h", register));
+      ring_waiting = 0;
+      status = 2'b11;
+      read_data = '0;
+      return;
+    end
+    status = ring_answer_status;
+    read_data = ring_answer_data;
+    if (ring_answer_latency > limit)
+      fail($sformatf("ring answer for register %h took %0d ring cycles (limit %0d)", register,
+                     ring_answer_latency, limit));
+    if (write && status == RING_OK && read_data != data)
+      fail($sformatf("ring write of %h answered with data %h", register, read_data));
+  endtask
+
+  task automatic ring_write(logic [7:0] register, logic [31:0] data,
+                            logic [1:0] expected = RING_OK);
+    logic [1:0] status;
+    logic [31:0] read_data;
+    ring_access(1, register, data, status, read_data);
+    if (status !== expected)
+      fail($sformatf("ring write %h = %h status %0d, expected %0d", register, data, status,
+                     expected));
+  endtask
+
+  task automatic ring_read(logic [7:0] register, output logic [31:0] value,
+                           input logic [1:0] expected = RING_OK);
+    logic [1:0] status;
+    ring_access(0, register, 0, status, value);
+    if (status !== expected)
+      fail($sformatf("ring read %h status %0d, expected %0d", register, status, expected));
+  endtask
+
+  task automatic ring_expect_read(logic [7:0] register, logic [31:0] expected,
+                                  logic [31:0] mask = 32'hffff_ffff);
+    logic [31:0] value;
+    ring_read(register, value);
+    if ((value & mask) !== (expected & mask))
+      fail($sformatf("register %h reads %h, expected %h under mask %h", register, value, expected,
+                     mask));
+  endtask
+
+  task automatic set_threshold(int value);
+    ring_write(REG_CTRL, value);
+    model.set_threshold(value);
+  endtask
+
+  // ------------------------------------------------------------------------------------------
+  // test helpers
+
+  task automatic wait_cycles(int count);
+    repeat (count) @(posedge clk);
+  endtask
+
+  function automatic bit router_idle();
+    for (int n = 0; n < 3; n++)
+      if (ingress[n].size() != 0 || egress_busy[n] || credit_due[n].size() != 0) return 0;
+    return 1;
+  endfunction
+
+  task automatic wait_quiet(int limit = 4000);
+    int waited = 0;
+    while (!(model.quiet() && router_idle()) && waited < limit) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (waited >= limit) begin
+      fail($sformatf("traffic did not drain: %s; queues %0d %0d %0d", model.pending_summary(),
+                     ingress[0].size(), ingress[1].size(), ingress[2].size()));
+    end
+    wait_cycles(4);
+  endtask
+
+  task automatic wait_done(request_record request, int limit = 3000);
+    int waited = 0;
+    while (!request.done && waited < limit) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (!request.done)
+      fail($sformatf("core %0d %s of %h got no answer", request.core, opcode_name(request.opcode),
+                     request.addr));
+  endtask
+
+  task automatic read_line(int core, logic [43:0] addr);
+    request_record request = model.core_request(core, addr, OP_GETS);
+    wait_done(request);
+  endtask
+
+  task automatic own_line(int core, logic [43:0] addr, bit write = 1);
+    line_record record = model.line(addr);
+    request_record request;
+    request = model.core_request(core, addr,
+                                 record.core_state[core] == CORE_SHARED ? OP_UPGR : OP_GETX);
+    wait_done(request);
+    if (write && record.core_state[core] == CORE_MODIFIED) model.core_write(core, addr);
+  endtask
+
+  task automatic evict_line(int core, logic [43:0] addr);
+    request_record request = model.evict(core, addr);
+    if (request != null) wait_done(request);
+  endtask
+
+  function automatic logic [43:0] new_home_line(int set = -1);
+    logic [43:0] addr;
+    if (set < 0) set = random_range(0, SETS - 1);
+    do begin
+      salt_counter++;
+      addr = make_addr(7'(bank_id), 7'(set), 24'(random32()) ^ 24'(salt_counter));
+    end while (model.lines.exists(addr));
+    void'(model.line(addr));
+    return addr;
+  endfunction
+
+  // A line whose home is another bank with this bank's index, so this bank is its local bank.
+  function automatic logic [43:0] new_foreign_line(int set = -1);
+    logic [43:0] addr;
+    int cluster;
+    if (set < 0) set = random_range(0, SETS - 1);
+    do begin
+      cluster = random_range(0, CLUSTERS - 1);
+    end while (cluster == bank_id / 16);
+    do begin
+      salt_counter++;
+      addr = make_addr(7'(cluster * 16 + bank_id % 16), 7'(set),
+                       24'(random32()) ^ 24'(salt_counter));
+    end while (model.lines.exists(addr));
+    void'(model.line(addr));
+    return addr;
+  endfunction
+
+  function automatic int core_in(int cluster, int index = -1);
+    if (index < 0) index = random_range(0, 7);
+    return cluster * 8 + index;
+  endfunction
+
+  function automatic int other_cluster(int avoid_a, int avoid_b = -1);
+    int cluster;
+    do cluster = random_range(0, CLUSTERS - 1);
+    while (cluster == avoid_a || cluster == avoid_b);
+    return cluster;
+  endfunction
+
+  // Drive a core reset of the given length, asserted between clock edges.
+  task automatic core_reset_pulse(int hold_cycles, int router_offset = 0);
+    #(clock_period * 0.37);
+    rst_n = 0;
+    router_rst_n = 0;
+    bank_live = 0;
+    core_reset_edges = 0;
+    core_release_cycle = -1;
+    clear_router();
+    model.reset_state();
+    traffic_on = 0;
+    for (int n = 0; n < 3; n++) egress_block[n] = 0;
+    if (router_offset < 0) begin
+      repeat (hold_cycles + router_offset) @(posedge clk);
+      #(clock_period * 0.2);
+      router_rst_n = 1;
+      repeat (-router_offset) @(posedge clk);
+    end else begin
+      repeat (hold_cycles) @(posedge clk);
+    end
+    #(clock_period * 0.41);
+    rst_n = 1;
+    if (router_offset > 0) begin
+      repeat (router_offset) @(posedge clk);
+      #(clock_period * 0.2);
+    end
+    router_rst_n = 1;
+  endtask
+
+  task automatic wait_live(int limit = 600, bit check_timing = 1);
+    int waited = 0;
+    while (!bank_live && waited < limit) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (!bank_live) fail("the bank did not return its credits");
+    else if (check_timing && core_release_cycle >= 0 &&
+             first_credit_cycle - core_release_cycle > SETS + 40)
+      fail($sformatf("first credit %0d cycles after reset", first_credit_cycle - core_release_cycle));
+  endtask
+
+  task automatic ring_reset_pulse(int hold_ring_cycles);
+    #1.3;
+    ring_rst_n = 0;
+    ring_reset_edges = 0;
+    ring_waiting = 0;
+    repeat (hold_ring_cycles) @(posedge ring_clk);
+    #2.1;
+    ring_rst_n = 1;
+    ring_reset_edges = 2;
+  endtask
+
+  // power-on: ring out of reset first, then the core
+  task automatic bring_up(bit hold = 0);
+    garbage_in_reset = 1;
+    repeat (6) @(posedge ring_clk);
+    #2.1;
+    ring_rst_n = 1;
+    repeat (4) @(posedge ring_clk);
+    if (hold) begin
+      ring_write(REG_HOLD, 1);
+      hold_expected = 1;
+    end
+    ring_expect_read(REG_RING_STATUS, 1, 1);
+    @(posedge clk);
+    #(clock_period * 0.41);
+    rst_n = 1;
+    router_rst_n = 1;
+    garbage_in_reset = 0;
+    if (!hold) wait_live();
+  endtask
+
+  task automatic check_counters();
+    logic [31:0] value;
+    ring_expect_read(REG_COUNT_RETRIES, model.count_retry);
+    ring_expect_read(REG_COUNT_REPLICA_FILLS, model.count_fill);
+    ring_expect_read(REG_COUNT_REPLICA_HITS, model.count_replica_hit);
+    ring_expect_read(REG_COUNT_PARITY_ERRORS, 0);
+    ring_read(REG_COUNT_MISSES, value);
+    check(value >= model.count_memory_read,
+          $sformatf("miss counter %0d below the %0d memory reads", value, model.count_memory_read));
+    ring_read(REG_COUNT_READ_HITS, value);
+    check(value >= model.count_home_hit,
+          $sformatf("read hit counter %0d below the %0d home read hits", value,
+                    model.count_home_hit));
+    ring_read(REG_COUNT_LOOKUPS, value);
+    check(value >= model.count_data_s,
+          $sformatf("lookup counter %0d below the %0d reads answered", value, model.count_data_s));
+    ring_expect_read(REG_STATUS, 32'h3, 32'h7f);
+  endtask
+
+  // every home line read once more, to catch lost or stale data left behind
+  task automatic read_back(logic [43:0] pool [$]);
+    foreach (pool[i]) begin
+      line_record record = model.line(pool[i]);
+      int core = -1;
+      for (int c = 0; c < CORES; c++)
+        if (record.core_state[c] == CORE_INVALID && model.may_request(c, pool[i])) begin
+          core = c;
+          break;
+        end
+      if (core >= 0) void'(model.core_request(core, pool[i], OP_GETS));
+    end
+    wait_quiet();
+  endtask
+
+  // ------------------------------------------------------------------------------------------
+  // workload: throughput, latency and the peak power window
+
+  int measure_start;
+  int credit_snapshot [3];
+
+  task automatic start_window(int length);
+    measure_start = cycle;
+    for (int n = 0; n < 3; n++) credit_snapshot[n] = credits_total[n];
+  endtask
+
+  function automatic int window_credits(int network);
+    return credits_total[network] - credit_snapshot[network];
+  endfunction
+
+  task automatic test_workload();
+    logic [43:0] peak_lines [$];
+    logic [43:0] owned_lines [$];
+    logic [43:0] fill_lines [$];
+    int window = 300;
+    int lookups;
+    int lines_out;
+    int lines_in;
+    int latency;
+    int hits_per_macro [2];
+    int reads_in_window;
+    real peak_start_ns;
+    real peak_end_ns;
+    real data_rate;
+    real tag_rate;
+    real dir_rate;
+    int out_start;
+    int hc;
+
+    bring_up();
+    hc = model.home_cluster;
+    credit_delay_min = 1;
+    credit_delay_max = 2;
+
+    // lookups that move no data: PUTS of absent lines, replica misses sent on, REP_INV
+    ingress_hold[NETWORK_REQ] = 1;
+    ingress_hold[NETWORK_SNP] = 1;
+    for (int i = 0; i < 420; i++) begin
+      if (i % 2 == 0) void'(model.core_request(random_range(0, CORES - 1), new_home_line(), OP_PUTS));
+      else void'(model.core_request(core_in(hc, i % 8), new_foreign_line(), OP_GETS));
+      model.foreign_invalidate(new_foreign_line());
+    end
+    wait_cycles(2);
+    ingress_hold[NETWORK_REQ] = 0;
+    ingress_hold[NETWORK_SNP] = 0;
+    wait_cycles(40);
+    start_window(window);
+    wait_cycles(window);
+    lookups = window_credits(NETWORK_REQ) + window_credits(NETWORK_SNP);
+    check(ingress[NETWORK_REQ].size() > 0 && ingress[NETWORK_SNP].size() > 0,
+          "lookup traffic ran out before the window closed");
+    wait_quiet();
+
+    // peak window: back-to-back read hits with replicas going out
+    for (int i = 0; i < 64; i++) begin
+      logic [43:0] addr = new_home_line(i * 2 + (i / 64));
+      peak_lines.push_back(addr);
+      void'(model.core_request(0, addr, OP_GETS));
+    end
+    wait_quiet();
+    set_threshold(1);
+    ingress_hold[NETWORK_REQ] = 1;
+    for (int i = 0; i < 448; i++) begin
+      int line_index = i % 64;
+      int round = i / 64;
+      int core = 1 + (line_index + 13 * round) % 63;
+      void'(model.core_request(core, peak_lines[line_index], OP_GETS));
+    end
+    wait_cycles(2);
+    ingress_hold[NETWORK_REQ] = 0;
+    wait_cycles(40);
+    start_window(window);
+    out_start = model.count_data_s;
+    peak_start_ns = $realtime;
+    hits_per_macro[0] = 0;
+    hits_per_macro[1] = 0;
+    model.log_enable = 1;
+    model.log_message.delete();
+    model.log_cycle.delete();
+    wait_cycles(window);
+    peak_end_ns = $realtime;
+    lines_out = model.count_data_s - out_start;
+    foreach (model.log_message[i])
+      if (model.log_message[i].opcode == OP_DATA_S) hits_per_macro[model.log_message[i].addr[12]]++;
+    model.log_enable = 0;
+    check(ingress[NETWORK_REQ].size() > 0, "read traffic ran out before the window closed");
+    check(model.count_fill > 0, "no replica fill went out in the peak window");
+    wait_quiet();
+    set_threshold(3);
+
+    // lines in: PUTX on req and REP_FILL on snp together
+    for (int i = 0; i < 150; i++) begin
+      logic [43:0] addr = new_home_line();
+      owned_lines.push_back(addr);
+      void'(model.core_request(random_range(0, CORES - 1), addr, OP_GETX));
+    end
+    wait_quiet();
+    foreach (owned_lines[i]) begin
+      line_record record = model.line(owned_lines[i]);
+      for (int core = 0; core < CORES; core++)
+        if (record.core_state[core] == CORE_MODIFIED) model.core_write(core, owned_lines[i]);
+    end
+    for (int i = 0; i < 150; i++) fill_lines.push_back(new_foreign_line());
+    ingress_hold[NETWORK_REQ] = 1;
+    ingress_hold[NETWORK_SNP] = 1;
+    foreach (owned_lines[i]) begin
+      line_record record = model.line(owned_lines[i]);
+      for (int core = 0; core < CORES; core++)
+        if (record.core_state[core] == CORE_MODIFIED) void'(model.evict(core, owned_lines[i]));
+      model.foreign_fill(fill_lines[i]);
+    end
+    wait_cycles(2);
+    ingress_hold[NETWORK_REQ] = 0;
+    ingress_hold[NETWORK_SNP] = 0;
+    wait_cycles(40);
+    start_window(window);
+    wait_cycles(window);
+    lines_in = window_credits(NETWORK_REQ) + window_credits(NETWORK_SNP);
+    check(ingress[NETWORK_REQ].size() > 0 && ingress[NETWORK_SNP].size() > 0,
+          "write-back and fill traffic ran out before the window closed");
+    wait_quiet();
+
+    // uncontended read hits, at the home and at a replica
+    latency = 0;
+    for (int i = 0; i < 4; i++) begin
+      request_record request;
+      request = model.core_request(core_in(hc, i), peak_lines[10 + i], OP_GETS);
+      request.expect_no_retry = 1;
+      wait_done(request);
+      wait_cycles(10);
+      if (request.first_beat_cycle - request.port_cycle > latency)
+        latency = request.first_beat_cycle - request.port_cycle;
+      request = model.core_request(core_in(hc, i), fill_lines[20 + i], OP_GETS);
+      request.expect_no_retry = 1;
+      wait_done(request);
+      wait_cycles(10);
+      if (request.forwarded) fail($sformatf("GETS of replica %h was sent on", fill_lines[20 + i]));
+      if (request.first_beat_cycle - request.port_cycle > latency)
+        latency = request.first_beat_cycle - request.port_cycle;
+    end
+    check(latency <= 6, $sformatf("read hit latency %0d cycles", latency));
+    wait_quiet();
+
+    // Macro access rates in the peak window. Every read hit reads one half-line row of one data
+    // way in each of two cycles, spread over the eight data macros, so one data macro is busy
+    // 2 * lines / 8 of the cycles. Every lookup reads the tag macro chosen by set bit 6 (address
+    // bit 12), counted here per macro and the busier one given. Every lookup reads one row of
+    // all four directory register files and writes back the hit way's entry in one of them, so
+    // one directory macro is accessed (1 + 1/4) times per lookup.
+    reads_in_window = hits_per_macro[0] + hits_per_macro[1];
+    data_rate = 2.0 * lines_out / 8.0 / window;
+    tag_rate = real'(hits_per_macro[0] > hits_per_macro[1] ? hits_per_macro[0] :
+                     hits_per_macro[1]) / window;
+    dir_rate = 1.25 * reads_in_window / window;
+    if (dir_rate > 1.0) dir_rate = 1.0;
+
+    $display("FIGURE ingress_depth %0d", INGRESS_DEPTH);
+    $display("FIGURE lookups_per_100_cycles %0.1f", 100.0 * lookups / window);
+    $display("FIGURE lines_out_per_100_cycles %0.1f", 100.0 * lines_out / window);
+    $display("FIGURE lines_in_per_100_cycles %0.1f", 100.0 * lines_in / 3.0 / window);
+    $display("FIGURE read_hit_latency_cycles %0d", latency);
+    $display("FIGURE link_latency_cycles %0d", link_latency());
+    $display("FIGURE peak_start_ns %0.1f", peak_start_ns);
+    $display("FIGURE peak_end_ns %0.1f", peak_end_ns);
+    $display("FIGURE data_macro_access_rate %0.4f", data_rate);
+    $display("FIGURE tag_macro_access_rate %0.4f", tag_rate);
+    $display("FIGURE dir_macro_access_rate %0.4f", dir_rate);
+    begin
+      int scale = INGRESS_DEPTH < 4 ? INGRESS_DEPTH : 4;
+      check(lookups * 4 >= window * scale, $sformatf("%0d lookups in %0d cycles", lookups, window));
+      check(lines_out * 2 * 4 >= window * scale,
+            $sformatf("%0d lines out in %0d cycles", lines_out, window));
+      check(lines_in * 2 * 4 >= 3 * window * scale,
+            $sformatf("%0d flits of lines in over %0d cycles", lines_in, window));
+    end
+  endtask
+
+  function automatic int link_latency();
+    for (int k = 0; k < 4; k++) if (link_match[k]) return k;
+    return -1;
+  endfunction
+
+  // ------------------------------------------------------------------------------------------
+  // latency and directed protocol cases
+
+  task automatic test_latency();
+    int hc;
+    int remote;
+    logic [43:0] line_a;
+    logic [43:0] line_b;
+    logic [43:0] foreign;
+    request_record request;
+    int start;
+
+    bring_up();
+    hc = model.home_cluster;
+    remote = other_cluster(hc);
+    credit_delay_min = 1;
+    credit_delay_max = 1;
+    model.log_enable = 1;
+
+    // miss, then uncontended hits from the home's cluster and a remote one
+    line_a = new_home_line();
+    start = model.log_message.size();
+    request = model.core_request(core_in(hc, 0), line_a, OP_GETS);
+    request.expect_no_retry = 1;
+    wait_done(request);
+    check(model.find(OP_MEM_RD, line_a, 192 + bank_id % 8, start) >= 0, "miss sent no MEM_RD");
+    for (int i = 1; i < 4; i++) begin
+      request = model.core_request(core_in(i == 2 ? remote : hc, i), line_a, OP_GETS);
+      request.expect_no_retry = 1;
+      wait_done(request);
+      wait_cycles(8);
+      check(request.first_beat_cycle - request.port_cycle <= 6,
+            $sformatf("read hit answered after %0d cycles",
+                      request.first_beat_cycle - request.port_cycle));
+    end
+    check(model.count(OP_MEM_RD, line_a, start) == 1, "read hit went to memory");
+
+    // threshold 3: the third read of a remote cluster sends the fill
+    line_b = new_home_line();
+    start = model.log_message.size();
+    for (int i = 0; i < 5; i++) begin
+      read_line(core_in(remote, i), line_b);
+      wait_cycles(6);
+      check(model.count(OP_REP_FILL, line_b, start) == (i >= 2 ? 1 : 0) + (i >= 4 ? 1 : 0),
+            $sformatf("after read %0d of cluster %0d, %0d fills", i + 1, remote,
+                      model.count(OP_REP_FILL, line_b, start)));
+    end
+    check(model.find(OP_REP_FILL, line_b, remote * 16 + bank_id % 16, start) >= 0,
+          "fill went to the wrong bank");
+
+    // the home's own cluster never gets a fill; threshold 0 sends none
+    start = model.log_message.size();
+    for (int i = 0; i < 4; i++) read_line(core_in(hc, 4 + i), line_b);
+    set_threshold(0);
+    for (int i = 5; i < 8; i++) read_line(core_in(remote, i), line_b);
+    wait_cycles(10);
+    check(model.count(OP_REP_FILL, line_b, start) == 0, "fill sent to the home cluster or with threshold 0");
+    set_threshold(1);
+    start = model.log_message.size();
+    read_line(core_in(other_cluster(hc, remote), 0), line_b);
+    wait_cycles(10);
+    check(model.count(OP_REP_FILL, line_b, start) == 1, "threshold 1 sent no fill on a read hit");
+    set_threshold(3);
+
+    // write to a line with sharers and replicas: REP_INV, then SNP_INV to every sharer
+    start = model.log_message.size();
+    own_line(core_in(hc, 0), line_b);
+    begin
+      int first_snoop = -1;
+      int last_invalidate = -1;
+      for (int i = start; i < model.log_message.size(); i++) begin
+        if (model.log_message[i].opcode == OP_SNP_INV && first_snoop < 0) first_snoop = i;
+        if (model.log_message[i].opcode == OP_REP_INV) last_invalidate = i;
+      end
+      check(last_invalidate >= 0, "write to a replicated line sent no REP_INV");
+      check(first_snoop > last_invalidate, "SNP_INV went out before the last REP_INV");
+      check(model.find(OP_SNP_INV, line_b, 200 + remote, start) >= 0, "sharer cluster not snooped");
+      check(model.find(OP_SNP_INV, line_b, 200 + hc, start) >= 0, "writer's own cluster not snooped");
+    end
+
+    // owned line read by another cluster: SNP_SHR to the owner, data from the owner
+    start = model.log_message.size();
+    read_line(core_in(remote, 0), line_b);
+    check(model.find(OP_SNP_SHR, line_b, 200 + hc, start) >= 0, "owned line read without SNP_SHR");
+
+    // GETX with no sharers is answered at once
+    line_a = new_home_line();
+    read_line(core_in(remote, 1), line_a);
+    evict_line(core_in(remote, 1), line_a);
+    start = model.log_message.size();
+    request = model.core_request(core_in(remote, 2), line_a, OP_GETX);
+    request.expect_no_retry = 1;
+    wait_done(request);
+    check(request.answer == OP_DATA_X, "GETX with no sharers not answered with DATA_X");
+    check(model.find(OP_SNP_INV, line_a, -1, start) < 0, "GETX with no sharers snooped");
+    model.core_write(core_in(remote, 2), line_a);
+
+    // write-back, then a read served from the written data
+    evict_line(core_in(remote, 2), line_a);
+    read_line(core_in(hc, 3), line_a);
+
+    // UPGR from the only sharer gets GRANT
+    line_a = new_home_line();
+    read_line(core_in(remote, 3), line_a);
+    request = model.core_request(core_in(remote, 3), line_a, OP_UPGR);
+    wait_done(request);
+    check(request.answer == OP_GRANT, "UPGR of a sharer not answered with GRANT");
+    model.core_write(core_in(remote, 3), line_a);
+    evict_line(core_in(remote, 3), line_a);
+
+    // replica hit, its latency, and requests for another home's line sent on unchanged
+    foreign = new_foreign_line();
+    request = model.core_request(core_in(hc, 1), foreign, OP_GETS);
+    wait_done(request);
+    check(request.forwarded, "GETS of a line with no replica was not sent on");
+    model.foreign_fill(foreign);
+    wait_quiet();
+    for (int i = 2; i < 5; i++) begin
+      request = model.core_request(core_in(hc, i), foreign, OP_GETS);
+      request.expect_no_retry = 1;
+      wait_done(request);
+      wait_cycles(8);
+      check(!request.forwarded, "replica hit was sent on");
+      check(request.first_beat_cycle - request.port_cycle <= 6,
+            $sformatf("replica hit answered after %0d cycles",
+                      request.first_beat_cycle - request.port_cycle));
+    end
+    request = model.core_request(core_in(hc, 5), foreign, OP_GETX);
+    wait_done(request);
+    check(request.forwarded, "GETX of another home's line was not sent on");
+    request = model.core_request(core_in(hc, 6), foreign, OP_UPGR);
+    wait_done(request);
+    check(request.forwarded, "UPGR of another home's line was not sent on");
+    request = model.core_request(core_in(hc, 7), foreign, OP_GETS);
+    wait_done(request);
+    check(request.forwarded, "GETS after the replica was invalidated was not sent on");
+
+    // a REP_INV that finds nothing is still acknowledged
+    model.foreign_invalidate(new_foreign_line());
+    wait_quiet();
+
+    // PUTS of a line the home does not hold
+    request = model.core_request(core_in(remote, 5), new_home_line(), OP_PUTS);
+    wait_done(request);
+    check(request.answer == OP_PUT_ACK, "PUTS of an absent line not acknowledged");
+    wait_quiet();
+    check_counters();
+  endtask
+
+  // ------------------------------------------------------------------------------------------
+  // random mixed traffic
+
+  task automatic test_random();
+    int hc;
+    int crowded_set;
+    int threshold;
+    logic [31:0] value;
+
+    bring_up();
+    hc = model.home_cluster;
+    threshold = seed % 4;
+    if (threshold != 3) set_threshold(threshold);
+    model.snoop_delay_min = 1;
+    model.snoop_delay_max = 12;
+    model.replica_ack_delay_min = 1;
+    model.replica_ack_delay_max = 20;
+    model.retry_delay_min = 4;
+    model.retry_delay_max = 40;
+    model.auto_write_percent = 60;
+    model.remote_serving = 1;
+    model.core_request_limit = 3;
+    credit_delay_min = 1;
+    credit_delay_max = 6;
+    ingress_gap_percent = 15;
+    issue_percent = 45;
+
+    crowded_set = random_range(0, SETS - 1);
+    for (int i = 0; i < 11; i++) home_pool.push_back(new_home_line(crowded_set));
+    for (int i = 0; i < 14; i++) home_pool.push_back(new_home_line((crowded_set + 1 + i / 2) % SETS));
+    for (int i = 0; i < 3; i++) foreign_pool.push_back(new_foreign_line(crowded_set));
+    for (int i = 0; i < 5; i++) foreign_pool.push_back(new_foreign_line((crowded_set + 20 + i) % SETS));
+
+    traffic_on = 1;
+    for (int phase = 0; phase < 5; phase++) begin
+      wait_cycles(700);
+      egress_block[NETWORK_RSP] = 1;
+      wait_cycles(60);
+      egress_block[NETWORK_RSP] = 0;
+      for (int i = 0; i < egress_blocked[NETWORK_RSP]; i++)
+        credit_due[NETWORK_RSP].push(cycle + 1 + i);
+      egress_blocked[NETWORK_RSP] = 0;
+    end
+    traffic_on = 0;
+    wait_quiet(8000);
+    model.remote_serving = 0;
+    read_back(home_pool);
+    for (int n = 0; n < 3; n++)
+      check(ingress_credits[n] == INGRESS_DEPTH,
+            $sformatf("network %0d holds %0d credits when idle", n, ingress_credits[n]));
+    check_counters();
+  endtask
+
+  // ------------------------------------------------------------------------------------------
+  // directed races
+
+  task automatic test_races();
+    int hc;
+    int remote;
+    int other;
+    logic [43:0] line_a;
+    logic [43:0] line_b;
+    logic [43:0] victim;
+    logic [43:0] fresh;
+    logic [43:0] set_lines [$];
+    logic [43:0] spread [$];
+    request_record first;
+    request_record second;
+    int start;
+
+    bring_up();
+    hc = model.home_cluster;
+    remote = other_cluster(hc);
+    other = other_cluster(hc, remote);
+    credit_delay_min = 1;
+    credit_delay_max = 2;
+    model.log_enable = 1;
+
+    // R1: an allocation, then a hit in another set of the same tag macro one to four cycles later
+    for (int gap = 0; gap < 5; gap++) begin
+      int set_hit = random_range(0, 63) + (gap % 2) * 64;
+      int set_miss = (set_hit + 5 + gap) % 64 + (gap % 2) * 64;
+      line_a = new_home_line(set_hit);
+      read_line(core_in(remote, 0), line_a);
+      wait_quiet();
+      line_b = new_home_line(set_miss);
+      start = model.log_message.size();
+      ingress_hold[NETWORK_REQ] = 1;
+      first = model.core_request(core_in(hc, 1), line_b, OP_GETS);
+      for (int i = 0; i < gap; i++)
+        void'(model.core_request(core_in(other, i), new_home_line(set_miss ^ 64), OP_PUTS));
+      second = model.core_request(core_in(hc, 2), line_a, OP_GETS);
+      second.expect_no_retry = 1;
+      wait_cycles(2);
+      ingress_hold[NETWORK_REQ] = 0;
+      wait_done(second);
+      wait_done(first);
+      check(model.count(OP_MEM_RD, line_a, start) == 0, "hit in the other set went to memory");
+      read_line(core_in(other, 7), line_b);
+      check(model.count(OP_MEM_RD, line_b, start) == 1, "allocated tag was lost");
+      wait_quiet();
+    end
+
+    // two allocating lookups of one set, one to three cycles apart
+    for (int gap = 0; gap < 4; gap++) begin
+      int set = random_range(0, SETS - 1);
+      line_a = new_home_line(set);
+      line_b = new_home_line(set);
+      start = model.log_message.size();
+      ingress_hold[NETWORK_REQ] = 1;
+      first = model.core_request(core_in(hc, 3), line_a, OP_GETS);
+      for (int i = 0; i < gap; i++)
+        void'(model.core_request(core_in(other, i), new_home_line(set ^ 64), OP_PUTS));
+      second = model.core_request(core_in(remote, 3), line_b, OP_GETX);
+      wait_cycles(2);
+      ingress_hold[NETWORK_REQ] = 0;
+      wait_done(first);
+      wait_done(second);
+      model.core_write(core_in(remote, 3), line_b);
+      wait_quiet();
+      read_line(core_in(other, 4), line_a);
+      read_line(core_in(other, 5), line_b);
+      check(model.count(OP_MEM_RD, line_a, start) == 1 && model.count(OP_MEM_RD, line_b, start) == 1,
+            $sformatf("one of two lines allocated %0d cycles apart was lost", gap + 1));
+    end
+
+    // R3: the read that reaches the threshold, then a write at once
+    for (int variant = 0; variant < 2; variant++) begin
+      line_a = new_home_line();
+      read_line(core_in(remote, 0), line_a);
+      read_line(core_in(remote, 1), line_a);
+      start = model.log_message.size();
+      ingress_hold[NETWORK_REQ] = 1;
+      first = model.core_request(core_in(remote, 2), line_a, OP_GETS);
+      second = model.core_request(core_in(variant ? hc : other, 0), line_a, OP_GETX);
+      wait_cycles(2);
+      ingress_hold[NETWORK_REQ] = 0;
+      wait_done(first);
+      wait_done(second);
+      wait_quiet();
+      check(model.find(OP_REP_FILL, line_a, remote * 16 + bank_id % 16, start) >= 0,
+            "threshold read sent no fill");
+      check(model.find(OP_REP_INV, line_a, remote * 16 + bank_id % 16, start) >
+            model.find(OP_REP_FILL, line_a, remote * 16 + bank_id % 16, start),
+            "the write did not invalidate the fill sent just before it");
+    end
+
+    // R4: two cores of one cluster share a line and one of them writes
+    line_a = new_home_line();
+    read_line(core_in(remote, 0), line_a);
+    read_line(core_in(remote, 1), line_a);
+    start = model.log_message.size();
+    own_line(core_in(remote, 0), line_a);
+    check(model.find(OP_SNP_INV, line_a, 200 + remote, start) >= 0, "the writer's cluster was not snooped");
+    read_line(core_in(remote, 1), line_a);
+    line_a = new_home_line();
+    read_line(core_in(hc, 0), line_a);
+    read_line(core_in(hc, 1), line_a);
+    own_line(core_in(hc, 2), line_a);
+
+    // R5: a refetch while a write waits for a slow REP_ACK
+    line_a = new_home_line();
+    set_threshold(1);
+    read_line(core_in(remote, 0), line_a);
+    read_line(core_in(remote, 1), line_a);
+    read_line(core_in(other, 0), line_a);
+    set_threshold(3);
+    model.replica_ack_delay_min = 40;
+    model.replica_ack_delay_max = 40;
+    model.remote_serving = 1;
+    start = model.log_message.size();
+    first = model.core_request(core_in(hc, 0), line_a, OP_GETX);
+    wait_cycles(15);
+    second = model.core_request(core_in(remote, 5), line_a, OP_GETS);
+    wait_done(first);
+    wait_done(second);
+    model.replica_ack_delay_min = 1;
+    model.replica_ack_delay_max = 4;
+    model.remote_serving = 0;
+    wait_quiet();
+    check(model.find(OP_REP_INV, line_a, remote * 16 + bank_id % 16, start) >= 0, "REP_INV missing");
+
+    // PUTX meeting the snoop of its own cluster, in both orders and with a late PUTX
+    for (int variant = 0; variant < 3; variant++) begin
+      line_a = new_home_line();
+      own_line(core_in(remote, 4), line_a);
+      start = model.log_message.size();
+      if (variant == 0) begin
+        first = model.evict(core_in(remote, 4), line_a);
+        second = model.core_request(core_in(other, 1), line_a, OP_GETX);
+      end else if (variant == 1) begin
+        second = model.core_request(core_in(other, 1), line_a, OP_GETX);
+        first = model.evict(core_in(remote, 4), line_a, 2);
+      end else begin
+        second = model.core_request(core_in(other, 1), line_a, OP_GETX);
+        first = model.evict(core_in(remote, 4), line_a, 40);
+      end
+      wait_done(first);
+      wait_done(second);
+      model.core_write(core_in(other, 1), line_a);
+      wait_quiet();
+      read_line(core_in(hc, 5), line_a);
+    end
+
+    // a home miss whose victim has replicas and dirty data
+    begin
+      int set = random_range(0, SETS - 1);
+      set_lines.delete();
+      set_threshold(1);
+      victim = new_home_line(set);
+      own_line(core_in(hc, 6), victim);
+      evict_line(core_in(hc, 6), victim);
+      read_line(core_in(remote, 6), victim);
+      read_line(core_in(other, 6), victim);
+      set_threshold(3);
+      for (int i = 0; i < WAYS - 1; i++) begin
+        set_lines.push_back(new_home_line(set));
+        read_line(core_in(hc, i % 8), set_lines[i]);
+      end
+      model.replica_ack_delay_min = 30;
+      model.replica_ack_delay_max = 30;
+      start = model.log_message.size();
+      fresh = new_home_line(set);
+      read_line(core_in(hc, 7), fresh);
+      model.replica_ack_delay_min = 1;
+      model.replica_ack_delay_max = 4;
+      wait_quiet();
+      begin
+        int invalidate_a = model.find(OP_REP_INV, victim, remote * 16 + bank_id % 16, start);
+        int invalidate_b = model.find(OP_REP_INV, victim, other * 16 + bank_id % 16, start);
+        int snoop = model.find(OP_SNP_INV, victim, -1, start);
+        int write = model.find(OP_MEM_WR, victim, -1, start);
+        int memory_read = model.find(OP_MEM_RD, fresh, -1, start);
+        check(invalidate_a >= 0 && invalidate_b >= 0, "victim replicas were not invalidated");
+        check(snoop > invalidate_a && snoop > invalidate_b, "victim snooped before its replicas went");
+        check(write > snoop, "dirty victim not written back after its snoops");
+        check(memory_read > write, "new line read before the victim was cleared");
+        check(model.log_message[snoop].requester == NODE_NONE, "victim snoop names a core");
+      end
+      read_line(core_in(remote, 7), victim);
+    end
+
+    // R6: home lines in every set
+    for (int set = 0; set < SETS; set++) begin
+      spread.push_back(new_home_line(set));
+      void'(model.core_request(core_in(set % 8, set / 16), spread[set], OP_GETS));
+      if (set % 16 == 15) wait_quiet();
+    end
+    for (int round = 0; round < 2; round++) begin
+      start = model.log_message.size();
+      for (int set = 0; set < SETS; set++)
+        if (model.may_request(core_in((set + 3) % 8, round + 6), spread[set]))
+          void'(model.core_request(core_in((set + 3) % 8, round + 6), spread[set], OP_GETS));
+      wait_quiet();
+      for (int set = 0; set < SETS; set++)
+        if (model.set_lines[set] <= WAYS)
+          check(model.count(OP_MEM_RD, spread[set], start) == 0,
+                $sformatf("line of set %0d left the cache", set));
+    end
+    check_counters();
+  endtask
+
+  // ------------------------------------------------------------------------------------------
+  // deadlock: rsp egress held while rsp ingress floods
+
+  task automatic test_deadlock();
+    int hc;
+    logic [43:0] owned [$];
+    logic [43:0] replicated [$];
+    logic [43:0] fresh [$];
+    int sent_before;
+    int consumed;
+
+    bring_up();
+    hc = model.home_cluster;
+    credit_delay_min = 1;
+    credit_delay_max = 2;
+    set_threshold(1);
+    for (int i = 0; i < 12; i++) begin
+      owned.push_back(new_home_line());
+      own_line(core_in(i % 8, i / 8), owned[i]);
+    end
+    for (int i = 0; i < 8; i++) begin
+      replicated.push_back(new_home_line());
+      read_line(core_in((hc + 1 + i % 7) % 8, 3), replicated[i]);
+      read_line(core_in((hc + 2 + i % 6) % 8, 4), replicated[i]);
+    end
+    set_threshold(3);
+    wait_quiet();
+
+    egress_block[NETWORK_RSP] = 1;
+    sent_before = egress_flits[NETWORK_RSP];
+    for (int i = 0; i < 20; i++) begin
+      fresh.push_back(new_home_line());
+      void'(model.core_request(core_in(i % 8, 5), fresh[i], OP_GETS));
+    end
+    foreach (owned[i]) void'(model.core_request(core_in((i + 3) % 8, 6), owned[i], OP_GETX));
+    foreach (replicated[i]) void'(model.core_request(core_in(hc, 7), replicated[i], OP_GETX));
+    wait_cycles(500);
+    check(egress_flits[NETWORK_RSP] - sent_before == ROUTER_DEPTH,
+          $sformatf("rsp egress sent %0d flits on %0d credits",
+                    egress_flits[NETWORK_RSP] - sent_before, ROUTER_DEPTH));
+    consumed = credits_returned[NETWORK_RSP];
+    check(ingress[NETWORK_RSP].size() == 0 && ingress_credits[NETWORK_RSP] == INGRESS_DEPTH,
+          $sformatf("rsp ingress stalled behind a full rsp egress: %0d flits waiting, %0d credits",
+                    ingress[NETWORK_RSP].size(), ingress_credits[NETWORK_RSP]));
+    egress_block[NETWORK_RSP] = 0;
+    for (int i = 0; i < egress_blocked[NETWORK_RSP]; i++)
+      credit_due[NETWORK_RSP].push(cycle + 1 + i);
+    egress_blocked[NETWORK_RSP] = 0;
+    wait_quiet(6000);
+    foreach (owned[i]) read_line(core_in(hc, 0), owned[i]);
+    wait_quiet();
+  endtask
+
+  // ------------------------------------------------------------------------------------------
+  // resets
+
+  task automatic egress_credit_check(int network);
+    int sent_start;
+    int hc = model.home_cluster;
+    egress_block[network] = 1;
+    sent_start = egress_flits[network];
+    for (int i = 0; i < 12; i++) begin
+      if (network == NETWORK_RSP)
+        void'(model.core_request(core_in(i % 8, 6), new_home_line(), OP_PUTS));
+      else
+        void'(model.core_request(core_in(hc, i % 8), new_foreign_line(), OP_GETS));
+    end
+    wait_cycles(150);
+    check(egress_flits[network] - sent_start == ROUTER_DEPTH,
+          $sformatf("network %0d sent %0d flits on %0d credits after reset", network,
+                    egress_flits[network] - sent_start, ROUTER_DEPTH));
+    egress_block[network] = 0;
+    for (int i = 0; i < egress_blocked[network]; i++) credit_due[network].push(cycle + 1 + i);
+    egress_blocked[network] = 0;
+    wait_quiet();
+  endtask
+
+  task automatic light_traffic(int length);
+    traffic_on = 1;
+    wait_cycles(length);
+    traffic_on = 0;
+  endtask
+
+  task automatic test_resets();
+    int hc;
+    logic [31:0] value;
+    logic [1:0] status;
+    request_record request;
+
+    link_valid_percent = 100;
+    bring_up();
+    hc = model.home_cluster;
+    model.auto_write_percent = 60;
+    model.core_request_limit = 3;
+    issue_percent = 40;
+    credit_delay_min = 1;
+    credit_delay_max = 3;
+    for (int i = 0; i < 16; i++) home_pool.push_back(new_home_line(i % 4));
+    for (int i = 0; i < 4; i++) foreign_pool.push_back(new_foreign_line(i));
+
+    // core reset in mid-traffic, the router released later than the bank
+    light_traffic(600);
+    traffic_on = 1;
+    garbage_in_reset = 1;
+    fork
+      core_reset_pulse(300, 7);
+      begin
+        repeat (3) @(posedge ring_clk);
+        ring_read(REG_CTRL, value, RING_NOT_READY);
+        ring_write(REG_CTRL, 1, RING_NOT_READY);
+        ring_expect_read(REG_RING_STATUS, 1, 1);
+        ring_expect_read(REG_ID, BANK_ID_MAGIC | bank_id);
+      end
+    join
+    garbage_in_reset = 0;
+
+    // the first flits go in the first cycle that has a credit
+    request = model.core_request(core_in(hc, 0), home_pool[0], OP_GETS);
+    model.foreign_invalidate(foreign_pool[0]);
+    void'(model.core_request(core_in(hc, 1), home_pool[1], OP_PUTS));
+    wait_live();
+    wait_done(request);
+    check(request.port_cycle == first_credit_cycle,
+          $sformatf("first flit on the port in cycle %0d, first credit in %0d", request.port_cycle,
+                    first_credit_cycle));
+    wait_quiet();
+    ring_expect_read(REG_CTRL, 3, 3);
+    ring_expect_read(REG_RING_STATUS, 0, 1);
+    egress_credit_check(NETWORK_RSP);
+
+    // again with the router released first
+    light_traffic(400);
+    traffic_on = 1;
+    core_reset_pulse(20, -3);
+    wait_live();
+    egress_credit_check(NETWORK_REQ);
+
+    // ring reset in the middle of a core register access, traffic running
+    set_threshold(2);
+    traffic_on = 1;
+    ring_command_write = 1;
+    ring_command_register = REG_CTRL;
+    ring_command_data = 1;
+    ring_command_bank = cfg_bank_id;
+    ring_answered = 0;
+    ring_command = 1;
+    repeat (3) @(posedge ring_clk);
+    model.threshold_low = 1;
+    ring_drop_all = 1;
+    ring_inject.push_back(ring_frame(RING_KIND_RESPONSE, 7'd3, 0, REG_ID, 0, 32'h1234));
+    ring_reset_pulse(5);
+    ring_waiting = 0;
+    // first ring cycle after the reset ends
+    @(posedge ring_clk);
+    ring_drop_all = 0;
+    ring_access(0, REG_ID, 0, status, value);
+    check(status == RING_OK && value == (BANK_ID_MAGIC | bank_id),
+          $sformatf("first ring access after ring reset: status %0d data %h", status, value));
+    ring_read(REG_CTRL, value);
+    check(value[1:0] == 1 || value[1:0] == 2,
+          $sformatf("CTRL %0d after a write cut by ring reset", value[1:0]));
+    model.set_threshold(value[1:0]);
+    ring_expect_read(REG_HOLD, 0, 1);
+    set_threshold(3);
+    wait_cycles(300);
+    traffic_on = 0;
+    wait_quiet(6000);
+    read_back(home_pool);
+
+    // a core register access in the first ring cycle after the core leaves reset
+    core_reset_pulse(10, 0);
+    fork
+      begin
+        repeat (1) @(posedge ring_clk);
+        ring_access(0, REG_STATUS, 0, status, value, 16);
+        check(status == RING_OK || status == RING_NOT_READY,
+              $sformatf("STATUS read right after reset answered %0d", status));
+      end
+      wait_live();
+    join
+    light_traffic(300);
+    wait_quiet(6000);
+  endtask
+
+  // ------------------------------------------------------------------------------------------
+  // ring registers
+
+  task automatic test_ring();
+    logic [31:0] value;
+    logic [1:0] status;
+    int hc;
+    logic [43:0] line_a;
+    logic [43:0] foreign;
+    request_record first;
+    request_record second;
+
+    bring_up(1);
+    hc = model.home_cluster;
+    wait_cycles(200);
+    ring_expect_read(REG_STATUS, 32'h1, 32'h7f);
+    for (int r = REG_COUNT_LOOKUPS; r <= REG_COUNT_PARITY_ERRORS; r++) ring_expect_read(8'(r), 0);
+    ring_write(REG_HOLD, 0);
+    hold_expected = 0;
+    wait_live(2000, 0);
+
+    // registers
+    ring_expect_read(REG_ID, BANK_ID_MAGIC | bank_id);
+    ring_write(REG_ID, 5, RING_ERROR);
+    ring_expect_read(REG_RING_STATUS, 0, 1);
+    ring_write(REG_RING_STATUS, 1, RING_ERROR);
+    ring_expect_read(REG_HOLD, 0, 1);
+    ring_expect_read(REG_CTRL, 3, 3);
+    set_threshold(2);
+    ring_expect_read(REG_CTRL, 2, 3);
+    ring_expect_read(REG_STATUS, 32'h3, 32'h7f);
+    ring_write(REG_STATUS, 0, RING_ERROR);
+    ring_expect_read(REG_BIST_CMD, 0);
+    ring_write(REG_BIST_CMD, 1, RING_ERROR);
+    ring_expect_read(REG_STATUS, 32'h3, 32'h7f);
+    ring_write(REG_BIST_RESULT, 0, RING_ERROR);
+    ring_read(REG_ARRAY_ADDR, value, RING_ERROR);
+    ring_write(REG_ARRAY_ADDR, 0, RING_ERROR);
+    ring_read(REG_ARRAY_DATA, value, RING_ERROR);
+    ring_write(REG_ARRAY_DATA, 0, RING_ERROR);
+    begin
+      logic [7:0] unknown [7];
+      unknown = '{8'h03, 8'h0f, 8'h14, 8'h22, 8'h37, 8'h80, 8'hff};
+      foreach (unknown[i]) begin
+        ring_read(unknown[i], value, RING_ERROR);
+        ring_write(unknown[i], 32'hffff_ffff, RING_ERROR);
+      end
+    end
+    ring_write(REG_COUNT_LOOKUPS, 0, RING_ERROR);
+    ring_expect_read(REG_CTRL, 2, 3);
+    set_threshold(3);
+
+    // frames for other slaves pass one ring cycle later, ahead of this slave's answer
+    ring_inject.push_back(ring_frame(RING_KIND_RESPONSE, 7'(bank_id), 0, REG_ID, 0, 32'h55));
+    ring_inject.push_back(ring_frame(RING_KIND_REQUEST, 7'(bank_id ^ 1), 1, REG_CTRL, 0, 32'h2));
+    ring_inject.push_back(ring_frame(RING_KIND_IDLE, 7'(bank_id), 0, 8'h0, 0, 32'h0));
+    wait_cycles(60);
+    fork
+      ring_expect_read(REG_ID, BANK_ID_MAGIC | bank_id);
+      begin
+        @(posedge ring_clk);
+        @(posedge ring_clk);
+        for (int i = 0; i < 3; i++)
+          ring_inject.push_back(ring_frame(RING_KIND_REQUEST, 7'(bank_id + 1), 0, REG_ID, 0, i));
+      end
+    join
+    fork
+      ring_expect_read(REG_STATUS, 32'h3, 32'h7f);
+      begin
+        repeat (3) @(posedge ring_clk);
+        for (int i = 0; i < 8; i++)
+          ring_inject.push_back(ring_frame(RING_KIND_RESPONSE, 7'(i), 1, REG_CTRL, 0, i));
+      end
+    join
+    wait_cycles(200);
+
+    // counters after known traffic
+    model.log_enable = 1;
+    line_a = new_home_line();
+    read_line(core_in(hc, 0), line_a);
+    read_line(core_in(other_cluster(hc), 0), line_a);
+    set_threshold(1);
+    read_line(core_in((hc + 1) % 8, 1), line_a);
+    foreign = new_foreign_line();
+    model.foreign_fill(foreign);
+    wait_quiet();
+    read_line(core_in(hc, 2), foreign);
+    ingress_hold[NETWORK_REQ] = 1;
+    first = model.core_request(core_in((hc + 2) % 8, 3), line_a, OP_GETX);
+    second = model.core_request(core_in((hc + 3) % 8, 3), line_a, OP_GETS);
+    wait_cycles(2);
+    ingress_hold[NETWORK_REQ] = 0;
+    wait_done(first);
+    wait_done(second);
+    check(second.retries > 0, "read of a line busy with a write was not retried");
+    wait_quiet();
+    set_threshold(3);
+    ring_expect_read(REG_COUNT_MISSES, model.count_memory_read);
+    ring_expect_read(REG_COUNT_REPLICA_FILLS, model.count_fill);
+    ring_expect_read(REG_COUNT_REPLICA_HITS, model.count_replica_hit);
+    ring_expect_read(REG_COUNT_RETRIES, model.count_retry);
+    ring_expect_read(REG_COUNT_PARITY_ERRORS, 0);
+    ring_read(REG_COUNT_READ_HITS, value);
+    check(value == model.count_home_hit || value == model.count_home_hit + model.count_replica_hit,
+          $sformatf("read hit counter %0d, %0d home hits and %0d replica hits", value,
+                    model.count_home_hit, model.count_replica_hit));
+    ring_read(REG_COUNT_LOOKUPS, value);
+    check(value >= 7 && value <= 40, $sformatf("lookup counter %0d after 7 requests", value));
+
+    // core domain in reset: NOT_READY at once, ring registers still answer
+    fork
+      core_reset_pulse(400, 0);
+      begin
+        repeat (3) @(posedge ring_clk);
+        ring_expect_read(REG_RING_STATUS, 1, 1);
+        ring_read(REG_STATUS, value, RING_NOT_READY);
+        ring_write(REG_CTRL, 1, RING_NOT_READY);
+        ring_read(REG_COUNT_LOOKUPS, value, RING_NOT_READY);
+        ring_expect_read(REG_ID, BANK_ID_MAGIC | bank_id);
+        ring_write(REG_HOLD, 1);
+        ring_expect_read(REG_HOLD, 1, 1);
+        hold_expected = 1;
+      end
+    join
+    wait_cycles(300);
+    ring_expect_read(REG_STATUS, 32'h1, 32'h7f);
+    ring_expect_read(REG_CTRL, 3, 3);
+    for (int r = REG_COUNT_LOOKUPS; r <= REG_COUNT_PARITY_ERRORS; r++) ring_expect_read(8'(r), 0);
+    ring_write(REG_HOLD, 0);
+    hold_expected = 0;
+    wait_live(2000, 0);
+    ring_expect_read(REG_STATUS, 32'h3, 32'h7f);
+
+    // setting HOLD after the bank is live changes nothing
+    ring_write(REG_HOLD, 1);
+    read_line(core_in(hc, 4), new_home_line());
+    ring_write(REG_HOLD, 0);
+    wait_quiet();
+  endtask
+
+  // ------------------------------------------------------------------------------------------
+  // BIST and array access
+
+  task automatic array_write(int macro, int row, int word, logic [31:0] data);
+    ring_write(REG_ARRAY_ADDR, {17'b0, 3'(word), 8'(row), 4'(macro)});
+    ring_write(REG_ARRAY_DATA, data);
+  endtask
+
+  task automatic array_check(int macro, int row, int word, logic [31:0] expected);
+    logic [31:0] value;
+    ring_write(REG_ARRAY_ADDR, {17'b0, 3'(word), 8'(row), 4'(macro)});
+    ring_read(REG_ARRAY_DATA, value);
+    if (value !== expected)
+      fail($sformatf("macro %0d row %0d word %0d reads %h, expected %h", macro, row, word, value,
+                     expected));
+  endtask
+
+  task automatic test_bist();
+    logic [31:0] value;
+    int waited;
+    int hc;
+    logic [43:0] bad_line;
+    logic [30:0] bad_tag;
+    int bad_set;
+    request_record request;
+
+    // HOLD set while the core is in reset, BIST much later
+    bring_up(1);
+    hc = model.home_cluster;
+    wait_cycles(1500);
+    ring_expect_read(REG_STATUS, 32'h1, 32'h7f);
+    ring_write(REG_BIST_CMD, 1);
+    ring_read(REG_STATUS, value);
+    check(value[2] || value[3], $sformatf("STATUS %h just after BIST started", value));
+    ring_write(REG_BIST_CMD, 1, RING_ERROR);
+    waited = 0;
+    do begin
+      repeat (40) @(posedge ring_clk);
+      ring_read(REG_STATUS, value);
+      waited++;
+    end while (!value[3] && waited < 40);
+    check(value[3] && !value[4] && !value[2], $sformatf("STATUS %h after BIST", value));
+    ring_expect_read(REG_BIST_RESULT, 32'h1, 32'h3);
+
+    // array access to every macro kind while the bank is not live
+    for (int macro = 0; macro < 14; macro++) begin
+      int rows = macro < 8 ? 256 : macro < 10 ? 64 : 128;
+      int words = macro < 10 ? 8 : 2;
+      int row = (macro * 37 + 11) % rows;
+      int word = (macro * 3 + 1) % words;
+      int other_word = (word + 1) % words;
+      logic [31:0] pattern = 32'h1234_5678 ^ (macro * 32'h0101_0101);
+      if (macro < 10) array_check(macro, row, word, 0);
+      array_write(macro, row, word, pattern);
+      ring_expect_read(REG_ARRAY_DATA, pattern);
+      if (macro < 10) array_check(macro, row, other_word, 0);
+      array_check(macro, row, word, pattern);
+      if (macro < 10) array_check(macro, (row + 1) % rows, word, 0);
+      array_write(macro, row, word, 0);
+    end
+
+    // a tag with bad parity in a valid way
+    bad_set = 21;
+    bad_line = new_home_line(bad_set);
+    bad_tag = bad_line[43:13];
+    array_write(8 + bad_set / 64, bad_set % 64, 0, {~(^bad_tag), bad_tag});
+    begin
+      logic [31:0] entry = 0;
+      entry[DIR_STATE_LSB +: 3] = ST_SHARED;
+      entry[DIR_PARITY_BIT] = ^entry[30:0];
+      array_write(10, bad_set, 0, entry);
+    end
+
+    // clear HOLD: credits come back and traffic starts
+    ring_write(REG_HOLD, 0);
+    hold_expected = 0;
+    wait_live(2000, 0);
+    for (int i = 0; i < 16; i++) begin
+      logic [43:0] addr = new_home_line((bad_set + 1 + i) % SETS);
+      read_line(core_in(i % 8, 0), addr);
+      own_line(core_in((i + 1) % 8, 1), addr);
+    end
+    wait_quiet();
+
+    // BIST and array access refused once traffic ran
+    ring_write(REG_BIST_CMD, 1, RING_ERROR);
+    ring_write(REG_ARRAY_ADDR, 0, RING_ERROR);
+    ring_read(REG_ARRAY_DATA, value, RING_ERROR);
+    ring_expect_read(REG_STATUS, 32'h3, 32'h37);
+
+    // lookup of the bad tag; what the bank answers is left open, only the error bit is checked
+    request = model.core_request(core_in(hc, 3), bad_line, OP_GETS);
+    request.skip_data_check = 1;
+    wait_done(request);
+    wait_cycles(20);
+    ring_read(REG_STATUS, value);
+    check(value[5], $sformatf("STATUS %h: bad tag parity not seen", value));
+    ring_read(REG_COUNT_PARITY_ERRORS, value);
+    check(value >= 1, "parity error counter did not count");
+  endtask
+
+  // ------------------------------------------------------------------------------------------
+  // run control
+
+  initial begin
+    real period;
+    finished = 0;
+    bench_errors = 0;
+    cycle = 0;
+    ring_cycle = 0;
+    rst_n = 0;
+    router_rst_n = 0;
+    ring_rst_n = 0;
+    test_mode = 0;
+    scan_en = 0;
+    scan_in = '0;
+    in_valid = '0;
+    out_credit = '0;
+    for (int n = 0; n < 3; n++) begin
+      ingress[n] = new;
+      credit_due[n] = new;
+      credit_pulses[n] = new;
+      in_flit[n] = '0;
+      next_in_flit[n] = '0;
+      ingress_hold[n] = 0;
+      egress_block[n] = 0;
+      egress_flits[n] = 0;
+      credits_total[n] = 0;
+    end
+    next_in_valid = '0;
+    next_out_credit = '0;
+    link_west_in_valid = 0;
+    link_east_in_valid = 0;
+    link_west_in_flit = '0;
+    link_east_in_flit = '0;
+    next_link_west_valid = 0;
+    next_link_east_valid = 0;
+    next_link_west_flit = '0;
+    next_link_east_flit = '0;
+    for (int k = 0; k < 4; k++) begin
+      link_east_history[k] = '0;
+      link_west_history[k] = '0;
+      link_match[k] = 1;
+    end
+    link_known_cycles = 0;
+    link_valid_percent = 70;
+    ring_in_valid = 0;
+    ring_in_data = '0;
+    next_ring_valid = 0;
+    next_ring_data = '0;
+    ring_command = 0;
+    ring_waiting = 0;
+    ring_answered = 0;
+    ring_reset_edges = 0;
+    ring_accept_from = -1;
+    ring_drop_all = 0;
+    core_reset_edges = 0;
+    core_release_cycle = -1;
+    bank_live = 0;
+    hold_expected = 0;
+    garbage_in_reset = 0;
+    traffic_on = 0;
+    issue_percent = 30;
+    ingress_gap_percent = 0;
+    credit_delay_min = 1;
+    credit_delay_max = 2;
+    salt_counter = 0;
+    first_credit_cycle = -1;
+
+    $timeformat(-9, 3, " ns", 0);
+    if (!$value$plusargs("period_ns=%f", period)) period = 1.176;
+    clock_period = period;
+    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    trace = $test$plusargs("trace");
+    bank_id = 37;
+    if (test_name == "random") bank_id = (seed % 3 == 2) ? 90 : (seed % 3 == 0) ? 12 : 37;
+    cfg_bank_id = 7'(bank_id);
+    random_seed(seed * 7919 + test_name.len());
+    model = new(bank_id);
+    clear_router();
+
+    case (test_name)
+      "workload": test_workload();
+      "latency": test_latency();
+      "random": test_random();
+      "races": test_races();
+      "deadlock": test_deadlock();
+      "resets": test_resets();
+      "ring": test_ring();
+      "bist": test_bist();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    finish_run();
+  end
+
+  // watchdog
+  initial begin
+    #30000.0;
+    fail($sformatf("watchdog: test %s still running after 30 us", test_name));
+    finish_run();
+  end
+
+  task automatic finish_run();
+    wait_cycles(2);
+    $display("FIGURE cycles %0d", cycle);
+    finished = 1;
+    if (bench_errors == 0 && model.error_count == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL: %0d bench errors, %0d model errors", bench_errors, model.error_count);
+    $finish(0);
+  endtask
+
+endmodule
