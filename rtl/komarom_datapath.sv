@@ -188,7 +188,10 @@ module komarom_datapath
     write_row[RSP] = {stage_set_q, stage_half_q[RSP]};
   end
 
-  // the second beat of a started read owns its way; then rsp, req and snp in that order
+  // The second beat of a started read owns its way, then rsp writes; req and snp take turns,
+  // because write-backs and replica fills of fresh lines all land in way 0.
+  logic prefer_snp_write_q;
+
   always_comb begin
     for (int way = 0; way < WAYS; way++) begin
       e1_reading[way] = e1_valid_q && e1_q.read && (e1_q.way == 3'(way));
@@ -199,12 +202,32 @@ module komarom_datapath
       write_grant[RSP] = 1'b1;
       write_claimed[write_way[RSP]] = 1'b1;
     end
-    if (write_ready[REQ] && !write_claimed[write_way[REQ]]) begin
-      write_grant[REQ] = 1'b1;
-      write_claimed[write_way[REQ]] = 1'b1;
+    if (prefer_snp_write_q) begin
+      if (write_ready[SNP] && !write_claimed[write_way[SNP]]) begin
+        write_grant[SNP] = 1'b1;
+        write_claimed[write_way[SNP]] = 1'b1;
+      end
+      if (write_ready[REQ] && !write_claimed[write_way[REQ]]) begin
+        write_grant[REQ] = 1'b1;
+      end
+    end else begin
+      if (write_ready[REQ] && !write_claimed[write_way[REQ]]) begin
+        write_grant[REQ] = 1'b1;
+        write_claimed[write_way[REQ]] = 1'b1;
+      end
+      if (write_ready[SNP] && !write_claimed[write_way[SNP]]) begin
+        write_grant[SNP] = 1'b1;
+      end
     end
-    if (write_ready[SNP] && !write_claimed[write_way[SNP]]) begin
-      write_grant[SNP] = 1'b1;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      prefer_snp_write_q <= 1'b0;
+    end else if (write_grant[REQ] && !write_grant[SNP]) begin
+      prefer_snp_write_q <= 1'b1;
+    end else if (write_grant[SNP] && !write_grant[REQ]) begin
+      prefer_snp_write_q <= 1'b0;
     end
   end
 

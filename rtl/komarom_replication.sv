@@ -2,9 +2,8 @@
 //
 // At the home it keeps the reuse counts and the replica bit of the way that P2 rewrites, and
 // decides on a read hit whether a replica fill goes to the reader's local bank. At a bank that
-// holds replicas it picks the way for an incoming fill in P1: the free way of lowest index,
-// else the replica of highest LRU rank, never a way that a transaction or a queued read or
-// write still needs.
+// holds replicas it picks the way for an incoming fill in P1: a free way, else the replica of
+// highest LRU rank, never a way that a transaction or a queued read or write still needs.
 module komarom_replication
   import komarom_pkg::*;
   import komarom_core_pkg::*;
@@ -30,13 +29,30 @@ module komarom_replication
   output logic                 fill
 );
 
+  // Fills take the free way of highest index while home misses take the lowest, so that
+  // write-backs and fills of fresh lines land in different macros and are written in parallel.
+  logic [WAYS-1:0]      free_reversed;
+  logic [WAYS-1:0]      candidate_reversed;
+  logic [WAYS-1:0][2:0] rank_reversed;
+  logic [2:0]           way_reversed;
+
+  always_comb begin
+    for (int way = 0; way < WAYS; way++) begin
+      free_reversed[way] = way_invalid[WAYS - 1 - way] && !way_held[WAYS - 1 - way];
+      candidate_reversed[way] = way_replica[WAYS - 1 - way] && !way_held[WAYS - 1 - way];
+      rank_reversed[way] = way_rank[WAYS - 1 - way];
+    end
+  end
+
   komarom_victim_select u_fill_way (
-    .free      (way_invalid & ~way_held),
-    .candidate (way_replica & ~way_held),
-    .rank      (way_rank),
+    .free      (free_reversed),
+    .candidate (candidate_reversed),
+    .rank      (rank_reversed),
     .found     (fill_way_found),
-    .way       (fill_way)
+    .way       (way_reversed)
   );
+
+  assign fill_way = 3'(WAYS - 1) - way_reversed;
 
   logic       read_share;
   logic       fresh_share;
