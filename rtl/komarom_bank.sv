@@ -348,7 +348,9 @@ module komarom_bank
   logic [TAG_WIDTH-1:0] allocate_victim_tag;
   logic                 release_entry;
   logic                 writeback;
-  logic                 memory_write_done;
+  logic                 memory_write_issued;
+  logic                 memory_write_sent;
+  logic [3:0]           memory_write_entry;
   logic [3:0]           commit_entry;
   logic                 job_valid;
   job_t                 job;
@@ -411,7 +413,7 @@ module komarom_bank
     .allocate_victim_tag   (allocate_victim_tag),
     .release_entry         (release_entry),
     .writeback             (writeback),
-    .memory_write_done     (memory_write_done),
+    .memory_write_issued   (memory_write_issued),
     .commit_entry          (commit_entry),
     .job_valid             (job_valid),
     .job                   (job),
@@ -479,8 +481,10 @@ module komarom_bank
     .allocate_victim_tag (allocate_victim_tag),
     .release_entry       (release_entry),
     .writeback           (writeback),
-    .memory_write_done   (memory_write_done),
+    .memory_write_issued (memory_write_issued),
     .commit_entry        (commit_entry),
+    .memory_write_sent   (memory_write_sent),
+    .memory_write_entry  (memory_write_entry),
     .operation_valid     (operation_valid),
     .operation           (operation),
     .operation_taken     (operation_taken),
@@ -539,6 +543,8 @@ module komarom_bank
     .primary_flit       (primary_flit),
     .rsp_budget         (budget[1]),
     .rsp_reserve        (rsp_reserve),
+    .memory_write_sent  (memory_write_sent),
+    .memory_write_entry (memory_write_entry),
     .test_select        (test_select),
     .data_test_ce       (data_test_ce),
     .data_test_we       (data_test_we),

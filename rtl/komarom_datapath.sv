@@ -53,6 +53,8 @@ module komarom_datapath
   output logic [2:0][FLIT_WIDTH-1:0]  primary_flit,
   input  logic [3:0]                  rsp_budget,
   output logic [2:0]                  rsp_reserve,
+  output logic                        memory_write_sent,
+  output logic [3:0]                  memory_write_entry,
 
   // BIST access to the macros
   input  logic                        test_select,
@@ -569,6 +571,10 @@ module komarom_datapath
 
   // ------------------------------------------------------------------
   // flits to egress
+
+  // a read job sends on req only a write-back to memory
+  assign memory_write_sent = e1_valid_q && e1_q.read && e1_q.req_valid;
+  assign memory_write_entry = e1_q.req_txn[3:0];
 
   always_comb begin
     logic [2:0][5:0] opcode;

@@ -46,7 +46,7 @@ module komarom_pipeline
   output logic [TAG_WIDTH-1:0]             allocate_victim_tag,
   output logic                             release_entry,
   output logic                             writeback,
-  output logic                             memory_write_done,
+  output logic                             memory_write_issued,
   output logic [3:0]                       commit_entry,
 
   // data path
@@ -209,19 +209,20 @@ module komarom_pipeline
   logic [255:0]      tag_write_row;
   logic [1:0]        tag_read;
   logic [1:0]        tag_write;
-  logic [5:0]        tag_address;
+  logic [1:0][5:0]   tag_address;
 
   assign tag_read[0] = issue && issued_tags && !issued.set[6];
   assign tag_read[1] = issue && issued_tags && issued.set[6];
   assign tag_write[0] = tag_write_now && !p2_q.set[6];
   assign tag_write[1] = tag_write_now && p2_q.set[6];
-  assign tag_address = tag_write_now ? p2_q.set[5:0] : issued.set[5:0];
+  assign tag_address[0] = tag_write[0] ? p2_q.set[5:0] : issued.set[5:0];
+  assign tag_address[1] = tag_write[1] ? p2_q.set[5:0] : issued.set[5:0];
 
   komarom_tag_ram u_tag0 (
     .clk         (clk),
     .ce          (tag_read[0] || tag_write[0]),
     .we          (tag_write[0]),
-    .addr        (tag_address),
+    .addr        (tag_address[0]),
     .wdata       (tag_write_row),
     .rdata       (tag_read_data[0]),
     .test_select (test_select),
@@ -235,7 +236,7 @@ module komarom_pipeline
     .clk         (clk),
     .ce          (tag_read[1] || tag_write[1]),
     .we          (tag_write[1]),
-    .addr        (tag_address),
+    .addr        (tag_address[1]),
     .wdata       (tag_write_row),
     .rdata       (tag_read_data[1]),
     .test_select (test_select),
@@ -918,7 +919,7 @@ module komarom_pipeline
   assign allocate_victim_tag = p2_tag_row_q[32 * p2_action_q.way +: TAG_WIDTH];
   assign release_entry = commit && p2_action_q.entry_free;
   assign writeback = commit && p2_action_q.entry_writeback;
-  assign memory_write_done = commit && p2_action_q.memory_write;
+  assign memory_write_issued = commit && p2_action_q.memory_write;
   assign commit_entry = p2_action_q.entry;
 
   // write-data context of the message's beats

@@ -36,8 +36,10 @@ module komarom_transaction_table
   input  logic [TAG_WIDTH-1:0]        allocate_victim_tag,
   input  logic                        release_entry,
   input  logic                        writeback,
-  input  logic                        memory_write_done,
+  input  logic                        memory_write_issued,
   input  logic [3:0]                  commit_entry,
+  input  logic                        memory_write_sent,
+  input  logic [3:0]                  memory_write_entry,
 
   // table lookups for P0
   output logic                        operation_valid,
@@ -91,6 +93,7 @@ module komarom_transaction_table
     logic                 writeback_announced;
     logic                 writeback_received;
     logic                 data_seen;
+    logic                 memory_write_issued;
     logic                 memory_write_done;
     logic                 memory_read_sent;
     logic [1:0]           memory_beats;
@@ -153,7 +156,7 @@ module komarom_transaction_table
       cleared[index] = replicas_done[index] && snoops_done[index] && (!item.writeback_announced || item.writeback_received);
       write_back_needed[index] = item.dirty || item.data_seen || item.writeback_received;
       final_ready[index] = item.valid && (is_miss ? (item.memory_beats == 2'b11) : (item.kind != ENTRY_FORWARD) && cleared[index]);
-      memory_write_ready[index] = item.valid && is_miss && cleared[index] && write_back_needed[index] && !item.memory_write_done;
+      memory_write_ready[index] = item.valid && is_miss && cleared[index] && write_back_needed[index] && !item.memory_write_issued;
       memory_read_ready[index] = item.valid && is_miss && cleared[index] && (!write_back_needed[index] || item.memory_write_done) && !item.memory_read_sent;
       forward_ready[index] = item.valid && (item.kind == ENTRY_FORWARD);
       snp_wanted[index] = item.valid && ((item.replica_todo != '0) || (replicas_done[index] && (item.snoop_todo != '0)));
@@ -449,9 +452,13 @@ module komarom_transaction_table
         if (writeback && (commit_entry == 4'(index))) begin
           item.writeback_received = 1'b1;
         end
-        if (memory_write_done && (commit_entry == 4'(index))) begin
-          item.memory_write_done = 1'b1;
+        if (memory_write_issued && (commit_entry == 4'(index))) begin
+          item.memory_write_issued = 1'b1;
           item.operation_busy = 1'b0;
+        end
+        // the memory read follows the write-back's head out on req
+        if (memory_write_sent && (memory_write_entry == 4'(index))) begin
+          item.memory_write_done = 1'b1;
         end
         if (release_entry && (commit_entry == 4'(index))) begin
           item.valid = 1'b0;
