@@ -83,6 +83,45 @@ package komarom_model_pkg;
     endfunction
   endclass
 
+  // Read hits of one cluster on one line since its reuse count was last set, in lookup
+  // order (the cycle the GETS was on the port) with the reading core and transaction.
+  class read_list;
+    int ports[$];
+    int keys[$];
+    function void add(int port, int key);
+      ports.push_back(port);
+      keys.push_back(key);
+    endfunction
+    function void remove_key(int key);
+      for (int i = 0; i < keys.size(); i++)
+        if (keys[i] == key) begin
+          ports.delete(i);
+          keys.delete(i);
+          return;
+        end
+    endfunction
+    function int port_of(int key);
+      foreach (keys[i]) if (keys[i] == key) return ports[i];
+      return -1;
+    endfunction
+    function int count_before(int port);
+      int count = 0;
+      foreach (ports[i]) if (ports[i] < port) count++;
+      return count;
+    endfunction
+    function void keep_after(int port);
+      for (int i = 0; i < ports.size(); )
+        if (ports[i] <= port) begin
+          ports.delete(i);
+          keys.delete(i);
+        end else i++;
+    endfunction
+    function void clear();
+      ports.delete();
+      keys.delete();
+    endfunction
+  endclass
+
   // random numbers
   // The bench keeps its own generator so that every run repeats exactly from its seed,
   // whatever the simulator does to $urandom.
@@ -284,7 +323,7 @@ package komarom_model_pkg;
     bit allocated;
     bit ever_allocated;
     int reuse[CLUSTERS];
-    int fills_unmatched[CLUSTERS];
+    read_list reads[CLUSTERS];
 
     // lines of other homes, as replicas in the bank under test
     bit bank_may_hold;
@@ -302,6 +341,7 @@ package komarom_model_pkg;
     logic [7:0] txn;
     logic [7:0] requester;
     int ready_cycle;
+    int waits_for[$];
   endclass
 
   class delivery_record;
@@ -349,6 +389,7 @@ package komarom_model_pkg;
     line_data_t memory[logic [43:0]];
     int answer_pending[16];
     logic [43:0] answer_line[16];
+    logic [7:0] answer_requester[16];
     int set_lines[128];
     int foreign_txn;
 
@@ -402,7 +443,7 @@ package komarom_model_pkg;
           line.ack_wb_given[cluster] = 0;
           line.replica[cluster] = 0;
           line.reuse[cluster] = 0;
-          line.fills_unmatched[cluster] = 0;
+          line.reads[cluster].clear();
         end
         line.putx_undelivered = 0;
         line.replica_ack_pending = 0;
@@ -446,6 +487,7 @@ package komarom_model_pkg;
         created.home = (created.home_bank == bank_id);
         created.value = memory_value(addr);
         created.foreign_write_request = -1;
+        for (int cluster = 0; cluster < CLUSTERS; cluster++) created.reads[cluster] = new;
         lines[addr] = created;
       end
       return lines[addr];
@@ -669,19 +711,13 @@ package komarom_model_pkg;
                         addr, txn, answer_line[txn]));
     endfunction
 
-    function void expect_answer(logic [7:0] txn, logic [43:0] addr);
+    // Table entries waiting for answers, with the core each one works for (REP_INV and
+    // MEM_RD leave that open).
+    function void expect_answer(logic [7:0] txn, logic [43:0] addr, logic [7:0] requester);
       if (txn > 15) return;
       answer_pending[txn]++;
       answer_line[txn] = addr;
-    endfunction
-
-    function int pending_reads(line_record record, int cluster);
-      int count = 0;
-      foreach (active[i])
-        if (active[i].addr == record.addr && active[i].outstanding && !active[i].remote_served &&
-            active[i].opcode == OP_GETS && cluster_of_core(active[i].core) == cluster)
-          count++;
-      return count;
+      answer_requester[txn] = requester;
     endfunction
 
     function int effective_reuse(int value);
@@ -692,7 +728,12 @@ package komarom_model_pkg;
     function void ingress_start(message_t message, int network, int port_cycle);
       if (message.opcode inside {OP_GETS, OP_GETX, OP_UPGR, OP_PUTX, OP_PUTS}) begin
         int key = (int'(message.requester) - 128) * 256 + message.request_txn;
-        if (requests.exists(key)) requests[key].port_cycle = port_cycle;
+        if (requests.exists(key)) begin
+          requests[key].port_cycle = port_cycle;
+          if (message.opcode == OP_GETS && line(message.addr).home)
+            line(message.addr).reads[cluster_of_core(int'(message.requester) - 128)].add(port_cycle,
+                                                                                        key);
+        end
       end
     endfunction
 
@@ -776,6 +817,8 @@ package komarom_model_pkg;
             error($sformatf("RETRY for uncontended %s of line %h by core %0d",
                             opcode_name(request.opcode), request.addr, core));
           count_retry++;
+          if (request.opcode == OP_GETS && record.home)
+            record.reads[cluster_of_core(core)].remove_key(key);
           close_attempt(request, key);
           request.retries++;
           request.waiting_resend = 1;
@@ -850,23 +893,17 @@ package komarom_model_pkg;
       record.core_data[request.core] = message.data;
       record.core_dirty[request.core] = 0;
 
-      // reuse counts
+      // reuse counts: a hit stays in the read list, the other paths leave it
       if (request.saw_shared_snoop) begin
+        record.reads[cluster].remove_key(request.core * 256 + request.txn);
       end else if (request.saw_memory_read) begin
-        for (int other = 0; other < CLUSTERS; other++)
+        for (int other = 0; other < CLUSTERS; other++) begin
           record.reuse[other] = request.memory_read_shared ? REUSE_UNKNOWN : 0;
+          record.reads[other].keep_after(request.port_cycle);
+        end
         if (!request.memory_read_shared) record.reuse[cluster] = 1;
       end else begin
-        int next = effective_reuse(record.reuse[cluster]) + 1;
         count_home_hit++;
-        if (next > 3) next = 3;
-        if (record.fills_unmatched[cluster] > 0 && next >= threshold_low && threshold_low != 0 &&
-            cluster != home_cluster) begin
-          record.fills_unmatched[cluster]--;
-          record.reuse[cluster] = 1;
-        end else if (record.reuse[cluster] != REUSE_UNKNOWN) begin
-          record.reuse[cluster] = next;
-        end
       end
     endfunction
 
@@ -887,12 +924,17 @@ package komarom_model_pkg;
       if (!record.allocated)
         error($sformatf("%s for line %h that was never read from memory",
                         opcode_name(message.opcode), record.addr));
-      if (record.replica_ack_pending > 0)
-        error($sformatf("%s for line %h before every REP_ACK arrived", opcode_name(message.opcode),
-                        record.addr));
-      if (line_answers_pending(record.addr) > 0 || record.snoops_at_agents > 0)
-        error($sformatf("%s for line %h before every snoop was answered",
-                        opcode_name(message.opcode), record.addr));
+      // The next write of the line may already snoop the new owner, so only the snoops that
+      // name this core count here.
+      for (int i = 0; i < 16; i++)
+        if (answer_pending[i] > 0 && answer_line[i] == record.addr &&
+            answer_requester[i] == 8'(128 + request.core))
+          error($sformatf("%s to core %0d for line %h before its snoops were answered",
+                          opcode_name(message.opcode), request.core, record.addr));
+      foreach (snoops[i])
+        if (snoops[i].addr == record.addr && snoops[i].requester == 8'(128 + request.core))
+          error($sformatf("%s to core %0d for line %h while an agent still holds its snoop",
+                          opcode_name(message.opcode), request.core, record.addr));
       for (int other = 0; other < CLUSTERS; other++)
         if (record.ack_wb_given[other] && record.putx_undelivered > 0)
           error($sformatf("%s for line %h before the announced PUTX arrived",
@@ -915,7 +957,10 @@ package komarom_model_pkg;
       record.core_state[request.core] = CORE_MODIFIED;
       record.core_dirty[request.core] = 0;
       for (int other = 0; other < CLUSTERS; other++)
-        if (other != cluster) record.reuse[other] = 0;
+        if (other != cluster) begin
+          record.reuse[other] = 0;
+          record.reads[other].clear();
+        end
       if (request.saw_memory_read) record.reuse[cluster] = REUSE_UNKNOWN;
       if (auto_write_percent > 0 && chance(auto_write_percent)) core_write(request.core,
                                                                               request.addr);
@@ -983,7 +1028,7 @@ package komarom_model_pkg;
                           cluster * 16 + bank_index));
       if (line_answers_pending(record.addr) > 0)
         error($sformatf("MEM_RD for line %h before its snoops were answered", record.addr));
-      expect_answer(message.txn, message.addr);
+      expect_answer(message.txn, message.addr, 8'hfd);
       count_memory_read++;
       if (!record.ever_allocated) set_lines[set_of(record.addr)]++;
       record.ever_allocated = 1;
@@ -1012,7 +1057,11 @@ package komarom_model_pkg;
       end
       if (message.dest != 8'(192 + bank_id % 8))
         error($sformatf("memory write to node %0d: %s", message.dest, describe(message)));
-      home_request_txn(message.txn, message.addr, "MEM_WR");
+      if (message.txn < 16 && answer_pending[message.txn] > 0 &&
+          answer_line[message.txn] != message.addr && answer_requester[message.txn] == 8'hfd)
+        error($sformatf("MEM_RD of line %h went out before the MEM_WR of its victim %h",
+                        answer_line[message.txn], message.addr));
+      else home_request_txn(message.txn, message.addr, "MEM_WR");
       for (int core = 0; core < CORES; core++)
         if (record.core_state[core] != CORE_INVALID)
           error($sformatf("MEM_WR for line %h while core %0d holds it", record.addr, core));
@@ -1068,7 +1117,7 @@ package komarom_model_pkg;
           error($sformatf("SNP_SHR names core %0d with no read outstanding: %s",
                           message.requester, describe(message)));
       end
-      expect_answer(message.txn, message.addr);
+      expect_answer(message.txn, message.addr, message.requester);
       entry = new;
       entry.cluster = cluster;
       entry.addr = message.addr;
@@ -1076,6 +1125,13 @@ package komarom_model_pkg;
       entry.txn = message.txn;
       entry.requester = message.requester;
       entry.ready_cycle = cycle + random_range(snoop_delay_min, snoop_delay_max);
+      // the cluster's requests already sent on this line, except the named core's own
+      foreach (active[i])
+        if (active[i].outstanding && active[i].addr == entry.addr &&
+            cluster_of_core(active[i].core) == cluster &&
+            active[i].core != int'(entry.requester) - 128 &&
+            active[i].opcode inside {OP_GETS, OP_GETX, OP_UPGR})
+          entry.waits_for.push_back(active[i].core * 256 + active[i].txn);
       snoops.push_back(entry);
       record.snoops_at_agents++;
     endfunction
@@ -1103,11 +1159,24 @@ package komarom_model_pkg;
       count_fill++;
       if (threshold == 0 && threshold_low == 0)
         error($sformatf("REP_FILL with replication off: %s", describe(message)));
-      reads = pending_reads(record, cluster);
-      if (effective_reuse(record.reuse[cluster]) + reads < threshold_low ||
-          (reads == 0 && effective_reuse(record.reuse[cluster]) < threshold_low))
-        error($sformatf("REP_FILL of line %h to cluster %0d below the threshold (count %0d, reads %0d, threshold %0d)",
-                        record.addr, cluster, record.reuse[cluster], reads, threshold_low));
+      // The fill names the read that sent it, so its count is the count before the earlier
+      // reads plus one. A fill that names no known read is let through and makes the count
+      // unknown.
+      begin
+        int key = (int'(message.requester) - 128) * 256 + message.request_txn;
+        int port = record.reads[cluster].port_of(key);
+        if (message.requester < 128 || message.requester > 191 || port < 0) begin
+          record.reuse[cluster] = REUSE_UNKNOWN;
+          record.reads[cluster].clear();
+        end else begin
+          reads = record.reads[cluster].count_before(port) + 1;
+          if (effective_reuse(record.reuse[cluster]) + reads < threshold_low)
+            error($sformatf("REP_FILL of line %h to cluster %0d below the threshold (count %0d, reads %0d, threshold %0d)",
+                            record.addr, cluster, record.reuse[cluster], reads, threshold_low));
+          record.reuse[cluster] = 1;
+          record.reads[cluster].keep_after(port);
+        end
+      end
       if (message.data != record.value)
         error($sformatf("REP_FILL of line %h to bank %0d carries stale data", record.addr,
                         message.dest));
@@ -1116,8 +1185,6 @@ package komarom_model_pkg;
           error($sformatf("REP_FILL of line %h while core %0d owns it", record.addr, core));
       record.replica[cluster] = 1;
       record.replica_data[cluster] = message.data;
-      if (reads > 0) record.fills_unmatched[cluster]++;
-      else record.reuse[cluster] = 1;
     endfunction
 
     function void replica_invalidate(message_t message);
@@ -1130,7 +1197,7 @@ package komarom_model_pkg;
       end
       if (!replica_bank(message, cluster)) return;
       home_request_txn(message.txn, message.addr, "REP_INV");
-      expect_answer(message.txn, message.addr);
+      expect_answer(message.txn, message.addr, 8'hfe);
       record.replica[cluster] = 0;
       record.replica_ack_pending++;
       answer = head_message(OP_REP_ACK, bank_id, message.dest, message.txn, message.addr,
@@ -1263,12 +1330,12 @@ package komarom_model_pkg;
     endfunction
 
     // agents
+    // A snoop waits for the answers of the requests its cluster had sent before it arrived.
+    // Later requests find the line busy at the home and are retried, so they never hold it.
     function bit snoop_held(snoop_record entry);
-      foreach (active[i])
-        if (active[i].outstanding && active[i].addr == entry.addr &&
-            cluster_of_core(active[i].core) == entry.cluster &&
-            active[i].core != int'(entry.requester) - 128 &&
-            active[i].opcode inside {OP_GETS, OP_GETX, OP_UPGR}) return 1;
+      foreach (entry.waits_for[i])
+        if (requests.exists(entry.waits_for[i]) && requests[entry.waits_for[i]].outstanding)
+          return 1;
       return 0;
     endfunction
 

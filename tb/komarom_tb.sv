@@ -560,6 +560,10 @@ module komarom_tb;
             ring_answer_status = ring_out_data[RING_STATUS_LSB +: 2];
             ring_answer_data = ring_out_data[RING_DATA_LSB +: 32];
             ring_answer_latency = ring_cycle - 1 - ring_request_cycle;
+            if (trace)
+              $display("%t ring answer %h status %0d data %h after %0d ring cycles", $realtime,
+                       ring_out_data[RING_REG_LSB +: 8], ring_answer_status, ring_answer_data,
+                       ring_answer_latency);
           end else begin
             fail($sformatf("unexpected ring frame %h", ring_out_data));
           end
@@ -577,6 +581,9 @@ module komarom_tb;
                                         ring_command_register, 2'b00, ring_command_data);
         next_ring_valid = 1;
         next_ring_data = ring_request_frame;
+        if (trace)
+          $display("%t ring request write %0d register %h data %h", $realtime,
+                   ring_command_write, ring_command_register, ring_command_data);
         if (ring_command_bank == cfg_bank_id) begin
           ring_waiting = 1;
           ring_request_cycle = ring_cycle;
@@ -617,7 +624,7 @@ module komarom_tb;
     ring_answered = 0;
     ring_command = 1;
     while (!ring_answered && waited < 60) begin
-      @(posedge ring_clk);
+      ring_step_wait();
       waited++;
     end
     if (!ring_answered) begin
@@ -671,8 +678,20 @@ module komarom_tb;
   // ------------------------------------------------------------------------------------------
   // test helpers
 
+  // Test threads act a quarter period after the edge, so their order against the clock
+  // process never depends on the simulator.
+  task automatic step();
+    @(posedge clk);
+    #(clock_period * 0.25);
+  endtask
+
   task automatic wait_cycles(int count);
-    repeat (count) @(posedge clk);
+    repeat (count) step();
+  endtask
+
+  task automatic ring_step_wait(int count = 1);
+    repeat (count) @(posedge ring_clk);
+    #1.0;
   endtask
 
   function automatic bit router_idle();
@@ -684,7 +703,7 @@ module komarom_tb;
   task automatic wait_quiet(int limit = 4000);
     int waited = 0;
     while (!(model.quiet() && router_idle()) && waited < limit) begin
-      @(posedge clk);
+      step();
       waited++;
     end
     if (waited >= limit) begin
@@ -697,7 +716,7 @@ module komarom_tb;
   task automatic wait_done(request_record request, int limit = 3000);
     int waited = 0;
     while (!request.done && waited < limit) begin
-      @(posedge clk);
+      step();
       waited++;
     end
     if (!request.done)
@@ -777,17 +796,17 @@ module komarom_tb;
     traffic_on = 0;
     for (int n = 0; n < 3; n++) egress_block[n] = 0;
     if (router_offset < 0) begin
-      repeat (hold_cycles + router_offset) @(posedge clk);
+      repeat (hold_cycles + router_offset) step();
       #(clock_period * 0.2);
       router_rst_n = 1;
-      repeat (-router_offset) @(posedge clk);
+      repeat (-router_offset) step();
     end else begin
-      repeat (hold_cycles) @(posedge clk);
+      repeat (hold_cycles) step();
     end
     #(clock_period * 0.41);
     rst_n = 1;
     if (router_offset > 0) begin
-      repeat (router_offset) @(posedge clk);
+      repeat (router_offset) step();
       #(clock_period * 0.2);
     end
     router_rst_n = 1;
@@ -796,7 +815,7 @@ module komarom_tb;
   task automatic wait_live(int limit = 600, bit check_timing = 1);
     int waited = 0;
     while (!bank_live && waited < limit) begin
-      @(posedge clk);
+      step();
       waited++;
     end
     if (!bank_live) fail("the bank did not return its credits");
@@ -810,7 +829,7 @@ module komarom_tb;
     ring_rst_n = 0;
     ring_reset_edges = 0;
     ring_waiting = 0;
-    repeat (hold_ring_cycles) @(posedge ring_clk);
+    ring_step_wait(hold_ring_cycles);
     #2.1;
     ring_rst_n = 1;
     ring_reset_edges = 2;
@@ -819,20 +838,21 @@ module komarom_tb;
   // power-on: ring out of reset first, then the core
   task automatic bring_up(bit hold = 0);
     garbage_in_reset = 1;
-    repeat (6) @(posedge ring_clk);
+    ring_step_wait(6);
     #2.1;
     ring_rst_n = 1;
-    repeat (4) @(posedge ring_clk);
+    ring_step_wait(4);
     if (hold) begin
       ring_write(REG_HOLD, 1);
       hold_expected = 1;
     end
     ring_expect_read(REG_RING_STATUS, 1, 1);
-    @(posedge clk);
+    step();
     #(clock_period * 0.41);
     rst_n = 1;
     router_rst_n = 1;
     garbage_in_reset = 0;
+    if (trace) $display("%t core reset released", $realtime);
     if (!hold) wait_live();
   endtask
 
@@ -1575,7 +1595,7 @@ module komarom_tb;
     fork
       core_reset_pulse(300, 7);
       begin
-        repeat (3) @(posedge ring_clk);
+        ring_step_wait(3);
         ring_read(REG_CTRL, value, RING_NOT_READY);
         ring_write(REG_CTRL, 1, RING_NOT_READY);
         ring_expect_read(REG_RING_STATUS, 1, 1);
@@ -1614,14 +1634,14 @@ module komarom_tb;
     ring_command_bank = cfg_bank_id;
     ring_answered = 0;
     ring_command = 1;
-    repeat (3) @(posedge ring_clk);
+    ring_step_wait(3);
     model.threshold_low = 1;
     ring_drop_all = 1;
     ring_inject.push_back(ring_frame(RING_KIND_RESPONSE, 7'd3, 0, REG_ID, 0, 32'h1234));
     ring_reset_pulse(5);
     ring_waiting = 0;
     // first ring cycle after the reset ends
-    @(posedge ring_clk);
+    ring_step_wait();
     ring_drop_all = 0;
     ring_access(0, REG_ID, 0, status, value);
     check(status == RING_OK && value == (BANK_ID_MAGIC | bank_id),
@@ -1641,7 +1661,7 @@ module komarom_tb;
     core_reset_pulse(10, 0);
     fork
       begin
-        repeat (1) @(posedge ring_clk);
+        ring_step_wait(1);
         ring_access(0, REG_STATUS, 0, status, value, 16);
         check(status == RING_OK || status == RING_NOT_READY,
               $sformatf("STATUS read right after reset answered %0d", status));
@@ -1669,8 +1689,8 @@ module komarom_tb;
     wait_cycles(200);
     ring_expect_read(REG_STATUS, 32'h1, 32'h7f);
     for (int r = REG_COUNT_LOOKUPS; r <= REG_COUNT_PARITY_ERRORS; r++) ring_expect_read(8'(r), 0);
-    ring_write(REG_HOLD, 0);
     hold_expected = 0;
+    ring_write(REG_HOLD, 0);
     wait_live(2000, 0);
 
     // registers
@@ -1712,8 +1732,8 @@ module komarom_tb;
     fork
       ring_expect_read(REG_ID, BANK_ID_MAGIC | bank_id);
       begin
-        @(posedge ring_clk);
-        @(posedge ring_clk);
+        ring_step_wait();
+        ring_step_wait();
         for (int i = 0; i < 3; i++)
           ring_inject.push_back(ring_frame(RING_KIND_REQUEST, 7'(bank_id + 1), 0, REG_ID, 0, i));
       end
@@ -1721,7 +1741,7 @@ module komarom_tb;
     fork
       ring_expect_read(REG_STATUS, 32'h3, 32'h7f);
       begin
-        repeat (3) @(posedge ring_clk);
+        ring_step_wait(3);
         for (int i = 0; i < 8; i++)
           ring_inject.push_back(ring_frame(RING_KIND_RESPONSE, 7'(i), 1, REG_CTRL, 0, i));
       end
@@ -1765,7 +1785,7 @@ module komarom_tb;
     fork
       core_reset_pulse(400, 0);
       begin
-        repeat (3) @(posedge ring_clk);
+        ring_step_wait(3);
         ring_expect_read(REG_RING_STATUS, 1, 1);
         ring_read(REG_STATUS, value, RING_NOT_READY);
         ring_write(REG_CTRL, 1, RING_NOT_READY);
@@ -1780,8 +1800,8 @@ module komarom_tb;
     ring_expect_read(REG_STATUS, 32'h1, 32'h7f);
     ring_expect_read(REG_CTRL, 3, 3);
     for (int r = REG_COUNT_LOOKUPS; r <= REG_COUNT_PARITY_ERRORS; r++) ring_expect_read(8'(r), 0);
-    ring_write(REG_HOLD, 0);
     hold_expected = 0;
+    ring_write(REG_HOLD, 0);
     wait_live(2000, 0);
     ring_expect_read(REG_STATUS, 32'h3, 32'h7f);
 
@@ -1829,7 +1849,7 @@ module komarom_tb;
     ring_write(REG_BIST_CMD, 1, RING_ERROR);
     waited = 0;
     do begin
-      repeat (40) @(posedge ring_clk);
+      ring_step_wait(40);
       ring_read(REG_STATUS, value);
       waited++;
     end while (!value[3] && waited < 40);
@@ -1866,8 +1886,8 @@ module komarom_tb;
     end
 
     // clear HOLD: credits come back and traffic starts
-    ring_write(REG_HOLD, 0);
     hold_expected = 0;
+    ring_write(REG_HOLD, 0);
     wait_live(2000, 0);
     for (int i = 0; i < 16; i++) begin
       logic [43:0] addr = new_home_line((bad_set + 1 + i) % SETS);
