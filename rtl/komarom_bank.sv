@@ -351,6 +351,8 @@ module komarom_bank
   logic                 memory_write_issued;
   logic                 memory_write_sent;
   logic [3:0]           memory_write_entry;
+  logic                 fill_pending;
+  logic                 fill_blocked;
   logic [3:0]           commit_entry;
   logic                 job_valid;
   job_t                 job;
@@ -427,6 +429,7 @@ module komarom_bank
     .context_way           (context_way),
     .context_set           (context_set),
     .context_busy          (context_busy),
+    .fill_blocked          (fill_blocked),
     .req_budget            (budget[0]),
     .snp_budget            (budget[2]),
     .req_reserve           (req_reserve),
@@ -504,6 +507,7 @@ module komarom_bank
     .snp_reserved        (snp_reserve),
     .req_ready           (secondary_ready[0]),
     .snp_ready           (secondary_ready[2]),
+    .snp_hold            (fill_pending),
     .req_send            (table_req_send),
     .req_flit            (secondary_flit[0]),
     .snp_send            (table_snp_send),
@@ -545,6 +549,8 @@ module komarom_bank
     .rsp_reserve        (rsp_reserve),
     .memory_write_sent  (memory_write_sent),
     .memory_write_entry (memory_write_entry),
+    .fill_pending       (fill_pending),
+    .fill_blocked       (fill_blocked),
     .test_select        (test_select),
     .data_test_ce       (data_test_ce),
     .data_test_we       (data_test_we),

@@ -55,6 +55,8 @@ module komarom_datapath
   output logic [2:0]                  rsp_reserve,
   output logic                        memory_write_sent,
   output logic [3:0]                  memory_write_entry,
+  output logic                        fill_pending,
+  output logic                        fill_blocked,
 
   // BIST access to the macros
   input  logic                        test_select,
@@ -571,6 +573,23 @@ module komarom_datapath
 
   // ------------------------------------------------------------------
   // flits to egress
+
+  // Replica fills already decided must reach snp egress ahead of the table's invalidations.
+  always_comb begin
+    fill_pending = (start && candidate.snp_valid) || (e1_valid_q && e1_q.read && e1_q.snp_valid);
+    for (int slot = 0; slot < JOB_DEPTH; slot++) begin
+      fill_pending = fill_pending || (queue_valid_q[slot] && queue_q[slot].snp_valid);
+    end
+  end
+
+  // A fill right behind another fill would delay its read by a cycle, because the new head
+  // would meet the last beat of the other on snp; such a fill is left out.
+  always_comb begin
+    fill_blocked = (e1_valid_q && e1_q.read && e1_q.snp_valid) || (e2_valid_q && e2_q.read && e2_q.snp_valid);
+    for (int slot = 0; slot < JOB_DEPTH; slot++) begin
+      fill_blocked = fill_blocked || (queue_valid_q[slot] && queue_q[slot].snp_valid);
+    end
+  end
 
   // a read job sends on req only a write-back to memory
   assign memory_write_sent = e1_valid_q && e1_q.read && e1_q.req_valid;

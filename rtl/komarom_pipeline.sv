@@ -62,6 +62,7 @@ module komarom_pipeline
   output logic [2:0]                       context_way,
   output logic [SET_WIDTH-1:0]             context_set,
   input  logic [1:0]                       context_busy,
+  input  logic                             fill_blocked,
 
   // egress budgets of req and snp
   input  logic [3:0]                       req_budget,
@@ -726,7 +727,7 @@ module komarom_pipeline
   logic [15:0] reuse_next;
   logic        replica_next;
 
-  assign snp_room = (snp_budget >= 4'd3);
+  assign snp_room = (snp_budget >= 4'd3) && !fill_blocked;
 
   komarom_replication u_replication (
     .way_invalid    (way_invalid),

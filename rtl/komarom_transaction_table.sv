@@ -65,6 +65,7 @@ module komarom_transaction_table
   input  logic [2:0]                  snp_reserved,
   input  logic                        req_ready,
   input  logic                        snp_ready,
+  input  logic                        snp_hold,
   output logic                        req_send,
   output logic [FLIT_WIDTH-1:0]       req_flit,
   output logic                        snp_send,
@@ -244,7 +245,7 @@ module komarom_transaction_table
   assign snp_item = entry_q[snp_entry];
   assign snp_is_replica = (snp_item.replica_todo != '0);
   assign snp_cluster = lowest_cluster(snp_is_replica ? snp_item.replica_todo : snp_item.snoop_todo);
-  assign snp_possible = (|snp_wanted) && snp_ready && (snp_budget > {1'b0, snp_reserved});
+  assign snp_possible = (|snp_wanted) && snp_ready && !snp_hold && (snp_budget > {1'b0, snp_reserved});
   assign snp_send = snp_possible;
 
   always_comb begin
