@@ -1178,6 +1178,16 @@ module komarom_tb;
     evict_line(core_in(remote, 2), line_a);
     read_line(core_in(hc, 3), line_a);
 
+    // a PUTX from a cluster that does not own the line is acknowledged and its data dropped
+    begin
+      int stranger = core_in(other_cluster(hc, remote), 0);
+      model.line(line_a).core_data[stranger] = random_line();
+      request = model.core_request(stranger, line_a, OP_PUTX);
+      wait_done(request);
+      check(request.answer == OP_PUT_ACK, "PUTX of a non-owner not acknowledged");
+      read_line(core_in(remote, 4), line_a);
+    end
+
     // UPGR from the only sharer gets GRANT
     line_a = new_home_line();
     read_line(core_in(remote, 3), line_a);
@@ -1837,6 +1847,8 @@ module komarom_tb;
     logic [30:0] bad_tag;
     int bad_set;
     request_record request;
+    logic [43:0] parity_lines [2];
+    logic [31:0] parity_count [2];
 
     // HOLD set while the core is in reset, BIST much later
     bring_up(1);
@@ -1873,16 +1885,19 @@ module komarom_tb;
       array_write(macro, row, word, 0);
     end
 
-    // a tag with bad parity in a valid way
+    // a tag with bad parity in a valid way, and two directory entries that differ in their
+    // parity bit only, so exactly one of them is bad whatever parity the bank keeps
     bad_set = 21;
     bad_line = new_home_line(bad_set);
     bad_tag = bad_line[43:13];
-    array_write(8 + bad_set / 64, bad_set % 64, 0, {~(^bad_tag), bad_tag});
-    begin
-      logic [31:0] entry = 0;
-      entry[DIR_STATE_LSB +: 3] = ST_SHARED;
-      entry[DIR_PARITY_BIT] = ^entry[30:0];
-      array_write(10, bad_set, 0, entry);
+    array_write(8, bad_set, 0, {~(^bad_tag), bad_tag});
+    array_write(10, bad_set, 0, directory_entry(ST_SHARED, 0));
+    for (int i = 0; i < 2; i++) begin
+      logic [30:0] tag;
+      parity_lines[i] = new_home_line(bad_set + 1 + i);
+      tag = parity_lines[i][43:13];
+      array_write(8, bad_set + 1 + i, 0, {^tag, tag});
+      array_write(10, bad_set + 1 + i, 0, directory_entry(ST_SHARED, i));
     end
 
     // clear HOLD: credits come back and traffic starts
@@ -1890,7 +1905,7 @@ module komarom_tb;
     ring_write(REG_HOLD, 0);
     wait_live(2000, 0);
     for (int i = 0; i < 16; i++) begin
-      logic [43:0] addr = new_home_line((bad_set + 1 + i) % SETS);
+      logic [43:0] addr = new_home_line(bad_set + 10 + i);
       read_line(core_in(i % 8, 0), addr);
       own_line(core_in((i + 1) % 8, 1), addr);
     end
@@ -1900,18 +1915,64 @@ module komarom_tb;
     ring_write(REG_BIST_CMD, 1, RING_ERROR);
     ring_write(REG_ARRAY_ADDR, 0, RING_ERROR);
     ring_read(REG_ARRAY_DATA, value, RING_ERROR);
-    ring_expect_read(REG_STATUS, 32'h3, 32'h37);
+    ring_expect_read(REG_STATUS, 32'h3, 32'h77);
 
-    // lookup of the bad tag; what the bank answers is left open, only the error bit is checked
+    // Lookups of the planted entries. What the bank answers is left open, and only the error
+    // bits and the counter are checked.
+    for (int i = 0; i < 2; i++) begin
+      request = model.core_request(core_in(hc, 4 + i), parity_lines[i], OP_GETS);
+      request.skip_data_check = 1;
+      wait_done(request);
+      wait_cycles(20);
+      ring_read(REG_COUNT_PARITY_ERRORS, parity_count[i]);
+    end
+    check(parity_count[1] == 1, $sformatf("%0d parity errors after directory entries of both parities",
+                                          parity_count[1]));
+    ring_read(REG_STATUS, value);
+    check(value[6] && !value[5], $sformatf("STATUS %h after a directory parity error", value));
     request = model.core_request(core_in(hc, 3), bad_line, OP_GETS);
     request.skip_data_check = 1;
     wait_done(request);
     wait_cycles(20);
     ring_read(REG_STATUS, value);
     check(value[5], $sformatf("STATUS %h: bad tag parity not seen", value));
-    ring_read(REG_COUNT_PARITY_ERRORS, value);
-    check(value >= 1, "parity error counter did not count");
+    ring_expect_read(REG_COUNT_PARITY_ERRORS, 2);
+
+    // the error bits stay until a core reset, which clears them and the counters
+    read_line(core_in(hc, 6), new_home_line(bad_set + 40));
+    ring_expect_read(REG_STATUS, 32'h60, 32'h60);
+    fork
+      core_reset_pulse(200, 0);
+      begin
+        ring_step_wait(3);
+        ring_write(REG_HOLD, 1);
+        hold_expected = 1;
+      end
+    join
+    wait_cycles(300);
+    ring_expect_read(REG_STATUS, 32'h1, 32'h63);
+    for (int r = REG_COUNT_LOOKUPS; r <= REG_COUNT_PARITY_ERRORS; r++) ring_expect_read(8'(r), 0);
+    ring_write(REG_BIST_CMD, 1);
+    hold_expected = 0;
+    ring_write(REG_HOLD, 0);
+    waited = 0;
+    do begin
+      ring_step_wait(40);
+      ring_read(REG_STATUS, value);
+      waited++;
+    end while (!value[1] && waited < 40);
+    check(value[3] && !value[4], $sformatf("STATUS %h after the second BIST", value));
+    wait_live(2000, 0);
+    read_line(core_in(hc, 7), new_home_line(bad_set));
   endtask
+
+  function automatic logic [31:0] directory_entry(logic [2:0] state, bit parity);
+    logic [31:0] entry = 0;
+    entry[DIR_STATE_LSB +: 3] = state;
+    entry[DIR_LRU_LSB +: 3] = 3'd7;
+    entry[DIR_PARITY_BIT] = (^entry[30:0]) ^ parity;
+    return entry;
+  endfunction
 
   // ------------------------------------------------------------------------------------------
   // run control
