@@ -157,8 +157,12 @@ module komarom_datapath
     for (int index = 0; index < 2; index++) begin
       read_ahead[index] = 1'b0;
       for (int slot = 0; slot < JOB_DEPTH; slot++) begin
-        if (queue_valid_q[slot] && queue_q[slot].read && !queue_wait_q[slot][index]
-            && (queue_q[slot].way == target_way[index]) && (queue_q[slot].set == target_set[index])) begin
+        job_t       item;
+        logic [1:0] waits;
+        item = queue_q[slot];
+        waits = queue_wait_q[slot];
+        if (queue_valid_q[slot] && item.read && !waits[index]
+            && (item.way == target_way[index]) && (item.set == target_set[index])) begin
           read_ahead[index] = 1'b1;
         end
       end
@@ -250,12 +254,17 @@ module komarom_datapath
   // ------------------------------------------------------------------
   // beats taken from ingress
 
-  logic [2:0] head_is_beat;
-  logic [2:0] stage_load;
+  logic [2:0]      head_is_beat;
+  logic [2:0]      stage_load;
+  logic [2:0][1:0] head_seq;
+
+  for (genvar index = 0; index < 3; index++) begin : g_seq
+    assign head_seq[index] = head_flit[index][BODY_WIDTH + HDR_SEQ_LSB +: 2];
+  end
 
   always_comb begin
     for (int index = 0; index < 3; index++) begin
-      head_is_beat[index] = head_valid[index] && (head_flit[index][BODY_WIDTH + HDR_SEQ_LSB +: 2] != SEQ_HEAD);
+      head_is_beat[index] = head_valid[index] && (head_seq[index] != SEQ_HEAD);
       beat_take[index] = head_is_beat[index] && (!stage_valid_q[index] || leaving[index]);
     end
   end
@@ -280,7 +289,7 @@ module komarom_datapath
   always_ff @(posedge clk) begin
     for (int index = 0; index < 3; index++) begin
       if (stage_load[index]) begin
-        stage_half_q[index] <= (head_flit[index][BODY_WIDTH + HDR_SEQ_LSB +: 2] == SEQ_BEAT1);
+        stage_half_q[index] <= (head_seq[index] == SEQ_BEAT1);
       end
     end
     if (stage_load[RSP]) begin
@@ -453,8 +462,10 @@ module komarom_datapath
   always_comb begin
     pending_ways = '0;
     for (int slot = 0; slot < JOB_DEPTH; slot++) begin
-      if (queue_valid_q[slot] && queue_q[slot].read && (queue_q[slot].set == pending_set)) begin
-        pending_ways[queue_q[slot].way] = 1'b1;
+      job_t item;
+      item = queue_q[slot];
+      if (queue_valid_q[slot] && item.read && (item.set == pending_set)) begin
+        pending_ways[item.way] = 1'b1;
       end
     end
     for (int index = 0; index < 2; index++) begin
@@ -578,7 +589,9 @@ module komarom_datapath
   always_comb begin
     fill_pending = (start && candidate.snp_valid) || (e1_valid_q && e1_q.read && e1_q.snp_valid);
     for (int slot = 0; slot < JOB_DEPTH; slot++) begin
-      fill_pending = fill_pending || (queue_valid_q[slot] && queue_q[slot].snp_valid);
+      job_t item;
+      item = queue_q[slot];
+      fill_pending = fill_pending || (queue_valid_q[slot] && item.snp_valid);
     end
   end
 
@@ -587,7 +600,9 @@ module komarom_datapath
   always_comb begin
     fill_blocked = (e1_valid_q && e1_q.read && e1_q.snp_valid) || (e2_valid_q && e2_q.read && e2_q.snp_valid);
     for (int slot = 0; slot < JOB_DEPTH; slot++) begin
-      fill_blocked = fill_blocked || (queue_valid_q[slot] && queue_q[slot].snp_valid);
+      job_t item;
+      item = queue_q[slot];
+      fill_blocked = fill_blocked || (queue_valid_q[slot] && item.snp_valid);
     end
   end
 

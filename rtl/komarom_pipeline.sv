@@ -257,12 +257,9 @@ module komarom_pipeline
   logic                       directory_read;
   logic [SET_WIDTH-1:0]       directory_write_address;
 
-  always_comb begin
-    for (int way = 0; way < WAYS; way++) begin
-      sweep_word[way] = '0;
-      sweep_word[way].lru = 3'(way);
-      sweep_word[way] = with_parity(sweep_word[way]);
-    end
+  // every way invalid, LRU rank equal to the way number
+  for (genvar way = 0; way < WAYS; way++) begin : g_sweep
+    assign sweep_word[way] = {^3'(way), 3'(way), 28'b0};
   end
 
   assign directory_read = issue && issued_directory;
@@ -375,12 +372,8 @@ module komarom_pipeline
   logic                       forward_p2;
   logic                       forward_p3;
 
-  always_comb begin
-    for (int macro = 0; macro < 4; macro++) begin
-      macro_row[2 * macro] = directory_read_data[macro][31:0];
-      macro_row[2 * macro + 1] = directory_read_data[macro][63:32];
-    end
-  end
+  // file m holds way 2m in bits 31:0 and way 2m+1 in bits 63:32
+  assign macro_row = directory_read_data;
 
   // A register-file read and write of one row in one cycle return the old row, so the
   // write of the cycle before is forwarded as well as the one of this cycle.
@@ -399,6 +392,7 @@ module komarom_pipeline
   logic            hit;
   logic [2:0]      hit_way;
   directory_word_t hit_word;
+  logic [7:0]      hit_sharers;
   logic            home_shared;
   logic            home_owned;
   logic            replica_hit;
@@ -409,9 +403,11 @@ module komarom_pipeline
 
   always_comb begin
     for (int way = 0; way < WAYS; way++) begin
-      way_invalid[way] = (p1_row[way].state == ST_INVALID);
-      way_replica[way] = (p1_row[way].state == ST_REPLICA);
-      way_rank[way] = p1_row[way].lru;
+      directory_word_t item;
+      item = p1_row[way];
+      way_invalid[way] = (item.state == ST_INVALID);
+      way_replica[way] = (item.state == ST_REPLICA);
+      way_rank[way] = item.lru;
       hit_vector[way] = (p1_tag_row[32 * way +: TAG_WIDTH] == p1_q.tag) && !way_invalid[way];
       tag_parity_bad[way] = !way_invalid[way] && (^p1_tag_row[32 * way +: 32]);
       directory_parity_bad[way] = ^macro_row[way];
@@ -432,7 +428,8 @@ module komarom_pipeline
   assign home_shared = hit && ((hit_word.state == ST_SHARED) || (hit_word.state == ST_SHARED_DIRTY));
   assign home_owned = hit && ((hit_word.state == ST_OWNED) || (hit_word.state == ST_OWNED_DIRTY));
   assign replica_hit = hit && (hit_word.state == ST_REPLICA);
-  assign cluster_sharer = hit_word.sharers[cluster];
+  assign hit_sharers = hit_word.sharers;
+  assign cluster_sharer = hit_sharers[cluster];
   assign cluster_owner = home_owned && cluster_sharer;
 
   // table search, including the entry that P2 creates in this cycle
@@ -707,14 +704,16 @@ module komarom_pipeline
 
   // owner recorded by the entry that P2 creates, for a write-back meeting it in P1
   directory_word_t p2_word;
+  logic [7:0]      p2_sharers;
   logic [2:0]      p2_lowest_sharer;
 
   assign p2_word = p2_row_q[p2_action_q.way];
+  assign p2_sharers = p2_word.sharers;
 
   always_comb begin
     p2_lowest_sharer = '0;
     for (int index = 7; index >= 0; index--) begin
-      if (p2_word.sharers[index]) begin
+      if (p2_sharers[index]) begin
         p2_lowest_sharer = 3'(index);
       end
     end
@@ -814,12 +813,14 @@ module komarom_pipeline
     touched_rank = p2_word.lru;
     for (int way = 0; way < WAYS; way++) begin
       directory_word_t item;
-      item = (p2_action_q.way == 3'(way)) ? word_next : p2_row_q[way];
+      directory_word_t old;
+      old = p2_row_q[way];
+      item = (p2_action_q.way == 3'(way)) ? word_next : old;
       if (p2_action_q.lru_touch) begin
         if (p2_action_q.way == 3'(way)) begin
           item.lru = '0;
-        end else if (p2_row_q[way].lru < touched_rank) begin
-          item.lru = p2_row_q[way].lru + 3'd1;
+        end else if (old.lru < touched_rank) begin
+          item.lru = old.lru + 3'd1;
         end
       end
       p2_row_next[way] = with_parity(item);

@@ -202,12 +202,17 @@ module komarom_transaction_table
 
   assign busy = |(line_match | victim_match);
   assign busy_entry = lowest_entry(line_match | victim_match);
-  assign busy_way = entry_q[busy_entry].way;
+  entry_t busy_item;
+  entry_t beat_item;
+
+  assign busy_item = entry_q[busy_entry];
+  assign busy_way = busy_item.way;
   assign writeback_owner = |owner_match;
 
   // rsp beats find their way through their entry
-  assign beat_way = entry_q[beat_entry].way;
-  assign beat_set = entry_q[beat_entry].set;
+  assign beat_item = entry_q[beat_entry];
+  assign beat_way = beat_item.way;
+  assign beat_set = beat_item.set;
 
   // answers
   logic [5:0] answer_opcode;
@@ -345,6 +350,11 @@ module komarom_transaction_table
   logic   allocate_owned;
   logic   allocate_dirty;
   logic [7:0] allocate_replicas;
+  logic [7:0] allocate_sharers;
+  logic [2:0] allocate_cluster;
+
+  assign allocate_sharers = allocate_word.sharers;
+  assign allocate_cluster = allocate_lookup.requester[5:3];
 
   always_comb begin
     allocate_home_victim = (allocate_word.state >= ST_SHARED);
@@ -370,7 +380,7 @@ module komarom_transaction_table
       end
       ENTRY_WRITE: begin
         allocated.owner_valid = allocate_owned;
-        allocated.grant = (allocate_lookup.opcode == OP_UPGR) && allocate_word.sharers[allocate_lookup.requester[5:3]];
+        allocated.grant = (allocate_lookup.opcode == OP_UPGR) && allocate_sharers[allocate_cluster];
         allocated.replica_todo = allocate_replicas;
         allocated.replica_pending = allocate_replicas;
         allocated.snoop_todo = allocate_word.sharers;
@@ -392,86 +402,103 @@ module komarom_transaction_table
     endcase
   end
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      for (int index = 0; index < TABLE_ENTRIES; index++) begin
-        entry_q[index].valid <= 1'b0;
+  entry_t [TABLE_ENTRIES-1:0] entry_next;
+
+  always_comb begin
+    for (int index = 0; index < TABLE_ENTRIES; index++) begin
+      entry_t     item;
+      logic [7:0] replica_todo;
+      logic [7:0] snoop_todo;
+      logic [7:0] replica_pending;
+      logic [7:0] snoop_pending;
+      logic [1:0] memory_beats;
+      item = entry_q[index];
+      replica_todo = item.replica_todo;
+      snoop_todo = item.snoop_todo;
+      replica_pending = item.replica_pending;
+      snoop_pending = item.snoop_pending;
+      memory_beats = item.memory_beats;
+
+      // messages sent
+      if (snp_send && (snp_entry == 4'(index))) begin
+        if (snp_is_replica) begin
+          replica_todo[snp_cluster] = 1'b0;
+        end else begin
+          snoop_todo[snp_cluster] = 1'b0;
+        end
       end
-    end else begin
-      for (int index = 0; index < TABLE_ENTRIES; index++) begin
-        entry_t item;
-        item = entry_q[index];
-
-        // messages sent
-        if (snp_send && (snp_entry == 4'(index))) begin
-          if (snp_is_replica) begin
-            item.replica_todo[snp_cluster] = 1'b0;
-          end else begin
-            item.snoop_todo[snp_cluster] = 1'b0;
-          end
-        end
-        if (req_send && (req_entry == 4'(index))) begin
-          if (req_is_forward) begin
-            item.valid = 1'b0;
-          end else begin
-            item.memory_read_sent = 1'b1;
-          end
-        end
-
-        // answers
-        if (answer_valid && answer_head && (answer_entry == 4'(index))) begin
-          case (answer_opcode)
-            OP_REP_ACK: begin
-              item.replica_pending[answer_cluster] = 1'b0;
-            end
-            OP_SNP_ACK: begin
-              item.snoop_pending[answer_cluster] = 1'b0;
-            end
-            OP_SNP_ACK_WB: begin
-              item.snoop_pending[answer_cluster] = 1'b0;
-              item.writeback_announced = 1'b1;
-            end
-            default: begin
-            end
-          endcase
-        end
-        if (beat_written && (written_entry == 4'(index))) begin
-          if (written_snoop_data) begin
-            item.data_seen = 1'b1;
-            if (written_half) begin
-              item.snoop_pending[written_cluster] = 1'b0;
-            end
-          end else begin
-            item.memory_beats[written_half] = 1'b1;
-          end
-        end
-
-        // pipeline
-        if (operation_load && (operation_entry == 4'(index))) begin
-          item.operation_busy = 1'b1;
-        end
-        if (writeback && (commit_entry == 4'(index))) begin
-          item.writeback_received = 1'b1;
-        end
-        if (memory_write_issued && (commit_entry == 4'(index))) begin
-          item.memory_write_issued = 1'b1;
-          item.operation_busy = 1'b0;
-        end
-        // the memory read follows the write-back's head out on req
-        if (memory_write_sent && (memory_write_entry == 4'(index))) begin
-          item.memory_write_done = 1'b1;
-        end
-        if (release_entry && (commit_entry == 4'(index))) begin
+      if (req_send && (req_entry == 4'(index))) begin
+        if (req_is_forward) begin
           item.valid = 1'b0;
-          item.operation_busy = 1'b0;
+        end else begin
+          item.memory_read_sent = 1'b1;
         end
-        if (allocate && (free_index == 4'(index))) begin
-          item = allocated;
-        end
-
-        entry_q[index] <= item;
       end
+
+      // answers
+      if (answer_valid && answer_head && (answer_entry == 4'(index))) begin
+        case (answer_opcode)
+          OP_REP_ACK: begin
+            replica_pending[answer_cluster] = 1'b0;
+          end
+          OP_SNP_ACK: begin
+            snoop_pending[answer_cluster] = 1'b0;
+          end
+          OP_SNP_ACK_WB: begin
+            snoop_pending[answer_cluster] = 1'b0;
+            item.writeback_announced = 1'b1;
+          end
+          default: begin
+          end
+        endcase
+      end
+      if (beat_written && (written_entry == 4'(index))) begin
+        if (written_snoop_data) begin
+          item.data_seen = 1'b1;
+          if (written_half) begin
+            snoop_pending[written_cluster] = 1'b0;
+          end
+        end else begin
+          memory_beats[written_half] = 1'b1;
+        end
+      end
+      item.replica_todo = replica_todo;
+      item.snoop_todo = snoop_todo;
+      item.replica_pending = replica_pending;
+      item.snoop_pending = snoop_pending;
+      item.memory_beats = memory_beats;
+
+      // pipeline
+      if (operation_load && (operation_entry == 4'(index))) begin
+        item.operation_busy = 1'b1;
+      end
+      if (writeback && (commit_entry == 4'(index))) begin
+        item.writeback_received = 1'b1;
+      end
+      if (memory_write_issued && (commit_entry == 4'(index))) begin
+        item.memory_write_issued = 1'b1;
+        item.operation_busy = 1'b0;
+      end
+      // the memory read follows the write-back's head out on req
+      if (memory_write_sent && (memory_write_entry == 4'(index))) begin
+        item.memory_write_done = 1'b1;
+      end
+      if (release_entry && (commit_entry == 4'(index))) begin
+        item.valid = 1'b0;
+        item.operation_busy = 1'b0;
+      end
+      if (allocate && (free_index == 4'(index))) begin
+        item = allocated;
+      end
+      if (!rst_n) begin
+        item.valid = 1'b0;
+      end
+      entry_next[index] = item;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    entry_q <= entry_next;
   end
 
 endmodule
