@@ -1,0 +1,81 @@
+# Komarom-LLC bank: synthesis to global placement
+SHELL = /bin/bash
+.SHELLFLAGS = -o pipefail -c
+.DELETE_ON_ERROR:
+
+BUILD ?= build
+RTL ?= $(sort $(wildcard rtl/*.sv))
+THREADS = 8
+PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
+include flow/config.mk
+
+# The platform overwrites DONT_USE_CELLS, so it is given on make's command line. DFFHQx4 has no scan twin.
+DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+export DONT_USE BUILD THREADS
+
+# Yosys's ABC hangs where TERM is unset and TMPDIR is long.
+export TMPDIR = /tmp
+
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(abspath $(BUILD))/orfs \
+	VERILOG_FILES="$(abspath $(RTL))" DONT_USE_CELLS="$(DONT_USE)" NUM_CORES=$(THREADS)
+ORFS_RESULTS = $(BUILD)/orfs/results/asap7/komarom_bank/base
+SDC = flow/sdc/func.sdc flow/sdc/mission.sdc
+SETTINGS = flow/settings.tcl
+
+# Runs one stage script with its log and run time.
+define stage
+	@mkdir -p $(BUILD)/logs
+	@start=$$(date +%s); \
+	openroad -exit -no_init -threads $(THREADS) flow/$(1).tcl 2>&1 | tee $(BUILD)/logs/$(1).log && \
+	echo "$(1) $$(( $$(date +%s) - start )) s" | tee -a $(BUILD)/logs/times.txt
+endef
+
+.PHONY: synth floorplan macros pins pdn place ci-flow check-floorplan check-floorplan-bad clean
+synth: $(BUILD)/synth.odb
+floorplan: $(BUILD)/floorplan.odb
+macros: $(BUILD)/macros.odb
+pins: $(BUILD)/pins.odb
+pdn: $(BUILD)/pdn.odb
+place: $(BUILD)/place.odb
+
+$(BUILD)/synth.odb: $(RTL) flow/config.mk
+	@mkdir -p $(BUILD)/logs
+	@start=$$(date +%s); \
+	$(ORFS) synth 2>&1 | tee $(BUILD)/logs/synth.log && \
+	echo "synth $$(( $$(date +%s) - start )) s" | tee -a $(BUILD)/logs/times.txt
+	cp $(ORFS_RESULTS)/1_2_yosys.v $(BUILD)/synth.v
+	cp $(ORFS_RESULTS)/1_synth.odb $@
+
+$(BUILD)/floorplan.odb: $(BUILD)/synth.odb flow/floorplan.tcl $(SETTINGS)
+	$(call stage,floorplan)
+
+$(BUILD)/macros.odb: $(BUILD)/floorplan.odb flow/macros.tcl $(SETTINGS)
+	$(call stage,macros)
+
+$(BUILD)/pins.odb: $(BUILD)/macros.odb flow/pins.tcl $(SETTINGS)
+	$(call stage,pins)
+
+$(BUILD)/pdn.odb: $(BUILD)/pins.odb flow/pdn.tcl $(SETTINGS)
+	$(call stage,pdn)
+
+$(BUILD)/place.odb: $(BUILD)/pdn.odb flow/place.tcl flow/setup.tcl $(SETTINGS) $(SDC)
+	$(call stage,place)
+
+# CI: the flow through global placement, whose stages stop on untimed endpoints, constraints that
+# match nothing, illegal macros and unconnected supplies, then the floorplan targets.
+ci-flow: $(BUILD)/place.odb
+	$(MAKE) --no-print-directory check-floorplan
+
+CHECK_FLOORPLAN = FLOORPLAN_DB=$(BUILD)/floorplan.odb PLACED_DB=$(BUILD)/place.odb \
+	openroad -exit -no_init -threads $(THREADS) scripts/check_floorplan.tcl
+
+check-floorplan: $(BUILD)/place.odb
+	SETTINGS=flow/settings.tcl $(CHECK_FLOORPLAN)
+
+# Settings that route signals on M8 must fail the check.
+check-floorplan-bad: $(BUILD)/place.odb
+	! SETTINGS=tests/cases/settings_signal_on_m8.tcl $(CHECK_FLOORPLAN)
+
+clean:
+	rm -rf $(BUILD)/orfs $(BUILD)/logs $(BUILD)/*.odb $(BUILD)/synth.v $(BUILD)/power_sources.toml
