@@ -558,11 +558,20 @@ package komarom_model_pkg;
       return 0;
     endfunction
 
+    // The agent serializes its cluster: a snoop it holds is answered before the cluster sends
+    // a new request on that line. Without this, a core whose UPGR is resent could lose its copy
+    // to the held snoop and then get a GRANT for data it no longer has.
+    function bit snoop_pending(int cluster, logic [43:0] addr);
+      foreach (snoops[i]) if (snoops[i].cluster == cluster && snoops[i].addr == addr) return 1;
+      return 0;
+    endfunction
+
     // A core may ask for a line unless it already waits on it or its cluster is putting it back.
     function bit may_request(int core, logic [43:0] addr);
       line_record record = line(addr);
       if (core_busy_on(core, addr)) return 0;
       if (record.put_pending[cluster_of_core(core)]) return 0;
+      if (snoop_pending(cluster_of_core(core), addr)) return 0;
       if (outstanding_count(core) >= core_request_limit) return 0;
       if (!record.home && cluster_of_core(core) != home_cluster) return 0;
       return 1;
@@ -880,7 +889,7 @@ package komarom_model_pkg;
 
     function void home_read_answer(request_record request, line_record record, message_t message);
       int cluster = cluster_of_core(request.core);
-      if (!record.allocated && !request.skip_data_check)
+      if (!record.ever_allocated && !request.skip_data_check)
         error($sformatf("DATA_S for line %h that was never read from memory", record.addr));
       if (!request.skip_data_check && message.data != record.value)
         error($sformatf("DATA_S to core %0d line %h carries stale data", request.core,
@@ -921,7 +930,7 @@ package komarom_model_pkg;
     function void home_write_answer(request_record request, line_record record,
                                     message_t message);
       int cluster = cluster_of_core(request.core);
-      if (!record.allocated)
+      if (!record.ever_allocated)
         error($sformatf("%s for line %h that was never read from memory",
                         opcode_name(message.opcode), record.addr));
       // The next write of the line may already snoop the new owner, so only the snoops that
@@ -1396,6 +1405,7 @@ package komarom_model_pkg;
         if (request.waiting_resend && request.resend_cycle <= cycle) begin
           line_record record = line(request.addr);
           if (record.put_pending[cluster_of_core(request.core)]) continue;
+          if (snoop_pending(cluster_of_core(request.core), request.addr)) continue;
           if (request.opcode == OP_UPGR && record.core_state[request.core] != CORE_SHARED)
             request.opcode = OP_GETX;
           send_request(request, 0);
