@@ -324,6 +324,7 @@ package komarom_model_pkg;
     bit ever_allocated;
     int reuse[CLUSTERS];
     read_list reads[CLUSTERS];
+    bit may_share[CLUSTERS];
 
     // lines of other homes, as replicas in the bank under test
     bit bank_may_hold;
@@ -404,8 +405,10 @@ package komarom_model_pkg;
     int count_replica_hit;
     int count_memory_read;
     int count_home_hit;
+    int count_owned_read;
     int count_data_s;
     int count_lines_out;
+    int messages_in[3];
 
     // message log for directed tests
     bit log_enable;
@@ -444,6 +447,7 @@ package komarom_model_pkg;
           line.replica[cluster] = 0;
           line.reuse[cluster] = 0;
           line.reads[cluster].clear();
+          line.may_share[cluster] = 0;
         end
         line.putx_undelivered = 0;
         line.replica_ack_pending = 0;
@@ -470,6 +474,8 @@ package komarom_model_pkg;
       count_replica_hit = 0;
       count_memory_read = 0;
       count_home_hit = 0;
+      count_owned_read = 0;
+      for (int n = 0; n < 3; n++) messages_in[n] = 0;
       count_data_s = 0;
       count_lines_out = 0;
     endfunction
@@ -734,7 +740,17 @@ package komarom_model_pkg;
     endfunction
 
     // flits that enter the bank
+    // Clusters that may sit in the sharer vector: every cluster with a request on the line,
+    // and the owner, since the last write or allocation.
+    function void narrow_sharers(line_record record, int keep);
+      for (int cluster = 0; cluster < CLUSTERS; cluster++)
+        record.may_share[cluster] = (cluster == keep) || cluster_busy_on(cluster, record.addr);
+    endfunction
+
     function void ingress_start(message_t message, int network, int port_cycle);
+      messages_in[network]++;
+      if (message.opcode inside {OP_GETS, OP_GETX, OP_UPGR} && line(message.addr).home)
+        line(message.addr).may_share[cluster_of_core(int'(message.requester) - 128)] = 1;
       if (message.opcode inside {OP_GETS, OP_GETX, OP_UPGR, OP_PUTX, OP_PUTS}) begin
         int key = (int'(message.requester) - 128) * 256 + message.request_txn;
         if (requests.exists(key)) begin
@@ -904,6 +920,7 @@ package komarom_model_pkg;
 
       // reuse counts: a hit stays in the read list, the other paths leave it
       if (request.saw_shared_snoop) begin
+        count_owned_read++;
         record.reads[cluster].remove_key(request.core * 256 + request.txn);
       end else if (request.saw_memory_read) begin
         for (int other = 0; other < CLUSTERS; other++) begin
@@ -970,6 +987,7 @@ package komarom_model_pkg;
           record.reuse[other] = 0;
           record.reads[other].clear();
         end
+      narrow_sharers(record, cluster);
       if (request.saw_memory_read) record.reuse[cluster] = REUSE_UNKNOWN;
       if (auto_write_percent > 0 && chance(auto_write_percent)) core_write(request.core,
                                                                               request.addr);
@@ -1038,6 +1056,7 @@ package komarom_model_pkg;
       if (line_answers_pending(record.addr) > 0)
         error($sformatf("MEM_RD for line %h before its snoops were answered", record.addr));
       expect_answer(message.txn, message.addr, 8'hfd);
+      narrow_sharers(record, -1);
       count_memory_read++;
       if (!record.ever_allocated) set_lines[set_of(record.addr)]++;
       record.ever_allocated = 1;
@@ -1095,6 +1114,9 @@ package komarom_model_pkg;
         return;
       end
       home_request_txn(message.txn, message.addr, opcode_name(message.opcode));
+      if (!record.may_share[cluster])
+        error($sformatf("%s to cluster %0d, which does not hold line %h",
+                        opcode_name(message.opcode), cluster, record.addr));
       if (message.opcode == OP_SNP_INV) begin
         if (record.replica_ack_pending > 0)
           error($sformatf("SNP_INV for line %h before every REP_ACK arrived", record.addr));

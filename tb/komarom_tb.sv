@@ -862,16 +862,23 @@ module komarom_tb;
     ring_expect_read(REG_COUNT_REPLICA_FILLS, model.count_fill);
     ring_expect_read(REG_COUNT_REPLICA_HITS, model.count_replica_hit);
     ring_expect_read(REG_COUNT_PARITY_ERRORS, 0);
+    // A retried miss may count as a miss, an owned-line read and a replica hit as read hits,
+    // and a replayed or rsp-network lookup as a lookup, so those three get bounds.
     ring_read(REG_COUNT_MISSES, value);
-    check(value >= model.count_memory_read,
-          $sformatf("miss counter %0d below the %0d memory reads", value, model.count_memory_read));
+    check(value >= model.count_memory_read && value <= model.count_memory_read + model.count_retry,
+          $sformatf("miss counter %0d, %0d memory reads and %0d retries", value,
+                    model.count_memory_read, model.count_retry));
     ring_read(REG_COUNT_READ_HITS, value);
-    check(value >= model.count_home_hit,
-          $sformatf("read hit counter %0d below the %0d home read hits", value,
-                    model.count_home_hit));
+    check(value >= model.count_home_hit &&
+          value <= model.count_home_hit + model.count_owned_read + model.count_replica_hit,
+          $sformatf("read hit counter %0d, %0d home hits, %0d owned reads, %0d replica hits",
+                    value, model.count_home_hit, model.count_owned_read,
+                    model.count_replica_hit));
     ring_read(REG_COUNT_LOOKUPS, value);
-    check(value >= model.count_data_s,
-          $sformatf("lookup counter %0d below the %0d reads answered", value, model.count_data_s));
+    check(value >= model.messages_in[NETWORK_REQ] + model.messages_in[NETWORK_SNP] &&
+          value <= 2 * (model.messages_in[0] + model.messages_in[1] + model.messages_in[2]),
+          $sformatf("lookup counter %0d, %0d req, %0d rsp and %0d snp messages", value,
+                    model.messages_in[0], model.messages_in[1], model.messages_in[2]));
     ring_expect_read(REG_STATUS, 32'h3, 32'h7f);
   endtask
 
@@ -924,6 +931,7 @@ module komarom_tb;
     int out_start;
     int hc;
 
+    link_valid_percent = 100;
     bring_up();
     hc = model.home_cluster;
     credit_delay_min = 1;
@@ -1789,7 +1797,10 @@ module komarom_tb;
           $sformatf("read hit counter %0d, %0d home hits and %0d replica hits", value,
                     model.count_home_hit, model.count_replica_hit));
     ring_read(REG_COUNT_LOOKUPS, value);
-    check(value >= 7 && value <= 40, $sformatf("lookup counter %0d after 7 requests", value));
+    check(value >= model.messages_in[NETWORK_REQ] + model.messages_in[NETWORK_SNP] &&
+          value <= model.messages_in[0] + model.messages_in[1] + model.messages_in[2] + 4,
+          $sformatf("lookup counter %0d, %0d req, %0d rsp and %0d snp messages", value,
+                    model.messages_in[0], model.messages_in[1], model.messages_in[2]));
 
     // core domain in reset: NOT_READY at once, ring registers still answer
     fork
