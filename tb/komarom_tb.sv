@@ -1310,6 +1310,7 @@ module komarom_tb;
     logic [43:0] fresh;
     logic [43:0] set_lines [$];
     logic [43:0] spread [$];
+    logic [43:0] busy_lines [8];
     request_record first;
     request_record second;
     int start;
@@ -1370,25 +1371,44 @@ module komarom_tb;
             $sformatf("one of two lines allocated %0d cycles apart was lost", gap + 1));
     end
 
-    // R3: the read that reaches the threshold, then a write at once
-    for (int variant = 0; variant < 2; variant++) begin
+    // R3: the read that reaches the threshold, then a write at once. In the later variants the
+    // data path is busy with other read hits and the credits come back slowly, so the fill may
+    // be skipped, but one that goes out must still precede the write's REP_INV.
+    for (int i = 0; i < 8; i++) begin
+      busy_lines[i] = new_home_line();
+      read_line(core_in(hc, i), busy_lines[i]);
+    end
+    for (int variant = 0; variant < 12; variant++) begin
+      int fill;
+      int invalidate;
       line_a = new_home_line();
       read_line(core_in(remote, 0), line_a);
       read_line(core_in(remote, 1), line_a);
       start = model.log_message.size();
       ingress_hold[NETWORK_REQ] = 1;
+      if (variant >= 4) begin
+        credit_delay_min = variant >= 8 ? 1 : 4;
+        credit_delay_max = variant >= 8 ? 2 : 8;
+        for (int i = 0; i < 8; i++)
+          void'(model.core_request(core_in((hc + 1 + i % 7) % 8, variant % 8), busy_lines[i],
+                                   OP_GETS));
+      end
       first = model.core_request(core_in(remote, 2), line_a, OP_GETS);
-      second = model.core_request(core_in(variant ? hc : other, 0), line_a, OP_GETX);
+      for (int i = 0; i < variant % 4; i++)
+        void'(model.core_request(core_in(other, i), new_home_line(), OP_PUTS));
+      second = model.core_request(core_in(variant % 2 ? hc : other, 0), line_a, OP_GETX);
       wait_cycles(2);
       ingress_hold[NETWORK_REQ] = 0;
       wait_done(first);
       wait_done(second);
       wait_quiet();
-      check(model.find(OP_REP_FILL, line_a, remote * 16 + bank_id % 16, start) >= 0,
-            "threshold read sent no fill");
-      check(model.find(OP_REP_INV, line_a, remote * 16 + bank_id % 16, start) >
-            model.find(OP_REP_FILL, line_a, remote * 16 + bank_id % 16, start),
-            "the write did not invalidate the fill sent just before it");
+      credit_delay_min = 1;
+      credit_delay_max = 2;
+      fill = model.find(OP_REP_FILL, line_a, remote * 16 + bank_id % 16, start);
+      invalidate = model.find(OP_REP_INV, line_a, remote * 16 + bank_id % 16, start);
+      if (variant < 4) check(fill >= 0, "threshold read sent no fill");
+      if (fill >= 0)
+        check(invalidate > fill, "the write did not invalidate the fill sent just before it");
     end
 
     // R4: two cores of one cluster share a line and one of them writes
