@@ -209,7 +209,7 @@ begin
   return table[e].phase = PH_REPINV | table[e].phase = PH_SNOOP | table[e].phase = PH_MEMWR;
 end;
 
--- the entry that holds line L in its record, if any
+-- entry e still holds line L in its record
 function holds_record(e: Line; L: Line): boolean;
 begin
   if !active(e) then
