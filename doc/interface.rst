@@ -208,8 +208,8 @@ and ``hc`` the home's own cluster, ``cfg_bank_id[6:4]``.
   (``ST_SHARED_DIRTY``). With ``SNP_ACK`` the owner stays a sharer and the
   state becomes shared (shared-dirty if it was owned-dirty). With
   ``SNP_ACK_WB`` it waits for the ``PUTX`` too, and the owner leaves the
-  sharers. Then ``c`` joins the sharers and the home sends ``DATA_S``. The
-  reuse count does not change on this path.
+  sharers and the line ends shared-dirty. Then ``c`` joins the sharers and
+  the home sends ``DATA_S``. The reuse count does not change on this path.
 
 ``GETX``, or ``UPGR`` from a cluster that is not a sharer
   With no sharers and the replica bit clear: ``DATA_X`` at once, the state
@@ -228,7 +228,8 @@ and ``hc`` the home's own cluster, ``cfg_bank_id[6:4]``.
 ``UPGR`` from a sharer cluster
   As ``GETX``, but the answer is ``GRANT`` instead of ``DATA_X``. Because the
   requester's own cluster is always snooped, an upgrade always takes a table
-  entry.
+  entry. Whether the answer is ``GRANT`` or ``DATA_X`` is decided from the
+  sharer vector when the ``UPGR`` is looked up.
 
 Miss
   The home chooses a victim way in the set: the invalid way of lowest index,
@@ -248,8 +249,14 @@ Miss
   or in the record of the busy entry, the data is written and the home
   answers ``PUT_ACK``. When the line is not busy it becomes shared-dirty with
   no sharers. When it is busy, the entry notes the write-back and goes on.
-  A ``PUTX`` from a cluster that does not own the line is answered with
-  ``PUT_ACK`` and its data dropped.
+  A ``PUTX`` taken by a busy entry counts as dirty data returned, so the
+  line ends dirty and a later eviction writes it to memory. The entry keeps
+  the line's owner, sharers, replica bit and dirty state from its lookup, and
+  takes a ``PUTX`` from that owner for as long as it holds the line. For a
+  victim this lasts until its ``MEM_WR`` is sent, and the data goes into the
+  way, which still holds the victim until ``MEM_DATA`` arrives. A ``PUTX``
+  from a cluster that does not own the line is answered with ``PUT_ACK`` and
+  its data dropped.
 
 ``PUTS`` from cluster ``c``
   Never refused, answered with ``PUT_ACK``. When the line is not busy: an
@@ -290,14 +297,25 @@ The bank relies on these rules of the cores and agents, which the testbench
 follows.
 
 - A cluster sends no request for a line while its ``PUTX`` or ``PUTS`` of
-  that line awaits ``PUT_ACK``.
+  that line awaits ``PUT_ACK``, and sends no ``PUTX`` or ``PUTS`` for a line
+  while one of its cores has a request outstanding on it. Without the second
+  rule a ``PUTS`` could remove a cluster from the sharers after the home had
+  served another of its cores, and an agent could announce a ``PUTX`` that
+  the home had already taken.
+- A cluster sends ``PUTS`` only for its last copy. A clean copy may also be
+  dropped silently.
 - An agent answers ``SNP_SHR`` or ``SNP_INV`` with ``SNP_DATA`` when its
   cluster holds the line dirty, with ``SNP_ACK_WB`` when a ``PUTX`` of the
   line has been sent and not acknowledged, and with ``SNP_ACK`` otherwise.
-- An agent holds a snoop while its cluster has a request outstanding on that
-  line, until that request's data, grant or retry has arrived. Without this a
-  snoop could overtake read data or a grant sent earlier on ``rsp`` and leave
-  a stale copy or two owners.
+- An agent holds a snoop while a core of its cluster other than the one the
+  snoop names has a request outstanding on that line, until that request's
+  data, grant or retry has arrived. Without this a snoop could overtake read
+  data or a grant sent earlier on ``rsp`` and leave a stale copy or two
+  owners. A snoop that names the requesting core itself is never held,
+  because its answer is what the request waits for.
+- A core keeps its shared copy while its ``UPGR`` is outstanding. If the
+  ``UPGR`` gets ``RETRY`` and the copy was invalidated meanwhile, the core
+  asks again with ``GETX``.
 - A core that gets ``RETRY`` sends the request again later.
 
 Order where requests meet
@@ -309,6 +327,8 @@ case                                                   outcome
 two lookups of one set on consecutive cycles           the second sees the first's directory and tag writes
 a miss writes a tag while another lookup of the set    the second is replayed inside the bank and then sees
 is already past its tag read                           the new tag; neither write is lost
+a victim's ``MEM_WR`` and a later ``MEM_RD`` of the     memory sees them in the order sent, because ``req``
+same line                                              keeps order between the home and its controller
 a lookup of the other set of the same tag macro        served in order; the tag write owns the macro for
 while a tag is written                                 one cycle and the lookup waits one cycle
 a request to a line that the table holds               ``RETRY`` (``PUTX``, ``PUTS`` excepted)
@@ -316,8 +336,10 @@ a request to a line that the table holds               ``RETRY`` (``PUTX``, ``PU
                                                        answer and the ``PUTX`` have arrived
 a replica fill and a write to the same line            the fill is earlier on ``snp`` than the write's
                                                        ``REP_INV``, so the invalidation removes it
-a replica read and a write to the same line            the read may return old data only if it completes
-                                                       before the replica's ``REP_ACK`` is sent
+a replica read and a write to the same line            a read that the replica bank takes before the
+                                                       ``REP_INV`` returns the old line; the agent holds
+                                                       the write's ``SNP_INV`` until that data has
+                                                       reached the core
 a home miss picks a line with replicas                 replicas are invalidated before the agents
 BIST request while the bank carries traffic            refused with ``RING_ERROR``
 two requests on different networks at one cycle        order free; each is answered as if alone
