@@ -464,6 +464,7 @@ module komarom_bank
   komarom_transaction_table u_table (
     .clk                 (core_clk),
     .rst_n               (core_rst_n),
+    .scan_en             (scan_en),
     .bank_id             (cfg_bank_id),
     .search_tag          (search_tag),
     .search_set          (search_set),

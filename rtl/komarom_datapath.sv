@@ -179,7 +179,6 @@ module komarom_datapath
   logic [2:0]                      write_grant;
   logic [2:0]                      leaving;
   logic [WAYS-1:0]                 e1_reading;
-  logic [WAYS-1:0]                 write_claimed;
 
   always_comb begin
     write_ready[REQ] = stage_valid_q[REQ] && target_known[0] && !target_drop[0] && !read_ahead[0];
@@ -196,34 +195,36 @@ module komarom_datapath
     write_row[RSP] = {stage_set_q, stage_half_q[RSP]};
   end
 
-  // The second beat of a started read owns its way, then rsp writes; req and snp take turns,
-  // because write-backs and replica fills of fresh lines all land in way 0.
-  logic prefer_snp_write_q;
+  // The second beat of a started read owns its way. Each macro group has one write bus, taken
+  // by a rsp beat first; req and snp take turns, and since write-backs of fresh lines land in
+  // low ways and replica fills in high ones, they usually use different groups.
+  logic       prefer_snp_write_q;
+  logic [1:0] group_claimed;
 
   always_comb begin
     for (int way = 0; way < WAYS; way++) begin
       e1_reading[way] = e1_valid_q && e1_q.read && (e1_q.way == 3'(way));
     end
-    write_claimed = e1_reading;
+    group_claimed = '0;
     write_grant = '0;
-    if (write_ready[RSP] && !write_claimed[write_way[RSP]]) begin
+    if (write_ready[RSP] && !e1_reading[write_way[RSP]]) begin
       write_grant[RSP] = 1'b1;
-      write_claimed[write_way[RSP]] = 1'b1;
+      group_claimed[write_way[RSP][2]] = 1'b1;
     end
     if (prefer_snp_write_q) begin
-      if (write_ready[SNP] && !write_claimed[write_way[SNP]]) begin
+      if (write_ready[SNP] && !e1_reading[write_way[SNP]] && !group_claimed[write_way[SNP][2]]) begin
         write_grant[SNP] = 1'b1;
-        write_claimed[write_way[SNP]] = 1'b1;
+        group_claimed[write_way[SNP][2]] = 1'b1;
       end
-      if (write_ready[REQ] && !write_claimed[write_way[REQ]]) begin
+      if (write_ready[REQ] && !e1_reading[write_way[REQ]] && !group_claimed[write_way[REQ][2]]) begin
         write_grant[REQ] = 1'b1;
       end
     end else begin
-      if (write_ready[REQ] && !write_claimed[write_way[REQ]]) begin
+      if (write_ready[REQ] && !e1_reading[write_way[REQ]] && !group_claimed[write_way[REQ][2]]) begin
         write_grant[REQ] = 1'b1;
-        write_claimed[write_way[REQ]] = 1'b1;
+        group_claimed[write_way[REQ][2]] = 1'b1;
       end
-      if (write_ready[SNP] && !write_claimed[write_way[SNP]]) begin
+      if (write_ready[SNP] && !e1_reading[write_way[SNP]] && !group_claimed[write_way[SNP][2]]) begin
         write_grant[SNP] = 1'b1;
       end
     end
@@ -446,16 +447,11 @@ module komarom_datapath
     end
   end
 
+  // stage registers load every cycle; their valid bits say whether they hold a job
   always_ff @(posedge clk) begin
-    if (start) begin
-      e1_q <= candidate;
-    end
-    if (e1_valid_q) begin
-      e2_q <= e1_q;
-    end
-    if (e2_valid_q) begin
-      e3_q <= e2_q;
-    end
+    e1_q <= candidate;
+    e2_q <= e1_q;
+    e3_q <= e2_q;
   end
 
   // ways still to be read or written in the set that P1 looks at
@@ -484,34 +480,51 @@ module komarom_datapath
   logic [WAYS-1:0][255:0]  way_wdata;
   logic [WAYS-1:0][255:0]  way_rdata;
 
+  // write buses of the west (ways 0 to 3) and east (4 to 7) groups
+  logic [1:0][255:0] group_data;
+  logic [1:0][7:0]   group_row;
+  logic [2:0]        write_group;
+
+  assign write_group = {write_way[SNP][2], write_way[RSP][2], write_way[REQ][2]};
+
+  always_comb begin
+    for (int group = 0; group < 2; group++) begin
+      logic [2:0] writer;
+      for (int source = 0; source < 3; source++) begin
+        writer[source] = write_grant[source] && (write_group[source] == 1'(group));
+      end
+      if (writer[REQ]) begin
+        group_data[group] = stage_data_q[REQ];
+        group_row[group] = write_row[REQ];
+      end else if (writer[SNP]) begin
+        group_data[group] = stage_data_q[SNP];
+        group_row[group] = write_row[SNP];
+      end else begin
+        group_data[group] = stage_data_q[RSP];
+        group_row[group] = write_row[RSP];
+      end
+    end
+  end
+
   always_comb begin
     for (int way = 0; way < WAYS; way++) begin
-      logic       start_read;
-      logic [2:0] write_here;
+      logic start_read;
+      logic write_here;
       start_read = start && candidate.read && (candidate.way == 3'(way));
+      write_here = 1'b0;
       for (int source = 0; source < 3; source++) begin
-        write_here[source] = write_grant[source] && (write_way[source] == 3'(way));
+        write_here = write_here || (write_grant[source] && (write_way[source] == 3'(way)));
       end
-      way_we[way] = |write_here;
-      way_ce[way] = start_read || e1_reading[way] || way_we[way];
+      way_we[way] = write_here;
+      way_ce[way] = start_read || e1_reading[way] || write_here;
       if (e1_reading[way]) begin
         way_addr[way] = {e1_q.set, 1'b1};
-      end else if (write_here[RSP]) begin
-        way_addr[way] = write_row[RSP];
-      end else if (write_here[REQ]) begin
-        way_addr[way] = write_row[REQ];
-      end else if (write_here[SNP]) begin
-        way_addr[way] = write_row[SNP];
+      end else if (write_here) begin
+        way_addr[way] = group_row[way / 4];
       end else begin
         way_addr[way] = {candidate.set, 1'b0};
       end
-      if (write_here[REQ]) begin
-        way_wdata[way] = stage_data_q[REQ];
-      end else if (write_here[SNP]) begin
-        way_wdata[way] = stage_data_q[SNP];
-      end else begin
-        way_wdata[way] = stage_data_q[RSP];
-      end
+      way_wdata[way] = group_data[way / 4];
     end
   end
 

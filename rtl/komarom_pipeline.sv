@@ -351,14 +351,13 @@ module komarom_pipeline
     end
   end
 
+  // Stage registers load every cycle; their valid bits say whether they hold a lookup.
   always_ff @(posedge clk) begin
-    if (issue) begin
-      p1_q <= issued;
-      p1_tags_q <= issued_tags;
-      p1_directory_q <= issued_directory;
-      p1_same_p2_q <= p1_valid_q && (issued.set == p1_q.set);
-      p1_same_p3_q <= p2_valid_q && (issued.set == p2_q.set);
-    end
+    p1_q <= issued;
+    p1_tags_q <= issued_tags;
+    p1_directory_q <= issued_directory;
+    p1_same_p2_q <= p1_valid_q && (issued.set == p1_q.set);
+    p1_same_p3_q <= p2_valid_q && (issued.set == p2_q.set);
   end
 
   // ------------------------------------------------------------------
@@ -633,13 +632,11 @@ module komarom_pipeline
   end
 
   always_ff @(posedge clk) begin
-    if (p1_valid_q) begin
-      p2_q <= p1_q;
-      p2_action_q <= action;
-      p2_stale_q <= p1_tags_q && p1_same_p2_q && tag_write_now;
-      p2_row_q <= p1_row;
-      p2_tag_row_q <= p1_tag_row;
-    end
+    p2_q <= p1_q;
+    p2_action_q <= action;
+    p2_stale_q <= p1_tags_q && p1_same_p2_q && tag_write_now;
+    p2_row_q <= p1_row;
+    p2_tag_row_q <= p1_tag_row;
   end
 
   // parity checks, reported a cycle later

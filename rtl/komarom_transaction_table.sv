@@ -12,6 +12,7 @@ module komarom_transaction_table
 (
   input  logic                        clk,
   input  logic                        rst_n,
+  input  logic                        scan_en,
   input  logic [6:0]                  bank_id,
 
   // P1 search
@@ -100,6 +101,60 @@ module komarom_transaction_table
     logic [1:0]           memory_beats;
     logic                 operation_busy;
   } entry_t;
+
+  // fields that change while the entry lives; the others are written once, at allocation
+  typedef struct packed {
+    logic       valid;
+    logic [7:0] replica_todo;
+    logic [7:0] replica_pending;
+    logic [7:0] snoop_todo;
+    logic [7:0] snoop_pending;
+    logic       writeback_announced;
+    logic       writeback_received;
+    logic       data_seen;
+    logic       memory_write_issued;
+    logic       memory_write_done;
+    logic       memory_read_sent;
+    logic [1:0] memory_beats;
+    logic       operation_busy;
+  } state_t;
+
+  function automatic state_t state_of(entry_t item);
+    state_t result;
+    result.valid = item.valid;
+    result.replica_todo = item.replica_todo;
+    result.replica_pending = item.replica_pending;
+    result.snoop_todo = item.snoop_todo;
+    result.snoop_pending = item.snoop_pending;
+    result.writeback_announced = item.writeback_announced;
+    result.writeback_received = item.writeback_received;
+    result.data_seen = item.data_seen;
+    result.memory_write_issued = item.memory_write_issued;
+    result.memory_write_done = item.memory_write_done;
+    result.memory_read_sent = item.memory_read_sent;
+    result.memory_beats = item.memory_beats;
+    result.operation_busy = item.operation_busy;
+    return result;
+  endfunction
+
+  function automatic entry_t with_state(entry_t item, state_t state);
+    entry_t result;
+    result = item;
+    result.valid = state.valid;
+    result.replica_todo = state.replica_todo;
+    result.replica_pending = state.replica_pending;
+    result.snoop_todo = state.snoop_todo;
+    result.snoop_pending = state.snoop_pending;
+    result.writeback_announced = state.writeback_announced;
+    result.writeback_received = state.writeback_received;
+    result.data_seen = state.data_seen;
+    result.memory_write_issued = state.memory_write_issued;
+    result.memory_write_done = state.memory_write_done;
+    result.memory_read_sent = state.memory_read_sent;
+    result.memory_beats = state.memory_beats;
+    result.operation_busy = state.operation_busy;
+    return result;
+  endfunction
 
   entry_t [TABLE_ENTRIES-1:0] entry_q;
 
@@ -402,7 +457,8 @@ module komarom_transaction_table
     endcase
   end
 
-  entry_t [TABLE_ENTRIES-1:0] entry_next;
+  state_t [TABLE_ENTRIES-1:0] state_next;
+  state_t [TABLE_ENTRIES-1:0] state_q;
 
   always_comb begin
     for (int index = 0; index < TABLE_ENTRIES; index++) begin
@@ -493,12 +549,34 @@ module komarom_transaction_table
       if (!rst_n) begin
         item.valid = 1'b0;
       end
-      entry_next[index] = item;
+      state_next[index] = state_of(item);
     end
   end
 
   always_ff @(posedge clk) begin
-    entry_q <= entry_next;
+    state_q <= state_next;
+  end
+
+  // the fixed fields of each entry load only when it is allocated
+  for (genvar index = 0; index < TABLE_ENTRIES; index++) begin : g_entry
+    logic   load;
+    logic   entry_clk;
+    entry_t fixed_q;
+
+    assign load = allocate && (free_index == 4'(index));
+
+    komarom_clock_gate u_gate (
+      .clk       (clk),
+      .enable    (load),
+      .scan_en   (scan_en),
+      .gated_clk (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      fixed_q <= allocated;
+    end
+
+    assign entry_q[index] = with_state(fixed_q, state_q[index]);
   end
 
 endmodule
