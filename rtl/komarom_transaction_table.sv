@@ -282,102 +282,106 @@ module komarom_transaction_table
   assign answer_head = (answer_flit[BODY_WIDTH + HDR_SEQ_LSB +: 2] == SEQ_HEAD);
   assign answer_cluster = (answer_opcode == OP_REP_ACK) ? answer_source[6:4] : answer_source[2:0];
 
-  // senders
-  logic [3:0]           snp_entry;
-  logic [2:0]           snp_cluster;
-  logic                 snp_is_replica;
-  logic [3:0]           req_entry;
-  logic                 req_is_forward;
-  logic                 snp_possible;
-  logic                 req_possible;
-  entry_t               snp_item;
-  entry_t               req_item;
-  logic [LINE_WIDTH-1:0] snp_line;
-  logic [7:0]           snp_requester;
-  logic [7:0]           snp_requester_txn;
-  logic [7:0]           snp_dest;
-  logic [5:0]           snp_opcode;
-  logic [7:0]           req_dest;
-  logic [5:0]           req_opcode;
-  logic [7:0]           req_txn;
+  // One entry acts a cycle: it hands a lookup to the pipeline, or sends a message on req or on
+  // snp. Those come one after another in an entry's life, and one shared read of the entry
+  // costs far less than one for each.
+  logic                     req_open;
+  logic                     snp_open;
+  logic                     operation_open;
+  logic [TABLE_ENTRIES-1:0] acting;
+  logic [3:0]               chosen;
+  entry_t                   chosen_item;
+  logic                     operation_load;
+  logic                     is_miss;
+  logic                     req_is_forward;
+  logic                     snp_is_replica;
+  logic [2:0]               snp_cluster;
+  logic [LINE_WIDTH-1:0]    snp_line;
+  logic [7:0]               snp_requester;
+  logic [7:0]               snp_requester_txn;
+  logic [7:0]               snp_dest;
+  logic [5:0]               snp_opcode;
+  logic [7:0]               req_dest;
+  logic [5:0]               req_opcode;
+  logic [7:0]               req_txn;
+  logic                     operation_valid_q;
+  lookup_t                  operation_q;
+  lookup_t                  operation_next;
 
-  assign snp_entry = lowest_entry(snp_wanted);
-  assign snp_item = entry_q[snp_entry];
-  assign snp_is_replica = (snp_item.replica_todo != '0);
-  assign snp_cluster = lowest_cluster(snp_is_replica ? snp_item.replica_todo : snp_item.snoop_todo);
-  assign snp_possible = (|snp_wanted) && snp_ready && !snp_hold && (snp_budget > {1'b0, snp_reserved});
-  assign snp_send = snp_possible;
+  assign req_open = req_ready && (req_budget > {1'b0, req_reserved});
+  assign snp_open = snp_ready && !snp_hold && (snp_budget > {1'b0, snp_reserved});
+  assign operation_open = !operation_valid_q || operation_taken;
+  assign acting = ((forward_ready | memory_read_ready) & {TABLE_ENTRIES{req_open}})
+               | (snp_wanted & {TABLE_ENTRIES{snp_open}})
+               | (operation_wanted & {TABLE_ENTRIES{operation_open}});
+  assign chosen = lowest_entry(acting);
+  assign chosen_item = entry_q[chosen];
+  assign is_miss = (chosen_item.kind == ENTRY_MISS);
+
+  assign operation_load = (|acting) && operation_wanted[chosen] && operation_open;
+  assign req_send = (|acting) && !operation_load && (forward_ready[chosen] || memory_read_ready[chosen]) && req_open;
+  assign snp_send = (|acting) && !operation_load && !req_send;
+
+  // snoops and replica invalidations
+  assign snp_is_replica = (chosen_item.replica_todo != '0);
+  assign snp_cluster = lowest_cluster(snp_is_replica ? chosen_item.replica_todo : chosen_item.snoop_todo);
 
   always_comb begin
-    if (snp_item.kind == ENTRY_MISS) begin
-      snp_line = {snp_item.victim_tag, snp_item.set};
+    if (is_miss) begin
+      snp_line = {chosen_item.victim_tag, chosen_item.set};
       snp_requester = NODE_NONE;
       snp_requester_txn = '0;
     end else begin
-      snp_line = {snp_item.tag, snp_item.set};
-      snp_requester = snp_item.requester;
-      snp_requester_txn = snp_item.requester_txn;
+      snp_line = {chosen_item.tag, chosen_item.set};
+      snp_requester = chosen_item.requester;
+      snp_requester_txn = chosen_item.requester_txn;
     end
     if (snp_is_replica) begin
       snp_dest = {1'b0, snp_cluster, bank_id[3:0]};
       snp_opcode = OP_REP_INV;
     end else begin
       snp_dest = NODE_AGENT_BASE + {5'b0, snp_cluster};
-      snp_opcode = (snp_item.kind == ENTRY_SHARE) ? OP_SNP_SHR : OP_SNP_INV;
+      snp_opcode = (chosen_item.kind == ENTRY_SHARE) ? OP_SNP_SHR : OP_SNP_INV;
     end
   end
 
-  assign snp_flit = {make_header(snp_dest, node, snp_opcode, {4'b0, snp_entry}, SEQ_HEAD), make_head_body(snp_line, snp_requester, snp_requester_txn)};
+  assign snp_flit = {make_header(snp_dest, node, snp_opcode, {4'b0, chosen}, SEQ_HEAD), make_head_body(snp_line, snp_requester, snp_requester_txn)};
 
-  assign req_entry = lowest_entry(forward_ready | memory_read_ready);
-  assign req_item = entry_q[req_entry];
-  assign req_is_forward = (req_item.kind == ENTRY_FORWARD);
-  assign req_possible = (|(forward_ready | memory_read_ready)) && req_ready && (req_budget > {1'b0, req_reserved});
-  assign req_send = req_possible;
+  // requests sent on, and memory reads
+  assign req_is_forward = (chosen_item.kind == ENTRY_FORWARD);
 
   always_comb begin
     if (req_is_forward) begin
-      req_dest = {1'b0, home_of(req_item.tag)};
-      req_opcode = req_item.opcode;
-      req_txn = req_item.requester_txn;
+      req_dest = {1'b0, home_of(chosen_item.tag)};
+      req_opcode = chosen_item.opcode;
+      req_txn = chosen_item.requester_txn;
     end else begin
       req_dest = NODE_MEMORY_BASE + {5'b0, bank_id[2:0]};
       req_opcode = OP_MEM_RD;
-      req_txn = {4'b0, req_entry};
+      req_txn = {4'b0, chosen};
     end
   end
 
-  assign req_flit = {make_header(req_dest, node, req_opcode, req_txn, SEQ_HEAD), make_head_body({req_item.tag, req_item.set}, req_item.requester, req_item.requester_txn)};
+  assign req_flit = {make_header(req_dest, node, req_opcode, req_txn, SEQ_HEAD), make_head_body({chosen_item.tag, chosen_item.set}, chosen_item.requester, chosen_item.requester_txn)};
 
   // lookups handed to the pipeline
-  logic [3:0] operation_entry;
-  logic       operation_load;
-  logic       operation_valid_q;
-  lookup_t    operation_q;
-  entry_t     operation_item;
-  lookup_t    operation_next;
-
-  assign operation_entry = lowest_entry(operation_wanted);
-  assign operation_item = entry_q[operation_entry];
-  assign operation_load = (|operation_wanted) && (!operation_valid_q || operation_taken);
-
   always_comb begin
     operation_next = '0;
     operation_next.source = SOURCE_TABLE;
-    operation_next.opcode = operation_item.opcode;
-    operation_next.final_step = final_ready[operation_entry];
-    operation_next.tag = final_ready[operation_entry] ? operation_item.tag : operation_item.victim_tag;
-    operation_next.set = operation_item.set;
-    operation_next.requester = operation_item.requester;
-    operation_next.requester_txn = operation_item.requester_txn;
+    operation_next.opcode = chosen_item.opcode;
+    operation_next.final_step = final_ready[chosen];
+    operation_next.tag = final_ready[chosen] ? chosen_item.tag : chosen_item.victim_tag;
+    operation_next.set = chosen_item.set;
+    operation_next.requester = chosen_item.requester;
+    operation_next.requester_txn = chosen_item.requester_txn;
     operation_next.is_home = 1'b1;
-    operation_next.entry = operation_entry;
-    operation_next.entry_kind = operation_item.kind;
-    operation_next.way = operation_item.way;
-    operation_next.grant = operation_item.grant;
-    operation_next.dirty_seen = operation_item.data_seen || operation_item.writeback_received;
-    operation_next.owner_leaves = operation_item.writeback_announced;
-    operation_next.owner = operation_item.owner;
+    operation_next.entry = chosen;
+    operation_next.entry_kind = chosen_item.kind;
+    operation_next.way = chosen_item.way;
+    operation_next.grant = chosen_item.grant;
+    operation_next.dirty_seen = chosen_item.data_seen || chosen_item.writeback_received;
+    operation_next.owner_leaves = chosen_item.writeback_announced;
+    operation_next.owner = chosen_item.owner;
   end
 
   always_ff @(posedge clk) begin
@@ -476,14 +480,14 @@ module komarom_transaction_table
       memory_beats = item.memory_beats;
 
       // messages sent
-      if (snp_send && (snp_entry == 4'(index))) begin
+      if (snp_send && (chosen == 4'(index))) begin
         if (snp_is_replica) begin
           replica_todo[snp_cluster] = 1'b0;
         end else begin
           snoop_todo[snp_cluster] = 1'b0;
         end
       end
-      if (req_send && (req_entry == 4'(index))) begin
+      if (req_send && (chosen == 4'(index))) begin
         if (req_is_forward) begin
           item.valid = 1'b0;
         end else begin
@@ -525,7 +529,7 @@ module komarom_transaction_table
       item.memory_beats = memory_beats;
 
       // pipeline
-      if (operation_load && (operation_entry == 4'(index))) begin
+      if (operation_load && (chosen == 4'(index))) begin
         item.operation_busy = 1'b1;
       end
       if (writeback && (commit_entry == 4'(index))) begin
