@@ -94,7 +94,9 @@ package komarom_core_pkg;
     logic       count_replica_hit;
   } action_t;
 
-  // output of one line read or one single flit, queued for the data path engine
+  // output of one line read or one single flit, queued for the data path engine: a read sends
+  // DATA_S or DATA_X on rsp, a replica fill on snp, or a write-back to memory on req; the
+  // entry is the transaction number of the write-back and of a fill after a miss
   typedef struct packed {
     logic                  read;
     logic [2:0]            way;
@@ -104,13 +106,9 @@ package komarom_core_pkg;
     logic [7:0]            rsp_dest;
     logic [7:0]            rsp_txn;
     logic                  snp_valid;
-    logic [5:0]            snp_opcode;
-    logic [7:0]            snp_dest;
-    logic [7:0]            snp_txn;
     logic                  req_valid;
     logic [5:0]            req_opcode;
-    logic [7:0]            req_dest;
-    logic [7:0]            req_txn;
+    logic [3:0]            entry;
     logic [LINE_WIDTH-1:0] line;
     logic [7:0]            requester;
     logic [7:0]            requester_txn;

@@ -621,7 +621,7 @@ module komarom_datapath
 
   // a read job sends on req only a write-back to memory
   assign memory_write_sent = e1_valid_q && e1_q.read && e1_q.req_valid;
-  assign memory_write_entry = e1_q.req_txn[3:0];
+  assign memory_write_entry = e1_q.entry;
 
   always_comb begin
     logic [2:0][5:0] opcode;
@@ -632,6 +632,9 @@ module komarom_datapath
     logic [2:0]      valid_e3;
     logic [BODY_WIDTH-1:0] e1_body;
     logic [BODY_WIDTH-1:0] e2_body;
+    job_t                  req_job;
+    job_t                  rsp_job;
+    job_t                  snp_job;
     e1_body = make_head_body(e1_q.line, e1_q.requester, e1_q.requester_txn);
     e2_body = make_head_body(e2_q.line, e2_q.requester, e2_q.requester_txn);
     for (int index = 0; index < 3; index++) begin
@@ -653,15 +656,24 @@ module komarom_datapath
         end
       endcase
     end
-    opcode[REQ] = valid_e1[REQ] ? e1_q.req_opcode : (valid_e2[REQ] ? e2_q.req_opcode : e3_q.req_opcode);
-    dest[REQ] = valid_e1[REQ] ? e1_q.req_dest : (valid_e2[REQ] ? e2_q.req_dest : e3_q.req_dest);
-    txn[REQ] = valid_e1[REQ] ? e1_q.req_txn : (valid_e2[REQ] ? e2_q.req_txn : e3_q.req_txn);
-    opcode[RSP] = valid_e2[RSP] ? e2_q.rsp_opcode : e3_q.rsp_opcode;
-    dest[RSP] = valid_e2[RSP] ? e2_q.rsp_dest : e3_q.rsp_dest;
-    txn[RSP] = valid_e2[RSP] ? e2_q.rsp_txn : e3_q.rsp_txn;
-    opcode[SNP] = valid_e1[SNP] ? e1_q.snp_opcode : (valid_e2[SNP] ? e2_q.snp_opcode : e3_q.snp_opcode);
-    dest[SNP] = valid_e1[SNP] ? e1_q.snp_dest : (valid_e2[SNP] ? e2_q.snp_dest : e3_q.snp_dest);
-    txn[SNP] = valid_e1[SNP] ? e1_q.snp_txn : (valid_e2[SNP] ? e2_q.snp_txn : e3_q.snp_txn);
+    // the job that writes each network this cycle
+    req_job = valid_e1[REQ] ? e1_q : (valid_e2[REQ] ? e2_q : e3_q);
+    rsp_job = valid_e2[RSP] ? e2_q : e3_q;
+    snp_job = valid_e1[SNP] ? e1_q : (valid_e2[SNP] ? e2_q : e3_q);
+    opcode[REQ] = req_job.req_opcode;
+    if (req_job.req_opcode == OP_MEM_WR) begin
+      dest[REQ] = NODE_MEMORY_BASE + {5'b0, bank_id[2:0]};
+      txn[REQ] = {4'b0, req_job.entry};
+    end else begin
+      dest[REQ] = {1'b0, home_of(req_job.line[LINE_WIDTH-1:SET_WIDTH])};
+      txn[REQ] = req_job.requester_txn;
+    end
+    opcode[RSP] = rsp_job.rsp_opcode;
+    dest[RSP] = rsp_job.rsp_dest;
+    txn[RSP] = rsp_job.rsp_txn;
+    opcode[SNP] = OP_REP_FILL;
+    dest[SNP] = {1'b0, snp_job.requester[5:3], bank_id[3:0]};
+    txn[SNP] = {4'b0, snp_job.entry};
     for (int index = 0; index < 3; index++) begin
       logic [1:0]            seq;
       logic [BODY_WIDTH-1:0] body;

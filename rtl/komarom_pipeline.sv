@@ -857,6 +857,7 @@ module komarom_pipeline
     job.rsp_dest = p2_q.requester;
     job.rsp_txn = p2_q.requester_txn;
     job.rsp_valid = (reply != REPLY_NONE) && (reply != REPLY_FORWARD);
+    job.entry = (p2_q.source == SOURCE_TABLE) ? p2_q.entry : 4'd0;
     case (reply)
       REPLY_RETRY: begin
         job.rsp_opcode = OP_RETRY;
@@ -881,23 +882,16 @@ module komarom_pipeline
       REPLY_FORWARD: begin
         job.req_valid = 1'b1;
         job.req_opcode = p2_q.opcode;
-        job.req_dest = {1'b0, home_of(p2_q.tag)};
-        job.req_txn = p2_q.requester_txn;
       end
       default: begin
       end
     endcase
     if (fill) begin
       job.snp_valid = 1'b1;
-      job.snp_opcode = OP_REP_FILL;
-      job.snp_dest = {1'b0, p2_cluster, bank_id[3:0]};
-      job.snp_txn = (p2_q.source == SOURCE_TABLE) ? {4'b0, p2_q.entry} : 8'd0;
     end
     if (p2_action_q.memory_write) begin
       job.req_valid = 1'b1;
       job.req_opcode = OP_MEM_WR;
-      job.req_dest = NODE_MEMORY_BASE + {5'b0, bank_id[2:0]};
-      job.req_txn = {4'b0, p2_q.entry};
       job.requester = NODE_NONE;
       job.requester_txn = '0;
     end
