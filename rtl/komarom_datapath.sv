@@ -1,12 +1,10 @@
 // Data path: the eight data ways, beat writes from ingress, and the read engine
 //
-// Each network has a one-beat staging register. A req or snp beat takes its way and row from
-// the write context that P2 opened for its head; a rsp beat takes them from its table entry.
-// Jobs from P2 (a line read to send on one or more networks, or one reply flit) start in order,
-// at P2 itself when nothing waits: a read takes its macro for two cycles and its flits go to
-// egress at fixed offsets from the start, head first, so the start waits until those egress
-// cycles are free. A write of a line waits for reads of that line queued before it, and a
-// queued read waits for a write context opened before it.
+// Beats wait in a one-beat staging register per network until their way and row are known,
+// from the write context that P2 opened for a req or snp head or from the table entry of a rsp
+// beat. Jobs from P2 (a line read for one or more networks, or one reply flit) start in order,
+// at P2 itself when nothing waits, and put their flits into egress at fixed offsets from the
+// start. Writes and reads of one line keep the order in which P2 committed them.
 module komarom_datapath
   import komarom_pkg::*;
   import komarom_core_pkg::*;

@@ -164,8 +164,8 @@ module komarom_pipeline
     return write_now && (candidate.source != SOURCE_TABLE) && (candidate.set[6] == write_macro);
   endfunction
 
-  // Hold back lookups that would find the job queue full at P2; a replay still finds room
-  // because the lookups ahead of it were counted when it first passed here.
+  // Lookups that would find the job queue full at P2 wait here. A replay is not held, and if
+  // the queue is still full when it reaches P2 it goes round again.
   assign p1_push = p1_valid_q && !((p1_q.source == SOURCE_SNP) && (p1_q.opcode == OP_REP_FILL));
   assign room = ({1'b0, job_count} + {2'b0, p1_push} + {2'b0, p2_push}) <= 3'(JOB_DEPTH);
 
