@@ -35,7 +35,7 @@ else:
     defines = []
 if not plus:
     plus = ["+test=workload", "+test=latency", "+test=random +seed=1", "+test=random +seed=2",
-            "+test=random +seed=3", "+test=random +seed=4", "+test=races", "+test=deadlock", "+test=resets", "+test=ring",
+            "+test=random +seed=3", "+test=random +seed=4", "+test=races", "+test=datapath", "+test=deadlock", "+test=resets", "+test=ring",
             "+test=bist"]
 models = sorted(glob.glob("models/*.sv") + glob.glob("models/*.v"))
 print("rtl_files=(%s)" % " ".join(shlex.quote(f) for f in rtl))

@@ -278,10 +278,8 @@ package komarom_model_pkg;
     bit waiting_resend;
     bit remote_served;
     int resend_cycle;
-    int issue_cycle;
     int port_cycle;
     int first_beat_cycle;
-    int answer_cycle;
     int retries;
     bit saw_memory_read;
     bit memory_read_shared;
@@ -294,7 +292,6 @@ package komarom_model_pkg;
     function new();
       port_cycle = -1;
       first_beat_cycle = -1;
-      answer_cycle = -1;
     endfunction
   endclass
 
@@ -407,7 +404,6 @@ package komarom_model_pkg;
     int count_home_hit;
     int count_owned_read;
     int count_data_s;
-    int count_lines_out;
     int messages_in[3];
 
     // message log for directed tests
@@ -477,7 +473,6 @@ package komarom_model_pkg;
       count_owned_read = 0;
       for (int n = 0; n < 3; n++) messages_in[n] = 0;
       count_data_s = 0;
-      count_lines_out = 0;
     endfunction
 
     function line_data_t memory_value(logic [43:0] addr);
@@ -601,7 +596,6 @@ package komarom_model_pkg;
       request.core = core;
       request.addr = addr;
       request.opcode = opcode;
-      request.issue_cycle = cycle;
       request.foreign = !line(addr).home;
       active.push_back(request);
       return request;
@@ -864,7 +858,6 @@ package komarom_model_pkg;
             error($sformatf("DATA_S for %s of line %h", opcode_name(request.opcode),
                             request.addr));
           count_data_s++;
-          count_lines_out++;
           if (record.home) home_read_answer(request, record, message);
           else replica_read_answer(request, record, message);
         end
@@ -875,7 +868,6 @@ package komarom_model_pkg;
           if (message.opcode == OP_GRANT && request.opcode != OP_UPGR)
             error($sformatf("GRANT for %s of line %h", opcode_name(request.opcode),
                             request.addr));
-          if (message.opcode == OP_DATA_X) count_lines_out++;
           if (!record.home)
             error($sformatf("%s from the bank for line %h of home %0d",
                             opcode_name(message.opcode), request.addr, record.home_bank));
@@ -884,7 +876,6 @@ package komarom_model_pkg;
         default: ;
       endcase
       request.answer = message.opcode;
-      request.answer_cycle = cycle;
       close_attempt(request, key);
       request.done = 1;
       retire(request);
@@ -1280,6 +1271,15 @@ package komarom_model_pkg;
       schedule(message, 0);
     endfunction
 
+    // A fill with new data over a replica the bank may hold, which the bank must take as is.
+    function void foreign_refill(logic [43:0] addr);
+      line_record record = line(addr);
+      if (record.home || record.foreign_busy || record.foreign_invalidate_pending) return;
+      record.value = random_line();
+      record.bank_may_hold = 0;
+      foreign_fill(addr);
+    endfunction
+
     // A write elsewhere: the bank's replica goes first, then the value changes.
     function bit foreign_write(logic [43:0] addr, int request_id = -1);
       line_record record = line(addr);
@@ -1354,7 +1354,6 @@ package komarom_model_pkg;
         record.core_dirty[request.core] = 0;
       end
       request.answer = delivery.opcode;
-      request.answer_cycle = cycle;
       close_attempt(request, key);
       request.done = 1;
       retire(request);

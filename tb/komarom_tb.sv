@@ -163,6 +163,8 @@ module komarom_tb;
   bit hold_expected;
   bit garbage_in_reset;
 
+  bit used_sets [int];
+
   // link
   logic next_link_west_valid;
   logic next_link_east_valid;
@@ -180,9 +182,6 @@ module komarom_tb;
   logic [43:0] home_pool [$];
   logic [43:0] foreign_pool [$];
   int salt_counter;
-
-  // figures
-  int lines_out_at [$];
 
   function automatic void queue_message(message_t message);
     int network = network_of(message.opcode);
@@ -900,11 +899,9 @@ module komarom_tb;
   // ------------------------------------------------------------------------------------------
   // workload: throughput, latency and the peak power window
 
-  int measure_start;
   int credit_snapshot [3];
 
-  task automatic start_window(int length);
-    measure_start = cycle;
+  task automatic start_window();
     for (int n = 0; n < 3; n++) credit_snapshot[n] = credits_total[n];
   endtask
 
@@ -949,7 +946,7 @@ module komarom_tb;
     ingress_hold[NETWORK_REQ] = 0;
     ingress_hold[NETWORK_SNP] = 0;
     wait_cycles(40);
-    start_window(window);
+    start_window();
     wait_cycles(window);
     lookups = window_credits(NETWORK_REQ) + window_credits(NETWORK_SNP);
     check(ingress[NETWORK_REQ].size() > 0 && ingress[NETWORK_SNP].size() > 0,
@@ -974,7 +971,7 @@ module komarom_tb;
     wait_cycles(2);
     ingress_hold[NETWORK_REQ] = 0;
     wait_cycles(40);
-    start_window(window);
+    start_window();
     out_start = model.count_data_s;
     peak_start_ns = $realtime;
     hits_per_macro[0] = 0;
@@ -1018,7 +1015,7 @@ module komarom_tb;
     ingress_hold[NETWORK_REQ] = 0;
     ingress_hold[NETWORK_SNP] = 0;
     wait_cycles(40);
-    start_window(window);
+    start_window();
     wait_cycles(window);
     lines_in = window_credits(NETWORK_REQ) + window_credits(NETWORK_SNP);
     check(ingress[NETWORK_REQ].size() > 0 && ingress[NETWORK_SNP].size() > 0,
@@ -1236,6 +1233,36 @@ module komarom_tb;
     model.foreign_invalidate(new_foreign_line());
     wait_quiet();
 
+    // With snp egress full the fill is skipped and the count keeps its value, so the first
+    // read after the egress drains sends it.
+    begin
+      int third = other_cluster(hc, remote);
+      logic [43:0] fillers [6];
+      line_a = new_home_line();
+      read_line(core_in(remote, 0), line_a);
+      set_threshold(1);
+      for (int i = 0; i < 6; i++) begin
+        fillers[i] = new_home_line();
+        read_line(core_in(third, i), fillers[i]);
+      end
+      egress_block[NETWORK_SNP] = 1;
+      for (int i = 0; i < 6; i++) read_line(core_in(third, (i + 1) % 8), fillers[i]);
+      set_threshold(3);
+      start = model.log_message.size();
+      for (int i = 1; i < 6; i++) read_line(core_in(remote, i), line_a);
+      check(model.count(OP_REP_FILL, line_a, start) == 0, "fill sent while snp egress was full");
+      egress_block[NETWORK_SNP] = 0;
+      for (int i = 0; i < egress_blocked[NETWORK_SNP]; i++)
+        credit_due[NETWORK_SNP].push(cycle + 1 + i);
+      egress_blocked[NETWORK_SNP] = 0;
+      wait_quiet();
+      start = model.log_message.size();
+      read_line(core_in(remote, 6), line_a);
+      wait_cycles(10);
+      check(model.count(OP_REP_FILL, line_a, start) == 1,
+            "the first read after skipped fills sent no fill");
+    end
+
     // PUTS of a line the home does not hold
     request = model.core_request(core_in(remote, 5), new_home_line(), OP_PUTS);
     wait_done(request);
@@ -1277,15 +1304,23 @@ module komarom_tb;
     for (int i = 0; i < 3; i++) foreign_pool.push_back(new_foreign_line(crowded_set));
     for (int i = 0; i < 5; i++) foreign_pool.push_back(new_foreign_line((crowded_set + 20 + i) % SETS));
 
+    // From seed 4 on the traffic is denser and every network's credits stall in turn.
+    if (seed >= 4) begin
+      issue_percent = 85;
+      model.core_request_limit = 5;
+      credit_delay_max = 10;
+      for (int i = 0; i < 6; i++) foreign_pool.push_back(new_foreign_line(random_range(0, SETS - 1)));
+    end
     traffic_on = 1;
     for (int phase = 0; phase < 5; phase++) begin
+      int network = seed >= 4 ? phase % 3 : NETWORK_RSP;
       wait_cycles(700);
-      egress_block[NETWORK_RSP] = 1;
+      egress_block[network] = 1;
       wait_cycles(60);
-      egress_block[NETWORK_RSP] = 0;
-      for (int i = 0; i < egress_blocked[NETWORK_RSP]; i++)
-        credit_due[NETWORK_RSP].push(cycle + 1 + i);
-      egress_blocked[NETWORK_RSP] = 0;
+      egress_block[network] = 0;
+      for (int i = 0; i < egress_blocked[network]; i++)
+        credit_due[network].push(cycle + 1 + i);
+      egress_blocked[network] = 0;
     end
     traffic_on = 0;
     wait_quiet(8000);
@@ -1523,6 +1558,101 @@ module komarom_tb;
           check(model.count(OP_MEM_RD, spread[set], start) == 0,
                 $sformatf("line of set %0d left the cache", set));
     end
+    check_counters();
+  endtask
+
+  // ------------------------------------------------------------------------------------------
+  // data path: moves of data that meet in one data macro
+
+  // The first line allocated in a set takes way 0, so lines that each open a new set all live
+  // in data macro 0 and their reads and writes compete for it.
+  function automatic logic [43:0] way0_line(bit foreign = 0);
+    int set;
+    do set = random_range(0, SETS - 1);
+    while (model.set_lines[set] != 0 || used_sets.exists(set));
+    used_sets[set] = 1;
+    return foreign ? new_foreign_line(set) : new_home_line(set);
+  endfunction
+
+  task automatic release_ingress();
+    wait_cycles(2);
+    for (int n = 0; n < 3; n++) ingress_hold[n] = 0;
+  endtask
+
+  task automatic hold_ingress();
+    for (int n = 0; n < 3; n++) ingress_hold[n] = 1;
+  endtask
+
+  task automatic test_datapath();
+    int hc;
+    int remote;
+    int other;
+    logic [43:0] written;
+    logic [43:0] shared;
+    logic [43:0] extra;
+    logic [43:0] foreign;
+    logic [43:0] lines [$];
+
+    bring_up();
+    hc = model.home_cluster;
+    remote = other_cluster(hc);
+    other = other_cluster(hc, remote);
+    model.log_enable = 1;
+
+    for (int round = 0; round < 8; round++) begin
+      int gap = round % 4;
+      credit_delay_min = round < 4 ? 1 : 3;
+      credit_delay_max = round < 4 ? 2 : 7;
+      written = way0_line();
+      shared = way0_line();
+      extra = way0_line();
+      foreign = way0_line(1);
+      own_line(core_in(remote, round % 8), written);
+      read_line(core_in(other, round % 8), shared);
+      model.foreign_fill(foreign);
+      wait_quiet();
+
+      // write-back, a read of another line of the macro, then a read of the written line
+      hold_ingress();
+      void'(model.evict(core_in(remote, round % 8), written));
+      for (int i = 0; i < gap; i++)
+        void'(model.core_request(core_in(hc, i), new_home_line(), OP_PUTS));
+      void'(model.core_request(core_in(hc, 7), shared, OP_GETS));
+      void'(model.core_request(core_in(other, (round + 1) % 8), written, OP_GETS));
+      model.foreign_refill(foreign);
+      release_ingress();
+      wait_quiet();
+      read_line(core_in(hc, 6), foreign);
+
+      // a memory fill, a snoop's data, a replica fill and read hits, all in macro 0
+      own_line(core_in(remote, (round + 2) % 8), shared);
+      hold_ingress();
+      void'(model.core_request(core_in(other, (round + 3) % 8), extra, OP_GETS));
+      for (int i = 0; i < gap; i++)
+        void'(model.core_request(core_in(hc, i), new_home_line(), OP_PUTS));
+      void'(model.core_request(core_in(hc, 5), shared, OP_GETS));
+      void'(model.core_request(core_in(hc, 4), written, OP_GETS));
+      model.foreign_fill(foreign);
+      void'(model.core_request(core_in(hc, 3), foreign, OP_GETS));
+      release_ingress();
+      wait_quiet();
+      lines.push_back(written);
+      lines.push_back(shared);
+      lines.push_back(extra);
+    end
+
+    // two write-backs on req and fills on snp at once, then everything read back
+    for (int i = 0; i < lines.size(); i++) own_line(core_in(i % 8, 2), lines[i]);
+    hold_ingress();
+    for (int i = 0; i < lines.size(); i++) begin
+      void'(model.evict(core_in(i % 8, 2), lines[i]));
+      if (i % 3 == 0) model.foreign_fill(way0_line(1));
+    end
+    release_ingress();
+    wait_quiet();
+    credit_delay_min = 1;
+    credit_delay_max = 2;
+    read_back(lines);
     check_counters();
   endtask
 
@@ -2092,6 +2222,7 @@ module komarom_tb;
       "random": test_random();
       "races": test_races();
       "deadlock": test_deadlock();
+      "datapath": test_datapath();
       "resets": test_resets();
       "ring": test_ring();
       "bist": test_bist();
@@ -2102,8 +2233,8 @@ module komarom_tb;
 
   // watchdog
   initial begin
-    #30000.0;
-    fail($sformatf("watchdog: test %s still running after 30 us", test_name));
+    #60000.0;
+    fail($sformatf("watchdog: test %s still running after 60 us", test_name));
     finish_run();
   end
 
