@@ -247,7 +247,10 @@ module komarom_transaction_table
       item = entry_q[index];
       same_set = item.valid && (item.kind != ENTRY_FORWARD) && (item.set == search_set);
       line_match[index] = same_set && (item.tag == search_tag);
-      victim_match[index] = same_set && item.victim_active && (item.victim_tag == search_tag);
+      // the victim stops being busy once its write-back, or for a clean victim the read of
+      // the new line, has gone out on req
+      victim_match[index] = same_set && item.victim_active && !item.memory_write_done && !item.memory_read_sent
+                         && (item.victim_tag == search_tag);
       owner_match[index] = item.owner_valid && (item.owner == search_cluster) && ((item.kind == ENTRY_MISS) ? victim_match[index] : line_match[index]);
       if (same_set) begin
         held_ways[item.way] = 1'b1;
