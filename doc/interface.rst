@@ -198,9 +198,10 @@ and ``hc`` the home's own cluster, ``cfg_bank_id[6:4]``.
   is not 0 and the new count is at least the threshold, the home sends
   ``REP_FILL`` to bank ``{c, cfg_bank_id[3:0]}``, sets the replica bit and
   sets the count of ``c`` to 1. It sends the fill only if ``snp`` egress has
-  room at that moment. Otherwise it sends none and the count keeps its new
-  value, so a later read hit tries again. The fill's two beats are the same
-  data as the ``DATA_S`` beats.
+  room at that moment and no earlier fill still waits for its data read.
+  Otherwise it sends none and the count keeps its new value, so a later read
+  hit tries again. The fill's two beats are the same data as the ``DATA_S``
+  beats. The fill's body names the reading core and its transaction number.
 
 ``GETS`` hit, owned
   The home takes a table entry and sends ``SNP_SHR`` to the owner's agent.
@@ -213,7 +214,8 @@ and ``hc`` the home's own cluster, ``cfg_bank_id[6:4]``.
 
 ``GETX``, or ``UPGR`` from a cluster that is not a sharer
   With no sharers and the replica bit clear: ``DATA_X`` at once, the state
-  becomes owned by ``c`` (owned-dirty if it was shared-dirty). Otherwise the
+  becomes owned by ``c`` (owned-dirty if it was shared-dirty) and the reuse
+  counts are left as they are. Otherwise the
   home takes a table entry. If the replica bit is set it first sends
   ``REP_INV`` to bank ``{s, cfg_bank_id[3:0]}`` of every sharer cluster
   ``s`` other than ``hc`` and waits for all their ``REP_ACK``. Only then does
@@ -242,7 +244,11 @@ Miss
   a snoop returned data, ``MEM_WR`` with the line. Then ``MEM_RD``. The
   ``MEM_DATA`` beats are written into the way and the home answers as for a
   hit on a line with no sharers: ``DATA_S`` (state shared, sharers ``{c}``,
-  reuse count of ``c`` 1) or ``DATA_X`` (owned by ``c``).
+  reuse count of ``c`` raised from 0 to 1, so a threshold of 1 sends a fill
+  at once) or ``DATA_X`` (owned by ``c``). A victim's ``REP_INV``,
+  ``SNP_INV`` and ``MEM_WR`` carry requester ``8'hff`` and transaction 0 in
+  their body. ``MEM_RD`` names the requesting core. ``REP_ACK`` echoes the
+  body of its ``REP_INV``.
 
 ``PUTX`` from cluster ``c``
   Never refused. If the line is present and ``c`` owns it, in the directory
@@ -265,6 +271,10 @@ Miss
   the replica bit is set, because the replica bank of ``c`` may still hold
   the line. When the line is busy, or absent, nothing else changes.
 
+A parity error in a tag or directory entry is reported in ``STATUS`` and
+counted, and the lookup carries on. The LRU ranks change on read hits,
+replica hits, allocations and fills, and on nothing else.
+
 Replica bank behaviour
 ----------------------
 
@@ -279,8 +289,10 @@ A bank that is not the line's home keeps replicas for its own cluster.
 
 ``REP_FILL``
   If the line is already a replica its data is replaced. Otherwise it goes
-  into the invalid way of lowest index, else over the replica of highest LRU
-  rank, else it is dropped. No answer is sent.
+  into the invalid way of highest index, else over the replica of highest LRU
+  rank, else it is dropped. No answer is sent. Taking free ways from the top
+  keeps fills and home allocations, which take free ways from the bottom, in
+  different data macros.
 
 ``REP_INV``
   The replica, if any, is removed, and ``REP_ACK`` goes to the sender.
@@ -363,7 +375,8 @@ cycles, the bank sustains
 - one line in every two cycles, for ``PUTX`` on ``req`` and ``REP_FILL`` on
   ``snp`` arriving together;
 - memory fills at ``16 / (7 + R)`` lines a cycle for a memory round trip of
-  ``R`` cycles. The testbench's memory answers after 20 cycles.
+  ``R`` cycles, and at most 0.5, the rate of ``rsp`` for two-beat answers.
+  The testbench's memory answers after 20 cycles, so 0.5 binds.
 
 With a depth below 4 these rates scale by depth / 4.
 

@@ -109,7 +109,8 @@ fills on ``snp`` arriving together, because each is a three-flit message and
 one network alone brings a line every three cycles. A memory fill holds a
 table entry for the round trip ``R`` to memory plus about seven cycles in the
 bank, so 16 entries allow ``16 / (7 + R)`` lines a cycle. The testbench's
-memory answers in 20 cycles, which allows 0.59 lines a cycle.
+memory answers in 20 cycles, which allows 0.59 lines a cycle, so the two-beat
+answers on ``rsp`` (0.5 lines a cycle) bind first.
 
 Egress credits
 ~~~~~~~~~~~~~~
