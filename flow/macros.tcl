@@ -38,9 +38,9 @@ if {$middle_top - $middle_bottom < 2 * $way_height} {
 }
 set west_wall [expr {$core_x0 + 2 * $way_width + $channel_width}]
 set east_wall [expr {$core_x1 - 2 * $way_width - $channel_width}]
-puts [format "bands: south %.2f, middle %.2f, north %.2f um; groups %.2f um wide, centre column %.2f um" \
-  $south_band [expr {$middle_top - $middle_bottom}] [expr {$core_y1 - $middle_bottom - 2 * $way_height}] \
-  [expr {$west_wall - $core_x0}] [expr {$east_wall - $west_wall}]]
+set stack_top [expr {$middle_bottom + 2 * $way_height}]
+puts [format "bands: south %.2f, data stack %.2f, north %.2f um; groups %.2f um wide, centre column %.2f um" \
+  $south_band [expr {2 * $way_height}] [expr {$core_y1 - $stack_top}] [expr {$west_wall - $core_x0}] [expr {$east_wall - $west_wall}]]
 
 # Data ways, two columns a group with their pin edges (the left edge in R0) facing the shared channel.
 # The outer columns are flush with the core edge, so no row is left between macro and edge.
@@ -62,7 +62,7 @@ foreach column $columns {
 # Tag macros and directory register files against the inner walls of the groups, pins toward the pipeline.
 lassign [macro_size fakeram7_64x256] tag_width tag_height
 lassign [macro_size fakeregfile_128x64] directory_width directory_height
-set tag_y [expr {$middle_bottom + 2 * $way_height - $tag_height}]
+set tag_y [expr {$stack_top - $tag_height}]
 set tags [lsort [lmap inst [$block getInsts] {
   expr {[[$inst getMaster] getName] eq "fakeram7_64x256" ? [$inst getName] : [continue]}
 }]]

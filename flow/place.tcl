@@ -1,4 +1,4 @@
-# Taps, timing-driven global placement and electrical repair
+# Taps, global placement, and electrical and timing repair
 source flow/settings.tcl
 read_db $::env(BUILD)/pdn.odb
 source flow/setup.tcl
@@ -27,11 +27,13 @@ set_global_routing_layer_adjustment [join $signal_layers -] 0.25
 # A buffer at each switching port, so each port sees one cell next to its pin.
 buffer_ports -inputs -outputs
 
-global_placement -timing_driven -density 0.6
+# Timing-driven placement was slower and no better than plain placement followed by repair_timing.
+global_placement -density 0.6
 
-# electrical repair and legal rows
+# electrical and setup repair, then legal rows
 estimate_parasitics -placement
 repair_design
+repair_timing -setup
 detailed_placement
 check_placement
 

@@ -1,0 +1,6 @@
+run,date,commit,stage reached,WNS ps,TNS ps,hold WNS ps,overflow,DRC count,core area um2,cells
+place-01,2026-12-20,0bf1812,placement constraints check (stopped),,,,,,68124,74628
+place-02,2026-12-20,0bf1812,global and detailed placement,-7.7,-43.4,10.3,0.099,,68124,81183
+place-03,2026-12-20,98b8ef9,global and detailed placement,-102.4,-87137,10.2,<0.10,,64992,66314
+place-04,2026-12-20,98b8ef9,timing-driven global and detailed placement,-141.3,-67832,10.2,0.098,,64992,64636
+place-05,2026-12-20,98b8ef9,second repair_timing pass on place-03,-69.4,-60475,,,,64992,
