@@ -825,9 +825,15 @@ module komarom_pipeline
   end
 
   // new tag row: the victim's tag replaced, with its parity
+  // The way is decoded rather than used as the base of a part-select write, because Yosys writes
+  // that out as a select at a negative base, which Verilator evaluates wrongly in the netlist.
   always_comb begin
     tag_write_row = p2_tag_row_q;
-    tag_write_row[32 * p2_action_q.way +: 32] = {^p2_q.tag, p2_q.tag};
+    for (int way = 0; way < WAYS; way++) begin
+      if (p2_action_q.way == 3'(way)) begin
+        tag_write_row[32 * way +: 32] = {^p2_q.tag, p2_q.tag};
+      end
+    end
   end
 
   // the one-cycle-older write, for forwarding

@@ -54,11 +54,13 @@ module komarom_replication
 
   assign fill_way = 3'(WAYS - 1) - way_reversed;
 
-  logic       read_share;
-  logic       fresh_share;
-  logic [1:0] count;
-  logic [1:0] count_raised;
-  logic       wanted;
+  logic        read_share;
+  logic        fresh_share;
+  logic [1:0]  count;
+  logic [1:0]  count_raised;
+  logic        wanted;
+  logic [1:0]  reader_count;
+  logic [15:0] reader_mask;
 
   assign read_share = (word_operation == WORD_READ_SHARE);
   assign fresh_share = (word_operation == WORD_FINAL_FILL_SHARE);
@@ -68,23 +70,30 @@ module komarom_replication
   assign count_raised = (count == 2'd3) ? 2'd3 : count + 2'd1;
   assign wanted = (cluster != home_cluster) && (threshold != 2'd0) && (count_raised >= threshold);
   assign fill = (read_share || fresh_share) && wanted && snp_room;
+  assign reader_count = fill ? 2'd1 : count_raised;
+
+  // The reader's count is written through a decoded mask and not a part-select at 2 * cluster,
+  // because Yosys writes that out as a select at a negative base, which Verilator evaluates wrongly.
+  always_comb begin
+    for (int index = 0; index < 8; index++) begin
+      reader_mask[2 * index +: 2] = {2{cluster == 3'(index)}};
+    end
+  end
 
   always_comb begin
     reuse_next = reuse;
     replica_next = replica;
     case (word_operation)
       WORD_READ_SHARE: begin
-        reuse_next[2 * cluster +: 2] = fill ? 2'd1 : count_raised;
+        reuse_next = (reuse & ~reader_mask) | ({8{reader_count}} & reader_mask);
         replica_next = replica || fill;
       end
       WORD_FINAL_FILL_SHARE: begin
-        reuse_next = '0;
-        reuse_next[2 * cluster +: 2] = fill ? 2'd1 : count_raised;
+        reuse_next = {8{reader_count}} & reader_mask;
         replica_next = fill;
       end
       WORD_FINAL_WRITE: begin
-        reuse_next = '0;
-        reuse_next[2 * cluster +: 2] = reuse[2 * cluster +: 2];
+        reuse_next = reuse & reader_mask;
         replica_next = 1'b0;
       end
       WORD_FINAL_FILL_OWN, WORD_REPLICA, WORD_INVALID: begin
