@@ -4,8 +4,12 @@
 set -u
 cd "$(dirname "$0")/.."
 root=$(pwd)
-out=build/tb/run
+out=${BENCH_OUT:-build/tb/run}
 mkdir -p "$out"
+
+# one run at a time in one output folder
+exec 9> "$out.lock"
+flock 9
 
 build=1
 if [ "${1:-}" = "--no-build" ]; then

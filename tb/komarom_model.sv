@@ -109,6 +109,14 @@ package komarom_model_pkg;
       foreach (ports[i]) if (ports[i] < port) count++;
       return count;
     endfunction
+    function void keep_from(int port);
+      for (int i = 0; i < ports.size(); )
+        if (ports[i] < port) begin
+          ports.delete(i);
+          keys.delete(i);
+        end else i++;
+    endfunction
+
     function void keep_after(int port);
       for (int i = 0; i < ports.size(); )
         if (ports[i] <= port) begin
@@ -284,6 +292,8 @@ package komarom_model_pkg;
     bit saw_memory_read;
     bit memory_read_shared;
     bit saw_shared_snoop;
+    bit saw_invalidate;
+    bit filled;
     bit forwarded;
     logic [5:0] answer;
     bit expect_no_retry;
@@ -625,6 +635,8 @@ package komarom_model_pkg;
       request.saw_memory_read = 0;
       request.memory_read_shared = 0;
       request.saw_shared_snoop = 0;
+      request.saw_invalidate = 0;
+      request.filled = 0;
       request.forwarded = 0;
       request.remote_served = 0;
       request.port_cycle = -1;
@@ -909,16 +921,24 @@ package komarom_model_pkg;
       record.core_data[request.core] = message.data;
       record.core_dirty[request.core] = 0;
 
-      // reuse counts: a hit stays in the read list, the other paths leave it
+      // Reuse counts: the count of a cluster is its base plus its reads in the list. A hit
+      // stays in the list, an owned-line read leaves it, and a miss starts the counts from 0
+      // with its own read counted, or from 1 when its fill has already gone out.
       if (request.saw_shared_snoop) begin
         count_owned_read++;
         record.reads[cluster].remove_key(request.core * 256 + request.txn);
       end else if (request.saw_memory_read) begin
         for (int other = 0; other < CLUSTERS; other++) begin
           record.reuse[other] = request.memory_read_shared ? REUSE_UNKNOWN : 0;
-          record.reads[other].keep_after(request.port_cycle);
+          if (other != cluster) record.reads[other].keep_after(request.port_cycle);
         end
-        if (!request.memory_read_shared) record.reuse[cluster] = 1;
+        if (request.memory_read_shared) begin
+        end else if (request.filled) begin
+          record.reuse[cluster] = 1;
+          record.reads[cluster].keep_after(request.port_cycle);
+        end else begin
+          record.reads[cluster].keep_from(request.port_cycle);
+        end
       end else begin
         count_home_hit++;
       end
@@ -973,11 +993,14 @@ package komarom_model_pkg;
       check_single_owner(record, request.core, opcode_name(message.opcode));
       record.core_state[request.core] = CORE_MODIFIED;
       record.core_dirty[request.core] = 0;
-      for (int other = 0; other < CLUSTERS; other++)
-        if (other != cluster) begin
-          record.reuse[other] = 0;
-          record.reads[other].clear();
-        end
+      // A write that had to invalidate clears the other clusters' counts; one answered at
+      // once leaves every count as it is.
+      if (request.saw_invalidate)
+        for (int other = 0; other < CLUSTERS; other++)
+          if (other != cluster) begin
+            record.reuse[other] = 0;
+            record.reads[other].clear();
+          end
       narrow_sharers(record, cluster);
       if (request.saw_memory_read) record.reuse[cluster] = REUSE_UNKNOWN;
       if (auto_write_percent > 0 && chance(auto_write_percent)) core_write(request.core,
@@ -1046,6 +1069,15 @@ package komarom_model_pkg;
                           cluster * 16 + bank_index));
       if (line_answers_pending(record.addr) > 0)
         error($sformatf("MEM_RD for line %h before its snoops were answered", record.addr));
+      begin
+        bit named = 0;
+        foreach (active[i])
+          if (active[i].outstanding && active[i].addr == record.addr &&
+              8'(128 + active[i].core) == message.requester) named = 1;
+        if (!named)
+          error($sformatf("MEM_RD names core %0d, which has no request on the line: %s",
+                          message.requester, describe(message)));
+      end
       expect_answer(message.txn, message.addr, 8'hfd);
       narrow_sharers(record, -1);
       count_memory_read++;
@@ -1088,6 +1120,9 @@ package komarom_model_pkg;
         error($sformatf("MEM_WR for line %h before its snoops were answered", record.addr));
       if (message.data != record.value)
         error($sformatf("MEM_WR of line %h carries stale data", record.addr));
+      if (message.requester != NODE_NONE || message.request_txn != 0)
+        error($sformatf("MEM_WR body does not carry requester none and transaction 0: %s",
+                        describe(message)));
       memory[message.addr] = message.data;
       record.allocated = 0;
     endfunction
@@ -1120,12 +1155,18 @@ package komarom_model_pkg;
           foreach (active[i])
             if (active[i].outstanding && active[i].addr == record.addr &&
                 active[i].core == int'(message.requester) - 128 &&
-                active[i].opcode inside {OP_GETX, OP_UPGR}) found = 1;
+                active[i].opcode inside {OP_GETX, OP_UPGR}) begin
+              found = 1;
+              active[i].saw_invalidate = 1;
+            end
           if (!found)
             error($sformatf("SNP_INV names core %0d with no write outstanding: %s",
                             message.requester, describe(message)));
         end else begin
           record.allocated = 0;
+          if (message.request_txn != 0)
+            error($sformatf("victim SNP_INV body carries transaction %0d: %s", message.request_txn,
+                            describe(message)));
         end
       end else begin
         bit found = 0;
@@ -1182,15 +1223,17 @@ package komarom_model_pkg;
       if (threshold == 0 && threshold_low == 0)
         error($sformatf("REP_FILL with replication off: %s", describe(message)));
       // The fill names the read that sent it, so its count is the count before the earlier
-      // reads plus one. A fill that names no known read is let through and makes the count
-      // unknown.
+      // reads plus one.
       begin
         int key = (int'(message.requester) - 128) * 256 + message.request_txn;
         int port = record.reads[cluster].port_of(key);
         if (message.requester < 128 || message.requester > 191 || port < 0) begin
+          error($sformatf("REP_FILL names no read hit of cluster %0d: %s", cluster,
+                          describe(message)));
           record.reuse[cluster] = REUSE_UNKNOWN;
           record.reads[cluster].clear();
         end else begin
+          if (requests.exists(key)) requests[key].filled = 1;
           reads = record.reads[cluster].count_before(port) + 1;
           if (effective_reuse(record.reuse[cluster]) + reads < threshold_low)
             error($sformatf("REP_FILL of line %h to cluster %0d below the threshold (count %0d, reads %0d, threshold %0d)",
@@ -1219,6 +1262,9 @@ package komarom_model_pkg;
       end
       if (!replica_bank(message, cluster)) return;
       home_request_txn(message.txn, message.addr, "REP_INV");
+      if (message.requester == NODE_NONE && message.request_txn != 0)
+        error($sformatf("victim REP_INV body carries transaction %0d: %s", message.request_txn,
+                        describe(message)));
       expect_answer(message.txn, message.addr, 8'hfe);
       record.replica[cluster] = 0;
       record.replica_ack_pending++;
@@ -1241,6 +1287,8 @@ package komarom_model_pkg;
       if (message.txn != record.foreign_invalidate_txn)
         error($sformatf("REP_ACK does not echo the REP_INV number %0d: %s",
                         record.foreign_invalidate_txn, describe(message)));
+      if (message.requester != NODE_NONE || message.request_txn != 0)
+        error($sformatf("REP_ACK does not echo the REP_INV body: %s", describe(message)));
       record.foreign_invalidate_pending = 0;
       record.bank_may_hold = 0;
       if (record.foreign_busy) finish_foreign_write(record);

@@ -927,6 +927,8 @@ module komarom_tb;
     real dir_rate;
     int out_start;
     int hc;
+    request_record paced [$];
+    int fill_span;
 
     link_valid_percent = 100;
     bring_up();
@@ -1022,6 +1024,41 @@ module komarom_tb;
           "write-back and fill traffic ran out before the window closed");
     wait_quiet();
 
+    // Memory fills: one miss every two cycles, the rate rsp can carry, must be taken without a
+    // retry. A new line takes the lowest free way, so each miss goes to a set whose next free
+    // way differs from the last few, which spreads the fills over the data macros as traffic
+    // would. The figure is the rate of the answers from the 40th request to the 190th.
+    begin
+      int home_count [SETS];
+      int total_count [SETS];
+      foreach (home_count[set]) begin
+        home_count[set] = 0;
+        total_count[set] = 0;
+      end
+      foreach (model.lines[addr])
+        if (model.lines[addr].ever_allocated || model.lines[addr].ever_filled) begin
+          total_count[set_of(addr)]++;
+          if (model.lines[addr].home) home_count[set_of(addr)]++;
+        end
+      for (int i = 0; i < 230; i++) begin
+        request_record request;
+        int set = -1;
+        for (int tries = 0; tries < 400 && set < 0; tries++) begin
+          int candidate = random_range(0, SETS - 1);
+          if (home_count[candidate] == i % 4 && total_count[candidate] < WAYS - 1) set = candidate;
+        end
+        if (set < 0) set = random_range(0, SETS - 1);
+        home_count[set]++;
+        total_count[set]++;
+        request = model.core_request(random_range(0, CORES - 1), new_home_line(set), OP_GETS);
+        request.expect_no_retry = 1;
+        paced.push_back(request);
+        wait_cycles(2);
+      end
+    end
+    wait_quiet();
+    fill_span = paced[189].first_beat_cycle - paced[40].first_beat_cycle;
+
     // uncontended read hits, at the home and at a replica
     latency = 0;
     for (int i = 0; i < 4; i++) begin
@@ -1060,6 +1097,7 @@ module komarom_tb;
     $display("FIGURE lookups_per_100_cycles %0.1f", 100.0 * lookups / window);
     $display("FIGURE lines_out_per_100_cycles %0.1f", 100.0 * lines_out / window);
     $display("FIGURE lines_in_per_100_cycles %0.1f", 100.0 * lines_in / 3.0 / window);
+    $display("FIGURE memory_fills_per_100_cycles %0.1f", 100.0 * 149 / fill_span);
     $display("FIGURE read_hit_latency_cycles %0d", latency);
     $display("FIGURE link_latency_cycles %0d", link_latency());
     $display("FIGURE peak_start_ns %0.1f", peak_start_ns);
