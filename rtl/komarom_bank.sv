@@ -97,6 +97,14 @@ module komarom_bank
     .rst_n_out (ring_reset_n)
   );
 
+  // The bank number is a static strap. The core takes it through a register, so its long wires
+  // into the egress headers start at a flop and not at the port.
+  logic [6:0] bank_id_q;
+
+  always_ff @(posedge core_clk) begin
+    bank_id_q <= cfg_bank_id;
+  end
+
   // link stage
   komarom_link_stage u_link (
     .clk            (core_clk),
@@ -368,6 +376,8 @@ module komarom_bank
   logic [1:0]           context_busy;
   logic [2:0]           req_reserve;
   logic [2:0]           snp_reserve;
+  logic [2:0]           req_reserve_bound;
+  logic [2:0]           snp_reserve_bound;
   logic [2:0]           rsp_reserve;
   logic [2:0]           beat_take;
   logic [3:0]           beat_entry;
@@ -385,7 +395,7 @@ module komarom_bank
   komarom_pipeline u_pipeline (
     .clk                   (core_clk),
     .rst_n                 (core_rst_n),
-    .bank_id               (cfg_bank_id),
+    .bank_id               (bank_id_q),
     .threshold             (threshold),
     .req_head_valid        (head_valid[0]),
     .req_head_flit         (head_flit[0]),
@@ -434,6 +444,8 @@ module komarom_bank
     .snp_budget            (budget[2]),
     .req_reserve           (req_reserve),
     .snp_reserve           (snp_reserve),
+    .req_reserve_bound     (req_reserve_bound),
+    .snp_reserve_bound     (snp_reserve_bound),
     .sweep_write           (sweep_write),
     .sweep_row             (sweep_row),
     .test_select           (test_select),
@@ -465,7 +477,7 @@ module komarom_bank
     .clk                 (core_clk),
     .rst_n               (core_rst_n),
     .scan_en             (scan_en),
-    .bank_id             (cfg_bank_id),
+    .bank_id             (bank_id_q),
     .search_tag          (search_tag),
     .search_set          (search_set),
     .search_cluster      (search_cluster),
@@ -504,8 +516,8 @@ module komarom_bank
     .written_cluster     (written_cluster),
     .req_budget          (budget[0]),
     .snp_budget          (budget[2]),
-    .req_reserved        (req_reserve),
-    .snp_reserved        (snp_reserve),
+    .req_reserved        (req_reserve_bound),
+    .snp_reserved        (snp_reserve_bound),
     .req_ready           (secondary_ready[0]),
     .snp_ready           (secondary_ready[2]),
     .snp_hold            (fill_pending),
@@ -519,7 +531,7 @@ module komarom_bank
     .clk                (core_clk),
     .rst_n              (core_rst_n),
     .scan_en            (scan_en),
-    .bank_id            (cfg_bank_id),
+    .bank_id            (bank_id_q),
     .head_valid         (head_valid),
     .head_flit          (head_flit),
     .beat_take          (beat_take),

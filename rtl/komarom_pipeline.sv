@@ -69,6 +69,8 @@ module komarom_pipeline
   input  logic [3:0]                       snp_budget,
   output logic [2:0]                       req_reserve,
   output logic [2:0]                       snp_reserve,
+  output logic [2:0]                       req_reserve_bound,
+  output logic [2:0]                       snp_reserve_bound,
 
   // directory sweep
   input  logic                             sweep_write,
@@ -431,6 +433,15 @@ module komarom_pipeline
   assign cluster_sharer = hit_sharers[cluster];
   assign cluster_owner = home_owned && cluster_sharer;
 
+  // reuse count of the reader on a read hit, raised and saturating at 3, for the fill decision in P2
+  logic [15:0] hit_reuse;
+  logic [1:0]  hit_count;
+  logic [1:0]  hit_count_raised;
+
+  assign hit_reuse = hit_word.reuse;
+  assign hit_count = hit_reuse[2 * cluster +: 2];
+  assign hit_count_raised = (hit_count == 2'd3) ? 2'd3 : hit_count + 2'd1;
+
   // table search, including the entry that P2 creates in this cycle
   logic            p2_line_busy;
   logic            line_busy;
@@ -622,6 +633,7 @@ module komarom_pipeline
   logic                       p2_stale_q;
   directory_word_t [WAYS-1:0] p2_row_q;
   logic [255:0]               p2_tag_row_q;
+  logic [1:0]                 p2_hit_count_raised_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -637,6 +649,7 @@ module komarom_pipeline
     p2_stale_q <= p1_tags_q && p1_same_p2_q && tag_write_now;
     p2_row_q <= p1_row;
     p2_tag_row_q <= p1_tag_row;
+    p2_hit_count_raised_q <= hit_count_raised;
   end
 
   // parity checks, reported a cycle later
@@ -687,7 +700,10 @@ module komarom_pipeline
     end
   end
 
-  assign job_needed = (reply != REPLY_NONE) || p2_action_q.memory_write;
+  // same as reply != REPLY_NONE, written so that the table's free flag comes in last
+  assign job_needed = ((p2_action_q.reply != REPLY_NONE) && (p2_action_q.reply != REPLY_FORWARD))
+                   || ((p2_action_q.reply == REPLY_FORWARD) && ((req_budget != '0) || !free_one))
+                   || p2_action_q.memory_write;
   assign replay = p2_stale_q
                || (job_needed && !job_accept)
                || (p2_action_q.context_create && context_busy[p2_q.source == SOURCE_SNP])
@@ -733,6 +749,7 @@ module komarom_pipeline
     .fill_way_found (fill_way_found),
     .fill_way       (fill_way),
     .word_operation (p2_action_q.word_operation),
+    .count_raised   (p2_hit_count_raised_q),
     .reuse          (p2_word.reuse),
     .replica        (p2_word.replica),
     .cluster        (p2_cluster),
@@ -909,6 +926,12 @@ module komarom_pipeline
   assign req_reserve = !commit ? 3'd0 : (p2_action_q.memory_write ? 3'd3 : ((reply == REPLY_FORWARD) ? 3'd1 : 3'd0));
   assign snp_reserve = (commit && fill) ? 3'd3 : 3'd0;
 
+  // The table checks its own sends against these bounds, which leave out commit and the
+  // forwarding choice. That keeps P2's resource checks off the table's send path, at the cost of
+  // a table send held back now and then in a cycle when P2 replays.
+  assign req_reserve_bound = !p2_valid_q ? 3'd0 : (p2_action_q.memory_write ? 3'd3 : ((p2_action_q.reply == REPLY_FORWARD) ? 3'd1 : 3'd0));
+  assign snp_reserve_bound = (p2_valid_q && fill) ? 3'd3 : 3'd0;
+
   // table
   assign allocate = allocating_now;
   assign allocate_kind = forward_entry ? ENTRY_FORWARD : p2_action_q.entry_kind;
@@ -922,7 +945,11 @@ module komarom_pipeline
   assign commit_entry = p2_action_q.entry;
 
   // write-data context of the message's beats
-  assign context_create = commit && p2_action_q.context_create;
+  // A lookup that opens a context never forwards or writes to memory, so its commit is written
+  // without those terms, which keeps the table's free flag off the data macros' write path.
+  assign context_create = p2_valid_q && p2_action_q.context_create && !p2_stale_q
+                       && !((p2_action_q.reply != REPLY_NONE) && !job_accept)
+                       && !context_busy[p2_q.source == SOURCE_SNP];
   assign context_network = (p2_q.source == SOURCE_SNP);
   assign context_drop = p2_action_q.context_drop;
   assign context_way = p2_action_q.way;

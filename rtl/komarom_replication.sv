@@ -18,6 +18,7 @@ module komarom_replication
 
   // home, P2
   input  logic [3:0]           word_operation,
+  input  logic [1:0]           count_raised,
   input  logic [15:0]          reuse,
   input  logic                 replica,
   input  logic [2:0]           cluster,
@@ -56,8 +57,7 @@ module komarom_replication
 
   logic        read_share;
   logic        fresh_share;
-  logic [1:0]  count;
-  logic [1:0]  count_raised;
+  logic [1:0]  reader_raised;
   logic        wanted;
   logic [1:0]  reader_count;
   logic [15:0] reader_mask;
@@ -65,12 +65,12 @@ module komarom_replication
   assign read_share = (word_operation == WORD_READ_SHARE);
   assign fresh_share = (word_operation == WORD_FINAL_FILL_SHARE);
 
-  // reuse count of the reader, saturating at 3
-  assign count = fresh_share ? 2'd0 : reuse[2 * cluster +: 2];
-  assign count_raised = (count == 2'd3) ? 2'd3 : count + 2'd1;
-  assign wanted = (cluster != home_cluster) && (threshold != 2'd0) && (count_raised >= threshold);
+  // The reader's count, raised, comes from P1 for a read hit, so that the fill decision does not
+  // wait for P2's choice of word. A fresh line starts from 0.
+  assign reader_raised = fresh_share ? 2'd1 : count_raised;
+  assign wanted = (cluster != home_cluster) && (threshold != 2'd0) && (reader_raised >= threshold);
   assign fill = (read_share || fresh_share) && wanted && snp_room;
-  assign reader_count = fill ? 2'd1 : count_raised;
+  assign reader_count = fill ? 2'd1 : reader_raised;
 
   // The reader's count is written through a decoded mask and not a part-select at 2 * cluster,
   // because Yosys writes that out as a select at a negative base, which Verilator evaluates wrongly.
