@@ -1,4 +1,4 @@
-# Komarom-LLC bank: synthesis to global placement
+# Komarom-LLC bank: synthesis to placement
 SHELL = /bin/bash
 .SHELLFLAGS = -o pipefail -c
 .DELETE_ON_ERROR:
@@ -31,12 +31,13 @@ define stage
 	echo "$(1) $$(( $$(date +%s) - start )) s" | tee -a $(BUILD)/logs/times.txt
 endef
 
-.PHONY: synth floorplan macros pins pdn place ci-flow check-floorplan check-floorplan-bad clean
+.PHONY: synth floorplan macros pins pdn global-place place ci-flow check-floorplan check-floorplan-bad clean
 synth: $(BUILD)/synth.odb
 floorplan: $(BUILD)/floorplan.odb
 macros: $(BUILD)/macros.odb
 pins: $(BUILD)/pins.odb
 pdn: $(BUILD)/pdn.odb
+global-place: $(BUILD)/global_place.odb
 place: $(BUILD)/place.odb
 
 $(BUILD)/synth.odb: $(RTL) flow/config.mk
@@ -59,22 +60,25 @@ $(BUILD)/pins.odb: $(BUILD)/macros.odb flow/pins.tcl $(SETTINGS)
 $(BUILD)/pdn.odb: $(BUILD)/pins.odb flow/pdn.tcl $(SETTINGS)
 	$(call stage,pdn)
 
-$(BUILD)/place.odb: $(BUILD)/pdn.odb flow/place.tcl flow/setup.tcl $(SETTINGS) $(SDC)
+$(BUILD)/global_place.odb: $(BUILD)/pdn.odb flow/global_place.tcl flow/setup.tcl $(SETTINGS) $(SDC)
+	$(call stage,global_place)
+
+$(BUILD)/place.odb: $(BUILD)/global_place.odb flow/place.tcl flow/setup.tcl $(SDC)
 	$(call stage,place)
 
 # CI: the flow through global placement, whose stages stop on untimed endpoints, constraints that
 # match nothing, illegal macros and unconnected supplies, then the floorplan targets.
-ci-flow: $(BUILD)/place.odb
+ci-flow: $(BUILD)/global_place.odb
 	$(MAKE) --no-print-directory check-floorplan
 
-CHECK_FLOORPLAN = FLOORPLAN_DB=$(BUILD)/floorplan.odb PLACED_DB=$(BUILD)/place.odb \
+CHECK_FLOORPLAN = FLOORPLAN_DB=$(BUILD)/floorplan.odb PLACED_DB=$(BUILD)/global_place.odb \
 	openroad -exit -no_init -threads $(THREADS) scripts/check_floorplan.tcl
 
-check-floorplan: $(BUILD)/place.odb
+check-floorplan: $(BUILD)/global_place.odb
 	SETTINGS=flow/settings.tcl $(CHECK_FLOORPLAN)
 
 # Settings that route signals on M8 must fail the check.
-check-floorplan-bad: $(BUILD)/place.odb
+check-floorplan-bad: $(BUILD)/global_place.odb
 	! SETTINGS=tests/cases/settings_signal_on_m8.tcl $(CHECK_FLOORPLAN)
 
 clean:

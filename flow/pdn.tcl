@@ -76,8 +76,7 @@ for {set column 0} {$bump_offset + $column * $bump_pitch + $bump_pad / 2 <= $die
   }
 }
 set toml [open $::env(BUILD)/power_sources.toml w]
-puts $toml "# Bump feed points on M9, from flow/pdn.tcl for a die of [format %.3f $die_width] x [format %.3f $die_height] um"
-puts $toml "\[power\]"
+puts $toml "# Bump feed points on M9 for a die of [format %.3f $die_width] x [format %.3f $die_height] um, keys of the \[power\] table"
 dict for {net points} $feeds {
   puts $toml "sources.$net = \[\n  [join $points ",\n  "],\n\]"
 }

@@ -4,3 +4,4 @@ place-02,2026-12-20,0bf1812,global and detailed placement,-7.7,-43.4,10.3,0.099,
 place-03,2026-12-20,98b8ef9,global and detailed placement,-102.4,-87137,10.2,<0.10,,64992,66314
 place-04,2026-12-20,98b8ef9,timing-driven global and detailed placement,-141.3,-67832,10.2,0.098,,64992,64636
 place-05,2026-12-20,98b8ef9,second repair_timing pass on place-03,-69.4,-60475,,,,64992,
+place-06,2026-12-20,98b8ef9,placement with two legalized setup repairs,-58.4,-39817,10.2,<0.10,,64992,66482
