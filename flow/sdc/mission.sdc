@@ -29,7 +29,8 @@ if {[llength $bist_select_pin] != 1} {
 }
 set bist_select_held [expr {[string match *QN [get_full_name $bist_select_pin]] ? !$bist_select : $bist_select}]
 
-# The select register is written only through the ring, before the first credit return, so the mode fixes it.
+# The select register is written only through the ring, before the first credit return, so the mode
+# fixes it.
 set_case_analysis $bist_select_held $bist_select_pin
 
 # derates
@@ -65,7 +66,8 @@ set_output_delay {*}$core_reference -max 590 $link_outputs
 set_output_delay {*}$core_reference -min 0 $link_outputs
 
 # core reset
-# rst_n is asserted asynchronously and released through the core reset synchronizer, so it gets a bound of one core period instead of a budget.
+# rst_n is asserted asynchronously and released through the core reset synchronizer, so it gets a
+# bound of one core period instead of a budget.
 set_max_delay 1176 -ignore_clock_latency -from [get_ports rst_n]
 
 # The synchronizer takes the release on its own clock, so no hold relation exists at the port.
@@ -76,7 +78,8 @@ set_false_path -hold -from [get_ports rst_n]
 # its paths count as timed.
 set_input_delay 0 -clock clk [get_ports cfg_bank_id*]
 
-# The strap settles long before reset ends, so one core period only keeps its wires short in both domains.
+# The strap settles long before reset ends, so one core period only keeps its wires short in both
+# domains.
 set_max_delay 1176 -ignore_clock_latency -from [get_ports cfg_bank_id*]
 
 # A static strap has no hold relation to any clock.
@@ -92,14 +95,16 @@ set_output_delay {*}$ring_reference -max 4500 $ring_outputs
 set_output_delay {*}$ring_reference -min 0 $ring_outputs
 
 # ring reset
-# ring_rst_n is asserted asynchronously and released through the ring reset synchronizer, so it is bounded like rst_n.
+# ring_rst_n is asserted asynchronously and released through the ring reset synchronizer, so it is
+# bounded like rst_n.
 set_max_delay 1176 -ignore_clock_latency -from [get_ports ring_rst_n]
 
 # The ring synchronizer takes the release on its own clock.
 set_false_path -hold -from [get_ports ring_rst_n]
 
 # ring and core crossing
-# Ring and core meet only through a request and acknowledge handshake whose data is held until the far side has synchronized the request, so one core period bounds the skew between the held bits.
+# Ring and core meet only through a request and acknowledge handshake whose data is held until the
+# far side has synchronized the request, so one core period bounds the skew between the held bits.
 set_max_delay 1176 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
 
 # Core to ring side of the same handshake, bounded alike.
