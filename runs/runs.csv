@@ -5,3 +5,5 @@ place-03,2026-12-20,98b8ef9,global and detailed placement,-102.4,-87137,10.2,<0.
 place-04,2026-12-20,98b8ef9,timing-driven global and detailed placement,-141.3,-67832,10.2,0.098,,64992,64636
 place-05,2026-12-20,98b8ef9,second repair_timing pass on place-03,-69.4,-60475,,,,64992,
 place-06,2026-12-20,98b8ef9,placement with two legalized setup repairs,-58.4,-39817,10.2,<0.10,,64992,66482
+timing-01,2026-12-20,fd2e5f3,global and detailed placement,-111.2,-93825,10.2,0.099,,64992,66269
+timing-02,2026-12-20,57b2027,global and detailed placement,-31.7,-384,10.1,0.099,,64992,66103
