@@ -1047,7 +1047,8 @@ module komarom_tb;
           int candidate = random_range(0, SETS - 1);
           if (home_count[candidate] == i % 4 && total_count[candidate] < WAYS - 1) set = candidate;
         end
-        if (set < 0) set = random_range(0, SETS - 1);
+        for (int candidate = 0; candidate < SETS && set < 0; candidate++)
+          if (total_count[candidate] < WAYS - 1) set = candidate;
         home_count[set]++;
         total_count[set]++;
         request = model.core_request(random_range(0, CORES - 1), new_home_line(set), OP_GETS);
