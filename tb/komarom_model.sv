@@ -745,13 +745,14 @@ package komarom_model_pkg;
       return (value >= 3) ? 3 : value;
     endfunction
 
-    // flits that enter the bank
     // Clusters that may sit in the sharer vector: every cluster with a request on the line,
     // and the owner, since the last write or allocation.
     function void narrow_sharers(line_record record, int keep);
       for (int cluster = 0; cluster < CLUSTERS; cluster++)
         record.may_share[cluster] = (cluster == keep) || cluster_busy_on(cluster, record.addr);
     endfunction
+
+    // flits that enter the bank
 
     function void ingress_start(message_t message, int network, int port_cycle);
       messages_in[network]++;
@@ -993,7 +994,7 @@ package komarom_model_pkg;
       check_single_owner(record, request.core, opcode_name(message.opcode));
       record.core_state[request.core] = CORE_MODIFIED;
       record.core_dirty[request.core] = 0;
-      // A write that had to invalidate clears the other clusters' counts; one answered at
+      // A write that had to invalidate clears the other clusters' counts, and one answered at
       // once leaves every count as it is.
       if (request.saw_invalidate)
         for (int other = 0; other < CLUSTERS; other++)

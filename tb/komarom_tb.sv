@@ -1171,7 +1171,7 @@ module komarom_tb;
     check(model.find(OP_REP_FILL, line_b, remote * 16 + bank_id % 16, start) >= 0,
           "fill went to the wrong bank");
 
-    // the home's own cluster never gets a fill; threshold 0 sends none
+    // the home's own cluster never gets a fill, and threshold 0 sends none
     start = model.log_message.size();
     for (int i = 0; i < 4; i++) read_line(core_in(hc, 4 + i), line_b);
     set_threshold(0);
