@@ -7,3 +7,5 @@ place-05,2026-12-20,98b8ef9,second repair_timing pass on place-03,-69.4,-60475,,
 place-06,2026-12-20,98b8ef9,placement with two legalized setup repairs,-58.4,-39817,10.2,<0.10,,64992,66482
 timing-01,2026-12-20,fd2e5f3,global and detailed placement,-111.2,-93825,10.2,0.099,,64992,66269
 timing-02,2026-12-20,57b2027,global and detailed placement,-31.7,-384,10.1,0.099,,64992,66103
+timing-03,2026-12-20,57b2027,global and detailed placement (trial RTL on 57b2027; not kept),-65.7,-7305,10.3,0.099,,64829,65557
+place-07,2026-12-20,c075e09,placement with two legalized setup repairs,-4.0,-4.2,10.2,<0.10,,64992,66480
