@@ -6,6 +6,7 @@ SHELL = /bin/bash
 BUILD ?= build
 RTL ?= $(sort $(wildcard rtl/*.sv))
 THREADS = 8
+FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
 include flow/config.mk
 
