@@ -12,7 +12,7 @@ include flow/config.mk
 
 # The platform overwrites DONT_USE_CELLS, so it is given on make's command line. DFFHQx4 has no scan twin.
 DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
-export DONT_USE BUILD THREADS
+export DONT_USE BUILD THREADS FLOW_HOME
 
 # Yosys's ABC hangs where TERM is unset and TMPDIR is long.
 export TMPDIR = /tmp
