@@ -56,6 +56,15 @@ The worst paths left in timing-02 are the P1 decision after the tag macro read
 context valid bit (``context_busy[1]`` to ``u_way4/wd_in``, -30.2 ps). The strap paths now meet
 their bound with more than 500 ps to spare.
 
+A trial on top of this change (timing-03) compared both tag macros' rows in parallel, compared
+the queued reads with the open and the opening write context in parallel, and built the group
+write buses as AND-OR selects. It placed at -65.7 ps and -7,305 ps, with the data macros' write
+data after ``p2_action_q`` (the reply field, through the context commit) at the top, so it was
+not kept.
+
 With the bench of fd2e5f3 every run passes (lookups 100, lines out 50, lines in 66.7, read-hit
-latency 6, link 1), and the sign-off mutants catch 26 of 30 and 17 of 20. Clocks are ideal,
-parasitics are placement estimates, and only the slow corner was timed.
+latency 6, link 1), and the sign-off mutants catch 26 of 30 and 17 of 20. The bench of 25aeee6
+requires the workload to run without retries, and its workload run fails on five retried GETS
+both on fd2e5f3 and on this change, with the same errors and figures. Its other eleven runs pass.
+
+Clocks are ideal, parasitics are placement estimates, and only the slow corner was timed.
