@@ -770,6 +770,14 @@ module komarom_tb;
     return addr;
   endfunction
 
+  function automatic int fresh_set();
+    int set;
+    do set = random_range(0, SETS - 1);
+    while (model.set_lines[set] != 0 || used_sets.exists(set));
+    used_sets[set] = 1;
+    return set;
+  endfunction
+
   function automatic int core_in(int cluster, int index = -1);
     if (index < 0) index = random_range(0, 7);
     return cluster * 8 + index;
@@ -1578,6 +1586,47 @@ module komarom_tb;
         check(model.log_message[snoop].requester == NODE_NONE, "victim snoop names a core");
       end
       read_line(core_in(remote, 7), victim);
+    end
+
+    // Replica placement, seen through which reads the bank answers and which it sends on: a
+    // set full of home lines drops a fill, a fill takes the last free way, and with no free
+    // way it replaces the replica of highest LRU rank.
+    begin
+      int full_set = fresh_set();
+      int one_free = fresh_set();
+      int two_free = fresh_set();
+      logic [43:0] replicas [6];
+      request_record probe;
+      for (int i = 0; i < WAYS; i++) read_line(core_in(i, 0), new_home_line(full_set));
+      for (int i = 0; i < WAYS - 1; i++) read_line(core_in(i, 1), new_home_line(one_free));
+      for (int i = 0; i < WAYS - 2; i++) read_line(core_in(i, 2), new_home_line(two_free));
+      for (int i = 0; i < 6; i++) replicas[i] = new_foreign_line(i == 0 ? full_set :
+                                                                 i < 3 ? one_free : two_free);
+      model.foreign_fill(replicas[0]);
+      model.foreign_fill(replicas[1]);
+      model.foreign_fill(replicas[3]);
+      wait_quiet();
+      model.foreign_fill(replicas[4]);
+      wait_quiet();
+      for (int i = 0; i < 5; i++)
+        if (i != 2) begin
+          probe = model.core_request(core_in(hc, i), replicas[i], OP_GETS);
+          wait_done(probe);
+          check(probe.forwarded == (i == 0),
+                $sformatf("replica %0d %s", i, probe.forwarded ? "was sent on" : "was answered"));
+        end
+      model.foreign_fill(replicas[2]);
+      wait_quiet();
+      read_line(core_in(hc, 6), replicas[4]);
+      model.foreign_fill(replicas[5]);
+      wait_quiet();
+      for (int i = 1; i < 6; i++) begin
+        probe = model.core_request(core_in(hc, (i + 2) % 8), replicas[i], OP_GETS);
+        wait_done(probe);
+        check(probe.forwarded == (i == 1 || i == 3),
+              $sformatf("replica %0d %s after replacement", i,
+                        probe.forwarded ? "was sent on" : "was answered"));
+      end
     end
 
     // R6: home lines in every set
