@@ -84,3 +84,18 @@ check-floorplan-bad: $(BUILD)/global_place.odb
 
 clean:
 	rm -rf $(BUILD)/orfs $(BUILD)/logs $(BUILD)/*.odb $(BUILD)/synth.v $(BUILD)/power_sources.toml
+
+# Checks of every landing, as CI runs them
+.PHONY: ci model picture
+ci:
+	scripts/ci.sh
+
+# Protocol and pipeline models, outside CI
+model:
+	$(MAKE) --no-print-directory -C model
+
+# Layout picture of the placed block, committed as doc/layout.png
+picture: $(BUILD)/place.odb
+	PICTURE_DB=$(BUILD)/place.odb PICTURE_BOXES=$(BUILD)/picture_boxes.txt \
+	openroad -exit -no_init scripts/layout_picture.tcl
+	klayout -zz -rd boxes=$(BUILD)/picture_boxes.txt -rd picture=doc/layout.png -r scripts/layout_picture.py

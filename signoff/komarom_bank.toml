@@ -1,4 +1,4 @@
-include = "signoff/komarom_bank.limits.toml"
+include = ["signoff/komarom_bank.limits.toml", "signoff/komarom_bank.bumps.toml"]
 design = "design.json"
 patience = 4
 
@@ -37,3 +37,31 @@ model = ["models/fakeregfile_128x64.sv"]
 workload = "test=workload"
 from_ns = "peak_start_ns"
 to_ns = "peak_end_ns"
+
+# crossings between the ring and the core
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring.request_q*", "u_core_regs.acknowledge_q*", "u_ring.hold_q*", "u_core_reset_sync.second_q*"]
+reason = "request and acknowledge of the ring handshake, the HOLD bit and the core reset state, each through komarom_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.access_*_q*", "u_core_regs.response_*_q*"]
+reason = "held while the synchronized request or acknowledge is up"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "ring_rst_n"]
+modes = ["func", "bist"]
+reason = "asynchronous resets into the reset synchronizers"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "ring_rst_n"]
+modes = ["shift"]
+reason = "test_mode bypasses the reset synchronizers, so the pins reset the registers directly"
+
+[[crossing]]
+scheme = "static"
+from = ["cfg_bank_id"]
+reason = "strap tied at the tile, stable while either reset is released"
