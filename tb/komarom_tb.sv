@@ -1629,6 +1629,30 @@ module komarom_tb;
       end
     end
 
+    // Home victims follow the LRU ranks, which read hits and allocations renew. A victim with
+    // a sharer is snooped with no core named, which shows which way was chosen.
+    begin
+      int lru_set = fresh_set();
+      logic [43:0] ways [WAYS];
+      int expected [3] = '{2, 3, 5};
+      for (int i = 0; i < WAYS; i++) begin
+        ways[i] = new_home_line(lru_set);
+        read_line(core_in(hc, i), ways[i]);
+      end
+      read_line(core_in(remote, 0), ways[0]);
+      read_line(core_in(remote, 1), ways[1]);
+      for (int round = 0; round < 3; round++) begin
+        if (round == 2) read_line(core_in(remote, 2), ways[4]);
+        start = model.log_message.size();
+        read_line(core_in(other, round), new_home_line(lru_set));
+        wait_quiet();
+        for (int i = 0; i < WAYS; i++)
+          check((model.find(OP_SNP_INV, ways[i], -1, start) >= 0) == (i == expected[round]),
+                $sformatf("miss %0d: line of way %0d %s", round, i,
+                          i == expected[round] ? "was not the victim" : "was taken as victim"));
+      end
+    end
+
     // R6: home lines in every set
     for (int set = 0; set < SETS; set++) begin
       spread.push_back(new_home_line(set));
