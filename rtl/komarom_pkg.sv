@@ -2,7 +2,7 @@
 package komarom_pkg;
 
   // sizing
-  parameter int INGRESS_DEPTH = 4;
+  parameter int INGRESS_DEPTH = 3;
   parameter int EGRESS_DEPTH = 2;
   parameter int ROUTER_DEPTH = 8;
   parameter int TABLE_ENTRIES = 16;
