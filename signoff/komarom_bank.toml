@@ -65,3 +65,9 @@ reason = "test_mode bypasses the reset synchronizers, so the pins reset the regi
 scheme = "static"
 from = ["cfg_bank_id"]
 reason = "strap tied at the tile, stable while either reset is released"
+
+# The plan's memory fill rate: 16 entries over the memory round trip plus the bank's own cycles,
+# bound by rsp at 0.5 lines a cycle.
+[[goal]]
+figure = "bench_memory_fills_per_100_cycles"
+min = 50
