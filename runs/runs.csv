@@ -9,3 +9,7 @@ timing-01,2026-12-20,fd2e5f3,global and detailed placement,-111.2,-93825,10.2,0.
 timing-02,2026-12-20,57b2027,global and detailed placement,-31.7,-384,10.1,0.099,,64992,66103
 timing-03,2026-12-20,57b2027,global and detailed placement (trial RTL on 57b2027; not kept),-65.7,-7305,10.3,0.099,,64829,65557
 place-07,2026-12-20,c075e09,placement with two legalized setup repairs,-4.0,-4.2,10.2,<0.10,,64992,66480
+synth-d3,2026-12-20,5513a99,synthesis (INGRESS_DEPTH 3),,,,,,,53978
+synth-d4,2026-12-20,98b8ef9,synthesis (INGRESS_DEPTH 4; the flow's run),,,,,,,57208
+synth-d5,2026-12-20,5513a99,synthesis (INGRESS_DEPTH 5),,,,,,,60491
+synth-d6,2026-12-20,5513a99,synthesis (INGRESS_DEPTH 6),,,,,,,61765
