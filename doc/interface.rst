@@ -374,9 +374,10 @@ cycles, the bank sustains
 - one line out every two cycles, for back-to-back read hits;
 - one line in every two cycles, for ``PUTX`` on ``req`` and ``REP_FILL`` on
   ``snp`` arriving together;
-- memory fills at ``16 / (7 + R)`` lines a cycle for a memory round trip of
+- memory fills at ``16 / (17 + R)`` lines a cycle for a memory round trip of
   ``R`` cycles, and at most 0.5, the rate of ``rsp`` for two-beat answers.
-  The testbench's memory answers after 20 cycles, so 0.5 binds.
+  The testbench's memory answers after 20 cycles. A miss that finds all 16
+  entries taken gets ``RETRY``.
 
 With a depth below 4 these rates scale by depth / 4.
 

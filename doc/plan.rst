@@ -107,10 +107,15 @@ nothing (clean evictions, replica misses sent on, replica invalidations) go
 one a cycle. Lines in are measured with write-backs on ``req`` and replica
 fills on ``snp`` arriving together, because each is a three-flit message and
 one network alone brings a line every three cycles. A memory fill holds a
-table entry for the round trip ``R`` to memory plus about seven cycles in the
-bank, so 16 entries allow ``16 / (7 + R)`` lines a cycle. The testbench's
-memory answers in 20 cycles, which allows 0.59 lines a cycle, so the two-beat
-answers on ``rsp`` (0.5 lines a cycle) bind first.
+table entry for the round trip ``R`` to memory plus the bank's own cycles, so
+16 entries allow ``16 / (B + R)`` lines a cycle. We planned on ``B`` of about
+7, which at the testbench's ``R`` of 20 would leave the two-beat answers on
+``rsp`` (0.5 lines a cycle) to bind first. The RTL takes about 17 (5 from the
+request to ``MEM_RD`` and 11 from ``MEM_DATA`` to the first answer beat, plus
+the table's own steps), which allows 0.43 lines a cycle. The workload run
+offers a miss every two cycles and retries those that find the table full,
+and measures 0.33 lines a cycle. This misses the plan's 0.5 and is listed as
+open.
 
 Egress credits
 ~~~~~~~~~~~~~~
