@@ -13,3 +13,4 @@ synth-d3,2026-12-20,5513a99,synthesis (INGRESS_DEPTH 3),,,,,,,53978
 synth-d4,2026-12-20,98b8ef9,synthesis (INGRESS_DEPTH 4; the flow's run),,,,,,,57208
 synth-d5,2026-12-20,5513a99,synthesis (INGRESS_DEPTH 5),,,,,,,60491
 synth-d6,2026-12-20,5513a99,synthesis (INGRESS_DEPTH 6),,,,,,,61765
+place-08,2026-12-20,87bc993,placement with two legalized setup repairs (INGRESS_DEPTH 3),-1.1,-1.6,9.7,0.0997,,64180,62973
