@@ -183,8 +183,17 @@ synthesized cells and the macros fill 53% of the core. The macros cover
 ``8 x 33.25 x 84 + 2 x 33.25 x 46.8 + 4 x 8.36 x 33.6 = 26,580 um2``
 
 so for a cell area ``A`` the core is ``(26,580 + A) / 0.53`` and its height
-``sqrt(area / 1.4)``. The first estimate, ``A`` near 7,000 um2, gives a core
-near 298 x 213 um. The outline is fixed from the first full synthesis.
+``sqrt(area / 1.4)``. The first estimate, ``A`` near 7,000 um2, gave a core
+near 298 x 213 um. The synthesized netlist at ingress depth 3 has 7,409 um2 of
+cells, so the core is 64,180 um2, or 299.754 x 214.110 um, and the die adds a
+margin of 1.08 um on each side (301.914 x 216.270 um, run place-08).
+
+The middle band is two data macros tall, 168 um, and leaves 34.1 um for the
+north band above a 12 um south band. Each macro group is two macro columns
+of 33.25 um with a 22 um channel between them, 88.5 um in all, so the centre
+column is ``299.754 - 2 x 88.5 = 122.75 um`` wide. The plan's first estimate
+of the groups and a 120 um centre needed 301 um, more than the core, which
+is why the bands follow the outline.
 
 From south to north:
 
