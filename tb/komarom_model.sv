@@ -296,6 +296,7 @@ package komarom_model_pkg;
     bit filled;
     bit forwarded;
     logic [5:0] answer;
+    line_data_t answer_data;
     bit expect_no_retry;
     bit skip_data_check;
 
@@ -871,6 +872,7 @@ package komarom_model_pkg;
             error($sformatf("DATA_S for %s of line %h", opcode_name(request.opcode),
                             request.addr));
           count_data_s++;
+          request.answer_data = message.data;
           if (record.home) home_read_answer(request, record, message);
           else replica_read_answer(request, record, message);
         end
@@ -951,7 +953,7 @@ package komarom_model_pkg;
       if (!record.bank_may_hold)
         error($sformatf("DATA_S to core %0d for line %h of home %0d with no replica installed",
                         request.core, record.addr, record.home_bank));
-      else if (message.data != record.value)
+      else if (!request.skip_data_check && message.data != record.value)
         error($sformatf("DATA_S to core %0d from the replica of line %h carries stale data",
                         request.core, record.addr));
     endfunction

@@ -1629,6 +1629,53 @@ module komarom_tb;
       end
     end
 
+    // Replicas in ways 5 to 7 and home lines in ways 0 to 3 leave way 4 as the only free way.
+    // The fourth fill must take it and displace no replica.
+    begin
+      int middle_set = fresh_set();
+      logic [43:0] stacked [4];
+      request_record probe;
+      foreach (stacked[i]) stacked[i] = new_foreign_line(middle_set);
+      for (int i = 0; i < 3; i++) model.foreign_fill(stacked[i]);
+      wait_quiet();
+      for (int i = 0; i < 4; i++) read_line(core_in(i, 3), new_home_line(middle_set));
+      model.foreign_fill(stacked[3]);
+      wait_quiet();
+      foreach (stacked[i]) begin
+        probe = model.core_request(core_in(hc, i), stacked[i], OP_GETS);
+        wait_done(probe);
+        check(!probe.forwarded, $sformatf("replica %0d of a set with way 4 free was displaced", i));
+      end
+    end
+
+    // A write's SNP_INV and a read hit's REP_FILL, zero to five lookups apart in either order,
+    // meet at snp egress. Both must leave whole.
+    set_threshold(1);
+    for (int variant = 0; variant < 12; variant++) begin
+      logic [43:0] written;
+      logic [43:0] shared;
+      written = new_home_line();
+      shared = new_home_line();
+      read_line(core_in(hc, 0), written);
+      read_line(core_in(hc, 1), shared);
+      start = model.log_message.size();
+      ingress_hold[NETWORK_REQ] = 1;
+      if (variant < 6) first = model.core_request(core_in(remote, 2), written, OP_GETX);
+      else first = model.core_request(core_in(other, 2), shared, OP_GETS);
+      for (int i = 0; i < variant % 6; i++)
+        void'(model.core_request(core_in(hc, 2 + i), new_home_line(), OP_PUTS));
+      if (variant < 6) second = model.core_request(core_in(other, 2), shared, OP_GETS);
+      else second = model.core_request(core_in(remote, 2), written, OP_GETX);
+      wait_cycles(2);
+      ingress_hold[NETWORK_REQ] = 0;
+      wait_done(first);
+      wait_done(second);
+      wait_quiet();
+      check(model.find(OP_SNP_INV, written, 200 + hc, start) >= 0,
+            "write of a shared line sent no SNP_INV");
+    end
+    set_threshold(3);
+
     // Home victims follow the LRU ranks, which read hits and allocations renew. A victim with
     // a sharer is snooped with no core named, which shows which way was chosen.
     begin
@@ -1765,6 +1812,41 @@ module komarom_tb;
     credit_delay_min = 1;
     credit_delay_max = 2;
     read_back(lines);
+
+    // A replica read waits for rsp credits while a fill of the same line with new data arrives.
+    // A read that the bank took before the fill returns the old line, and the next read
+    // returns the new one.
+    begin
+      request_record held_read;
+      line_data_t old_value;
+      bit taken_first;
+      foreign = way0_line(1);
+      model.foreign_fill(foreign);
+      wait_quiet();
+      old_value = model.line(foreign).value;
+      egress_block[NETWORK_RSP] = 1;
+      for (int i = 0; i < ROUTER_DEPTH; i++)
+        void'(model.core_request(core_in(remote, i), new_home_line(), OP_PUTS));
+      wait_cycles(40);
+      held_read = model.core_request(core_in(hc, 0), foreign, OP_GETS);
+      held_read.skip_data_check = 1;
+      wait_cycles(20);
+      taken_first = ingress[NETWORK_REQ].size() == 0 &&
+                    ingress_credits[NETWORK_REQ] == INGRESS_DEPTH;
+      model.foreign_refill(foreign);
+      wait_cycles(40);
+      egress_block[NETWORK_RSP] = 0;
+      for (int i = 0; i < egress_blocked[NETWORK_RSP]; i++)
+        credit_due[NETWORK_RSP].push(cycle + 1 + i);
+      egress_blocked[NETWORK_RSP] = 0;
+      wait_done(held_read);
+      check(!held_read.forwarded, "read of an installed replica was sent on");
+      if (taken_first && !held_read.forwarded)
+        check(held_read.answer_data == old_value,
+              "replica read taken before a fill of new data did not return the old line");
+      wait_quiet();
+      read_line(core_in(hc, 1), foreign);
+    end
     check_counters();
   endtask
 
