@@ -1847,6 +1847,36 @@ module komarom_tb;
       wait_quiet();
       read_line(core_in(hc, 1), foreign);
     end
+
+    // A PUTX that meets a write of its line, with a gap between its head and its beats. The
+    // write's DATA_X read waits for the beats, and a memory fill's read of the same way in
+    // another set queues behind it. The beats must still be written once they arrive.
+    begin
+      logic [43:0] owned = way0_line();
+      logic [43:0] fetched = way0_line();
+      request_record fetch;
+      request_record write;
+      request_record write_back;
+      int waited = 0;
+      own_line(core_in(remote, 0), owned);
+      wait_quiet();
+      fetch = model.core_request(core_in(other, 1), fetched, OP_GETS);
+      write = model.core_request(core_in(hc, 2), owned, OP_GETX);
+      write_back = model.evict(core_in(remote, 0), owned, 2);
+      while (!(ingress[NETWORK_REQ].size() > 0 &&
+               ingress[NETWORK_REQ].items[0].message.opcode == OP_PUTX &&
+               ingress[NETWORK_REQ].items[0].index == 1) && waited < 100) begin
+        step();
+        waited++;
+      end
+      ingress_hold[NETWORK_REQ] = 1;
+      wait_cycles(80);
+      ingress_hold[NETWORK_REQ] = 0;
+      wait_done(write_back);
+      wait_done(write);
+      wait_done(fetch);
+      wait_quiet();
+    end
     check_counters();
   endtask
 
