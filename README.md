@@ -45,10 +45,12 @@ at placement with ideal clocks, and power and IR drop have not been run.
 | macros | 14 | 8 fakeram7_256x256, 2 fakeram7_64x256, 4 fakeregfile_128x64 | |
 
 Bench figures are from `signoff run signoff/komarom_bank.toml --only
-lock,design,bench,coverage,mutants,goals` on commit 1d9e0b5, in which
-lock, design, bench, coverage (90% of lines and branches or better) and
-mutants passed, and the goals failed only on the memory fill rate. Open items
-stand in `signoff/pending`.
+lock,design,bench,coverage,mutants,goals` on commit d817895, in which lock,
+design, bench, coverage (90% of lines and branches or better) and mutants (27
+of 30 and 18 of 20 caught) passed, and the goals stayed open only on the
+memory fill rate. The five surviving mutants and why each survives are in
+`runs/mutants-01.rst`. Open items stand in `signoff/pending`. A clean clone of
+commit ff59070 ran `.ci/run` in 15.6 minutes with every step passing.
 
 ## Using the repository
 
