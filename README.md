@@ -80,7 +80,7 @@ placed database, then prints a pass and fail count.
 
 | folder | what |
 |---|---|
-| `doc/` | `plan.rst` (the specification: units, pipeline, memories, clocks, floorplan, grid, budgets), `interface.rst` (ports, messages, registers, resets, orders), `design_review.rst` (review cases and their tests) |
+| `doc/` | `plan.rst` (the specification: units, pipeline, memories, clocks, floorplan, grid, budgets), `interface.rst` (ports, messages, registers, resets, orders), `design_review.rst` (review cases and their tests), `integration.rst` (what the chip must provide) |
 | `rtl/` | the SystemVerilog RTL, one module per file |
 | `models/` | simulation models of the three macros |
 | `tb/` | the self-checking testbench, its reference model, and the four-state reset bench |
