@@ -83,7 +83,17 @@ check-floorplan-bad: $(BUILD)/global_place.odb
 	! SETTINGS=tests/cases/settings_signal_on_m8.tcl $(CHECK_FLOORPLAN)
 
 clean:
-	rm -rf $(BUILD)/orfs $(BUILD)/logs $(BUILD)/*.odb $(BUILD)/synth.v $(BUILD)/power_sources.toml
+	rm -rf $(BUILD)/orfs $(BUILD)/logs $(BUILD)/*.odb $(BUILD)/synth.v $(BUILD)/power_sources.toml $(BUILD)/views
+
+# SRAM views of the power check, without power groups
+MACRO_VIEWS = fakeram7_256x256 fakeram7_64x256 fakeregfile_128x64
+VIEWS = $(MACRO_VIEWS:%=$(BUILD)/views/%.lib)
+
+.PHONY: views
+views: $(VIEWS)
+
+$(VIEWS) &: scripts/macro_views.py $(MACRO_VIEWS:%=$(PLATFORM_DIR)/lib/NLDM/%.lib)
+	python3 scripts/macro_views.py $(BUILD)/views
 
 # Checks of every landing, as CI runs them
 .PHONY: ci model picture

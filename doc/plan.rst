@@ -249,6 +249,15 @@ views carry their own clock-pin energy and leakage, which would count the
 SRAMs about five times over, so the power check reads run-time copies of
 those views without power groups.
 
+The bench's workload run (``test=workload``) gives access rates of 0.125 for
+a data way, 0.2667 for the busier tag macro and 0.625 for a directory
+register file over its 300-cycle peak window. The power check therefore adds
+an estimated 0.5 mW to each 256x256 (4.0 mW x 0.125), 0.40 mW to each 64x256
+(1.5 mW x 0.2667) and 0.75 mW to each 128x64 (1.2 mW x 0.625), 7.8 mW for
+the 14 macros, as ``macro_mw`` in the sign-off configuration. These figures
+are estimates that rest on the stated SRAM power, and ``make views`` writes
+the view copies that go with them.
+
 Budgets
 -------
 

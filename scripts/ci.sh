@@ -21,6 +21,9 @@ step() {
   fi
 }
 
+# SRAM Liberty views without power groups, for the signoff steps
+step views make views
+
 # function: specification lock, design description, bench runs and mutants
 step function signoff run signoff/komarom_bank.toml --only lock,design,bench,mutants --out build/signoff/ci-function -j 8
 

@@ -23,20 +23,32 @@ sdc = ["flow/sdc/shift.sdc"]
 [[macro]]
 name = "fakeram7_256x256"
 model = ["models/fakeram7_256x256.sv"]
+lib = { slow = "build/views/fakeram7_256x256.lib", typical = "build/views/fakeram7_256x256.lib", fast = "build/views/fakeram7_256x256.lib" }
 
 [[macro]]
 name = "fakeram7_64x256"
 model = ["models/fakeram7_64x256.sv"]
+lib = { slow = "build/views/fakeram7_64x256.lib", typical = "build/views/fakeram7_64x256.lib", fast = "build/views/fakeram7_64x256.lib" }
 
 [[macro]]
 name = "fakeregfile_128x64"
 model = ["models/fakeregfile_128x64.sv"]
+lib = { slow = "build/views/fakeregfile_128x64.lib", typical = "build/views/fakeregfile_128x64.lib", fast = "build/views/fakeregfile_128x64.lib" }
 
 # power window of the workload run
 [power]
 workload = "test=workload"
 from_ns = "peak_start_ns"
 to_ns = "peak_end_ns"
+
+# SRAM power per instance, the stated figure for an access every cycle times the peak window's
+# rate. The lib entries above carry no power groups, so this is the SRAMs' only power.
+# data way, estimate from the stated 4.0 mW at data_macro_access_rate 0.125
+macro_mw.fakeram7_256x256 = 0.5
+# tag, estimate from the stated 1.5 mW at tag_macro_access_rate 0.2667 (the busier tag macro)
+macro_mw.fakeram7_64x256 = 0.40
+# directory, estimate from the stated 1.2 mW at dir_macro_access_rate 0.625
+macro_mw.fakeregfile_128x64 = 0.75
 
 # crossings between the ring and the core
 [[crossing]]
