@@ -24,8 +24,8 @@ step() {
 # SRAM Liberty views without power groups, for the signoff steps
 step views make views
 
-# function: specification lock, design description, bench runs and mutants
-step function signoff run signoff/komarom_bank.toml --only lock,design,bench,mutants --out build/signoff/ci-function -j 8
+# function: specification lock, design description, bench runs, coverage and mutants
+step function signoff run signoff/komarom_bank.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-function -j 8
 
 # four-state reset check, and its proof case
 step reset-x scripts/check_reset_x.sh
