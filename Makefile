@@ -49,7 +49,7 @@ $(BUILD)/synth.odb: $(RTL) flow/config.mk
 	cp $(ORFS_RESULTS)/1_2_yosys.v $(BUILD)/synth.v
 	cp $(ORFS_RESULTS)/1_synth.odb $@
 
-$(BUILD)/floorplan.odb: $(BUILD)/synth.odb flow/floorplan.tcl $(SETTINGS)
+$(BUILD)/floorplan.odb: $(BUILD)/synth.odb flow/floorplan.tcl flow/scan_swap.tcl $(SETTINGS)
 	$(call stage,floorplan)
 
 $(BUILD)/macros.odb: $(BUILD)/floorplan.odb flow/macros.tcl $(SETTINGS)
@@ -61,7 +61,7 @@ $(BUILD)/pins.odb: $(BUILD)/macros.odb flow/pins.tcl $(SETTINGS)
 $(BUILD)/pdn.odb: $(BUILD)/pins.odb flow/pdn.tcl $(SETTINGS)
 	$(call stage,pdn)
 
-$(BUILD)/global_place.odb: $(BUILD)/pdn.odb flow/global_place.tcl flow/setup.tcl $(SETTINGS) $(SDC)
+$(BUILD)/global_place.odb: $(BUILD)/pdn.odb flow/global_place.tcl flow/scan_stitch.tcl flow/setup.tcl $(SETTINGS) $(SDC)
 	$(call stage,global_place)
 
 $(BUILD)/place.odb: $(BUILD)/global_place.odb flow/place.tcl flow/setup.tcl $(SDC)

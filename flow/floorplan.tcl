@@ -1,6 +1,7 @@
 # Outline from the synthesized area, rows, tracks and the link stage fence
 source flow/settings.tcl
 read_db $::env(BUILD)/synth.odb
+source flow/scan_swap.tcl
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 

@@ -29,6 +29,7 @@ buffer_ports -inputs -outputs
 
 # Timing-driven placement was slower and no better than plain placement followed by repair_timing.
 global_placement -density 0.6
+source flow/scan_stitch.tcl
 
 # electrical repair and legal rows
 estimate_parasitics -placement

@@ -1,0 +1,246 @@
+# Sixteen scan chains stitched by location: chain 15 for the ring domain, 0 to 14 for the core
+set block [ord::get_db_block]
+set chain_count 16
+set core_chains 15
+
+proc has_clock_pin {inst} {
+  return [expr {[[$inst getMaster] findMTerm CLK] ne "NULL"}]
+}
+
+# Registers reached from a clock port through combinational cells and clock gates
+proc clock_domain {port} {
+  set registers {}
+  set nets [list [[[ord::get_db_block] findBTerm $port] getNet]]
+  set seen {}
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    if {$net eq "NULL" || [dict exists $seen $net]} continue
+    dict set seen $net 1
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if {[$master isBlock]} continue
+      if {[has_clock_pin $inst]} {
+        if {[[$iterm getMTerm] getName] ne "CLK"} continue
+        if {[string match ICG* [$master getName]]} {
+          lappend nets [[$inst findITerm GCLK] getNet]
+        } else {
+          dict set registers $inst 1
+        }
+        continue
+      }
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal]} {
+          lappend nets [$output getNet]
+        }
+      }
+    }
+  }
+  return [dict keys $registers]
+}
+
+set domain {}
+foreach inst [clock_domain clk] {
+  dict set domain $inst core
+}
+foreach inst [clock_domain ring_clk] {
+  if {[dict exists $domain $inst]} {
+    error "[$inst getName] is clocked from both clock multiplexers"
+  }
+  dict set domain $inst ring
+}
+
+# Clock domains that reach a net through combinational cells
+set source_domains {}
+proc source_domains {net} {
+  global source_domains domain
+  if {[dict exists $source_domains $net]} {
+    return [dict get $source_domains $net]
+  }
+  dict set source_domains $net {}
+  set result {}
+  set driver [$net getFirstOutput]
+  if {$driver ne "NULL"} {
+    set inst [$driver getInst]
+    if {[has_clock_pin $inst] && ![string match ICG* [[$inst getMaster] getName]]} {
+      if {[dict exists $domain $inst]} {
+        set result [list [dict get $domain $inst]]
+      }
+    } elseif {![[$inst getMaster] isBlock]} {
+      foreach input [$inst getITerms] {
+        if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+          set result [lsort -unique [concat $result [source_domains [$input getNet]]]]
+        }
+      }
+    }
+  }
+  dict set source_domains $net $result
+  return $result
+}
+
+# A register whose data comes from the other domain, such as a synchronizer's first stage. Its
+# output must reach only the next stage, so it never ends a chain.
+proc takes_crossing {inst} {
+  global domain
+  set net [[$inst findITerm D] getNet]
+  if {$net eq "NULL"} {
+    return 0
+  }
+  foreach source [source_domains $net] {
+    if {$source ne [dict get $domain $inst]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# scan flops by domain
+set ring_flops {}
+set core_flops {}
+foreach inst [$block getInsts] {
+  if {![string match SDFH* [[$inst getMaster] getName]]} continue
+  if {![dict exists $domain $inst]} {
+    error "scan flop [$inst getName] is clocked from neither clock multiplexer"
+  }
+  if {[dict get $domain $inst] eq "ring"} {
+    lappend ring_flops $inst
+  } else {
+    lappend core_flops $inst
+  }
+}
+
+proc centre {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Up the left half and down the right, so that both ends of a chain lie at the south edge near the
+# scan ports.
+proc chain_order {flops} {
+  set placed {}
+  foreach inst $flops {
+    lappend placed [list $inst {*}[centre $inst]]
+  }
+  set placed [lsort -integer -index 1 $placed]
+  set half [expr {[llength $placed] / 2}]
+  set order {}
+  foreach entry [lsort -integer -index 2 [lrange $placed 0 [expr {$half - 1}]]] {
+    lappend order [lindex $entry 0]
+  }
+  foreach entry [lsort -integer -decreasing -index 2 [lrange $placed $half end]] {
+    lappend order [lindex $entry 0]
+  }
+  return $order
+}
+
+# Core chains in vertical stripes of equal count
+set by_x {}
+foreach inst $core_flops {
+  lappend by_x [list $inst [lindex [centre $inst] 0]]
+}
+set by_x [lsort -integer -index 1 $by_x]
+set chains {}
+set core_count [llength $by_x]
+for {set chain 0} {$chain < $core_chains} {incr chain} {
+  set first [expr {$chain * $core_count / $core_chains}]
+  set last [expr {($chain + 1) * $core_count / $core_chains - 1}]
+  set stripe {}
+  foreach entry [lrange $by_x $first $last] {
+    lappend stripe [lindex $entry 0]
+  }
+  lappend chains [chain_order $stripe]
+}
+lappend chains [chain_order $ring_flops]
+
+# The last flop trades places with an earlier one until it takes no crossing.
+set ordered {}
+foreach flops $chains {
+  set end [expr {[llength $flops] - 1}]
+  set position $end
+  while {$position >= 0 && [takes_crossing [lindex $flops $position]]} {
+    incr position -1
+  }
+  if {$position < 0} {
+    error "every flop of a chain takes a crossing"
+  }
+  if {$position != $end} {
+    set last [lindex $flops $end]
+    lset flops $end [lindex $flops $position]
+    lset flops $position $last
+  }
+  lappend ordered $flops
+}
+set chains $ordered
+
+# Net that a port's signal reaches past the port buffers
+proc buffered_input {port} {
+  set net [[[ord::get_db_block] findBTerm $port] getNet]
+  while {1} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads $iterm
+      }
+    }
+    if {[llength $loads] != 1} break
+    set inst [[lindex $loads 0] getInst]
+    if {![string match BUF* [[$inst getMaster] getName]]} break
+    set net [[$inst findITerm Y] getNet]
+  }
+  return $net
+}
+
+# Pin on the way to an output port that the tie drives, found back through buffers
+proc tied_output {port} {
+  set bterm [[ord::get_db_block] findBTerm $port]
+  set net [$bterm getNet]
+  set load $bterm
+  while {1} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      error "$port has no driver"
+    }
+    set inst [$driver getInst]
+    set type [[$inst getMaster] getName]
+    if {[string match TIE* $type]} {
+      return $load
+    }
+    if {![string match BUF* $type]} {
+      error "$port is driven by $type [$inst getName], not by a tie"
+    }
+    set load [$inst findITerm A]
+    set net [$load getNet]
+  }
+}
+
+set scan_enable [buffered_input scan_en]
+set lengths {}
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+  set previous [buffered_input "scan_in\[$chain\]"]
+  foreach inst [lindex $chains $chain] {
+    [$inst findITerm SE] connect $scan_enable
+    [$inst findITerm SI] connect $previous
+    set previous [[$inst findITerm QN] getNet]
+    if {$previous eq "NULL"} {
+      set previous [odb::dbNet_create $block "[$inst getName].scan_out"]
+      [$inst findITerm QN] connect $previous
+    }
+  }
+
+  # The output leaves the synthesized tie for the chain's last flop.
+  set load [tied_output "scan_out\[$chain\]"]
+  $load disconnect
+  $load connect $previous
+  lappend lengths [llength [lindex $chains $chain]]
+}
+# The placeholder tie of the swap is left without loads.
+set scan_tie [$block findInst scan_tie_low]
+if {$scan_tie ne "NULL"} {
+  set scan_tie_net [[$scan_tie findITerm L] getNet]
+  odb::dbInst_destroy $scan_tie
+  if {$scan_tie_net ne "NULL" && [$scan_tie_net getITermCount] == 0} {
+    odb::dbNet_destroy $scan_tie_net
+  }
+}
+puts "scan chains: lengths $lengths, [llength $core_flops] core and [llength $ring_flops] ring flops"
