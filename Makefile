@@ -95,6 +95,15 @@ views: $(VIEWS)
 $(VIEWS) &: scripts/macro_views.py $(MACRO_VIEWS:%=$(PLATFORM_DIR)/lib/NLDM/%.lib)
 	python3 scripts/macro_views.py $(BUILD)/views
 
+# Scan shift through every chain of the final netlist, and its proof case with one link tied low
+.PHONY: check-scan check-scan-bad
+check-scan:
+	scripts/check_scan.sh $(BUILD)/final.v
+
+check-scan-bad:
+	test -s $(BUILD)/final.v
+	! scripts/check_scan.sh --inject tests/cases/scan_chain_tied_link.sed $(BUILD)/final.v
+
 # Checks of every landing, as CI runs them
 .PHONY: ci model picture
 ci:

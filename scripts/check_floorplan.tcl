@@ -1,4 +1,4 @@
-# Holds the floorplan, the placed design and the flow settings to the bank's floorplan targets.
+# Holds the floorplan, the placed design and the flow settings to the bank's floorplan and scan targets.
 # FLOORPLAN_DB, PLACED_DB and SETTINGS name the inputs.
 source $::env(SETTINGS)
 set failures 0
@@ -185,6 +185,158 @@ foreach net [$block getNets] {
 }
 judge [expr {$signal_above == 0}] "no signal pin or wire above M7 ($signal_above found)"
 judge [expr {[lsort [dict keys $supply_top]] eq {M8 M9}}] "supply straps on M8 and M9 (found [lsort [dict keys $supply_top]])"
+
+# Scan: sixteen chains on scan_en, chain 15 the ring domain, core chains balanced
+proc has_clock_pin {inst} {
+  return [expr {[[$inst getMaster] findMTerm CLK] ne "NULL"}]
+}
+
+proc clock_domain {port} {
+  set registers {}
+  set nets [list [[[ord::get_db_block] findBTerm $port] getNet]]
+  set seen {}
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    if {$net eq "NULL" || [dict exists $seen $net]} continue
+    dict set seen $net 1
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if {[$master isBlock]} continue
+      if {[has_clock_pin $inst]} {
+        if {[[$iterm getMTerm] getName] ne "CLK"} continue
+        if {[string match ICG* [$master getName]]} {
+          lappend nets [[$inst findITerm GCLK] getNet]
+        } else {
+          dict set registers $inst 1
+        }
+        continue
+      }
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal]} {
+          lappend nets [$output getNet]
+        }
+      }
+    }
+  }
+  return [dict keys $registers]
+}
+
+# Scan inputs and output ports that a net reaches through buffers
+proc scan_successors {net} {
+  set found {}
+  set nets [list $net]
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    if {$net eq "NULL"} continue
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "OUTPUT"} {
+        lappend found $bterm
+      }
+    }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set type [[$inst getMaster] getName]
+      if {[string match SDFH* $type] && [[$iterm getMTerm] getName] eq "SI"} {
+        lappend found $iterm
+      } elseif {[string match BUF* $type]} {
+        lappend nets [[$inst findITerm Y] getNet]
+      }
+    }
+  }
+  return $found
+}
+
+# Port that drives a net back through buffers
+proc buffered_source {net} {
+  while {$net ne "NULL"} {
+    set bterms [$net getBTerms]
+    if {[llength $bterms]} {
+      return [[lindex $bterms 0] getName]
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      return ""
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  return ""
+}
+
+set domain {}
+foreach inst [clock_domain clk] {
+  dict set domain $inst core
+}
+foreach inst [clock_domain ring_clk] {
+  dict set domain $inst ring
+}
+
+set chained {}
+set chain_lengths {}
+set chain_faults {}
+for {set chain 0} {$chain < 16} {incr chain} {
+  set bterm [$block findBTerm "scan_in\[$chain\]"]
+  set net [expr {$bterm eq "NULL" ? "NULL" : [$bterm getNet]}]
+  set flops {}
+  set fault ""
+  while {$fault eq ""} {
+    set successors [scan_successors $net]
+    if {[llength $successors] != 1} {
+      set fault "[llength $successors] scan inputs or ports after [llength $flops] flops"
+      break
+    }
+    set next [lindex $successors 0]
+    if {[string match *dbBTerm $next]} {
+      if {[$next getName] ne "scan_out\[$chain\]"} {
+        set fault "ends at [$next getName]"
+      }
+      break
+    }
+    set inst [$next getInst]
+    if {[dict exists $chained $inst]} {
+      set fault "meets [$inst getName] twice"
+      break
+    }
+    dict set chained $inst $chain
+    lappend flops $inst
+    set net [[$inst findITerm QN] getNet]
+  }
+  if {$fault ne ""} {
+    lappend chain_faults "chain $chain $fault"
+  }
+  lappend chain_lengths [llength $flops]
+
+  set off_enable 0
+  set off_domain 0
+  foreach inst $flops {
+    if {[buffered_source [[$inst findITerm SE] getNet]] ne "scan_en"} {
+      incr off_enable
+    }
+    set expected [expr {$chain == 15 ? "ring" : "core"}]
+    if {![dict exists $domain $inst] || [dict get $domain $inst] ne $expected} {
+      incr off_domain
+    }
+  }
+  judge [expr {$off_enable == 0}] "chain $chain: every SE on scan_en ($off_enable elsewhere)"
+  judge [expr {$off_domain == 0}] "chain $chain: only [expr {$chain == 15 ? "ring" : "core"}] domain flops ($off_domain others)"
+}
+judge [expr {![llength $chain_faults]}] "sixteen chains from scan_in to scan_out ([lrange $chain_faults 0 3])"
+set core_lengths [lrange $chain_lengths 0 14]
+set spread [expr {[tcl::mathfunc::max {*}$core_lengths] - [tcl::mathfunc::min {*}$core_lengths]}]
+judge [expr {$spread <= 1}] "core chains balanced within one flop (lengths $chain_lengths)"
+
+# Only the reset synchronizers' asynchronous flops stay out of scan.
+set outside {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![regexp {^(DFF|SDF)} [$master getName]] || [dict exists $chained $inst]} continue
+  if {[$master findMTerm RESETN] eq "NULL"} {
+    lappend outside [$inst getName]
+  }
+}
+judge [expr {![llength $outside]}] "no flop outside a chain but the asynchronous ones ([llength $outside]: [lrange $outside 0 4])"
 
 if {$failures} {
   error "$failures floorplan checks failed"
