@@ -268,3 +268,9 @@ typical-only SRAM views, and hold also at FF. Setup uncertainty is 35 ps on
 590 ps for the link and 4.5 ns for the ring (and every port in ``shift``).
 Drivers are ``BUFx4_ASAP7_75t_R`` with 5 fF loads. SLVT cells are at most
 28% of all cells, for leakage.
+
+At SS the core clock tree is held to a skew of 59 ps (5% of the period)
+across the core's registers, because placement closed the register paths
+with ideal clocks and little slack to spare. Its insertion delay is held to
+350 ps, because the 5% early and late derates cost up to 10% of the tree's
+unshared part on each path, or 35 ps at that length.
