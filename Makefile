@@ -82,6 +82,33 @@ check-floorplan: $(BUILD)/global_place.odb
 check-floorplan-bad: $(BUILD)/global_place.odb
 	! SETTINGS=tests/cases/settings_signal_on_m8.tcl $(CHECK_FLOORPLAN)
 
+# Targets that sign-off leaves to us, on the final database: starting utilization, SLVT share and the
+# clock tree at SS
+.PHONY: check-targets check-targets-bad
+CHECK_UTILIZATION = FLOORPLAN_DB=$(BUILD)/floorplan.odb FINAL_DB=$(BUILD)/final.odb \
+	openroad -exit -no_init -threads $(THREADS) scripts/check_utilization.tcl
+CHECK_SLVT = FINAL_DB=$(BUILD)/final.odb \
+	openroad -exit -no_init -threads $(THREADS) scripts/check_slvt.tcl
+CHECK_CLOCK_TREE = CLOCK_DB=$(BUILD)/final.odb SPEF=$(BUILD)/final_SS.spef \
+	openroad -exit -no_init -threads $(THREADS) scripts/check_clock_tree.tcl
+
+TARGET_INPUTS = $(BUILD)/floorplan.odb $(BUILD)/final.odb $(BUILD)/final_SS.spef
+TARGET_CASES = tests/cases/settings_utilization_60.tcl tests/cases/slvt_quarter_swapped.tcl \
+	tests/cases/clock_tree_tight_budgets.env
+
+check-targets: $(TARGET_INPUTS)
+	SETTINGS=flow/settings.tcl $(CHECK_UTILIZATION)
+	$(CHECK_SLVT)
+	$(CHECK_CLOCK_TREE)
+
+# Settings at 60% utilization, a quarter of the LVT and RVT cells swapped to SLVT, and clock budgets
+# below the tree's figures must each fail. Missing inputs stop make first, so that no case fails for
+# that reason alone.
+check-targets-bad: $(TARGET_INPUTS) $(TARGET_CASES)
+	! SETTINGS=tests/cases/settings_utilization_60.tcl $(CHECK_UTILIZATION)
+	! CASE_TCL=tests/cases/slvt_quarter_swapped.tcl $(CHECK_SLVT)
+	! env $$(grep -v '^#' tests/cases/clock_tree_tight_budgets.env) $(CHECK_CLOCK_TREE)
+
 clean:
 	rm -rf $(BUILD)/orfs $(BUILD)/logs $(BUILD)/*.odb $(BUILD)/synth.v $(BUILD)/power_sources.toml $(BUILD)/views
 
