@@ -10,7 +10,6 @@ module komarom_egress_queue
 (
   input  logic                  clk,
   input  logic                  rst_n,
-  input  logic                  scan_en,
   input  logic                  primary_valid,
   input  logic                  primary_beat,
   input  logic [FLIT_WIDTH-1:0] primary_flit,
@@ -37,8 +36,6 @@ module komarom_egress_queue
   logic                  tail_load;
   logic [FLIT_WIDTH-1:0] head_next;
   logic [FLIT_WIDTH-1:0] tail_next;
-  logic                  head_clk;
-  logic                  tail_clk;
 
   // room for a secondary flit
   assign secondary_ready = !(tail_valid_q && primary_valid) && !primary_beat;
@@ -66,25 +63,11 @@ module komarom_egress_queue
   end
 
   // flit slots
-  komarom_clock_gate u_head_gate (
-    .clk       (clk),
-    .enable    (head_load),
-    .scan_en   (scan_en),
-    .gated_clk (head_clk)
-  );
-
-  always_ff @(posedge head_clk) begin
+  // Neither slot is clock gated. The load enables come from the deep credit and grant logic, and a
+  // clock gate needs them a tree's depth ahead of the registers' clock. The slots load every cycle
+  // instead, which is safe because a slot is read only while its valid bit is set.
+  always_ff @(posedge clk) begin
     head_q <= head_next;
-  end
-
-  komarom_clock_gate u_tail_gate (
-    .clk       (clk),
-    .enable    (tail_load),
-    .scan_en   (scan_en),
-    .gated_clk (tail_clk)
-  );
-
-  always_ff @(posedge tail_clk) begin
     tail_q <= tail_next;
   end
 

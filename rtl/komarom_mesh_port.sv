@@ -71,7 +71,6 @@ module komarom_mesh_port
     komarom_egress_queue u_egress (
       .clk             (clk),
       .rst_n           (rst_n),
-      .scan_en         (scan_en),
       .primary_valid   (primary_valid[network]),
       .primary_beat    (primary_beat[network]),
       .primary_flit    (primary_flit[network]),
