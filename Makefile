@@ -32,7 +32,7 @@ define stage
 	echo "$(1) $$(( $$(date +%s) - start )) s" | tee -a $(BUILD)/logs/times.txt
 endef
 
-.PHONY: synth floorplan macros pins pdn global-place place ci-flow check-floorplan check-floorplan-bad clean
+.PHONY: synth floorplan macros pins pdn global-place place cts global-route detail-route final gds ci-flow check-floorplan check-floorplan-bad clean
 synth: $(BUILD)/synth.odb
 floorplan: $(BUILD)/floorplan.odb
 macros: $(BUILD)/macros.odb
@@ -40,6 +40,11 @@ pins: $(BUILD)/pins.odb
 pdn: $(BUILD)/pdn.odb
 global-place: $(BUILD)/global_place.odb
 place: $(BUILD)/place.odb
+cts: $(BUILD)/cts_shift.odb
+global-route: $(BUILD)/global_route.odb
+detail-route: $(BUILD)/route.odb
+final: $(BUILD)/final.odb
+gds: $(BUILD)/final.gds
 
 $(BUILD)/synth.odb: $(RTL) flow/config.mk
 	@mkdir -p $(BUILD)/logs
@@ -67,6 +72,49 @@ $(BUILD)/global_place.odb: $(BUILD)/pdn.odb flow/global_place.tcl flow/scan_stit
 $(BUILD)/place.odb: $(BUILD)/global_place.odb flow/place.tcl flow/setup.tcl $(SDC)
 	$(call stage,place)
 
+ALL_SDC = $(SDC) flow/sdc/bist.sdc flow/sdc/shift.sdc
+
+# Repair in the bist and shift modes after the func repair of the clock tree stage
+define mode_stage
+	@start=$$(date +%s); \
+	STAGE_IN=$(1) STAGE_OUT=$(2) MODE=$(3) \
+	openroad -exit -no_init -threads $(THREADS) flow/repair_mode.tcl 2>&1 | tee $(BUILD)/logs/$(2).log && \
+	echo "$(2) $$(( $$(date +%s) - start )) s" | tee -a $(BUILD)/logs/times.txt
+endef
+
+$(BUILD)/cts_shift.odb: export CORNERS = SS FF
+$(BUILD)/cts_shift.odb: $(BUILD)/place.odb flow/cts.tcl flow/repair_mode.tcl flow/setup.tcl $(ALL_SDC)
+	$(call stage,cts)
+	$(call mode_stage,cts,cts_bist,bist)
+	$(call mode_stage,cts_bist,cts_shift,shift)
+
+$(BUILD)/global_route.odb: export CORNERS = SS FF
+$(BUILD)/global_route.odb: $(BUILD)/cts_shift.odb flow/global_route.tcl flow/sdc/func.sdc flow/sdc/mission.sdc
+	$(call stage,global_route)
+
+$(BUILD)/route.odb: $(BUILD)/global_route.odb flow/detail_route.tcl
+	$(call stage,detail_route)
+
+$(BUILD)/final.odb: export CORNERS = SS FF
+$(BUILD)/final.odb: $(BUILD)/route.odb flow/final.tcl
+	$(call stage,final)
+
+# GDS: the kit's cell layouts merged under the routed DEF. The fakeram macros have no layout, so they
+# stay empty cells.
+KLAYOUT_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+	$(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
+	$(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
+CELL_GDS = $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+$(BUILD)/final.gds: $(BUILD)/final.odb
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
+		--output $(BUILD)/klayout.lyt --lef-files $(KLAYOUT_LEFS) --reference-dir $(abspath $(BUILD)) \
+		--map-files
+	GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=komarom_bank -rd in_def=$(BUILD)/final.def \
+		-rd in_files="$(CELL_GDS)" -rd seal_file="" -rd out_file=$@ -rd tech_file=$(BUILD)/klayout.lyt \
+		-rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py \
+		2>&1 | tee $(BUILD)/logs/gds.log
+
 # CI: the flow through global placement, whose stages stop on untimed endpoints, constraints that
 # match nothing, illegal macros and unconnected supplies, then the floorplan targets.
 ci-flow: $(BUILD)/global_place.odb
@@ -84,7 +132,7 @@ check-floorplan-bad: $(BUILD)/global_place.odb
 
 # Targets that sign-off leaves to us, on the final database: starting utilization, SLVT share and the
 # clock tree at SS
-.PHONY: check-targets check-targets-bad
+.PHONY: check-targets check-utilization check-slvt check-clock-tree check-targets-bad
 CHECK_UTILIZATION = FLOORPLAN_DB=$(BUILD)/floorplan.odb FINAL_DB=$(BUILD)/final.odb \
 	openroad -exit -no_init -threads $(THREADS) scripts/check_utilization.tcl
 CHECK_SLVT = FINAL_DB=$(BUILD)/final.odb \
@@ -96,9 +144,15 @@ TARGET_INPUTS = $(BUILD)/floorplan.odb $(BUILD)/final.odb $(BUILD)/final_SS.spef
 TARGET_CASES = tests/cases/settings_utilization_60.tcl tests/cases/slvt_quarter_swapped.tcl \
 	tests/cases/clock_tree_tight_budgets.env
 
-check-targets: $(TARGET_INPUTS)
+check-targets: check-utilization check-slvt check-clock-tree
+
+check-utilization: $(TARGET_INPUTS)
 	SETTINGS=flow/settings.tcl $(CHECK_UTILIZATION)
+
+check-slvt: $(TARGET_INPUTS)
 	$(CHECK_SLVT)
+
+check-clock-tree: $(TARGET_INPUTS)
 	$(CHECK_CLOCK_TREE)
 
 # Settings at 60% utilization, a quarter of the LVT and RVT cells swapped to SLVT, and clock budgets
@@ -130,6 +184,12 @@ check-scan:
 check-scan-bad:
 	test -s $(BUILD)/final.v
 	! scripts/check_scan.sh --inject tests/cases/scan_chain_tied_link.sed $(BUILD)/final.v
+
+# Sign-off from a clean checkout: the flow to GDS, the views, then the signoff command and the
+# project's own checks
+.PHONY: signoff
+signoff: $(BUILD)/final.gds views
+	scripts/signoff.sh
 
 # Checks of every landing, as CI runs them
 .PHONY: ci model picture

@@ -172,7 +172,22 @@ mode       setting
 =========  =====================================================================
 
 Sixteen scan chains are stitched after placement. Chain 15 holds the ring
-domain, chains 0 to 14 the core.
+domain, chains 0 to 14 the core. Every flop but the synchronizers' is a scan
+flop (``SDFHx1``, which has only an inverted output, so each chain inverts).
+
+The core clock tree starts at the core clock multiplexer, which is placed at
+the block's centre just north of the link stage fence, and is built of
+``BUFx12`` buffers with its wires estimated on M5, where it is routed. The
+tree builder would give the SRAMs a tree of their own, clocked well ahead of
+the registers around them, so their clock pins are taken off the net before
+the tree is built and joined afterwards to the nearest leaf of the register
+tree. Clock gates sit where the enable is known early in the cycle (ingress
+slots, table entries and data path stages). A gate is clocked a subtree and
+its own delay, about 180 ps, ahead of its registers, so the egress slots,
+whose load enables come out of the credit and grant logic at the end of the
+cycle, are not gated and load every cycle. Timing is repaired after the tree
+in ``func``, then in ``bist`` and ``shift`` (hold on the scan paths), at SS
+and FF together.
 
 Floorplan
 ---------
@@ -184,14 +199,17 @@ synthesized cells and the macros fill 53% of the core. The macros cover
 
 so for a cell area ``A`` the core is ``(26,580 + A) / 0.53`` and its height
 ``sqrt(area / 1.4)``. The first estimate, ``A`` near 7,000 um2, gave a core
-near 298 x 213 um. The synthesized netlist at ingress depth 3 has 7,409 um2 of
-cells, so the core is 64,180 um2, or 299.754 x 214.110 um, and the die adds a
-margin of 1.08 um on each side (301.914 x 216.270 um, run place-08).
+near 298 x 213 um. The core is sized for the netlist that is placed, with
+every flop already swapped to its scan twin, because scan flops are about
+10% larger than plain ones. The synthesized netlist at ingress depth 3 has
+7,409 um2 of cells, and 8,208 um2 once its 10,963 flops are scan flops, so
+the core is 65,640 um2, or 303.156 x 216.540 um, and the die adds a margin
+of 1.08 um on each side (305.316 x 218.700 um, 66,773 um2, run route-01).
 
-The middle band is two data macros tall, 168 um, and leaves 34.1 um for the
+The middle band is two data macros tall, 168 um, and leaves 36.5 um for the
 north band above a 12 um south band. Each macro group is two macro columns
 of 33.25 um with a 22 um channel between them, 88.5 um in all, so the centre
-column is ``299.754 - 2 x 88.5 = 122.75 um`` wide. The plan's first estimate
+column is ``303.156 - 2 x 88.5 = 126.16 um`` wide. The plan's first estimate
 of the groups and a 120 um centre needed 301 um, more than the core, which
 is why the bands follow the outline.
 

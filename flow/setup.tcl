@@ -3,14 +3,23 @@ set_thread_count $::env(THREADS)
 set platform $::env(FLOW_HOME)/platforms/asap7
 source $platform/liberty_suppressions.tcl
 
-# slow corner, every Vt in use, then the macros
-foreach vt $::env(ASAP7_USE_VT) {
-  foreach library [lsort [glob $platform/lib/NLDM/asap7sc7p5t_*_${vt}_SS_nldm_2*.lib*]] {
-    read_liberty $library
-  }
+# Stages up to placement time the slow corner alone; from the clock tree on, hold is repaired at FF too.
+set corners [expr {[info exists ::env(CORNERS)] ? $::env(CORNERS) : "SS"}]
+if {[llength $corners] > 1} {
+  define_corners {*}$corners
 }
-foreach library $::env(ADDITIONAL_LIBS) {
-  read_liberty $library
+
+# every Vt in use, then the macros, for each corner
+foreach corner $corners {
+  set corner_option [expr {[llength $corners] > 1 ? [list -corner $corner] : {}}]
+  foreach vt $::env(ASAP7_USE_VT) {
+    foreach library [lsort [glob $platform/lib/NLDM/asap7sc7p5t_*_${vt}_${corner}_nldm_2*.lib*]] {
+      read_liberty {*}$corner_option $library
+    }
+  }
+  foreach library $::env(ADDITIONAL_LIBS) {
+    read_liberty {*}$corner_option $library
+  }
 }
 set_dont_use [get_lib_cells $::env(DONT_USE)]
 

@@ -4,7 +4,8 @@ patience = 4
 
 [files]
 synth = "build/synth.v"
-odb = "build/place.odb"
+odb = "build/final.odb"
+gds = "build/final.gds"
 
 # modes
 [[mode]]
@@ -83,3 +84,10 @@ reason = "strap tied at the tile, stable while either reset is released"
 [[goal]]
 figure = "bench_memory_fills_per_100_cycles"
 min = 50
+
+# scan chains, stitched after global placement
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the chains are stitched by flow/scan_stitch.tcl after global placement; the RTL leaves scan_in unread and ties scan_out low"

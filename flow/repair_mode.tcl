@@ -1,0 +1,24 @@
+# Setup and hold repair in one more mode after the clock tree
+source flow/settings.tcl
+read_db $::env(BUILD)/$::env(STAGE_IN).odb
+source flow/setup.tcl
+set ::clock_tree_built 1
+read_sdc flow/sdc/$::env(MODE).sdc
+
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+estimate_parasitics -placement
+report_tns
+report_worst_slack -min
+
+repair_timing -setup -skip_last_gasp -repair_tns 20 -verbose
+repair_timing -hold -hold_margin 10 -verbose
+detailed_placement
+check_placement
+
+estimate_parasitics -placement
+report_tns
+report_wns
+report_worst_slack -min
+report_checks -path_delay min -group_path_count 3 -digits 1
+
+write_db $::env(BUILD)/$::env(STAGE_OUT).odb
