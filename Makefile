@@ -74,7 +74,7 @@ $(BUILD)/place.odb: $(BUILD)/global_place.odb flow/place.tcl flow/setup.tcl $(SD
 
 ALL_SDC = $(SDC) flow/sdc/bist.sdc flow/sdc/shift.sdc
 
-# Repair in the bist and shift modes after the func repair of the clock tree stage
+# Hold repair in the bist and shift modes after the func repair of the clock tree stage
 define mode_stage
 	@start=$$(date +%s); \
 	STAGE_IN=$(1) STAGE_OUT=$(2) MODE=$(3) \
@@ -200,8 +200,9 @@ ci:
 model:
 	$(MAKE) --no-print-directory -C model
 
-# Layout picture of the placed block, committed as doc/layout.png
-picture: $(BUILD)/place.odb
-	PICTURE_DB=$(BUILD)/place.odb PICTURE_BOXES=$(BUILD)/picture_boxes.txt \
+# Layout picture of the routed block, committed as doc/layout.png
+picture: $(BUILD)/final.gds
+	PICTURE_DB=$(BUILD)/final.odb PICTURE_BOXES=$(BUILD)/picture_boxes.txt \
 	openroad -exit -no_init scripts/layout_picture.tcl
-	klayout -zz -rd boxes=$(BUILD)/picture_boxes.txt -rd picture=doc/layout.png -r scripts/layout_picture.py
+	klayout -zz -rd gds=$(BUILD)/final.gds -rd lyp=$(PLATFORM_DIR)/KLayout/asap7.lyp \
+		-rd boxes=$(BUILD)/picture_boxes.txt -rd picture=doc/layout.png -r scripts/layout_picture.py

@@ -2,16 +2,17 @@ Integration notes
 =================
 
 The bank is one tile of a 128-bank array. These notes give what the chip
-around it must provide and what it can rely on. The figures come from run
-place-08, the trial netlist placed at ingress depth 3. The block is not
-routed yet, so the hand-off views (GDS, LEF, Liberty, netlist, SPEF) are not
-delivered and every figure below may still move.
+around it must provide and what it can rely on. The outline is that of the
+frozen RTL (run route-01). The block is routed but not signed off, so its
+timing figures may still move. The routed database gives the GDS, netlist
+and SPEF (``make final gds``). The block's own LEF abstract and Liberty
+timing views are not built yet.
 
 Outline and pins
 ----------------
 
-The die is 301.914 x 216.270 um with the core 1.08 um inside it on every
-side. Signals use M1 to M7. M8 and M9 belong to the power grid alone, so the
+The die is 305.316 x 218.700 um (66,773 um2) with the core 1.08 um inside
+it on every side. Signals use M1 to M7. M8 and M9 belong to the power grid alone, so the
 chip routes nothing of its own over the block on those layers without
 leaving room for the straps.
 

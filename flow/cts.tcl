@@ -82,9 +82,8 @@ estimate_parasitics -placement
 report_clock_skew
 report_clock_latency
 
-# Setup repair takes the worst fifth of the failing endpoints, since the rest move again once the
-# wires are routed. Hold is repaired at both corners.
-repair_timing -setup -skip_last_gasp -repair_tns 20 -verbose
+# Only hold is repaired here, at both corners. Setup repair on placement estimates ran past 700
+# moves without gaining on -23 ps, so it waits for the global route's parasitics.
 repair_timing -hold -hold_margin 10 -verbose
 detailed_placement
 check_placement

@@ -27,7 +27,7 @@ global_route -end_incremental -congestion_report_file $::env(BUILD)/logs/congest
 
 # setup and hold repair at both corners
 estimate_parasitics -global_routing
-repair_timing -setup -skip_last_gasp -repair_tns 20 -verbose
+repair_timing -setup -skip_last_gasp -max_iterations 300 -verbose
 repair_timing -hold -hold_margin 10 -verbose
 global_route -start_incremental
 detailed_placement

@@ -1,16 +1,18 @@
-# Setup and hold repair in one more mode after the clock tree
+# Hold repair in one more mode after the clock tree
 source flow/settings.tcl
 read_db $::env(BUILD)/$::env(STAGE_IN).odb
 source flow/setup.tcl
 set ::clock_tree_built 1
 read_sdc flow/sdc/$::env(MODE).sdc
 
+# clock wires as the tree stage estimated them
+set_wire_rc -clock -layer M5
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 estimate_parasitics -placement
 report_tns
 report_worst_slack -min
 
-repair_timing -setup -skip_last_gasp -repair_tns 20 -verbose
+# Setup is repaired in func after global routing, and the bist paths differ only at the SRAM inputs.
 repair_timing -hold -hold_margin 10 -verbose
 detailed_placement
 check_placement

@@ -1,64 +1,37 @@
-# Draws the placed block, coloured by unit, from the boxes that layout_picture.tcl dumps.
-# Run: klayout -zz -rd boxes=FILE -rd picture=PNG -r scripts/layout_picture.py
+# Draws the routed block from its GDS, with the macros' outlines, which have no layout of their own.
+# Run: klayout -zz -rd gds=GDS -rd lyp=LYP -rd boxes=FILE -rd picture=PNG -r scripts/layout_picture.py
 import pya
 
-colours = {
-    "macro": 0x3c3c3c,
-    "u_datapath": 0x1f77b4,
-    "u_pipeline": 0xd62728,
-    "u_table": 0xff7f0e,
-    "u_mesh_port": 0x2ca02c,
-    "u_link": 0x9467bd,
-    "u_bist": 0x8c564b,
-    "u_ring": 0xe377c2,
-    "u_core_regs": 0xe377c2,
-    "u_replication": 0xbcbd22,
-    "u_sequencer": 0xd62728,
-    "tap": 0xdddddd,
-    "other": 0xb0b0b0,
-}
+view = pya.LayoutView()
+view.load_layout(gds, True)
+view.load_layer_props(lyp)
+layout = view.cellview(0).layout()
+top = view.cellview(0).cell
 
-layout = pya.Layout()
-layout.dbu = 0.001
-top = layout.create_cell("komarom_bank")
-layers = {}
-die_layer = layout.layer(1000, 0)
-
+# macro outlines from the database dump, whose unit is 1 nm
+outline = layout.layer(1000, 0)
 with open(boxes) as source:
     for line in source:
         fields = line.split()
-        unit = fields[0]
-        x0, y0, x1, y1 = (int(value) for value in fields[1:5])
-        if unit == "die":
-            top.shapes(die_layer).insert(pya.Box(x0, y0, x1, y1))
-            continue
-        if unit not in colours:
-            unit = "other"
-        if unit not in layers:
-            layers[unit] = layout.layer(len(layers) + 1, 0)
-        top.shapes(layers[unit]).insert(pya.Box(x0, y0, x1, y1))
+        if fields[0] == "macro":
+            x1, y1, x2, y2 = (int(value) / 1000.0 for value in fields[1:5])
+            top.shapes(outline).insert(pya.DBox(x1, y1, x2, y2))
+outline_props = pya.LayerPropertiesNode()
+outline_props.source = "1000/0"
+outline_props.fill_color = 0x505050
+outline_props.frame_color = 0x000000
+outline_props.dither_pattern = 0
+view.insert_layer(view.end_layers(), outline_props)
 
-view = pya.LayoutView()
-view.show_layout(layout, True)
-view.max_hier()
+# supply layers hidden, so the signal wires show
+iterator = view.begin_layers()
+while not iterator.at_end():
+    node = iterator.current()
+    if any(name in node.source for name in ("M8", "M9", "V8", "V9", "Pad")):
+        node.visible = False
+    iterator.next()
+
 view.set_config("background-color", "#ffffff")
-view.clear_layers()
-
-outline = pya.LayerPropertiesNode()
-outline.source_layer_index = die_layer
-outline.frame_color = 0x000000
-outline.fill_color = 0xffffff
-outline.dither_pattern = 1
-view.insert_layer(view.end_layers(), outline)
-
-for unit, index in layers.items():
-    node = pya.LayerPropertiesNode()
-    node.source_layer_index = index
-    node.frame_color = colours[unit]
-    node.fill_color = colours[unit]
-    node.dither_pattern = 0
-    node.name = unit
-    view.insert_layer(view.end_layers(), node)
-
+view.max_hier()
 view.zoom_fit()
-view.save_image(picture, 900, 650)
+view.save_image(picture, 1200, 860)

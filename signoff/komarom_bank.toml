@@ -85,6 +85,30 @@ reason = "strap tied at the tile, stable while either reset is released"
 figure = "bench_memory_fills_per_100_cycles"
 min = 50
 
+# scan ports outside shift: the chain ends still drive scan_out, the core chains against clk and
+# the ring chain against ring_clk
+[[timing.port]]
+name = "scan_*"
+modes = ["func", "bist"]
+input_ns = [0.0, 0.588]
+output_ns = [0.0, 0.588]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = "scan_in[15]"
+modes = ["func", "bist"]
+input_ns = [0.0, 4.5]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = "scan_out[15]"
+modes = ["func", "bist"]
+output_ns = [0.0, 4.5]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
 # scan chains, stitched after global placement
 [[inserted]]
 hold = { scan_en = 0 }

@@ -94,6 +94,25 @@ set_input_delay {*}$ring_reference -min 0 $ring_inputs
 set_output_delay {*}$ring_reference -max 4500 $ring_outputs
 set_output_delay {*}$ring_reference -min 0 $ring_outputs
 
+# scan ports
+# The chains hold functional data here and shift nothing, but the last flop of each chain still
+# drives its scan_out. Core chains get half a core period each way and the ring chain the ring's
+# budget, which the chain ends beside the south pins meet with room.
+set scan_core_inputs {}
+set scan_core_outputs {}
+for {set chain 0} {$chain < 15} {incr chain} {
+  lappend scan_core_inputs "scan_in\[$chain\]"
+  lappend scan_core_outputs "scan_out\[$chain\]"
+}
+set_input_delay {*}$core_reference -max 588 [get_ports $scan_core_inputs]
+set_input_delay {*}$core_reference -min 0 [get_ports $scan_core_inputs]
+set_output_delay {*}$core_reference -max 588 [get_ports $scan_core_outputs]
+set_output_delay {*}$core_reference -min 0 [get_ports $scan_core_outputs]
+set_input_delay {*}$ring_reference -max 4500 [get_ports {scan_in[15]}]
+set_input_delay {*}$ring_reference -min 0 [get_ports {scan_in[15]}]
+set_output_delay {*}$ring_reference -max 4500 [get_ports {scan_out[15]}]
+set_output_delay {*}$ring_reference -min 0 [get_ports {scan_out[15]}]
+
 # ring reset
 # ring_rst_n is asserted asynchronously and released through the ring reset synchronizer, so it is
 # bounded like rst_n.
