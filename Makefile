@@ -66,7 +66,7 @@ $(BUILD)/pins.odb: $(BUILD)/macros.odb flow/pins.tcl $(SETTINGS)
 $(BUILD)/pdn.odb: $(BUILD)/pins.odb flow/pdn.tcl $(SETTINGS)
 	$(call stage,pdn)
 
-$(BUILD)/global_place.odb: $(BUILD)/pdn.odb flow/global_place.tcl flow/scan_stitch.tcl flow/setup.tcl $(SETTINGS) $(SDC)
+$(BUILD)/global_place.odb: $(BUILD)/pdn.odb flow/global_place.tcl flow/scan_stitch.tcl flow/clock_domains.tcl flow/setup.tcl $(SETTINGS) $(SDC)
 	$(call stage,global_place)
 
 $(BUILD)/place.odb: $(BUILD)/global_place.odb flow/place.tcl flow/setup.tcl $(SDC)

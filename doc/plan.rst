@@ -203,7 +203,7 @@ near 298 x 213 um. The core is sized for the netlist that is placed, with
 every flop already swapped to its scan twin, because scan flops are about
 10% larger than plain ones. The synthesized netlist at ingress depth 3 has
 7,409 um2 of cells, and 8,208 um2 once its 10,963 flops are scan flops, so
-the core is 65,640 um2, or 303.156 x 216.540 um, and the die adds a margin
+the core is 65,645 um2, or 303.156 x 216.540 um, and the die adds a margin
 of 1.08 um on each side (305.316 x 218.700 um, 66,773 um2, run route-01).
 
 The middle band is two data macros tall, 168 um, and leaves 36.5 um for the

@@ -187,41 +187,7 @@ judge [expr {$signal_above == 0}] "no signal pin or wire above M7 ($signal_above
 judge [expr {[lsort [dict keys $supply_top]] eq {M8 M9}}] "supply straps on M8 and M9 (found [lsort [dict keys $supply_top]])"
 
 # Scan: sixteen chains on scan_en, chain 15 the ring domain, core chains balanced
-proc has_clock_pin {inst} {
-  return [expr {[[$inst getMaster] findMTerm CLK] ne "NULL"}]
-}
-
-proc clock_domain {port} {
-  set registers {}
-  set nets [list [[[ord::get_db_block] findBTerm $port] getNet]]
-  set seen {}
-  while {[llength $nets]} {
-    set nets [lassign $nets net]
-    if {$net eq "NULL" || [dict exists $seen $net]} continue
-    dict set seen $net 1
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} continue
-      set inst [$iterm getInst]
-      set master [$inst getMaster]
-      if {[$master isBlock]} continue
-      if {[has_clock_pin $inst]} {
-        if {[[$iterm getMTerm] getName] ne "CLK"} continue
-        if {[string match ICG* [$master getName]]} {
-          lappend nets [[$inst findITerm GCLK] getNet]
-        } else {
-          dict set registers $inst 1
-        }
-        continue
-      }
-      foreach output [$inst getITerms] {
-        if {[$output isOutputSignal]} {
-          lappend nets [$output getNet]
-        }
-      }
-    }
-  }
-  return [dict keys $registers]
-}
+source flow/clock_domains.tcl
 
 # Scan inputs and output ports that a net reaches through buffers
 proc scan_successors {net} {

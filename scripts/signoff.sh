@@ -7,7 +7,9 @@ mkdir -p build/logs
 jobs=${JOBS:-15}
 status=0
 
-signoff run signoff/komarom_bank.toml --out build/signoff/komarom_bank -j "$jobs" 2>&1 | tee build/logs/signoff.log
+# RECORD=1 writes the run's figures to runs/signoff.csv, after a change that moves them.
+signoff run signoff/komarom_bank.toml --out build/signoff/komarom_bank -j "$jobs" ${RECORD:+--record} 2>&1 |
+  tee build/logs/signoff.log
 verdict=$(tail -n 1 build/logs/signoff.log)
 case "$verdict" in
   "SIGNOFF PASS"*|"SIGNOFF OPEN"*) ;;

@@ -9,48 +9,38 @@ east-west link through one register stage, and is configured over a 100 MHz
 register ring with memory BIST behind it. It is built as one flat block in
 ASAP7 at 850 MHz, with 14 SRAM macros.
 
-![Placed bank, registers coloured by unit](doc/layout.png)
+![Routed bank](doc/layout.png)
 
-The picture is the placed block of run place-08, drawn by `make picture`:
-data ways 0 to 3 and 4 to 7 in mirrored column pairs at the west and east
-edges (dark), the tag macros and directory register files against the inner
-walls, the mesh port along the north edge (green), the transaction table
-(orange) and pipeline (red) in the centre column, the link stage in its fence
-at the centre (purple), and the ring and BIST to the south (pink, brown).
-After flat synthesis only the registers keep their unit's name, so gates are
-grey.
+The picture is the routed block of run route-01, drawn from its GDS by
+`make picture`, with the supply layers M8 and M9 hidden: data ways 0 to 3
+and 4 to 7 in mirrored column pairs at the west and east edges, the tag
+macros and directory register files against the inner walls (the macros are
+grey outlines, because the kit's SRAMs have no layout), and the standard
+cells and signal wires on M1 to M7 between them.
 
 ## Status
 
-The bank is **not signed off**. This is the trial netlist: specification,
-protocol models, full RTL and testbench, constraints for every mode, and the
-flow through placement on a designed floorplan. Scan insertion, clock trees,
-routing, GDS and the full `signoff run` are the next pass, so timing below is
-at placement with ideal clocks, and power and IR drop have not been run.
+The bank is **not signed off**. This pass took the frozen RTL through scan,
+clock tree, routing and GDS, and ran the full sign-off once (run
+signoff-01). What failed stands in `signoff/pending`, each row with its
+figure and cause, and the table below gives the figures.
 
-| target | specification | measured | run |
+«STATUS_TABLE»
+
+«STATUS_NOTES»
+
+## RTL freeze
+
+The RTL is frozen at commit db7e408, whose last change (the egress slots no
+longer clock gated) came from the clock-tree timing report described in
+`runs/cts-01.rst`. Later RTL changes need a reason from a report, a review
+or a failing test, written in the commit. At 53% utilization the frozen
+netlist, with its flops swapped to scan flops, gives this outline:
+
+| | width (um) | height (um) | area (um2) |
 |---|---|---|---|
-| clock | 850 MHz (1.176 ns) at SS 0.63 V 100 C, 5% OCV | setup WNS -1.1 ps, TNS -1.6 ps at placement, ideal clocks | place-08 |
-| hold | 8 ps, SS and FF | not run (no clock tree) | |
-| lookup rate | a lookup a cycle, scaled by depth/4 | 100 lookups per 100 cycles at depth 3 (133% of goal) | bench `test=workload` |
-| lines out | a line every two cycles | 50 per 100 cycles (133% of goal) | bench `test=workload` |
-| lines in | a line every two cycles | 66 per 100 cycles (176% of goal) | bench `test=workload` |
-| read-hit latency | first beat within 6 cycles | 6 cycles | bench `test=workload` |
-| link crossing | exactly 1 cycle | 1 cycle | bench `test=workload` |
-| memory fill rate (plan) | 0.5 lines a cycle | 0.33 lines a cycle, **open** | bench `test=workload` |
-| size | about 50,000 placed cells | 62,973 placed (54,060 with the macros after synthesis), **26% over** | place-08 |
-| utilization | 53% at the start | 53.0% at floorplan, 55% placed | place-08 |
-| SLVT share | at most 28% of cells | 16.1% (10,169 of 62,973) | place-08 |
-| static IR drop | 2.4% at peak power (3% at 1.25 times) | not run | |
-| macros | 14 | 8 fakeram7_256x256, 2 fakeram7_64x256, 4 fakeregfile_128x64 | |
-
-Bench figures are from `signoff run signoff/komarom_bank.toml --only
-lock,design,bench,coverage,mutants,goals` on commit d817895, in which lock,
-design, bench, coverage (90% of lines and branches or better) and mutants (27
-of 30 and 18 of 20 caught) passed, and the goals stayed open only on the
-memory fill rate. The five surviving mutants and why each survives are in
-`runs/mutants-01.rst`. Open items stand in `signoff/pending`. A clean clone of
-commit ff59070 ran `.ci/run` in 15.6 minutes with every step passing.
+| die | 305.316 | 218.700 | 66,773 |
+| core | 303.156 | 216.540 | 65,645 |
 
 ## Using the repository
 
@@ -63,17 +53,26 @@ The test command, which CI runs through `.ci/run`, is
 
     make ci
 
-It runs the lock, design, bench and mutants checks of `signoff`, the
-four-state reset check and its proof case, the flow through global placement
-with the floorplan check and its proof case, and `signoff --early` on the
-placed database, then prints a pass and fail count.
+It builds the power check's SRAM views, runs the lock, design, bench,
+coverage and mutants checks of `signoff`, the four-state reset check and its
+proof case, the flow through global placement (scan included) with the
+floorplan and scan-chain check and its proof case, and `signoff --early` on
+the placed database, then prints a pass and fail count.
+
+`make signoff` rebuilds the block from a clean checkout to GDS (about three
+hours on eight threads), then runs `signoff run` in full and the project's
+own checks with their proof cases (`scripts/signoff.sh`). An own check that
+fails counts as open when `signoff/pending` lists its name.
 
 | command | result |
 |---|---|
-| `make synth`, `floorplan`, `macros`, `pins`, `pdn`, `global-place`, `place` | one stage each, from `build/` databases (`build/` is a link to a cache folder and is not committed) |
+| `make synth`, `floorplan`, `macros`, `pins`, `pdn`, `global-place`, `place`, `cts`, `global-route`, `detail-route`, `final`, `gds` | one stage each, from `build/` databases (`build/` is a link to a cache folder and is not committed) |
 | `make ci-flow` | the flow through global placement and the floorplan check |
+| `make signoff` | everything above, then the full sign-off |
+| `make check-scan`, `check-targets` | the scan shift simulation, and the utilization, SLVT and clock-tree checks on the final database (`-bad` targets run the proof cases) |
+| `make views` | the SRAM views without power groups that the power check reads |
 | `make model` | both Murphi models (outside CI, about seven minutes) |
-| `make picture` | `doc/layout.png` from the placed database |
+| `make picture` | `doc/layout.png` from the routed GDS |
 | `scripts/run_bench.sh` | every bench run in Verilator, outside `signoff` |
 
 ## Contents
@@ -85,8 +84,9 @@ placed database, then prints a pass and fail count.
 | `models/` | simulation models of the three macros |
 | `tb/` | the self-checking testbench, its reference model, and the four-state reset bench |
 | `model/` | the Murphi message and pipeline models |
-| `flow/` | ORFS synthesis settings, the constraints of each mode (`flow/sdc/`), and the Tcl stages |
+| `flow/` | ORFS synthesis settings, the constraints of each mode (`flow/sdc/`), and the Tcl stages from floorplan to GDS, scan insertion included |
 | `signoff/` | the sign-off configuration, the locked limits, the bump feed points and the pending list |
-| `scripts/` | CI, the bench runner, the reset and floorplan checks, the layout picture |
+| `scripts/` | CI, sign-off, the bench runner, the reset, floorplan, scan, utilization, SLVT and clock-tree checks, the SRAM views, the layout picture |
 | `runs/` | the table of runs and a record of each run that decided something |
 | `tests/cases/` | inputs on which the project's own checks must fail |
+| `tests/scan/` | the scan shift testbench |
