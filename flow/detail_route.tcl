@@ -6,7 +6,7 @@ set ::clock_tree_built 1
 read_sdc flow/sdc/func.sdc
 
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
-detailed_route -bottom_routing_layer [lindex $signal_layers 0] -top_routing_layer [lindex $signal_layers 1] \
+detailed_route \
   -output_drc $::env(BUILD)/logs/route_drc.rpt -droute_end_iter 64 -verbose 1
 check_antennas
 
