@@ -14,3 +14,8 @@ synth-d4,2026-12-20,98b8ef9,synthesis (INGRESS_DEPTH 4; the flow's run),,,,,,,57
 synth-d5,2026-12-20,5513a99,synthesis (INGRESS_DEPTH 5),,,,,,,60491
 synth-d6,2026-12-20,5513a99,synthesis (INGRESS_DEPTH 6),,,,,,,61765
 place-08,2026-12-20,87bc993,placement with two legalized setup repairs (INGRESS_DEPTH 3),-1.1,-1.6,9.7,0.0997,,64180,62973
+cts-trials,2026-12-20,141140b,clock tree on the pre-scan placement (trials; runs/cts-01.rst),,,,,,64180,
+groute-trial,2026-12-20,141140b,global route of the tree trial (reserve study; runs/groute-01.rst),,,,22,,64180,
+place-09,2026-12-20,db7e408,scan netlist placed (runs/route-01.rst),-10.4,-38,15.6,,,65645,63638
+cts-02,2026-12-20,db7e408,clock tree and hold repair in func bist shift (runs/route-01.rst),-136.9,-18427,8.9,,,65645,75660
+groute-02,2026-12-20,e7e337e,global route in five overflow iterations (runs/route-01.rst),-396.5,-107669,-43.7,3638,,65645,75660

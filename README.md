@@ -9,25 +9,52 @@ east-west link through one register stage, and is configured over a 100 MHz
 register ring with memory BIST behind it. It is built as one flat block in
 ASAP7 at 850 MHz, with 14 SRAM macros.
 
-![Routed bank](doc/layout.png)
+![Placed bank, registers coloured by unit](doc/layout.png)
 
-The picture is the routed block of run route-01, drawn from its GDS by
-`make picture`, with the supply layers M8 and M9 hidden: data ways 0 to 3
-and 4 to 7 in mirrored column pairs at the west and east edges, the tag
-macros and directory register files against the inner walls (the macros are
-grey outlines, because the kit's SRAMs have no layout), and the standard
-cells and signal wires on M1 to M7 between them.
+The picture is the placed block of run place-08, before scan: data ways 0
+to 3 and 4 to 7 in mirrored column pairs at the west and east edges (dark),
+the tag macros and directory register files against the inner walls, the
+mesh port along the north edge (green), the transaction table (orange) and
+pipeline (red) in the centre column, the link stage in its fence at the
+centre (purple), and the ring and BIST to the south (pink, brown). `make
+picture` now draws the routed block from its GDS instead.
 
 ## Status
 
 The bank is **not signed off**. This pass took the frozen RTL through scan,
-clock tree, routing and GDS, and ran the full sign-off once (run
-signoff-01). What failed stands in `signoff/pending`, each row with its
-figure and cause, and the table below gives the figures.
+the clock tree and global routing (runs place-09, cts-02 and groute-02 in
+`runs/route-01.rst`). Detailed routing, the GDS and the full `signoff run`
+are not part of this landing, so power, IR drop and timing on extracted
+parasitics have not been measured, and timing below is on placement
+estimates or global-route parasitics. Open items stand in
+`signoff/pending`.
 
-«STATUS_TABLE»
+| target | specification | measured | run, commit |
+|---|---|---|---|
+| clock | 850 MHz (1.176 ns) at SS 0.63 V 100 C, 5% OCV | setup WNS -396.5 ps, TNS -107.7 ns on global-route parasitics, with no repair after the tree, **open** | groute-02, e7e337e |
+| hold | 8 ps, SS and FF | -43.7 ps on global-route parasitics after hold repair in func, bist and shift on placement estimates, **open** | groute-02, e7e337e |
+| lookup rate | a lookup a cycle, scaled by depth/4 | 100 lookups per 100 cycles at depth 3 (133% of goal) | bench `test=workload`, db7e408 |
+| lines out | a line every two cycles | 50 per 100 cycles (133% of goal) | bench `test=workload`, db7e408 |
+| lines in | a line every two cycles | 66 per 100 cycles (176% of goal) | bench `test=workload`, db7e408 |
+| read-hit latency | first beat within 6 cycles | 6 cycles | bench `test=workload`, db7e408 |
+| link crossing | exactly 1 cycle | 1 cycle | bench `test=workload`, db7e408 |
+| memory fill rate (plan) | 0.5 lines a cycle | 0.33 lines a cycle, **open** | bench `test=workload`, db7e408 |
+| size | about 50,000 placed cells | 63,638 placed before the tree and 75,660 after it (10,767 hold buffers), besides 6,256 taps, **over** | place-09, cts-02 |
+| utilization | 53% at the start | 53.0% at floorplan with scan flops, 56% after the tree | place-09, cts-02 |
+| SLVT share | at most 28% of cells | not measured on this pass (16.1% at place-08) | |
+| clock tree (plan) | skew 59 ps, insertion 350 ps at SS | latency 212 to 534 ps on placement estimates, **open** | cts-02 |
+| static IR drop | 2.4% at peak power (3% at 1.25 times) | not run | |
+| scan | 16 chains, chain 15 the ring | 16 chains of 720 or 721 core flops and 139 ring flops; shift simulation passes on the netlist after the tree | place-09, cts-02 |
+| macros | 14 | 8 fakeram7_256x256, 2 fakeram7_64x256, 4 fakeregfile_128x64 | |
 
-«STATUS_NOTES»
+Bench figures are from `signoff run signoff/komarom_bank.toml --only
+design,bench` on commit db7e408. Coverage is 97.8% of lines and 97.2% of
+branches (commit 0be923e) and runs in CI from this landing. Mutants were
+last counted on commit d817895 (27 of 30 and 18 of 20 caught;
+`runs/mutants-01.rst`). The SRAM power for the power check is an estimate
+from the stated figures and the bench's access rates (`doc/plan.rst`,
+Power grid). signoff measures port-register skew itself (its `clocks`
+check), so the project has no script of its own for it.
 
 ## RTL freeze
 
