@@ -24,6 +24,14 @@ ORFS_RESULTS = $(BUILD)/orfs/results/asap7/komarom_bank/base
 SDC = flow/sdc/func.sdc flow/sdc/mission.sdc
 SETTINGS = flow/settings.tcl
 
+# A stage whose inputs are unchanged in content keeps its database, whatever the files' dates.
+RESTAMP := $(shell scripts/restamp.sh $(BUILD))
+
+# Records the contents that a database was built from, for scripts/restamp.sh.
+define stamp
+	@mkdir -p $(BUILD)/stamps && sha256sum $^ > $(BUILD)/stamps/$(notdir $@).sha256
+endef
+
 # Runs one stage script with its log and run time.
 define stage
 	@mkdir -p $(BUILD)/logs
@@ -53,24 +61,31 @@ $(BUILD)/synth.odb: $(RTL) flow/config.mk
 	echo "synth $$(( $$(date +%s) - start )) s" | tee -a $(BUILD)/logs/times.txt
 	cp $(ORFS_RESULTS)/1_2_yosys.v $(BUILD)/synth.v
 	cp $(ORFS_RESULTS)/1_synth.odb $@
+	$(call stamp)
 
 $(BUILD)/floorplan.odb: $(BUILD)/synth.odb flow/floorplan.tcl flow/scan_swap.tcl $(SETTINGS)
 	$(call stage,floorplan)
+	$(call stamp)
 
 $(BUILD)/macros.odb: $(BUILD)/floorplan.odb flow/macros.tcl $(SETTINGS)
 	$(call stage,macros)
+	$(call stamp)
 
 $(BUILD)/pins.odb: $(BUILD)/macros.odb flow/pins.tcl $(SETTINGS)
 	$(call stage,pins)
+	$(call stamp)
 
 $(BUILD)/pdn.odb: $(BUILD)/pins.odb flow/pdn.tcl $(SETTINGS)
 	$(call stage,pdn)
+	$(call stamp)
 
 $(BUILD)/global_place.odb: $(BUILD)/pdn.odb flow/global_place.tcl flow/scan_stitch.tcl flow/clock_domains.tcl flow/setup.tcl $(SETTINGS) $(SDC)
 	$(call stage,global_place)
+	$(call stamp)
 
 $(BUILD)/place.odb: $(BUILD)/global_place.odb flow/place.tcl flow/setup.tcl $(SDC)
 	$(call stage,place)
+	$(call stamp)
 
 ALL_SDC = $(SDC) flow/sdc/bist.sdc flow/sdc/shift.sdc
 
@@ -87,17 +102,21 @@ $(BUILD)/cts_shift.odb: $(BUILD)/place.odb flow/cts.tcl flow/repair_mode.tcl flo
 	$(call stage,cts)
 	$(call mode_stage,cts,cts_bist,bist)
 	$(call mode_stage,cts_bist,cts_shift,shift)
+	$(call stamp)
 
 $(BUILD)/global_route.odb: export CORNERS = SS FF
 $(BUILD)/global_route.odb: $(BUILD)/cts_shift.odb flow/global_route.tcl flow/sdc/func.sdc flow/sdc/mission.sdc
 	$(call stage,global_route)
+	$(call stamp)
 
 $(BUILD)/route.odb: $(BUILD)/global_route.odb flow/detail_route.tcl
 	$(call stage,detail_route)
+	$(call stamp)
 
 $(BUILD)/final.odb: export CORNERS = SS FF
 $(BUILD)/final.odb: $(BUILD)/route.odb flow/final.tcl
 	$(call stage,final)
+	$(call stamp)
 
 # GDS: the kit's cell layouts merged under the routed DEF. The fakeram macros have no layout, so they
 # stay empty cells.
@@ -114,6 +133,7 @@ $(BUILD)/final.gds: $(BUILD)/final.odb
 		-rd in_files="$(CELL_GDS)" -rd seal_file="" -rd out_file=$@ -rd tech_file=$(BUILD)/klayout.lyt \
 		-rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py \
 		2>&1 | tee $(BUILD)/logs/gds.log
+	$(call stamp)
 
 # CI: the flow through global placement, whose stages stop on untimed endpoints, constraints that
 # match nothing, illegal macros and unconnected supplies, then the floorplan targets.
