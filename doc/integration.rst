@@ -3,10 +3,10 @@ Integration notes
 
 The bank is one tile of a 128-bank array. These notes give what the chip
 around it must provide and what it can rely on. The outline is that of the
-frozen RTL (run route-01). The block is routed but not signed off, so its
-timing figures may still move. The routed database gives the GDS, netlist
-and SPEF (``make final gds``). The block's own LEF abstract and Liberty
-timing views are not built yet.
+frozen RTL (run place-09). The block is globally routed but not yet
+detail-routed or signed off, so its timing figures may still move. The
+flow's last stages write the GDS, netlist and SPEF (``make final gds``).
+The block's own LEF abstract and Liberty timing views are not built yet.
 
 Outline and pins
 ----------------
@@ -78,8 +78,11 @@ chip's budget must leave this share to the bank.
 Test
 ----
 
-Sixteen scan chains will be stitched in layout (chain 15 for the ring domain,
+Sixteen scan chains are stitched in layout (chain 15 for the ring domain,
 chains 0 to 14 for the core), shifted on ``test_clk`` with ``test_mode`` and
-``scan_en`` high. Memory BIST is started over the ring (``BIST_CMD``), after
+``scan_en`` high. The core chains hold 720 or 721 flops and the ring chain
+139 (run place-09). Every chain inverts, because the scan flop has only an
+inverted output, so a chain of odd length returns its input inverted. Each
+chain starts and ends at the south edge. Memory BIST is started over the ring (``BIST_CMD``), after
 a core reset and before the bank's first credit return, or at any time before
 that return while ``HOLD`` is set.

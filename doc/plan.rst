@@ -204,7 +204,7 @@ every flop already swapped to its scan twin, because scan flops are about
 10% larger than plain ones. The synthesized netlist at ingress depth 3 has
 7,409 um2 of cells, and 8,208 um2 once its 10,963 flops are scan flops, so
 the core is 65,645 um2, or 303.156 x 216.540 um, and the die adds a margin
-of 1.08 um on each side (305.316 x 218.700 um, 66,773 um2, run route-01).
+of 1.08 um on each side (305.316 x 218.700 um, 66,773 um2, run place-09).
 
 The middle band is two data macros tall, 168 um, and leaves 36.5 um for the
 north band above a 12 um south band. Each macro group is two macro columns

@@ -2,9 +2,11 @@ First pass to routing
 =====================
 
 This pass took the frozen RTL (commit db7e408) through scan, the clock
-tree and global routing in ``build/``, and detailed routing, the final
-database and GDS from the global route that ``flow/global_route.tcl`` now
-runs. Times are on eight threads.
+tree and global routing, on eight threads. Detailed routing was started on
+the global route below and had not finished when the pass ended (its first
+iteration took about 20 minutes), so ``flow/detail_route.tcl``,
+``flow/final.tcl`` and the GDS rule have not yet run to the end, and no
+``signoff run`` of the routed block exists.
 
 Scan and placement
 ------------------
