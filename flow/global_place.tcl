@@ -31,9 +31,25 @@ buffer_ports -inputs -outputs
 global_placement -density 0.6
 source flow/scan_stitch.tcl
 
+# buffer_ports skips scan_en, which the mission constraints hold by case analysis, so the port drove
+# all 10,978 SE pins itself (584 ns of slew at global routing). A buffer at the port lets repair_design
+# build the enable's tree.
+set scan_enable_net [[$block findBTerm scan_en] getNet]
+if {[$scan_enable_net getFirstOutput] eq "NULL" && [$scan_enable_net getITermCount] > 1} {
+  set port_box [[$block findBTerm scan_en] getBBox]
+  insert_buffer -net scan_en -buffer_cell BUFx4_ASAP7_75t_L -buffer_name scan_en_buffer -net_name scan_en_tree \
+    -location [list [ord::dbu_to_microns [$port_box xCenter]] [ord::dbu_to_microns [$port_box yCenter]]]
+}
+
+# One tie cell for each tied pin: a single TIEHI had 264 loads (6.4 ns of slew at global routing).
+foreach {cell port} {TIEHIx1 H TIELOx1 L} {
+  set lib_cell [lindex [get_lib_cells ${cell}_ASAP7_75t_L] 0]
+  repair_tie_fanout -separation 2 [get_name [get_property $lib_cell library]]/${cell}_ASAP7_75t_L/$port
+}
+
 # electrical repair and legal rows
 estimate_parasitics -placement
-repair_design
+repair_design_all_modes flow/sdc/func.sdc
 detailed_placement
 check_placement
 
