@@ -40,7 +40,7 @@ define stage
 	echo "$(1) $$(( $$(date +%s) - start )) s" | tee -a $(BUILD)/logs/times.txt
 endef
 
-.PHONY: synth floorplan macros pins pdn global-place place cts global-route detail-route final gds ci-flow check-floorplan check-floorplan-bad clean
+.PHONY: synth floorplan macros pins pdn global-place place cts global-route detail-route eco final gds ci-flow check-floorplan check-floorplan-bad clean
 synth: $(BUILD)/synth.odb
 floorplan: $(BUILD)/floorplan.odb
 macros: $(BUILD)/macros.odb
@@ -51,6 +51,7 @@ place: $(BUILD)/place.odb
 cts: $(BUILD)/cts_shift.odb
 global-route: $(BUILD)/global_route.odb
 detail-route: $(BUILD)/route.odb
+eco: $(BUILD)/eco.odb
 final: $(BUILD)/final.odb
 gds: $(BUILD)/final.gds
 
@@ -105,16 +106,25 @@ $(BUILD)/cts_shift.odb: $(BUILD)/place.odb flow/cts.tcl flow/repair_mode.tcl flo
 	$(call stamp)
 
 $(BUILD)/global_route.odb: export CORNERS = SS FF
-$(BUILD)/global_route.odb: $(BUILD)/cts_shift.odb flow/global_route.tcl flow/sdc/func.sdc flow/sdc/mission.sdc
+$(BUILD)/global_route.odb: $(BUILD)/cts_shift.odb flow/global_route.tcl flow/routing_reserve.tcl flow/setup.tcl \
+	flow/sdc/func.sdc flow/sdc/mission.sdc
 	$(call stage,global_route)
 	$(call stamp)
 
+# Detailed routing is most of the run, and nothing else runs beside it, so it takes 14 threads.
+$(BUILD)/route.odb $(BUILD)/eco.odb: THREADS = 14
 $(BUILD)/route.odb: $(BUILD)/global_route.odb flow/detail_route.tcl
 	$(call stage,detail_route)
 	$(call stamp)
 
+# Timing repair on the extracted routed block, with the changed nets routed again
+$(BUILD)/eco.odb: export CORNERS = SS FF
+$(BUILD)/eco.odb: $(BUILD)/route.odb flow/eco.tcl flow/routing_reserve.tcl flow/setup.tcl flow/sdc/func.sdc flow/sdc/mission.sdc
+	$(call stage,eco)
+	$(call stamp)
+
 $(BUILD)/final.odb: export CORNERS = SS FF
-$(BUILD)/final.odb: $(BUILD)/route.odb flow/final.tcl
+$(BUILD)/final.odb: $(BUILD)/eco.odb flow/final.tcl
 	$(call stage,final)
 	$(call stamp)
 

@@ -82,8 +82,12 @@ estimate_parasitics -placement
 report_clock_skew
 report_clock_latency
 
-# Only hold is repaired here, at both corners. Setup repair on placement estimates ran past 700
-# moves without gaining on -23 ps, so it waits for the global route's parasitics.
+# Slew and load, then hold at both corners. Setup repair on the clocked block ran 20 minutes here
+# without recording a move, so setup is left to the ECO stage.
+repair_design_all_modes flow/sdc/func.sdc
+detailed_placement
+estimate_parasitics -placement
+report_wns
 repair_timing -hold -hold_margin 10 -verbose
 detailed_placement
 check_placement

@@ -2,10 +2,14 @@ include = ["signoff/komarom_bank.limits.toml", "signoff/komarom_bank.bumps.toml"
 design = "design.json"
 patience = 4
 
+# A layout built elsewhere is judged with -D build=FOLDER.
+[vars]
+build = "build"
+
 [files]
 synth = "build/synth.v"
-odb = "build/final.odb"
-gds = "build/final.gds"
+odb = "$build/final.odb"
+gds = "$build/final.gds"
 
 # modes
 [[mode]]
