@@ -82,7 +82,9 @@ Sixteen scan chains are stitched in layout (chain 15 for the ring domain,
 chains 0 to 14 for the core), shifted on ``test_clk`` with ``test_mode`` and
 ``scan_en`` high. The core chains hold 720 or 721 flops and the ring chain
 139 (run place-09). Every chain inverts, because the scan flop has only an
-inverted output, so a chain of odd length returns its input inverted. Each
+inverted output, so a chain of odd length returns its input inverted.
+``scan_en`` sees one buffer at its pin, which drives a buffer tree to the
+10,949 scan flops and 29 clock gates, so the chip's test controller drives one input load. Each
 chain starts and ends at the south edge. Memory BIST is started over the ring (``BIST_CMD``), after
 a core reset and before the bank's first credit return, or at any time before
 that return while ``HOLD`` is set.

@@ -1,4 +1,4 @@
-# Global routing on M2 to M7, then electrical repair on its parasitics
+# Global routing on M2 to M7
 source flow/settings.tcl
 read_db $::env(BUILD)/cts_shift.odb
 source flow/setup.tcl
@@ -7,24 +7,13 @@ read_sdc flow/sdc/func.sdc
 source flow/routing_reserve.tcl
 
 # Each overflow iteration took two to three minutes here. Five left 3,638 edges of overflow on the
-# block and twelve left 22 (runs/route-01.rst), which detailed routing clears.
+# block and twelve left 47 (runs/route-02.rst), which detailed routing clears.
 global_route -congestion_iterations 12 -allow_congestion -congestion_report_file $::env(BUILD)/logs/congestion.rpt \
   -verbose
-write_db $::env(BUILD)/global_route_unrepaired.odb
+write_db $::env(BUILD)/global_route.odb
 
-estimate_parasitics -global_routing
-report_tns
-report_wns
-report_worst_slack -min
-report_check_types -max_slew -max_capacitance -max_fanout -violators -max_count 20
-
-# slew and load, with the moved nets routed again
-repair_design_all_modes flow/sdc/func.sdc
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -congestion_report_file $::env(BUILD)/logs/congestion_repair_design.rpt
-check_placement
-
+# repair_design on these parasitics had not finished its first 1,000 of 79,528 nets after ten
+# minutes, so the routed block is repaired by the ECO stage on extracted parasitics.
 estimate_parasitics -global_routing
 report_design_area
 report_tns
@@ -33,5 +22,3 @@ report_worst_slack -min
 report_checks -path_delay max -group_path_count 5 -fields {fanout cap slew} -digits 1
 report_checks -path_delay min -group_path_count 3 -digits 1
 report_check_types -max_slew -max_capacitance -max_fanout -violators -max_count 20
-
-write_db $::env(BUILD)/global_route.odb

@@ -3,7 +3,7 @@
 # gives every source a new date, and make would otherwise rebuild the whole flow.
 build=${1:-build}
 for target in synth.odb floorplan.odb macros.odb pins.odb pdn.odb global_place.odb place.odb \
-  cts_shift.odb global_route.odb route.odb final.odb final.gds; do
+  cts_shift.odb global_route.odb route.odb eco.odb final.odb final.gds; do
   stamp=$build/stamps/$target.sha256
   if [ -e "$build/$target" ] && [ -e "$stamp" ] && sha256sum --check --status "$stamp" 2> /dev/null; then
     touch "$build/$target"
