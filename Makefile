@@ -119,12 +119,12 @@ $(BUILD)/route.odb: $(BUILD)/global_route.odb flow/detail_route.tcl
 
 # Timing repair on the extracted routed block, with the changed nets routed again
 $(BUILD)/eco.odb: export CORNERS = SS FF
-$(BUILD)/eco.odb: $(BUILD)/route.odb flow/eco.tcl flow/routing_reserve.tcl flow/setup.tcl flow/sdc/func.sdc flow/sdc/mission.sdc
+$(BUILD)/eco.odb: $(BUILD)/route.odb flow/eco.tcl flow/extract.tcl flow/routing_reserve.tcl flow/setup.tcl flow/sdc/func.sdc flow/sdc/mission.sdc
 	$(call stage,eco)
 	$(call stamp)
 
 $(BUILD)/final.odb: export CORNERS = SS FF
-$(BUILD)/final.odb: $(BUILD)/eco.odb flow/final.tcl
+$(BUILD)/final.odb: $(BUILD)/eco.odb flow/final.tcl flow/extract.tcl
 	$(call stage,final)
 	$(call stamp)
 

@@ -5,16 +5,13 @@ source flow/setup.tcl
 set ::clock_tree_built 1
 read_sdc flow/sdc/func.sdc
 source flow/routing_reserve.tcl
+source flow/extract.tcl
 set block [ord::get_db_block]
 
 # Extracted parasitics replace the placement estimates on every routed net. Nets that the repair
 # changes fall back to placement estimates.
 estimate_parasitics -placement
-extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
-write_spef $::env(BUILD)/route.spef
-foreach corner [sta::corners] {
-  read_spef -corner [$corner name] $::env(BUILD)/route.spef
-}
+extract_routed $::env(BUILD)/route.spef
 report_tns
 report_wns
 report_worst_slack -min

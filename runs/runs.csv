@@ -19,3 +19,6 @@ groute-trial,2026-12-20,141140b,global route of the tree trial (reserve study; r
 place-09,2026-12-20,db7e408,scan netlist placed (runs/route-01.rst),-10.4,-38,15.6,,,65645,63638
 cts-02,2026-12-20,db7e408,clock tree and hold repair in func bist shift (runs/route-01.rst),-136.9,-18427,8.9,,,65645,75660
 groute-02,2026-12-20,e7e337e,global route in five overflow iterations (runs/route-01.rst),-396.5,-107669,-43.7,3638,,65645,75660
+place-10,2026-12-20,364d870,scan netlist placed with the scan enable and ties repaired (runs/route-02.rst),-23.5,-1358,-8.0,,,65645,63152
+cts-03,2026-12-20,ede4000,clock tree with electrical and hold repair in func bist shift (runs/route-02.rst),-135.0,-28630,8.0,,,65645,75195
+groute-03,2026-12-20,a65ea2a,global route in twelve overflow iterations (runs/route-02.rst),-598.7,-261129,-81.1,47,,65645,75195

@@ -1,0 +1,9 @@
+# Extraction of the routed block, read back for each corner. The kit has one set of rules, so one
+# SPEF serves both corners.
+proc extract_routed {spef} {
+  extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
+  write_spef $spef
+  foreach corner [sta::corners] {
+    read_spef -corner [$corner name] $spef
+  }
+}

@@ -21,30 +21,32 @@ picture` now draws the routed block from its GDS instead.
 
 ## Status
 
-The bank is **not signed off**. This pass took the frozen RTL through scan,
-the clock tree and global routing (runs place-09, cts-02 and groute-02 in
-`runs/route-01.rst`). Detailed routing, the GDS and the full `signoff run`
-are not part of this landing, so power, IR drop and timing on extracted
-parasitics have not been measured, and timing below is on placement
-estimates or global-route parasitics. Open items stand in
+The bank is **not signed off**. The second pass (`runs/route-02.rst`)
+repaired the scan enable and the tie cells at placement, built the clock
+tree with electrical and hold repair in every mode, and routed globally
+with 47 edges of overflow (runs place-10, cts-03 and groute-03). Detailed
+routing of that database was running when this was written, so there is no
+routed GDS, no extracted timing, no power or IR-drop figure and no full
+`signoff run` yet. Setup repair after the tree was tried and dropped (it
+recorded no move in 20 minutes), so setup is open. Open items stand in
 `signoff/pending`.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| clock | 850 MHz (1.176 ns) at SS 0.63 V 100 C, 5% OCV | setup WNS -396.5 ps, TNS -107.7 ns on global-route parasitics, with no repair after the tree, **open** | groute-02, e7e337e |
-| hold | 8 ps, SS and FF | -43.7 ps on global-route parasitics after hold repair in func, bist and shift on placement estimates, **open** | groute-02, e7e337e |
+| clock | 850 MHz (1.176 ns) at SS 0.63 V 100 C, 5% OCV | setup WNS -135.0 ps, TNS -28.6 ns on placement estimates after the tree; -598.7 ps, TNS -261.1 ns on global-route parasitics before any repair on them, **open** | cts-03, ede4000; groute-03, a65ea2a |
+| hold | 8 ps, SS and FF | +8.0 ps on placement estimates after repair in func, bist and shift; -81.1 ps on global-route parasitics, **open** | cts-03, ede4000; groute-03, a65ea2a |
 | lookup rate | a lookup a cycle, scaled by depth/4 | 100 lookups per 100 cycles at depth 3 (133% of goal) | bench `test=workload`, db7e408 |
 | lines out | a line every two cycles | 50 per 100 cycles (133% of goal) | bench `test=workload`, db7e408 |
 | lines in | a line every two cycles | 66 per 100 cycles (176% of goal) | bench `test=workload`, db7e408 |
 | read-hit latency | first beat within 6 cycles | 6 cycles | bench `test=workload`, db7e408 |
 | link crossing | exactly 1 cycle | 1 cycle | bench `test=workload`, db7e408 |
 | memory fill rate (plan) | 0.5 lines a cycle | 0.33 lines a cycle, **open** | bench `test=workload`, db7e408 |
-| size | about 50,000 placed cells | 63,638 placed before the tree and 75,660 after it (10,767 hold buffers), besides 6,256 taps, **over** | place-09, cts-02 |
-| utilization | 53% at the start | 53.0% at floorplan with scan flops, 56% after the tree | place-09, cts-02 |
-| SLVT share | at most 28% of cells | not measured on this pass (16.1% at place-08) | |
-| clock tree (plan) | skew 59 ps, insertion 350 ps at SS | latency 212 to 534 ps on placement estimates, **open** | cts-02 |
+| size | about 50,000 placed cells | 63,152 placed before the tree and 75,195 after it (10,675 hold buffers), besides 6,256 taps, **over** | place-10, cts-03 |
+| utilization | 53% at the start | 53.0% at floorplan with scan flops, 56% after the tree | place-10, cts-03 |
+| SLVT share | at most 28% of cells | 13.5% (10,138 of 75,181 cells, `scripts/check_slvt.tcl` on the global-route database) | groute-03, a65ea2a |
+| clock tree (plan) | skew 59 ps, insertion 350 ps at SS | register arrivals 415.9 to 506.2 ps (skew 90.3 ps), SRAM clock pins 453.2 to 537.0 ps, on placement estimates (`scripts/check_clock_tree.tcl` with `ESTIMATE=1` on the global-route database), **open** | cts-03, a65ea2a |
 | static IR drop | 2.4% at peak power (3% at 1.25 times) | not run | |
-| scan | 16 chains, chain 15 the ring | 16 chains of 720 or 721 core flops and 139 ring flops; shift simulation passes on the netlist after the tree | place-09, cts-02 |
+| scan | 16 chains, chain 15 the ring | 16 chains of 720 or 721 core flops and 139 ring flops; `scripts/check_scan.sh` shifted all 10,949 flops in 793 cycles on the netlist of the global-route database | place-10, groute-03, a65ea2a |
 | macros | 14 | 8 fakeram7_256x256, 2 fakeram7_64x256, 4 fakeregfile_128x64 | |
 
 Bench figures are from `signoff run signoff/komarom_bank.toml --only
