@@ -117,14 +117,15 @@ $(BUILD)/route.odb: $(BUILD)/global_route.odb flow/detail_route.tcl
 	$(call stage,detail_route)
 	$(call stamp)
 
-# Timing repair on the extracted routed block, with the changed nets routed again
+# Timing repair on the extracted routed block, with the changed nets routed again. Its repair steps
+# were tried on the global-route database only, so the final stage does not read it yet.
 $(BUILD)/eco.odb: export CORNERS = SS FF
 $(BUILD)/eco.odb: $(BUILD)/route.odb flow/eco.tcl flow/extract.tcl flow/routing_reserve.tcl flow/setup.tcl flow/sdc/func.sdc flow/sdc/mission.sdc
 	$(call stage,eco)
 	$(call stamp)
 
 $(BUILD)/final.odb: export CORNERS = SS FF
-$(BUILD)/final.odb: $(BUILD)/eco.odb flow/final.tcl flow/extract.tcl
+$(BUILD)/final.odb: $(BUILD)/route.odb flow/final.tcl flow/extract.tcl
 	$(call stage,final)
 	$(call stamp)
 

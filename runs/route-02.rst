@@ -78,3 +78,70 @@ its budgets::
     macros         14    453.2    501.0    537.0     83.8
     budgets: register skew 58.8 ps, insertion delay 350.0 ps
     FAIL clock_tree: register skew 90.3 ps above 58.8, insertion delay 537.0 ps above 350.0
+
+Detailed routing
+----------------
+
+Detailed routing of groute-03 ran on 14 threads. Pin access found an
+access point for every pin (``#stdCellPinNoAp = 0``, ``#macroNoAp = 0``)
+in 4.4 minutes. The first pass's database, with 3,638 edges of overflow,
+had left 43,271 violations after iteration 0 and this one 42,982, so the
+overflow was not what made them. After iteration 1 they lay on every
+layer, most of them end-of-line keep-outs and shorts on M2 to M4::
+
+    Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+    CutSpcTbl            0      0      0      0    591      0    366      0     56      0     27      0
+    EOL                  0   1151      0    532      0    536      0    101      0     27      0      7
+    Metal Spacing       95    453      0   1650      0    542      0     85      0     30      0      8
+    Short                0   1631     85    849     17    957     24    149      6     83      1      4
+    eolKeepOut           0   4755      0   1743      0   2642      0    495      0    138      0     21
+
+Cell density does not explain them: in 10 um bins of the global-route
+database, 314 bins hold at most 60% cells, 57 hold 60 to 70%, 17 hold 70
+to 80%, 2 hold 80 to 90% and none more. Iteration 2 gained nothing, and
+iteration 3, the first that rips up more widely, cut them to a tenth::
+
+    iteration   violations   minutes
+    0           42,982       20.2
+    1           19,857       23.3
+    2           20,016       19.2
+    3           4,518        10.6
+    4           2,429        4.9
+    5           1,569        3.9
+    6           1,171        3.6
+    7           792          6.2
+    8           660          4.2
+    9           587          16.9
+    10          352          10.6
+    11          196          8.0
+    12          180          9.3
+
+After iteration 12 the 180 left were mostly on M2 (108), then M3 (34) and
+M4 (23)::
+
+    Viol/Layer          M2     V2     M3     V3     M4     V4     M5     M6
+    CutSpcTbl            0      0      0      3      0      1      0      0
+    EOL                 16      0      1      0      2      0      1      1
+    Metal Spacing        5      0     23      0      6      0      1      1
+    Short               30      1      7      0      5      0      0      0
+    eolKeepOut          57      0      3      0     10      0      3      3
+
+The gain per iteration fell to a few percent from iteration 11 on, at 8
+to 9 minutes an iteration, so with ``-droute_end_iter 64`` the router could
+run for hours more. It writes nothing until it ends, and it had not ended
+when this pass had to land, so the run was stopped with the session
+(route-03 in ``runs/runs.csv``). The stage should end after about 15
+iterations and leave the rest to the ECO or to a listed DRC miss, and
+``-drc_report_iter_step`` should show where the last violations lie.
+
+What was not run
+----------------
+
+No routed database exists from this pass, so ``flow/final.tcl``, the GDS
+rule, the layout picture and the full ``signoff run`` have not run. Power,
+IR drop, DRC, LVS and timing on extracted parasitics are therefore not
+measured. The ECO stage (``flow/eco.tcl``) has run only its repair steps,
+on the global-route database, so the final stage reads the routed
+database directly until the ECO has run on one. The next pass should start
+detailed routing of groute-03 first, since it needs about two and a half
+hours to reach 200 violations.

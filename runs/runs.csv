@@ -22,3 +22,4 @@ groute-02,2026-12-20,e7e337e,global route in five overflow iterations (runs/rout
 place-10,2026-12-20,364d870,scan netlist placed with the scan enable and ties repaired (runs/route-02.rst),-23.5,-1358,-8.0,,,65645,63152
 cts-03,2026-12-20,ede4000,clock tree with electrical and hold repair in func bist shift (runs/route-02.rst),-135.0,-28630,8.0,,,65645,75195
 groute-03,2026-12-20,a65ea2a,global route in twelve overflow iterations (runs/route-02.rst),-598.7,-261129,-81.1,47,,65645,75195
+route-03,2026-12-20,a65ea2a,detailed route of groute-03 stopped after iteration 12 (runs/route-02.rst),,,,,180,65645,75195

@@ -25,11 +25,12 @@ The bank is **not signed off**. The second pass (`runs/route-02.rst`)
 repaired the scan enable and the tie cells at placement, built the clock
 tree with electrical and hold repair in every mode, and routed globally
 with 47 edges of overflow (runs place-10, cts-03 and groute-03). Detailed
-routing of that database was running when this was written, so there is no
-routed GDS, no extracted timing, no power or IR-drop figure and no full
-`signoff run` yet. Setup repair after the tree was tried and dropped (it
-recorded no move in 20 minutes), so setup is open. Open items stand in
-`signoff/pending`.
+routing of that database had brought its violations from 42,982 after the
+first iteration to 180 after iteration 12 (about two and a half hours)
+when the pass had to land, and it writes nothing before it ends, so there is no routed GDS, no extracted timing, no
+power or IR-drop figure and no full `signoff run` yet. Setup repair after
+the tree was tried and dropped (it recorded no move in 20 minutes), so
+setup is open. Open items stand in `signoff/pending`.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
@@ -51,14 +52,14 @@ recorded no move in 20 minutes), so setup is open. Open items stand in
 
 Bench figures are from `signoff run signoff/komarom_bank.toml --only
 design,bench` on commit db7e408. Coverage is 97.8% of lines and 97.2% of
-branches (commit 0be923e) and runs in CI from this landing. Mutants were
+branches (commit 0be923e) and runs in CI. Mutants were
 last counted on commit d817895 (27 of 30 and 18 of 20 caught;
 `runs/mutants-01.rst`). The SRAM power for the power check is an estimate
 from the stated figures and the bench's access rates (`doc/plan.rst`,
 Power grid). signoff measures port-register skew itself (its `clocks`
 check), so the project has no script of its own for it. A clean clone of
-commit b612f28 ran `.ci/run` in 29 minutes with all seven steps passing,
-while detailed routing used eight of the machine's cores.
+commit 15f74cd ran `.ci/run` in about 30 minutes with all seven steps
+passing, while detailed routing used 14 of the machine's cores.
 
 ## RTL freeze
 
@@ -97,7 +98,8 @@ fails counts as open when `signoff/pending` lists its name.
 
 | command | result |
 |---|---|
-| `make synth`, `floorplan`, `macros`, `pins`, `pdn`, `global-place`, `place`, `cts`, `global-route`, `detail-route`, `eco`, `final`, `gds` | one stage each, from `build/` databases (`build/` is a link to a cache folder and is not committed); a stage whose inputs keep their contents keeps its database, whatever the files' dates (`scripts/restamp.sh`) |
+| `make synth`, `floorplan`, `macros`, `pins`, `pdn`, `global-place`, `place`, `cts`, `global-route`, `detail-route`, `final`, `gds` | one stage each, from `build/` databases (`build/` is a link to a cache folder and is not committed); a stage whose inputs keep their contents keeps its database, whatever the files' dates (`scripts/restamp.sh`) |
+| `make eco` | timing repair on the extracted routed block with the changed nets routed again (`flow/eco.tcl`), not yet read by the final stage because it has not run on a routed database |
 | `make ci-flow` | the flow through global placement and the floorplan check |
 | `make signoff` | everything above, then the full sign-off |
 | `make check-scan`, `check-targets` | the scan shift simulation, and the utilization, SLVT and clock-tree checks on the final database (`-bad` targets run the proof cases) |
