@@ -113,14 +113,14 @@ $(BUILD)/global_route.odb: $(BUILD)/cts_shift.odb flow/global_route.tcl flow/rou
 
 # Detailed routing is most of the run, and nothing else runs beside it, so it takes 14 threads.
 $(BUILD)/route.odb $(BUILD)/eco.odb: THREADS = 14
-$(BUILD)/route.odb: $(BUILD)/global_route.odb flow/detail_route.tcl
+$(BUILD)/route.odb: $(BUILD)/global_route.odb flow/detail_route.tcl flow/filler.tcl
 	$(call stage,detail_route)
 	$(call stamp)
 
 # Timing repair on the extracted routed block, with the changed nets routed again. Its repair steps
 # were tried on the global-route database only, so the final stage does not read it yet.
 $(BUILD)/eco.odb: export CORNERS = SS FF
-$(BUILD)/eco.odb: $(BUILD)/route.odb flow/eco.tcl flow/extract.tcl flow/routing_reserve.tcl flow/setup.tcl flow/sdc/func.sdc flow/sdc/mission.sdc
+$(BUILD)/eco.odb: $(BUILD)/route.odb flow/eco.tcl flow/extract.tcl flow/filler.tcl flow/routing_reserve.tcl flow/setup.tcl flow/sdc/func.sdc flow/sdc/mission.sdc
 	$(call stage,eco)
 	$(call stamp)
 

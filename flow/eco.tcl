@@ -30,8 +30,32 @@ foreach inst [$block getInsts] {
 remove_fillers
 global_route -start_incremental
 repair_design_all_modes flow/sdc/func.sdc
+report_tns
+report_wns
+# Setup repair at about 4 s an iteration on this block (runs/route-02.rst), so it is bounded.
+set start [clock seconds]
+repair_timing -setup -max_iterations 300
+puts "ECO: setup repair took [expr {[clock seconds] - $start}] s"
 repair_timing -hold -hold_margin 5
+report_tns
+report_wns
+report_worst_slack -min
+
+# Cells that kept their place and master are locked while the new and resized ones are legalized,
+# so that only those move and the rest keep their wires.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $routed $name] && [dict get $routed $name] eq [cell_state $inst]
+      && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
 detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
 check_placement
 
 # Every net on a new, moved or resized cell loses its wires and is routed again.
@@ -57,8 +81,11 @@ foreach net [dict values $touched] {
 puts "ECO: [dict size $touched] nets routed again"
 global_route -end_incremental -congestion_report_file $::env(BUILD)/logs/congestion_eco.rpt
 
-detailed_route -output_drc $::env(BUILD)/logs/eco_drc.rpt -droute_end_iter 64 -verbose 1
-filler_placement [get_lib_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}]
+# As many iterations as the detailed routing stage
+detailed_route -output_drc $::env(BUILD)/logs/eco_drc.rpt -droute_end_iter 13 -drc_report_iter_step 4 \
+  -verbose 1
+source flow/filler.tcl
+place_fillers
 global_connect
 check_placement
 

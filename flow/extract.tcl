@@ -3,7 +3,11 @@
 proc extract_routed {spef} {
   extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
   write_spef $spef
-  foreach corner [sta::corners] {
-    read_spef -corner [$corner name] $spef
+  if {[llength $::corners] > 1} {
+    foreach corner $::corners {
+      read_spef -corner $corner $spef
+    }
+  } else {
+    read_spef $spef
   }
 }

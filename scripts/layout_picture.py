@@ -23,12 +23,22 @@ outline_props.frame_color = 0x000000
 outline_props.dither_pattern = 0
 view.insert_layer(view.end_layers(), outline_props)
 
-# supply layers hidden, so the signal wires show
+# Only the signal metals M2 to M7 and the macro outlines are drawn: the wells, implants and M1 of
+# the cells and fill, and the supply straps on M8 and M9, would cover the routing.
+import re
+colors = {"M2": 0x9ecae1, "M3": 0xa1d99b, "M4": 0xfc9272, "M5": 0xfdae6b, "M6": 0x9e9ac8, "M7": 0x3182bd}
+signal_metal = re.compile(r"^\s*\d+\s*/\s*0\s+M[2-7] drawing")
 iterator = view.begin_layers()
 while not iterator.at_end():
     node = iterator.current()
-    if any(name in node.source for name in ("M8", "M9", "V8", "V9", "Pad")):
-        node.visible = False
+    metal = signal_metal.match(node.name)
+    node.visible = bool(metal) or node.source.startswith("1000/0")
+    if metal:
+        # one strong colour a layer, drawn solid, so the wiring reads at the scale of the block
+        color = colors[node.name.split()[3]]
+        node.fill_color = color
+        node.frame_color = color
+        node.dither_pattern = 0
     iterator.next()
 
 view.set_config("background-color", "#ffffff")
