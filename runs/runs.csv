@@ -23,3 +23,6 @@ place-10,2026-12-20,364d870,scan netlist placed with the scan enable and ties re
 cts-03,2026-12-20,ede4000,clock tree with electrical and hold repair in func bist shift (runs/route-02.rst),-135.0,-28630,8.0,,,65645,75195
 groute-03,2026-12-20,a65ea2a,global route in twelve overflow iterations (runs/route-02.rst),-598.7,-261129,-81.1,47,,65645,75195
 route-03,2026-12-20,a65ea2a,detailed route of groute-03 stopped after iteration 12 (runs/route-02.rst),,,,,180,65645,75195
+route-04,2026-12-21,a0fb74d,detailed route of groute-03 to iteration 13 (end_iter 13 on a0fb74d) then lost at the filler step (runs/route-03.rst),,,,,160,65645,75195
+route-05,2026-12-21,555d20f,detailed route of groute-03 to iteration 9 with filler (runs/route-03.rst),,,,,587,65645,75195
+final-01,2026-12-21,555d20f,final database of route-05 on extracted parasitics (runs/route-03.rst),-818.0,-437931,-105.3,,587,65645,75195

@@ -55,16 +55,48 @@ macro_mw.fakeram7_64x256 = 0.40
 # directory, estimate from the stated 1.2 mW at dir_macro_access_rate 0.625
 macro_mw.fakeregfile_128x64 = 0.75
 
+# Header bits that the bank never reads or never varies (interface description, Flits and messages)
+[[allow]]
+what = "unread_input"
+names = ["mesh_req_in_flit[280]", "mesh_req_in_flit[281]", "mesh_req_in_flit[282]", "mesh_req_in_flit[283]",
+  "mesh_req_in_flit[284]", "mesh_req_in_flit[285]", "mesh_req_in_flit[286]", "mesh_req_in_flit[287]",
+  "mesh_rsp_in_flit[280]", "mesh_rsp_in_flit[281]", "mesh_rsp_in_flit[282]", "mesh_rsp_in_flit[283]",
+  "mesh_rsp_in_flit[284]", "mesh_rsp_in_flit[285]", "mesh_rsp_in_flit[286]", "mesh_rsp_in_flit[287]",
+  "mesh_snp_in_flit[280]", "mesh_snp_in_flit[281]", "mesh_snp_in_flit[282]", "mesh_snp_in_flit[283]",
+  "mesh_snp_in_flit[284]", "mesh_snp_in_flit[285]", "mesh_snp_in_flit[286]", "mesh_snp_in_flit[287]"]
+reason = "the header's dest field, which the router has already used: the bank takes every flit that its router gives it"
+
+[[allow]]
+what = "unread_input"
+names = ["mesh_rsp_in_flit[262]", "mesh_rsp_in_flit[263]", "mesh_rsp_in_flit[264]", "mesh_rsp_in_flit[265]"]
+reason = "txn bits 7:4 of a response to the bank, which echoes the index of one of its 16 table entries"
+
+[[allow]]
+what = "constant_output"
+names = ["mesh_req_out_flit[279]", "mesh_rsp_out_flit[279]", "mesh_snp_out_flit[279]"]
+reason = "src bit 7: the bank's node number is the 7-bit cfg_bank_id"
+
+[[allow]]
+what = "constant_output"
+names = ["mesh_snp_out_flit[262]", "mesh_snp_out_flit[263]", "mesh_snp_out_flit[264]", "mesh_snp_out_flit[265]"]
+reason = "txn bits 7:4 of the bank's own snoops, which carry the index of one of its 16 table entries"
+
+[[allow]]
+what = "constant_output"
+names = ["mesh_snp_out_flit[268]", "mesh_snp_out_flit[269]", "mesh_snp_out_flit[270]", "mesh_snp_out_flit[271]",
+  "mesh_rsp_out_flit[271]"]
+reason = "opcode bits that the bank's messages on that network never vary: snp opcodes are 32 to 35 and rsp opcodes 16 to 25"
+
 # crossings between the ring and the core
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_ring.request_q*", "u_core_regs.acknowledge_q*", "u_ring.hold_q*", "u_core_reset_sync.second_q*"]
-reason = "request and acknowledge of the ring handshake, the HOLD bit and the core reset state, each through komarom_sync"
+from = ["u_ring.cross_request", "u_core_regs.cross_acknowledge", "u_ring.hold", "u_core_reset_sync.second_q*"]
+reason = "request and acknowledge of the ring handshake, the HOLD bit and the core reset state, each through komarom_sync; the netlist names the first three registers after the ports they drive"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_ring.access_*_q*", "u_core_regs.response_*_q*"]
-reason = "held while the synchronized request or acknowledge is up"
+from = ["u_ring.cross_write", "u_ring.cross_reg", "u_ring.cross_wdata", "u_core_regs.cross_status", "u_core_regs.cross_rdata"]
+reason = "held while the synchronized request or acknowledge is up; the netlist names these registers after the ports they drive"
 
 [[crossing]]
 scheme = "reset"
