@@ -9,57 +9,59 @@ east-west link through one register stage, and is configured over a 100 MHz
 register ring with memory BIST behind it. It is built as one flat block in
 ASAP7 at 850 MHz, with 14 SRAM macros.
 
-![Placed bank, registers coloured by unit](doc/layout.png)
+![Routed bank, M2 to M7](doc/layout.png)
 
-The picture is the placed block of run place-08, before scan: data ways 0
-to 3 and 4 to 7 in mirrored column pairs at the west and east edges (dark),
-the tag macros and directory register files against the inner walls, the
-mesh port along the north edge (green), the transaction table (orange) and
-pipeline (red) in the centre column, the link stage in its fence at the
-centre (purple), and the ring and BIST to the south (pink, brown). `make
-picture` now draws the routed block from its GDS instead.
+The picture is the routed block of run route-05, drawn from its GDS with
+only the signal metals M2 to M7 and the macro outlines: data ways 0 to 3
+and 4 to 7 in mirrored column pairs at the west and east edges, the tag
+macros and directory register files against the inner walls, and the
+logic in the centre column and along the north edge.
 
 ## Status
 
-The bank is **not signed off**. The second pass (`runs/route-02.rst`)
-repaired the scan enable and the tie cells at placement, built the clock
-tree with electrical and hold repair in every mode, and routed globally
-with 47 edges of overflow (runs place-10, cts-03 and groute-03). Detailed
-routing of that database had brought its violations from 42,982 after the
-first iteration to 180 after iteration 12 (about two and a half hours)
-when the pass had to land, and it writes nothing before it ends, so there is no routed GDS, no extracted timing, no
-power or IR-drop figure and no full `signoff run` yet. Setup repair after
-the tree was tried and dropped (it recorded no move in 20 minutes), so
-setup is open. Open items stand in `signoff/pending`.
+The bank is **not signed off**. The third pass (`runs/route-03.rst`)
+routed the second pass's global-route database in detail, stopped after
+iteration 9 with 587 violations (route-05), wrote the final database on
+extracted parasitics (final-01) and the GDS, and ran `signoff run` in full
+with `make signoff` on commit 555d20f. The run's failures, each with its
+figure and cause, stand in `signoff/pending`: setup, hold and output
+timing, slew and load, DRC and LVS shorts left by the unfinished routing,
+the gate-level bench (an RTL reset fault, below), two unread input bits,
+and the clock tree's skew and insertion delay. The ECO stage, which repairs
+on extracted parasitics, has not yet run on a routed database.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| clock | 850 MHz (1.176 ns) at SS 0.63 V 100 C, 5% OCV | setup WNS -135.0 ps, TNS -28.6 ns on placement estimates after the tree; -598.7 ps, TNS -261.1 ns on global-route parasitics before any repair on them, **open** | cts-03, ede4000; groute-03, a65ea2a |
-| hold | 8 ps, SS and FF | +8.0 ps on placement estimates after repair in func, bist and shift; -81.1 ps on global-route parasitics, **open** | cts-03, ede4000; groute-03, a65ea2a |
-| lookup rate | a lookup a cycle, scaled by depth/4 | 100 lookups per 100 cycles at depth 3 (133% of goal) | bench `test=workload`, db7e408 |
-| lines out | a line every two cycles | 50 per 100 cycles (133% of goal) | bench `test=workload`, db7e408 |
-| lines in | a line every two cycles | 66 per 100 cycles (176% of goal) | bench `test=workload`, db7e408 |
-| read-hit latency | first beat within 6 cycles | 6 cycles | bench `test=workload`, db7e408 |
-| link crossing | exactly 1 cycle | 1 cycle | bench `test=workload`, db7e408 |
-| memory fill rate (plan) | 0.5 lines a cycle | 0.33 lines a cycle, **open** | bench `test=workload`, db7e408 |
-| size | about 50,000 placed cells | 63,152 placed before the tree and 75,195 after it (10,675 hold buffers), besides 6,256 taps, **over** | place-10, cts-03 |
-| utilization | 53% at the start | 53.0% at floorplan with scan flops, 56% after the tree | place-10, cts-03 |
-| SLVT share | at most 28% of cells | 13.5% (10,138 of 75,181 cells, `scripts/check_slvt.tcl` on the global-route database) | groute-03, a65ea2a |
-| clock tree (plan) | skew 59 ps, insertion 350 ps at SS | register arrivals 415.9 to 506.2 ps (skew 90.3 ps), SRAM clock pins 453.2 to 537.0 ps, on placement estimates (`scripts/check_clock_tree.tcl` with `ESTIMATE=1` on the global-route database), **open** | cts-03, a65ea2a |
-| static IR drop | 2.4% at peak power (3% at 1.25 times) | not run | |
-| scan | 16 chains, chain 15 the ring | 16 chains of 720 or 721 core flops and 139 ring flops; `scripts/check_scan.sh` shifted all 10,949 flops in 793 cycles on the netlist of the global-route database | place-10, groute-03, a65ea2a |
+| clock | 850 MHz (1.176 ns) at SS 0.63 V 100 C, 5% OCV | setup WNS -818.0 ps, TNS -437.9 ns at SS on extracted parasitics (signoff: 2,830 of 24,906 endpoints in `func`), **open** | final-01, 555d20f |
+| hold | 8 ps, SS and FF | -105.3 ps in the final stage's report; signoff: -87.3 ps at SS, -62.5 ps at FF in `func`, **open** | final-01, 555d20f |
+| lookup rate | a lookup a cycle, scaled by depth/4 | 100 lookups per 100 cycles at depth 3 (133% of goal) | bench `test=workload`, 555d20f |
+| lines out | a line every two cycles | 50 per 100 cycles (133% of goal) | bench `test=workload`, 555d20f |
+| lines in | a line every two cycles | 66 per 100 cycles (176% of goal) | bench `test=workload`, 555d20f |
+| read-hit latency | first beat within 6 cycles | 6 cycles | bench `test=workload`, 555d20f |
+| link crossing | exactly 1 cycle | 1 cycle | bench `test=workload`, 555d20f |
+| memory fill rate (plan) | 0.5 lines a cycle | 0.33 lines a cycle, **open** | bench `test=workload`, 555d20f |
+| size | about 50,000 placed cells | 75,181 cells besides taps in the final database (10,675 of them hold buffers), **over** | final-01 |
+| utilization | 53% at the start | 52.96% at floorplan, 56.6% in the final database (`scripts/check_utilization.tcl`) | final-01, 555d20f |
+| SLVT share | at most 28% of cells | 13.5% (10,138 of 75,181, `scripts/check_slvt.tcl`) | final-01, 555d20f |
+| clock tree (plan) | skew 59 ps, insertion 350 ps at SS | register arrivals 454.9 to 635.5 ps (skew 180.6 ps), SRAM clock pins up to 606.6 ps, on extracted parasitics (`scripts/check_clock_tree.tcl`), **open** | final-01, 555d20f |
+| power | from the workload's peak window | signoff `power` passes; an estimate, since the SRAM figures are the plan's and the SRAM views typical only | final-01, 555d20f |
+| static IR drop | 2.4% at peak power (3% at 1.25 times) | signoff `ir`: VDD within the limit, VSS 3.73% (23.5 mV) at (203.7, 132.3) um, an estimate on the plan's SRAM power, **open** | final-01, 555d20f |
+| scan | 16 chains, chain 15 the ring | `scripts/check_scan.sh` shifted all 16 chains (10,949 flops, 793 cycles) on the final netlist | final-01, 555d20f |
 | macros | 14 | 8 fakeram7_256x256, 2 fakeram7_64x256, 4 fakeregfile_128x64 | |
 
-Bench figures are from `signoff run signoff/komarom_bank.toml --only
-design,bench` on commit db7e408. Coverage is 97.8% of lines and 97.2% of
-branches (commit 0be923e) and runs in CI. Mutants were
-last counted on commit d817895 (27 of 30 and 18 of 20 caught;
-`runs/mutants-01.rst`). The SRAM power for the power check is an estimate
-from the stated figures and the bench's access rates (`doc/plan.rst`,
-Power grid). signoff measures port-register skew itself (its `clocks`
-check), so the project has no script of its own for it. A clean clone of
-commit 15f74cd ran `.ci/run` in about 30 minutes with all seven steps
-passing, while detailed routing used 14 of the machine's cores.
+The bench figures are from the full run on commit 555d20f, whose `bench`,
+`coverage` and `mutants` checks passed (27 of 30 and 18 of 20 mutants
+caught, with the five survivors of `runs/mutants-01.rst`). The gate-level
+bench (`gatesim`) fails every run on both netlists at cycle 2 of a core
+reset: the RTL bench fails the same way when started from all ones
+(`+verilator+rand+reset+1`) and passes from zeros, so some registers behind
+the mesh valid and credit outputs are not reset within two clock edges, an
+RTL fault against the interface's reset rules that the next RTL change must
+mend. The SRAM power for the power check is an estimate from the stated
+figures and the bench's access rates (`doc/plan.rst`, Power grid). signoff
+measures port-register skew itself (its `clocks` check), so the project has
+no script of its own for it. A clean clone of commit 433b065 ran `.ci/run`
+with all seven steps passing.
 
 ## RTL freeze
 
@@ -105,7 +107,7 @@ fails counts as open when `signoff/pending` lists its name.
 | `make check-scan`, `check-targets` | the scan shift simulation, and the utilization, SLVT and clock-tree checks on the final database (`-bad` targets run the proof cases) |
 | `make views` | the SRAM views without power groups that the power check reads |
 | `make model` | both Murphi models (outside CI, about seven minutes) |
-| `make picture` | `doc/layout.png` from the routed GDS |
+| `make picture` | `doc/layout.png` from the routed GDS (signal metals M2 to M7 and the macro outlines) |
 | `scripts/run_bench.sh` | every bench run in Verilator, outside `signoff` |
 
 ## Contents
