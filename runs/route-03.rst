@@ -93,9 +93,14 @@ Full sign-off of final-01
 -------------------------
 
 ``RECORD=1 make signoff`` ran ``signoff run signoff/komarom_bank.toml`` in
-full on commit 555d20f (14 jobs), then the project's own checks. The
-verdict and every failed item are in ``signoff/pending``; the main
-findings:
+full on commit 555d20f (14 jobs). When the session had to land, 2 h 25 min
+in, every check had reported but ``routing`` (still tracing the tiles that
+hold markers), ``goals``, ``levels`` and ``record``, so the run has no
+verdict line, ``runs/signoff.csv`` was not written, and the own checks
+that ``scripts/signoff.sh`` runs after it were run by hand instead (below).
+The single-threaded timing audits of ``func``, ``bist`` and ``shift`` at SS
+took about 45 minutes each. Every failed item reported stands in
+``signoff/pending``; the main findings:
 
 - Timing on extracted parasitics. The worst setup path at SS runs from
   ``u_bist.expected_q`` to ``u_bist.data_group_q[63]`` (-818.0 ps) through
@@ -119,8 +124,10 @@ findings:
         slew/func/SS: 2868 pins over; worst output1499/A 1.235 ns (at most 0.32)
         capacitance/func/SS: 33 pins over; worst _73568_/Y 65.98 fF (at most 46.08)
 
-  ``shift`` met setup and hold at every corner (worst setup slack 4.80 ns
-  at SS, hold +12.3 ps at SS and +11.3 ps at FF). The slews are the
+  The run printed 12 of the ``slack`` check's 18 failed items (48 of 66
+  passed); the other six were to be listed in ``report.json``, which is
+  written when the run ends, so whether any of them is a ``shift`` item is
+  not known. The slews are the
   long-net misses described above; they, setup and hold are the ECO
   stage's work, which has not run on a routed database.
 - Routing leftovers. LVS traced 77 shorts through the GDS's metal (``asap7``
@@ -150,6 +157,11 @@ findings:
   left two unread bits, src bits 3 and 7 of a response.
 - Power passed (an estimate on the plan's SRAM figures), and the static
   drop on VSS is 3.73% against 2.4% (VDD passes).
+- Clocks: one port register, ``u_bist.data_group_q[66]``, is clocked 71.4 ps
+  after the mean at SS (limit 58.8), and 31 clock pins of the BIST's data
+  registers see up to 356.7 ps of slew at TT (limit 60). ``sdc``,
+  ``constrained``, ``exceptions``, ``corners``, ``parasitics``,
+  ``placement``, ``macros``, ``grid``, ``equiv`` and ``rtl`` passed.
 - Own checks on final-01: utilization 52.96% at floorplan (passes), SLVT
   13.48% (passes), scan shift through all 16 chains on the final netlist
   (passes), clock tree on extracted parasitics (fails its plan budgets)::

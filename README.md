@@ -23,11 +23,16 @@ The bank is **not signed off**. The third pass (`runs/route-03.rst`)
 routed the second pass's global-route database in detail, stopped after
 iteration 9 with 587 violations (route-05), wrote the final database on
 extracted parasitics (final-01) and the GDS, and ran `signoff run` in full
-with `make signoff` on commit 555d20f. The run's failures, each with its
-figure and cause, stand in `signoff/pending`: setup, hold and output
+with `make signoff` on commit 555d20f. That run had reported every check
+but `routing`, `goals`, `levels` and `record` when the session had to land
+(after 2 h 25 min, the `routing` check still tracing tiles with markers),
+so it has no verdict line and `runs/signoff.csv` was not written. The
+failures it reported, each with its figure and cause, stand in
+`signoff/pending`: setup, hold and output
 timing, slew and load, DRC and LVS shorts left by the unfinished routing,
 the gate-level bench (an RTL reset fault, below), two unread input bits,
-and the clock tree's skew and insertion delay. The ECO stage, which repairs
+the VSS drop, one port register's clock skew, 31 clock pins' slew, and the
+clock tree's skew and insertion delay. The ECO stage, which repairs
 on extracted parasitics, has not yet run on a routed database.
 
 | target | specification | measured | run, commit |
