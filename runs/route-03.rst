@@ -93,13 +93,12 @@ Full sign-off of final-01
 -------------------------
 
 ``RECORD=1 make signoff`` ran ``signoff run signoff/komarom_bank.toml`` in
-full on commit 555d20f (14 jobs). When the session had to land, 2 h 25 min
-in, every check had reported but ``routing`` (still tracing the tiles that
-hold markers), ``goals``, ``levels`` and ``record``, so the run has no
-verdict line, ``runs/signoff.csv`` was not written, and the own checks
-that ``scripts/signoff.sh`` runs after it were run by hand instead (below).
-The single-threaded timing audits of ``func``, ``bist`` and ``shift`` at SS
-took about 45 minutes each. Every failed item reported stands in
+full on commit 555d20f (14 jobs): ``SIGNOFF FAIL`` after 2 h 26 min, with
+17 checks passed and ``gatesim``, ``structure``, ``crossings``, ``routing``,
+``ir``, ``drc``, ``lvs``, ``slack``, ``clocks`` and ``electrical`` failed
+(figures in ``runs/signoff.csv``). The single-threaded timing audits of
+``func``, ``bist`` and ``shift`` at SS took about 45 minutes each, and the
+routing check's tiles with markers another 19. Every failed item stands in
 ``signoff/pending``; the main findings:
 
 - Timing on extracted parasitics. The worst setup path at SS runs from
@@ -124,13 +123,14 @@ took about 45 minutes each. Every failed item reported stands in
         slew/func/SS: 2868 pins over; worst output1499/A 1.235 ns (at most 0.32)
         capacitance/func/SS: 33 pins over; worst _73568_/Y 65.98 fF (at most 46.08)
 
-  The run printed 12 of the ``slack`` check's 18 failed items (48 of 66
-  passed); the other six were to be listed in ``report.json``, which is
-  written when the run ends, so whether any of them is a ``shift`` item is
-  not known. The slews are the
+  ``shift`` met setup at every corner but missed hold at the same
+  ``scan_in[14]`` register (-103.6 ps at SS) and output hold at FF on 34
+  ring outputs (-14.6 ps). ``scan_in[14]`` reaches its register with no
+  buffer, since the port was stitched after ``buffer_ports``. The slews are the
   long-net misses described above; they, setup and hold are the ECO
   stage's work, which has not run on a routed database.
-- Routing leftovers. LVS traced 77 shorts through the GDS's metal (``asap7``
+- Routing leftovers. The routing check found 152 shorts and rule markers
+  on M2 to M6, most of them at x 118 to 127 um. LVS traced 77 shorts through the GDS's metal (``asap7``
   has no LVS deck, so no device was extracted), and the DRC deck, run on
   137 of the die's 682 windows, found 24 markers of three rules (M4.AUX.3,
   M4.S.2, M5.S.2), all in the hotspot of the centre column.

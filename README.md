@@ -23,14 +23,13 @@ The bank is **not signed off**. The third pass (`runs/route-03.rst`)
 routed the second pass's global-route database in detail, stopped after
 iteration 9 with 587 violations (route-05), wrote the final database on
 extracted parasitics (final-01) and the GDS, and ran `signoff run` in full
-with `make signoff` on commit 555d20f. That run had reported every check
-but `routing`, `goals`, `levels` and `record` when the session had to land
-(after 2 h 25 min, the `routing` check still tracing tiles with markers),
-so it has no verdict line and `runs/signoff.csv` was not written. The
-failures it reported, each with its figure and cause, stand in
+with `make signoff` on commit 555d20f: `SIGNOFF FAIL` after 2 h 26 min,
+17 checks passed (figures in `runs/signoff.csv`, written by `--record`).
+The failures, each with its figure and cause, stand in
 `signoff/pending`: setup, hold and output
 timing, slew and load, DRC and LVS shorts left by the unfinished routing,
-the gate-level bench (an RTL reset fault, below), two unread input bits,
+routing-rule and short markers, the gate-level bench (an RTL reset fault,
+below), one unbuffered scan input, two unread input bits,
 the VSS drop, one port register's clock skew, 31 clock pins' slew, and the
 clock tree's skew and insertion delay. The ECO stage, which repairs
 on extracted parasitics, has not yet run on a routed database.
@@ -65,7 +64,11 @@ RTL fault against the interface's reset rules that the next RTL change must
 mend. The SRAM power for the power check is an estimate from the stated
 figures and the bench's access rates (`doc/plan.rst`, Power grid). signoff
 measures port-register skew itself (its `clocks` check), so the project has
-no script of its own for it. A clean clone of commit 433b065 ran `.ci/run`
+no script of its own for it. The run's `crossings` and `structure`
+failures came from crossing entries written with RTL register names and
+from unlisted header bits; commit 433b065 mended the configuration, and
+`signoff run ... --only structure,crossings` then passed `crossings` and
+left the two unread bits. A clean clone of commit 433b065 ran `.ci/run`
 with all seven steps passing.
 
 ## RTL freeze
