@@ -94,3 +94,9 @@ max = 6
 figure = "bench_link_latency_cycles"
 min = 1
 max = 1
+
+# frozen outline: 305.316 x 218.700 um, 53% utilization of the frozen netlist
+[[goal]]
+figure = "die_area_um2"
+min = 66772
+max = 66773
