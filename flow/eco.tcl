@@ -8,9 +8,8 @@ source flow/routing_reserve.tcl
 source flow/extract.tcl
 set block [ord::get_db_block]
 
-# Extracted parasitics replace the placement estimates on every routed net. Nets that the repair
-# changes fall back to placement estimates.
-estimate_parasitics -placement
+# Extracted parasitics only: with placement estimates loaded first, repair_design stops with EST-0104
+# (inconsistent parasitics state).
 extract_routed $::env(BUILD)/route.spef
 report_tns
 report_wns
