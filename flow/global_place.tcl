@@ -31,13 +31,22 @@ buffer_ports -inputs -outputs
 global_placement -density 0.6
 source flow/scan_stitch.tcl
 
-# buffer_ports skips scan_en, which the mission constraints hold by case analysis, so the port drove
-# all 10,978 SE pins itself (584 ns of slew at global routing). A buffer at the port lets repair_design
-# build the enable's tree.
-set scan_enable_net [[$block findBTerm scan_en] getNet]
-if {[$scan_enable_net getFirstOutput] eq "NULL" && [$scan_enable_net getITermCount] > 1} {
-  set port_box [[$block findBTerm scan_en] getBBox]
-  insert_buffer -net scan_en -buffer_cell BUFx4_ASAP7_75t_L -buffer_name scan_en_buffer -net_name scan_en_tree \
+# buffer_ports skips scan_en, which the mission constraints hold by case analysis, and the scan inputs,
+# which have no loads until the chains are stitched, so these get a buffer at the port here. Without
+# it the port drove all 10,978 SE pins itself (584 ns of slew at global routing), and scan_in[14] met
+# its first flop with no buffer (a hold miss in every mode).
+set scan_ports [lsort -dictionary [lmap bterm [$block getBTerms] {
+  expr {[string match {scan_in*} [$bterm getName]] ? [$bterm getName] : [continue]}
+}]]
+foreach port [linsert $scan_ports 0 scan_en] {
+  set net [[$block findBTerm $port] getNet]
+  set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+  if {[llength $loads] == 1 && [string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+    continue
+  }
+  set port_box [[$block findBTerm $port] getBBox]
+  set name [string map {[ _ ] {}} $port]
+  insert_buffer -net [get_nets $port] -buffer_cell BUFx4_ASAP7_75t_L -buffer_name ${name}_buffer -net_name ${name}_tree \
     -location [list [ord::dbu_to_microns [$port_box xCenter]] [ord::dbu_to_microns [$port_box yCenter]]]
 }
 
@@ -48,8 +57,9 @@ foreach {cell port} {TIEHIx1 H TIELOx1 L} {
 }
 
 # electrical repair and legal rows
+# Routed long nets read up to four times their estimate, so slew and load are repaired with margin.
 estimate_parasitics -placement
-repair_design_all_modes flow/sdc/func.sdc
+repair_design_all_modes flow/sdc/func.sdc -slew_margin 20 -cap_margin 20
 detailed_placement
 check_placement
 

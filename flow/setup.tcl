@@ -30,9 +30,9 @@ set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1.47e-1
 
 # repair_design leaves nets that case analysis holds alone, but the scan enable, test mode and BIST
 # select nets switch in the test modes, so they are repaired with the holds lifted.
-proc repair_design_all_modes {sdc} {
+proc repair_design_all_modes {sdc args} {
   unset_case_analysis [get_ports {test_mode scan_en}]
   unset_case_analysis [get_pins -hierarchical u_bist.test_select*/Q*]
-  repair_design
+  repair_design {*}$args
   read_sdc $sdc
 }
