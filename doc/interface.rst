@@ -478,7 +478,8 @@ Resets
 
 The two resets are asynchronous in assertion and released through
 synchronizers, so each domain leaves reset on its own clock two cycles after
-its pin rises.
+its pin rises. The mesh valid and credit outputs and ``ring_out_valid`` fall
+as soon as their domain's reset pin falls, without waiting for a clock edge.
 
 ``rst_n`` alone
   The core domain is reset: tables, queues, directory pipeline, registers of

@@ -155,9 +155,13 @@ clock          period    use
 =============  ========  ==========================================================
 
 Registers reset synchronously from a reset synchronizer in each domain. The
-synchronizers hold the only asynchronous flops, which are bypassed in
-``test_mode`` and left out of scan, because ASAP7 has no scan flop with an
-asynchronous reset. Clock gates are ICG cells in a wrapper, with the test
+exceptions are the seven flops that drive the mesh valid and credit outputs
+and ``ring_out_valid``. Their domain's synchronized reset clears them
+asynchronously, so these outputs fall as soon as the reset pin does, even
+when the pin falls at a clock edge. With the synchronizers they are the only
+asynchronous flops, and all of them are left out of scan, because ASAP7 has
+no scan flop with an asynchronous reset. The synchronizers are bypassed in
+``test_mode``. Clock gates are ICG cells in a wrapper, with the test
 enable on ``scan_en``. The ring registers reach the core by a request and
 acknowledge handshake with held data, the two single-bit handshake signals
 through two-flop synchronizers. Signals that cross are bounded by
@@ -172,7 +176,7 @@ mode       setting
 =========  =====================================================================
 
 Sixteen scan chains are stitched after placement. Chain 15 holds the ring
-domain, chains 0 to 14 the core. Every flop but the synchronizers' is a scan
+domain, chains 0 to 14 the core. Every flop but the asynchronous ones is a scan
 flop (``SDFHx1``, which has only an inverted output, so each chain inverts).
 
 The core clock tree starts at the core clock multiplexer, which is placed at

@@ -52,12 +52,21 @@ module komarom_egress_queue
   assign tail_load = tail_valid_q ? first_valid : second_valid;
   assign tail_next = tail_valid_q ? first_flit : primary_flit;
 
-  always_ff @(posedge clk) begin
+  // The head's valid bit is cleared asynchronously, so the port drops its flit the moment the core
+  // reset is asserted and not one edge later. ASAP7 has no scan flop of this kind, so it stays out of
+  // the chains.
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       head_valid_q <= 1'b0;
-      tail_valid_q <= 1'b0;
     end else begin
       head_valid_q <= head_load;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      tail_valid_q <= 1'b0;
+    end else begin
       tail_valid_q <= tail_load;
     end
   end

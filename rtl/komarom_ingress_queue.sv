@@ -69,7 +69,9 @@ module komarom_ingress_queue
   assign head_flit = slot[read_pointer];
 
   // one credit pulse for each freed slot, and the first credits after reset
-  always_ff @(posedge clk) begin
+  // Cleared asynchronously like the egress valid bits, so no credit leaves once the core reset is
+  // asserted. This flop has no scan twin either.
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       credit_q <= 1'b0;
     end else begin

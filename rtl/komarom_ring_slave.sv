@@ -196,21 +196,25 @@ module komarom_ring_slave
   // outgoing frame, forwarding first
   assign response_sent = access_state_q == ACCESS_RESPOND && !forward && !answer_now;
 
-  always_ff @(posedge ring_clk) begin
+  // The valid bit is cleared asynchronously, so the ring sees no frame from the moment the ring
+  // reset is asserted. Like the mesh valid and credit bits, it has no scan twin.
+  always_ff @(posedge ring_clk or negedge ring_rst_n) begin
     if (!ring_rst_n) begin
       ring_out_valid <= 1'b0;
+    end else begin
+      ring_out_valid <= forward || answer_now || response_sent;
+    end
+  end
+
+  always_ff @(posedge ring_clk) begin
+    if (!ring_rst_n) begin
       ring_out_data <= '0;
     end else if (forward) begin
-      ring_out_valid <= 1'b1;
       ring_out_data <= ring_in_data;
     end else if (answer_now) begin
-      ring_out_valid <= 1'b1;
       ring_out_data <= {RING_KIND_RESPONSE, in_bank, in_write, in_reg, answer_status, answer_data};
     end else if (response_sent) begin
-      ring_out_valid <= 1'b1;
       ring_out_data <= {RING_KIND_RESPONSE, bank_id, access_write_q, access_reg_q, core_answer_status, core_answer_data};
-    end else begin
-      ring_out_valid <= 1'b0;
     end
   end
 
