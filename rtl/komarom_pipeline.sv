@@ -656,12 +656,14 @@ module komarom_pipeline
   logic tag_parity_error_q;
   logic dir_parity_error_q;
 
+  // A lookup that read its tag row while P2 rewrites that row is replayed, and its forwarded
+  // directory can mark a way valid whose tag it read before the write, so it checks no tag parity.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       tag_parity_error_q <= 1'b0;
       dir_parity_error_q <= 1'b0;
     end else begin
-      tag_parity_error_q <= p1_valid_q && p1_tags_q && (|tag_parity_bad);
+      tag_parity_error_q <= p1_valid_q && p1_tags_q && !(p1_same_p2_q && tag_write_now) && (|tag_parity_bad);
       dir_parity_error_q <= p1_valid_q && p1_directory_q && !forward_p2 && !forward_p3 && (|directory_parity_bad);
     end
   end
