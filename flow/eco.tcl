@@ -10,7 +10,8 @@ set block [ord::get_db_block]
 
 # Extracted parasitics only: with placement estimates loaded first, repair_design stops with EST-0104
 # (inconsistent parasitics state).
-extract_routed $::env(BUILD)/route.spef
+# Reduced networks: with the full RC trees, one iteration of setup repair took over 20 minutes.
+extract_routed $::env(BUILD)/route.spef -reduce
 report_tns
 report_wns
 report_worst_slack -min
