@@ -12,8 +12,10 @@ global_route -congestion_iterations 12 -allow_congestion -congestion_report_file
   -verbose
 write_db $::env(BUILD)/global_route.odb
 
-# repair_design on these parasitics had not finished its first 1,000 of 79,528 nets after ten
-# minutes, so the routed block is repaired by the ECO stage on extracted parasitics.
+# Repair on these parasitics reroutes the changed nets for every repeater it inserts, and each
+# reroute updates the congestion history of the whole grid: repair_design had not finished its
+# first 1,000 of 79,528 nets after fifteen minutes. Slew, load and setup are repaired on placement
+# estimates with routed wire RC before this stage, and on extracted parasitics by the ECO stage.
 estimate_parasitics -global_routing
 report_design_area
 report_tns
