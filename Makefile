@@ -237,3 +237,106 @@ picture: $(BUILD)/final.gds
 	openroad -exit -no_init scripts/layout_picture.tcl
 	klayout -zz -rd gds=$(BUILD)/final.gds -rd lyp=$(PLATFORM_DIR)/KLayout/asap7.lyp \
 		-rd boxes=$(BUILD)/picture_boxes.txt -rd picture=doc/layout.png -r scripts/layout_picture.py
+
+# Hand-off of the bank to the chip: views written from the final database, netlist, parasitics and
+# GDS, with the power and IR reports of sign-off's own run on them, and a check of each view
+HANDOFF = $(BUILD)/handoff
+TECH_LEF = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+SIGNOFF_RUN = $(BUILD)/signoff/komarom_bank
+HANDOFF_MODES = func shift bist
+HANDOFF_VIEWS = $(HANDOFF)/komarom_bank.gds $(HANDOFF)/komarom_bank.lef \
+	$(HANDOFF)/komarom_bank_SS.lib $(HANDOFF)/komarom_bank_FF.lib \
+	$(HANDOFF)/komarom_bank.v $(HANDOFF)/komarom_bank_lvs.v \
+	$(HANDOFF)/komarom_bank_SS.spef $(HANDOFF)/komarom_bank_FF.spef \
+	$(HANDOFF_MODES:%=$(HANDOFF)/sdc/komarom_bank_%.sdc) $(HANDOFF)/reports/power.rpt
+export HANDOFF
+
+# Runs one hand-off step with its log and run time
+define handoff_step
+	@mkdir -p $(HANDOFF)/logs
+	@start=$$(date +%s); \
+	$(2) 2>&1 | tee $(HANDOFF)/logs/$(1).log && \
+	echo "$(1) $$(( $$(date +%s) - start )) s" | tee -a $(HANDOFF)/logs/times.txt
+endef
+
+# check-handoff-liberty-SS and -FF stay off the phony list, which would keep their pattern rule from them.
+.PHONY: handoff check-handoff check-handoff-lef check-handoff-liberty check-handoff-gds check-handoff-netlist \
+	check-handoff-bad
+handoff: $(HANDOFF_VIEWS)
+
+$(HANDOFF)/komarom_bank.gds: $(BUILD)/final.gds flow/handoff/gds.py
+	$(call handoff_step,gds,$(PYTHON_EXE) flow/handoff/gds.py)
+
+$(HANDOFF)/komarom_bank.lef: $(BUILD)/final.odb flow/handoff/lef.tcl $(SETTINGS) signoff/komarom_bank.bumps.toml
+	$(call handoff_step,lef,openroad -exit -no_init -threads $(THREADS) flow/handoff/lef.tcl)
+
+# One session a corner: with both corners loaded, the fast model takes the slow clock-to-output.
+$(HANDOFF)/komarom_bank_%.lib: $(BUILD)/final.odb $(BUILD)/final_SS.spef flow/handoff/liberty.tcl flow/setup.tcl \
+	flow/sdc/func.sdc flow/sdc/mission.sdc
+	$(call handoff_step,liberty_$*,CORNER=$* openroad -exit -no_init -threads $(THREADS) flow/handoff/liberty.tcl)
+
+$(HANDOFF)/komarom_bank.v $(HANDOFF)/komarom_bank_lvs.v &: $(BUILD)/final.odb flow/handoff/netlist.tcl
+	$(call handoff_step,netlist,openroad -exit -no_init -threads $(THREADS) flow/handoff/netlist.tcl)
+
+$(HANDOFF)/komarom_bank_SS.spef $(HANDOFF)/komarom_bank_FF.spef &: $(BUILD)/final_SS.spef flow/handoff/spef.sh
+	$(call handoff_step,spef,flow/handoff/spef.sh)
+
+$(HANDOFF)/sdc/komarom_bank_%.sdc: $(BUILD)/final.odb $(BUILD)/final_SS.spef flow/handoff/mode.tcl flow/setup.tcl \
+	flow/sdc/%.sdc flow/sdc/mission.sdc
+	$(call handoff_step,mode_$*,MODE=$* openroad -exit -no_init -threads $(THREADS) flow/handoff/mode.tcl)
+
+# Power and IR drop are sign-off's own figures, so make signoff must have run on this database.
+$(HANDOFF)/reports/power.rpt: $(BUILD)/final.odb $(BUILD)/final.gds $(SIGNOFF_RUN)/report.json flow/handoff/signoff_reports.py
+	$(call handoff_step,signoff_reports,python3 flow/handoff/signoff_reports.py)
+
+# Checks of the views, each with a log in $(HANDOFF)/checks (make -k runs them all)
+check-handoff: check-handoff-lef check-handoff-liberty check-handoff-gds check-handoff-netlist
+
+CHECK_LEF = TECH_LEF=$(TECH_LEF) openroad -exit -no_init flow/handoff/check_lef.tcl
+CHECK_GDS = GDS=$(HANDOFF)/komarom_bank.gds NETLIST=$(HANDOFF)/komarom_bank_lvs.v LEF=$(HANDOFF)/komarom_bank.lef \
+	$(PYTHON_EXE) flow/handoff/check_gds.py
+CHECK_NETLIST = python3 flow/handoff/check_netlist.py
+CHECK_LIBERTY = sta -no_init -no_splash -exit flow/handoff/check_liberty.tcl
+
+check-handoff-lef: $(HANDOFF)/komarom_bank.lef $(TECH_LEF) $(SETTINGS)
+	@mkdir -p $(HANDOFF)/checks
+	LEF=$< $(CHECK_LEF) 2>&1 | tee $(HANDOFF)/checks/lef.log
+
+# The block's own port timing at one corner, the reference of the Liberty check
+CHECK_LIBERTY_BLOCK = openroad -exit -no_init -threads $(THREADS) flow/handoff/check_liberty_block.tcl
+$(HANDOFF)/checks/liberty_%/nominal.tsv: $(BUILD)/final.odb $(BUILD)/final_SS.spef flow/handoff/check_liberty_block.tcl \
+	flow/handoff/port_slack.tcl flow/setup.tcl flow/sdc/func.sdc flow/sdc/mission.sdc
+	$(call handoff_step,check_liberty_block_$*,CORNER=$* WORK=$(dir $@) $(CHECK_LIBERTY_BLOCK))
+
+check-handoff-liberty: check-handoff-liberty-SS check-handoff-liberty-FF
+
+check-handoff-liberty-%: $(HANDOFF)/komarom_bank_%.lib $(HANDOFF)/checks/liberty_%/nominal.tsv flow/handoff/port_slack.tcl
+	CORNER=$* BLOCK_TIMING=$(HANDOFF)/checks/liberty_$* WORK=$(HANDOFF)/checks/liberty_$* LIBERTY=$< \
+		$(CHECK_LIBERTY) 2>&1 | tee $(HANDOFF)/checks/liberty_$*.log
+
+check-handoff-gds: $(HANDOFF)/komarom_bank.gds $(HANDOFF)/komarom_bank_lvs.v $(HANDOFF)/komarom_bank.lef
+	@mkdir -p $(HANDOFF)/checks
+	$(CHECK_GDS) 2>&1 | tee $(HANDOFF)/checks/gds.log
+
+# The simulation netlist must be the one that sign-off's gate-level runs read.
+check-handoff-netlist: $(HANDOFF)/komarom_bank.v $(SIGNOFF_RUN)/layout/final.v
+	@mkdir -p $(HANDOFF)/checks
+	$(CHECK_NETLIST) $^ 2>&1 | tee $(HANDOFF)/checks/netlist.log
+
+# Each check must fail on its bad input: link pins a track apart, clock-to-output arcs 25 ps late,
+# a cell missing from the GDS and a wire outside it, and a scan enable moved to a net of its own.
+# Missing inputs stop make first, so that no case fails for that reason alone.
+HANDOFF_CASES = tests/cases/handoff_lef_link_offset.lef tests/cases/handoff_liberty_late_arcs.awk \
+	tests/cases/handoff_gds_missing_cell.py tests/cases/handoff_gds_outside.py \
+	tests/cases/handoff_netlist_scan_enable_cut.sed
+check-handoff-bad: $(HANDOFF_CASES) $(TECH_LEF) $(HANDOFF)/komarom_bank_SS.lib $(HANDOFF)/checks/liberty_SS/nominal.tsv \
+	$(HANDOFF)/komarom_bank.gds $(HANDOFF)/komarom_bank_lvs.v $(HANDOFF)/komarom_bank.lef $(HANDOFF)/komarom_bank.v \
+	$(SIGNOFF_RUN)/layout/final.v
+	! LEF=tests/cases/handoff_lef_link_offset.lef $(CHECK_LEF)
+	awk -f tests/cases/handoff_liberty_late_arcs.awk $(HANDOFF)/komarom_bank_SS.lib > $(HANDOFF)/checks/late_arcs_SS.lib
+	! CORNER=SS BLOCK_TIMING=$(HANDOFF)/checks/liberty_SS WORK=$(HANDOFF)/checks/late_arcs_SS \
+		LIBERTY=$(HANDOFF)/checks/late_arcs_SS.lib $(CHECK_LIBERTY)
+	! CASE=tests/cases/handoff_gds_missing_cell.py $(CHECK_GDS)
+	! CASE=tests/cases/handoff_gds_outside.py $(CHECK_GDS)
+	sed -f tests/cases/handoff_netlist_scan_enable_cut.sed $(HANDOFF)/komarom_bank.v > $(HANDOFF)/checks/scan_enable_cut.v
+	! $(CHECK_NETLIST) $(HANDOFF)/checks/scan_enable_cut.v $(SIGNOFF_RUN)/layout/final.v
