@@ -111,8 +111,9 @@ $(BUILD)/global_route.odb: $(BUILD)/cts_shift.odb flow/global_route.tcl flow/rou
 	$(call stage,global_route)
 	$(call stamp)
 
-# Detailed routing is most of the run, and nothing else runs beside it, so it takes 14 threads.
-$(BUILD)/route.odb $(BUILD)/eco.odb: THREADS = 14
+# Detailed routing is most of the run, and nothing else runs beside it, so it takes 14 threads. The
+# setting is private, so that the stages before it keep their own thread count.
+$(BUILD)/route.odb $(BUILD)/eco.odb: private THREADS = 14
 $(BUILD)/route.odb: $(BUILD)/global_route.odb flow/detail_route.tcl flow/filler.tcl
 	$(call stage,detail_route)
 	$(call stamp)
