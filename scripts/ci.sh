@@ -31,6 +31,10 @@ step function signoff run signoff/komarom_bank.toml --only lock,design,bench,cov
 step reset-x scripts/check_reset_x.sh
 step reset-x-bad scripts/check_reset_x.sh --inject tests/cases/reset_x_ring_out_valid.patch
 
+# bench runs from all-ones and random starts, and their proof case
+step reset-start scripts/check_reset_start.sh
+step reset-start-bad scripts/check_reset_start.sh --inject tests/cases/reset_start_mesh_out_valid.patch
+
 # flow through global placement, then the floorplan targets and their proof case
 step flow make ci-flow
 step floorplan-bad make check-floorplan-bad
