@@ -1,4 +1,4 @@
-# Clock trees from the core clock multiplexer at the centre, then timing repair at both corners
+# Core clock tree from the clock multiplexer at the centre, scan chains in leaf order, then timing repair
 source flow/settings.tcl
 read_db $::env(BUILD)/place.odb
 source flow/setup.tcl
@@ -18,13 +18,34 @@ foreach cell $mux_cells {
   $inst setLocation [expr {round($centre_x * $dbu)}] [expr {round($centre_y * $dbu)}]
   $inst setPlacementStatus PLACED
 }
+
+# Placement pulls each clock gate towards its enable logic, up to 70 um from the registers it gates,
+# so the gate is moved to the centre of its registers before the tree is built.
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set count 0
+  set sum_x 0
+  set sum_y 0
+  foreach load [[[$inst findITerm GCLK] getNet] getITerms] {
+    if {![$load isInputSignal]} {
+      continue
+    }
+    lassign [[$load getInst] getLocation] x y
+    incr count
+    incr sum_x $x
+    incr sum_y $y
+  }
+  $inst setLocation [expr {$sum_x / $count}] [expr {$sum_y / $count}]
+}
 detailed_placement
 foreach cell $mux_cells {
   [$block findInst [get_full_name $cell]] setPlacementStatus FIRM
 }
 
 # The tree builder would put the SRAMs on a macro tree of their own, clocked well ahead of the
-# registers, so their clock pins leave the net here and join the register tree's leaves afterwards.
+# registers, so their clock pins leave the net here and get leaf buffers of their own afterwards.
 set sram_clocks {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {
@@ -40,15 +61,23 @@ foreach inst [$block getInsts] {
 }
 puts "SRAM clock pins taken off the tree: [llength $sram_clocks]"
 
-# Clock wires are estimated on M5, where they are mostly routed. They get no wider spacing rule:
-# global routing spent most of its time taking such rules off congested clock nets one at a time.
-set_wire_rc -clock -layer M5
+# Clock wires get the resistance and capacitance per um that extraction gave the routed clock nets
+# of final-01 (trunks on M4 and M5, leaves on M2 and M3, vias included). The M5 figures read the
+# tree 50 ps early there.
+set_wire_rc -clock -resistance 0.031 -capacitance 0.20
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
-clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list BUFx12_ASAP7_75t_L -sink_clustering_enable -dont_use_dummy_load -apply_ndr none \
-  -repair_clock_nets
 
-# Each SRAM clock pin joins the nearest leaf of the register tree (named after its root net with
-# _regs), so the SRAM is clocked with the registers around it.
+# Leaves of up to 30 sinks within 50 um, and the wider spacing rule on the trunk only
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_L -buf_list $clock_buffers -sink_clustering_enable \
+  -sink_clustering_size 30 -sink_clustering_max_diameter 50 -balance_levels -dont_use_dummy_load \
+  -apply_ndr root_only -repair_clock_nets
+
+# Each SRAM clock pin gets a buffer beside it, driven from the branch that feeds the nearest leaf of
+# the register tree (named after its root net with _regs). Hung on the leaf itself, a pin loaded the
+# leaf's registers and was reached through up to 57 ps of wire.
+set sram_buffer [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+set sram_index 0
 foreach entry $sram_clocks {
   lassign $entry pin root_name
   lassign [$pin getAvgXY] found pin_x pin_y
@@ -61,34 +90,56 @@ foreach entry $sram_clocks {
     set box [$inst getBBox]
     set distance [expr {abs(([$box xMin] + [$box xMax]) / 2 - $pin_x) + abs(([$box yMin] + [$box yMax]) / 2 - $pin_y)}]
     if {$distance < $best_distance} {
-      set best [[$inst getFirstOutput] getNet]
+      set best $inst
       set best_distance $distance
     }
   }
   if {$best eq ""} {
     error "no leaf buffer of $root_name for [[$pin getInst] getName]"
   }
-  $pin connect $best
-  puts [format "%s/%s on %s, %.1f um away" [[$pin getInst] getName] [[$pin getMTerm] getName] [$best getName] \
+  set buffer [odb::dbInst_create $block $sram_buffer "clkbuf_sram_$sram_index"]
+  set net [odb::dbNet_create $block "clknet_sram_$sram_index"]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect [[$best findITerm A] getNet]
+  [$buffer findITerm Y] connect $net
+  $pin connect $net
+  $buffer setLocation [expr {round($pin_x)}] [expr {round($pin_y)}]
+  $buffer setPlacementStatus PLACED
+  puts [format "%s/%s beside %s, %.1f um away" [[$pin getInst] getName] [[$pin getMTerm] getName] [$best getName] \
     [expr {$best_distance / double($dbu)}]]
+  incr sram_index
 }
 detailed_placement
 
 # Constraints again with the tree built, so ports count from the real clock arrival.
 set ::clock_tree_built 1
+source flow/scan_stitch.tcl
 read_sdc flow/sdc/func.sdc
 estimate_parasitics -placement
 
-report_clock_skew
-report_clock_latency
+report_clock_skew -digits 1
+report_clock_latency -digits 1
 
-# Slew and load, then hold at both corners. Setup repair on the clocked block ran 20 minutes here
-# without recording a move, so setup is left to the ECO stage.
+# slew and load
 repair_design_all_modes flow/sdc/func.sdc
 detailed_placement
 estimate_parasitics -placement
+report_tns
 report_wns
-repair_timing -hold -hold_margin 10 -verbose
+
+# Setup repair before hold buffers take the space. With the default phases the repair works through
+# every one of some 1,500 violating endpoints at two corners, and -max_iterations did not stop it, so
+# it runs the WNS phase alone with a bound on the passes of an endpoint.
+repair_timing -setup -phases WNS -max_passes 20 -skip_last_gasp -verbose
+detailed_placement
+estimate_parasitics -placement
+report_tns
+report_wns
+
+# Hold to the constraints' 8 ps at both corners. The kit's HB delay cells, which the dont-use list
+# bars with the other xp cells, give a hold path more delay for its area than a buffer does.
+unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
+repair_timing -hold -hold_margin 0 -verbose
 detailed_placement
 check_placement
 
