@@ -51,7 +51,7 @@ on the far side of a macro group. The latest registers of final-01, nine
 
     clkbuf_leaf_451_core_clk_regs  (254.3, 105.8)  fanout  9
     clkbuf_6_42_0_core_clk_regs    (182.5, 129.3)  net HPWL 151.5 um, routed 283.1 um
-    u_bist.data_group_q[82]$_DFF_P_/CLK   estimate 490.6 ps, SPEF 635.5 ps
+    u_bist.data_group_q[82]$_DFF_P_/CLK   estimate 516.7 ps, SPEF 635.5 ps
 
 Sign-off's slew misses at TT were on clock pins of the same BIST data
 registers, which we did not match pin by pin. The SRAMs
