@@ -28,6 +28,10 @@ source $platform/setRC.tcl
 set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1.47e-1
 set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1.47e-1
 
+# Signal wire per routed um as extracted on final-01 (runs/parasitics-01.rst): 15% more resistance and
+# 20% more capacitance than the platform's layer figures give for the layers in use.
+set_wire_rc -signal -resistance 0.0232 -capacitance 0.205
+
 # repair_design leaves nets that case analysis holds alone, but the scan enable, test mode and BIST
 # select nets switch in the test modes, so they are repaired with the holds lifted.
 proc repair_design_all_modes {sdc args} {
