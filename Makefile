@@ -98,7 +98,7 @@ define mode_stage
 	echo "$(2) $$(( $$(date +%s) - start )) s" | tee -a $(BUILD)/logs/times.txt
 endef
 
-$(BUILD)/cts_shift.odb: export CORNERS = SS FF
+$(BUILD)/cts_shift.odb: private export CORNERS = SS FF
 $(BUILD)/cts_shift.odb: $(BUILD)/place.odb flow/cts.tcl flow/repair_mode.tcl flow/scan_stitch.tcl flow/clock_domains.tcl \
 	flow/setup.tcl $(ALL_SDC)
 	$(call stage,cts)
@@ -106,7 +106,7 @@ $(BUILD)/cts_shift.odb: $(BUILD)/place.odb flow/cts.tcl flow/repair_mode.tcl flo
 	$(call mode_stage,cts_bist,cts_shift,shift)
 	$(call stamp)
 
-$(BUILD)/global_route.odb: export CORNERS = SS FF
+$(BUILD)/global_route.odb: private export CORNERS = SS FF
 $(BUILD)/global_route.odb: $(BUILD)/cts_shift.odb flow/global_route.tcl flow/routing_reserve.tcl flow/setup.tcl \
 	flow/sdc/func.sdc flow/sdc/mission.sdc
 	$(call stage,global_route)
@@ -121,12 +121,12 @@ $(BUILD)/route.odb: $(BUILD)/global_route.odb flow/detail_route.tcl flow/filler.
 
 # Timing repair on the extracted routed block, with the changed nets routed again. Its repair steps
 # were tried on the global-route database only, so the final stage does not read it yet.
-$(BUILD)/eco.odb: export CORNERS = SS FF
+$(BUILD)/eco.odb: private export CORNERS = SS FF
 $(BUILD)/eco.odb: $(BUILD)/route.odb flow/eco.tcl flow/extract.tcl flow/filler.tcl flow/routing_reserve.tcl flow/setup.tcl flow/sdc/func.sdc flow/sdc/mission.sdc
 	$(call stage,eco)
 	$(call stamp)
 
-$(BUILD)/final.odb: export CORNERS = SS FF
+$(BUILD)/final.odb: private export CORNERS = SS FF
 $(BUILD)/final.odb: $(BUILD)/route.odb flow/final.tcl flow/extract.tcl
 	$(call stage,final)
 	$(call stamp)
