@@ -49,7 +49,7 @@ fi
 # run_bench.sh builds and then runs only the entries named on its command line, so a name that
 # matches no entry leaves just the build.
 begin=$(date +%s.%N)
-if ! BENCH_OUT=$out/build "$tree/scripts/run_bench.sh" +build-only > "$out/build.txt" 2>&1 \
+if ! BENCH_JOBS=${BENCH_JOBS:-12} BENCH_OUT=$out/build "$tree/scripts/run_bench.sh" +build-only > "$out/build.txt" 2>&1 \
     || [ ! -x "$out/build/obj/V$bench_top" ]; then
   cat "$out/build.txt"
   echo "RESET START FAIL: the bench did not build"
@@ -57,23 +57,25 @@ if ! BENCH_OUT=$out/build "$tree/scripts/run_bench.sh" +build-only > "$out/build
 fi
 printf 'build %.0f s\n' "$(echo "$(date +%s.%N) - $begin" | bc)"
 
-# runs
-seed=1
-declare -A start_args=(
-  [ones]="+verilator+rand+reset+1"
-  [random]="+verilator+rand+reset+2 +verilator+seed+$seed"
-)
+# runs, each random start with a seed of its own
 passed=0
 failed=0
 begin=$(date +%s.%N)
 for start in ones random; do
   mkdir -p "$out/$start"
+  seed=0
   for entry in "${entries[@]}"; do
+    seed=$((seed + 1))
+    if [ $start = ones ]; then
+      start_args="+verilator+rand+reset+1"
+    else
+      start_args="+verilator+rand+reset+2 +verilator+seed+$seed"
+    fi
     name=$(echo "$entry" | sed 's/^+//; s/ +/,/g')
     log=$out/$start/$name.log
     run_begin=$(date +%s.%N)
     # shellcheck disable=SC2086
-    timeout 60 "$out/build/obj/V$bench_top" $entry +period_ns="$period" ${start_args[$start]} \
+    timeout 60 "$out/build/obj/V$bench_top" $entry +period_ns="$period" $start_args \
       > "$log" 2>&1
     code=$?
     seconds=$(echo "$(date +%s.%N) - $run_begin" | bc)

@@ -61,7 +61,7 @@ done
 
 if [ $build = 1 ]; then
   rm -rf "$out/obj"
-  if ! verilator --binary --timing -j 4 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+  if ! verilator --binary --timing -j "${BENCH_JOBS:-4}" --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
       --top-module "$bench_top" -Mdir "$out/obj" "${define_args[@]}" "${inc_dirs[@]}" \
       "${rtl_files[@]}" "${model_files[@]}" "${tb_files[@]}" "${cell_args[@]}" \
       > "$out/build.log" 2>&1; then
