@@ -36,15 +36,16 @@ foreach inst [$scan_block getInsts] {
   incr swapped
 }
 
-# Only the reset synchronizers may keep plain flops, and only those with an asynchronous reset.
+# The kit's scan flops have no asynchronous reset, so the reset synchronizers and the valid and credit
+# outputs that a reset clears at once keep plain flops, and no others may.
 set unswapped {}
-set synchronizer_flops 0
+set kept {}
 foreach inst [$scan_block getInsts] {
   set master [$inst getMaster]
   if {![string match DFF* [$master getName]]} continue
   set name [$inst getName]
-  if {[$master findMTerm RESETN] ne "NULL" && [regexp {^u_(core|ring)_reset_sync\.} $name]} {
-    incr synchronizer_flops
+  if {[$master findMTerm RESETN] ne "NULL" && [regexp {^u_(core|ring)_reset_sync\.|^u_mesh_port\.g_network.*\.u_egress\.out_valid|^u_mesh_port\.g_network.*\.u_ingress\.in_credit|^u_ring\.ring_out_valid} $name]} {
+    lappend kept $name
   } else {
     lappend unswapped $name
   }
@@ -52,4 +53,4 @@ foreach inst [$scan_block getInsts] {
 if {[llength $unswapped]} {
   error "[llength $unswapped] flops left without scan: [lrange $unswapped 0 9]"
 }
-puts "scan swap: $swapped flops to SDFH, $synchronizer_flops reset synchronizer flops kept"
+puts "scan swap: $swapped flops to SDFH, [llength $kept] flops with asynchronous reset kept: $kept"

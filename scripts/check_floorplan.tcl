@@ -293,7 +293,7 @@ set core_lengths [lrange $chain_lengths 0 14]
 set spread [expr {[tcl::mathfunc::max {*}$core_lengths] - [tcl::mathfunc::min {*}$core_lengths]}]
 judge [expr {$spread <= 1}] "core chains balanced within one flop (lengths $chain_lengths)"
 
-# Only the reset synchronizers' asynchronous flops stay out of scan.
+# Only flops with an asynchronous reset (reset synchronizers, valid and credit outputs) stay out of scan.
 set outside {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
