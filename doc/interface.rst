@@ -458,20 +458,27 @@ started at any time before the bank goes live.
 
 BIST runs a March C- test (up w0; up r0 w1; up r1 w0; down r0 w1; down r1
 w0; down r0) on every row of all 14 macros together, the data words all
-zeros or all ones. It records the first failing macro and row, ends with the
-directory sweep, and sets ``STATUS`` bit 3 (and bit 4 on a failure). The
-bank then returns its credits unless ``HOLD`` is set.
+zeros or all ones. It records the first failing macro and row, the lowest
+macro number when several fail in the same read, ends with the directory
+sweep, and sets ``STATUS`` bit 3 (and bit 4 on a failure). The bank then
+returns its credits unless ``HOLD`` is set.
 
 The array registers reach any macro directly while the bank is not live;
 when it is live they answer ``RING_ERROR``. Macros 0 to 7 are the data ways
 (row ``{set, half}``), 8 and 9 the tag macros for set bit 6 equal to 0 and 1
 (row set bits 5:0), 10 to 13 the directory register files for ways 0-1, 2-3,
 4-5 and 6-7 (row = set). A row is read in 32-bit words, word ``k`` holding
-bits ``32k+31:32k``. A write of ``ARRAY_ADDR`` reads the addressed row into a
-row buffer. A read of ``ARRAY_DATA`` returns the buffered word. A write of
-``ARRAY_DATA`` replaces that word in the buffer and writes the whole row back.
-Tag rows hold way ``w`` in bits ``32w+31:32w``, tag in bits 30:0 and even
-parity of the tag in bit 31.
+bits ``32k+31:32k``. Tag rows hold way ``w`` in bits ``32w+31:32w``, tag in
+bits 30:0 and even parity of the tag in bit 31.
+
+A write of ``ARRAY_ADDR`` reads the addressed word, and a read of
+``ARRAY_DATA`` returns it. A write of ``ARRAY_DATA`` writes that word into
+the row, leaves the row's other words unchanged, and is returned by later
+reads of ``ARRAY_DATA``. A directory row has words 0 and 1 only, so words 2
+to 7 of a directory row read 0 and a write to them changes no macro, though
+``ARRAY_DATA`` still returns the value written. After a core reset or a BIST
+run, ``ARRAY_DATA`` reads 0 until ``ARRAY_ADDR`` or ``ARRAY_DATA`` is
+written.
 
 Resets
 ------

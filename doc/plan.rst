@@ -57,12 +57,51 @@ directory               fakeregfile_128x64   4      row = set, two ways of 32 bi
 
 A directory entry is 32 bits: line state (3), cluster sharer vector (8),
 replica bit (1), eight 2-bit reuse counts (16), LRU rank (3) and parity (1).
-Every macro sits behind a wrapper that also holds its BIST multiplexer. The
-kit ships an empty model for the 64x256 macro and a register-file model with
-the wrong ports, so ``models/`` holds our own simulation models of all three.
+Every macro sits behind a wrapper that also holds its BIST multiplexer and
+its share of the BIST (below). The kit ships an empty model for the 64x256
+macro and a register-file model with the wrong ports, so ``models/`` holds
+our own simulation models of all three.
 
 The macros' Liberty views are typical-only, so every timing figure that
 crosses a macro is an estimate. Sign-off derates them by 10% instead of 5%.
+
+Memory BIST
+~~~~~~~~~~~
+
+The BIST sequencer sits in the south band beside the ring slave. It steps
+March C- through the rows and sends every wrapper the same row, March flag,
+expected value, word select and 32-bit test word, each from a flop, plus the
+macro's own enables. A macro's read data goes only to its way or tag logic
+and to its own wrapper, so no read data net crosses the block for the sake
+of test.
+
+Each wrapper compares a March read in the cycle after it, against its own
+registered copy of the expected value. Because the words are all zeros or
+all ones, the compare is an AND or an OR of the row. The wrapper registers
+one fail bit, and the sequencer combines the fourteen fail bits two cycles
+after the read, when the row of that read has passed through two registers
+of its own. A failure is therefore recorded with the row whose read found
+it.
+
+For array access a wrapper keeps the addressed 32-bit word in a register,
+and only that word of the addressed macro comes to the centre. A data or tag
+macro has no write mask, so an ``ARRAY_DATA`` write reads the row in one
+cycle and writes it back in the next with the new word merged in beside the
+macro. A directory register file writes the word alone through its mask.
+
+==============  ====  ==========================================================
+wrapper flop    bits  holds
+==============  ====  ==========================================================
+``compare_q``   1     the last cycle was a March read of this macro
+``expected_q``  1     the expected value of that read, loaded with each read
+``fail_q``      1     that read found a wrong bit
+``capture_q``   1     the last cycle was an array read of this macro
+``word_q``      32    the addressed word, or the word last written
+==============  ====  ==========================================================
+
+The fourteen wrappers hold 504 flops. The expected value is loaded only with
+a read, because fourteen copies loaded every cycle from one source would be
+merged into one flop by synthesis.
 
 Pipeline and latency
 --------------------

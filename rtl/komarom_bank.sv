@@ -210,22 +210,19 @@ module komarom_bank
 
   // BIST and array access
   logic                 test_select;
+  macro_test_t          test;
   logic [7:0]           data_test_ce;
   logic [7:0]           data_test_we;
-  logic [7:0]           data_test_addr;
-  logic [255:0]         data_test_wdata;
-  logic [7:0][255:0]    data_rdata;
+  logic [7:0]           data_fail;
+  logic [7:0][31:0]     data_word;
   logic [1:0]           tag_test_ce;
   logic [1:0]           tag_test_we;
-  logic [5:0]           tag_test_addr;
-  logic [255:0]         tag_test_wdata;
-  logic [1:0][255:0]    tag_rdata;
+  logic [1:0]           tag_fail;
+  logic [1:0][31:0]     tag_word;
   logic [3:0]           dir_test_read_enable;
-  logic [6:0]           dir_test_read_addr;
   logic [3:0]           dir_test_write_enable;
-  logic [6:0]           dir_test_write_addr;
-  logic [63:0]          dir_test_write_data;
-  logic [3:0][63:0]     dir_rdata;
+  logic [3:0]           dir_fail;
+  logic [3:0][31:0]     dir_word;
 
   komarom_bist u_bist (
     .clk                   (core_clk),
@@ -243,22 +240,15 @@ module komarom_bank
     .array_busy            (array_busy),
     .array_rdata           (array_rdata),
     .test_select           (test_select),
+    .test                  (test),
     .data_test_ce          (data_test_ce),
     .data_test_we          (data_test_we),
-    .data_test_addr        (data_test_addr),
-    .data_test_wdata       (data_test_wdata),
-    .data_rdata            (data_rdata),
     .tag_test_ce           (tag_test_ce),
     .tag_test_we           (tag_test_we),
-    .tag_test_addr         (tag_test_addr),
-    .tag_test_wdata        (tag_test_wdata),
-    .tag_rdata             (tag_rdata),
     .dir_test_read_enable  (dir_test_read_enable),
-    .dir_test_read_addr    (dir_test_read_addr),
     .dir_test_write_enable (dir_test_write_enable),
-    .dir_test_write_addr   (dir_test_write_addr),
-    .dir_test_write_data   (dir_test_write_data),
-    .dir_rdata             (dir_rdata)
+    .macro_fail            ({dir_fail, tag_fail, data_fail}),
+    .macro_word            ({dir_word, tag_word, data_word})
   );
 
   // reset and sweep sequencer
@@ -451,15 +441,13 @@ module komarom_bank
     .test_select           (test_select),
     .tag_test_ce           (tag_test_ce),
     .tag_test_we           (tag_test_we),
-    .tag_test_addr         (tag_test_addr),
-    .tag_test_wdata        (tag_test_wdata),
-    .tag_rdata             (tag_rdata),
     .dir_test_read_enable  (dir_test_read_enable),
-    .dir_test_read_addr    (dir_test_read_addr),
     .dir_test_write_enable (dir_test_write_enable),
-    .dir_test_write_addr   (dir_test_write_addr),
-    .dir_test_write_data   (dir_test_write_data),
-    .dir_rdata             (dir_rdata),
+    .test                  (test),
+    .tag_fail              (tag_fail),
+    .tag_word              (tag_word),
+    .dir_fail              (dir_fail),
+    .dir_word              (dir_word),
     .count_lookup          (count_lookup),
     .count_read_hit        (count_read_hit),
     .count_miss            (count_miss),
@@ -567,9 +555,9 @@ module komarom_bank
     .test_select        (test_select),
     .data_test_ce       (data_test_ce),
     .data_test_we       (data_test_we),
-    .data_test_addr     (data_test_addr),
-    .data_test_wdata    (data_test_wdata),
-    .data_rdata         (data_rdata)
+    .test               (test),
+    .data_fail          (data_fail),
+    .data_word          (data_word)
   );
 
   // ingress pops and egress reservations

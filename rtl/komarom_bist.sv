@@ -1,12 +1,12 @@
-// Memory BIST and direct array access. March C- runs on all fourteen macros
-// together, one operation a cycle over rows 0 to 255, where a tag macro takes
-// part only in rows below 64 and a directory register file below 128. We
-// compare read data in 16-bit groups in the cycle after the read, and combine
-// the groups and record the first failing macro and row in the cycle after
-// that. An array access reads a row into the row buffer, or replaces one word
-// of the buffer and writes the whole row back; the row buffer also holds the
-// March write pattern.
-module komarom_bist (
+// Memory BIST sequencer and direct array access. March C- runs on all fourteen macros together,
+// one operation a cycle over rows 0 to 255, where a tag macro takes part only in rows below 64
+// and a directory register file below 128. Each macro wrapper compares its own read data and
+// returns a registered fail bit two cycles after the read, and we record the first failing macro
+// and row from those bits. Array accesses use the word register beside the addressed macro, so
+// only 32 bits of read data come to the centre.
+module komarom_bist
+  import komarom_core_pkg::*;
+(
   input  logic                 clk,
   input  logic                 rst_n,
   input  logic                 bist_start,
@@ -22,22 +22,15 @@ module komarom_bist (
   output logic                 array_busy,
   output logic [31:0]          array_rdata,
   output logic                 test_select,
+  output macro_test_t          test,
   output logic [7:0]           data_test_ce,
   output logic [7:0]           data_test_we,
-  output logic [7:0]           data_test_addr,
-  output logic [255:0]         data_test_wdata,
-  input  logic [7:0][255:0]    data_rdata,
   output logic [1:0]           tag_test_ce,
   output logic [1:0]           tag_test_we,
-  output logic [5:0]           tag_test_addr,
-  output logic [255:0]         tag_test_wdata,
-  input  logic [1:0][255:0]    tag_rdata,
   output logic [3:0]           dir_test_read_enable,
-  output logic [6:0]           dir_test_read_addr,
   output logic [3:0]           dir_test_write_enable,
-  output logic [6:0]           dir_test_write_addr,
-  output logic [63:0]          dir_test_write_data,
-  input  logic [3:0][63:0]     dir_rdata
+  input  logic [13:0]          macro_fail,
+  input  logic [13:0][31:0]    macro_word
 );
 
   localparam int MACROS = 14;
@@ -49,33 +42,28 @@ module komarom_bist (
     STATE_DRAIN,
     STATE_ARRAY_READ,
     STATE_ARRAY_CAPTURE,
+    STATE_ARRAY_MERGE,
     STATE_ARRAY_WRITE
   } bist_state_t;
 
   bist_state_t state_q;
 
   logic                bist_select_q;
+  logic                march_q;
   logic [2:0]          element_q;
   logic [7:0]          row_q;
   logic                write_phase_q;
-  logic [255:0]        row_buffer_q;
+  logic [31:0]         test_word_q;
+  logic [7:0]          word_select_q;
   logic                done_q;
   logic                failed_q;
   logic [3:0]          fail_macro_q;
   logic [7:0]          fail_row_q;
+  logic                array_cleared_q;
   logic [31:0]         array_rdata_q;
-  logic [7:0]          word_select_q;
-  logic [31:0]         word_data;
-  logic [MACROS-1:0]   issued_q;
-  logic                expected_q;
+  logic [31:0]         target_word;
   logic [7:0]          issued_row_q;
   logic                read_pending_q;
-  logic [7:0][15:0]    data_mismatch;
-  logic [1:0][15:0]    tag_mismatch;
-  logic [3:0][3:0]     dir_mismatch;
-  logic [7:0][15:0]    data_group_q;
-  logic [1:0][15:0]    tag_group_q;
-  logic [3:0][3:0]     dir_group_q;
   logic [7:0]          compared_row_q;
   logic                compare_pending_q;
   logic                descending;
@@ -96,12 +84,8 @@ module komarom_bist (
   logic                dir_row_next;
   logic                array_read_next;
   logic                array_write_next;
-  logic                marching;
-  logic [MACROS-1:0]   read_issue;
+  logic                march_read;
   logic [MACROS-1:0]   array_target_q;
-  logic [MACROS:0][255:0] capture_chain;
-  logic [255:0]        captured_row;
-  logic [MACROS-1:0]   macro_fail;
   logic [3:0]          first_fail;
 
   // March C- elements: 0 up w0, 1 up r0 w1, 2 up r1 w0, 3 down r0 w1, 4 down r1 w0, 5 down r0
@@ -129,7 +113,7 @@ module komarom_bist (
           state_next = STATE_ARRAY_READ;
         end else if (array_write) begin
           row_next = array_row;
-          state_next = STATE_ARRAY_WRITE;
+          state_next = STATE_ARRAY_MERGE;
         end
       end
       STATE_MARCH: begin
@@ -153,6 +137,9 @@ module komarom_bist (
       STATE_ARRAY_READ: begin
         state_next = STATE_ARRAY_CAPTURE;
       end
+      STATE_ARRAY_MERGE: begin
+        state_next = STATE_ARRAY_WRITE;
+      end
       default: begin
         state_next = STATE_IDLE;
       end
@@ -161,7 +148,8 @@ module komarom_bist (
 
   // macro controls of the next operation
   // The controls leave from flops because they cross the block to the macros.
-  // The last operation of an element is flagged a cycle ahead, because it loads the whole row buffer.
+  // The last operation of an element is flagged a cycle ahead, because it loads the write pattern.
+  // An array write reads its row in the merge cycle, because the data and tag macros take whole rows.
   for (genvar macro = 0; macro < MACROS; macro++) begin : g_array_macro
     assign array_macro[macro] = array_addr[3:0] == 4'(macro);
   end
@@ -172,13 +160,14 @@ module komarom_bist (
   assign write_next = element_next == 3'd0 || (element_next != LAST_ELEMENT && write_phase_next);
   assign tag_row_next = row_next[7:6] == 2'b00;
   assign dir_row_next = !row_next[7];
-  assign array_read_next = state_next == STATE_ARRAY_READ;
+  assign array_read_next = state_next == STATE_ARRAY_READ || state_next == STATE_ARRAY_MERGE;
   assign array_write_next = state_next == STATE_ARRAY_WRITE;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       state_q <= STATE_IDLE;
       bist_select_q <= 1'b0;
+      march_q <= 1'b0;
       element_q <= '0;
       row_q <= '0;
       write_phase_q <= 1'b0;
@@ -193,6 +182,7 @@ module komarom_bist (
     end else begin
       state_q <= state_next;
       bist_select_q <= state_next != STATE_IDLE;
+      march_q <= march_next;
       element_q <= element_next;
       row_q <= row_next;
       write_phase_q <= write_phase_next;
@@ -209,136 +199,79 @@ module komarom_bist (
 
   assign bist_running = state_q == STATE_MARCH || state_q == STATE_DRAIN;
   assign bist_done = done_q;
-  assign array_busy = state_q == STATE_ARRAY_READ || state_q == STATE_ARRAY_CAPTURE || state_q == STATE_ARRAY_WRITE;
+  assign array_busy = state_q == STATE_ARRAY_READ || state_q == STATE_ARRAY_CAPTURE || state_q == STATE_ARRAY_MERGE || state_q == STATE_ARRAY_WRITE;
   assign test_select = bist_select_q;
-  assign data_test_addr = row_q;
-  assign data_test_wdata = row_buffer_q;
-  assign tag_test_addr = row_q[5:0];
-  assign tag_test_wdata = row_buffer_q;
-  assign dir_test_read_addr = row_q[6:0];
-  assign dir_test_write_addr = row_q[6:0];
-  assign dir_test_write_data = row_buffer_q[63:0];
 
-  // The macro field is registered as well, so that each select bit drives one macro's share of the capture multiplexer.
+  // test word, the March write pattern or an array write's data
+  always_ff @(posedge clk) begin
+    if (state_q == STATE_IDLE && bist_start) begin
+      test_word_q <= '0;
+    end else if (element_end_q) begin
+      test_word_q <= {32{next_element[0]}};
+    end else if (state_q == STATE_IDLE && array_write) begin
+      test_word_q <= array_wdata;
+    end
+  end
+
+  // The word field is decoded a cycle ahead, because its select fans out to all fourteen macros.
+  always_ff @(posedge clk) begin
+    for (int word = 0; word < 8; word++) begin
+      word_select_q[word] <= march_next || array_addr[14:12] == 3'(word);
+    end
+  end
+
+  assign test.row = row_q;
+  assign test.march = march_q;
+  assign test.expected = !element_q[0];
+  assign test.word_select = word_select_q;
+  assign test.word = test_word_q;
+
+  // array read data from the addressed macro's word register
+  // BIST and a core reset leave ARRAY_DATA reading zero until the next array access.
   always_ff @(posedge clk) begin
     array_target_q <= array_macro;
   end
 
-  // row buffer
-  assign capture_chain[0] = '0;
-
-  for (genvar macro = 0; macro < 8; macro++) begin : g_data_capture
-    assign capture_chain[macro + 1] = capture_chain[macro] | ({256{array_target_q[macro]}} & data_rdata[macro]);
-  end
-
-  for (genvar macro = 0; macro < 2; macro++) begin : g_tag_capture
-    assign capture_chain[macro + 9] = capture_chain[macro + 8] | ({256{array_target_q[8 + macro]}} & tag_rdata[macro]);
-  end
-
-  for (genvar macro = 0; macro < 4; macro++) begin : g_dir_capture
-    assign capture_chain[macro + 11] = capture_chain[macro + 10] | {192'b0, {64{array_target_q[10 + macro]}} & dir_rdata[macro]};
-  end
-
-  assign captured_row = capture_chain[MACROS];
-
   always_ff @(posedge clk) begin
-    if (state_q == STATE_IDLE && bist_start) begin
-      row_buffer_q <= '0;
-    end else if (element_end_q) begin
-      row_buffer_q <= {256{next_element[0]}};
-    end else if (state_q == STATE_ARRAY_CAPTURE) begin
-      row_buffer_q <= captured_row;
-    end else if (state_q == STATE_IDLE && array_write) begin
-      for (int word = 0; word < 8; word++) begin
-        if (word_select_q[word]) begin
-          row_buffer_q[32 * word +: 32] <= array_wdata;
-        end
-      end
-    end
-  end
-
-  // The word field is decoded a cycle ahead, because its select fans out to the whole row buffer.
-  always_ff @(posedge clk) begin
-    for (int word = 0; word < 8; word++) begin
-      word_select_q[word] <= array_addr[14:12] == 3'(word);
+    if (!rst_n || (state_q == STATE_IDLE && bist_start)) begin
+      array_cleared_q <= 1'b1;
+    end else if (state_q == STATE_IDLE && (array_read || array_write)) begin
+      array_cleared_q <= 1'b0;
     end
   end
 
   always_comb begin
-    word_data = '0;
-    for (int word = 0; word < 8; word++) begin
-      word_data = word_data | ({32{word_select_q[word]}} & row_buffer_q[32 * word +: 32]);
+    target_word = '0;
+    for (int macro = 0; macro < MACROS; macro++) begin
+      target_word = target_word | ({32{array_target_q[macro]}} & macro_word[macro]);
     end
   end
 
   always_ff @(posedge clk) begin
-    array_rdata_q <= word_data;
+    array_rdata_q <= array_cleared_q ? 32'b0 : target_word;
   end
 
   assign array_rdata = array_rdata_q;
 
-  // read issue
-  assign marching = state_q == STATE_MARCH;
-  assign read_issue[7:0] = {8{marching}} & data_test_ce & ~data_test_we;
-  assign read_issue[9:8] = {2{marching}} & tag_test_ce & ~tag_test_we;
-  assign read_issue[13:10] = {4{marching}} & dir_test_read_enable;
+  // reads in flight, for the drain and the failing row
+  assign march_read = march_q && (|(data_test_ce & ~data_test_we) || |(tag_test_ce & ~tag_test_we) || |dir_test_read_enable);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      issued_q <= '0;
       read_pending_q <= 1'b0;
       compare_pending_q <= 1'b0;
     end else begin
-      issued_q <= read_issue;
-      read_pending_q <= |read_issue;
+      read_pending_q <= march_read;
       compare_pending_q <= read_pending_q;
     end
   end
 
   always_ff @(posedge clk) begin
-    expected_q <= !element_q[0];
     issued_row_q <= row_q;
     compared_row_q <= issued_row_q;
   end
 
-  // compare in 16-bit groups, the cycle after the read
-  for (genvar macro = 0; macro < 8; macro++) begin : g_data_compare
-    for (genvar group = 0; group < 16; group++) begin : g_group
-      assign data_mismatch[macro][group] = issued_q[macro] && data_rdata[macro][16 * group +: 16] != {16{expected_q}};
-    end
-  end
-
-  for (genvar macro = 0; macro < 2; macro++) begin : g_tag_compare
-    for (genvar group = 0; group < 16; group++) begin : g_group
-      assign tag_mismatch[macro][group] = issued_q[8 + macro] && tag_rdata[macro][16 * group +: 16] != {16{expected_q}};
-    end
-  end
-
-  for (genvar macro = 0; macro < 4; macro++) begin : g_dir_compare
-    for (genvar group = 0; group < 4; group++) begin : g_group
-      assign dir_mismatch[macro][group] = issued_q[10 + macro] && dir_rdata[macro][16 * group +: 16] != {16{expected_q}};
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    data_group_q <= data_mismatch;
-    tag_group_q <= tag_mismatch;
-    dir_group_q <= dir_mismatch;
-  end
-
-  // first failure, the cycle after the compare
-  for (genvar macro = 0; macro < 8; macro++) begin : g_data_fail
-    assign macro_fail[macro] = |data_group_q[macro];
-  end
-
-  for (genvar macro = 0; macro < 2; macro++) begin : g_tag_fail
-    assign macro_fail[8 + macro] = |tag_group_q[macro];
-  end
-
-  for (genvar macro = 0; macro < 4; macro++) begin : g_dir_fail
-    assign macro_fail[10 + macro] = |dir_group_q[macro];
-  end
-
+  // first failure, from the fail bits registered beside the macros
   always_comb begin
     first_fail = '0;
     for (int macro = MACROS - 1; macro >= 0; macro--) begin

@@ -114,6 +114,16 @@ package komarom_core_pkg;
     logic [7:0]            requester_txn;
   } job_t;
 
+  // BIST controls shared by the fourteen macro wrappers: the row, whether reads are March reads
+  // and their expected value, and the word of an array access or the March write pattern
+  typedef struct packed {
+    logic [7:0]  row;
+    logic        march;
+    logic        expected;
+    logic [7:0]  word_select;
+    logic [31:0] word;
+  } macro_test_t;
+
   // even parity over the 31 data bits of a directory word
   function automatic directory_word_t with_parity(directory_word_t word);
     directory_word_t result;

@@ -60,9 +60,9 @@ module komarom_datapath
   input  logic                        test_select,
   input  logic [7:0]                  data_test_ce,
   input  logic [7:0]                  data_test_we,
-  input  logic [7:0]                  data_test_addr,
-  input  logic [255:0]                data_test_wdata,
-  output logic [7:0][255:0]           data_rdata
+  input  macro_test_t                 test,
+  output logic [7:0]                  data_fail,
+  output logic [7:0][31:0]            data_word
 );
 
   localparam int REQ = 0;
@@ -527,23 +527,29 @@ module komarom_datapath
   end
 
   komarom_data_ram u_way0 (.clk(clk), .ce(way_ce[0]), .we(way_we[0]), .addr(way_addr[0]), .wdata(way_wdata[0]), .rdata(way_rdata[0]),
-                           .test_select(test_select), .test_ce(data_test_ce[0]), .test_we(data_test_we[0]), .test_addr(data_test_addr), .test_wdata(data_test_wdata));
+                           .test_select(test_select), .test_ce(data_test_ce[0]), .test_we(data_test_we[0]), .test(test),
+                           .test_fail(data_fail[0]), .test_word(data_word[0]));
   komarom_data_ram u_way1 (.clk(clk), .ce(way_ce[1]), .we(way_we[1]), .addr(way_addr[1]), .wdata(way_wdata[1]), .rdata(way_rdata[1]),
-                           .test_select(test_select), .test_ce(data_test_ce[1]), .test_we(data_test_we[1]), .test_addr(data_test_addr), .test_wdata(data_test_wdata));
+                           .test_select(test_select), .test_ce(data_test_ce[1]), .test_we(data_test_we[1]), .test(test),
+                           .test_fail(data_fail[1]), .test_word(data_word[1]));
   komarom_data_ram u_way2 (.clk(clk), .ce(way_ce[2]), .we(way_we[2]), .addr(way_addr[2]), .wdata(way_wdata[2]), .rdata(way_rdata[2]),
-                           .test_select(test_select), .test_ce(data_test_ce[2]), .test_we(data_test_we[2]), .test_addr(data_test_addr), .test_wdata(data_test_wdata));
+                           .test_select(test_select), .test_ce(data_test_ce[2]), .test_we(data_test_we[2]), .test(test),
+                           .test_fail(data_fail[2]), .test_word(data_word[2]));
   komarom_data_ram u_way3 (.clk(clk), .ce(way_ce[3]), .we(way_we[3]), .addr(way_addr[3]), .wdata(way_wdata[3]), .rdata(way_rdata[3]),
-                           .test_select(test_select), .test_ce(data_test_ce[3]), .test_we(data_test_we[3]), .test_addr(data_test_addr), .test_wdata(data_test_wdata));
+                           .test_select(test_select), .test_ce(data_test_ce[3]), .test_we(data_test_we[3]), .test(test),
+                           .test_fail(data_fail[3]), .test_word(data_word[3]));
   komarom_data_ram u_way4 (.clk(clk), .ce(way_ce[4]), .we(way_we[4]), .addr(way_addr[4]), .wdata(way_wdata[4]), .rdata(way_rdata[4]),
-                           .test_select(test_select), .test_ce(data_test_ce[4]), .test_we(data_test_we[4]), .test_addr(data_test_addr), .test_wdata(data_test_wdata));
+                           .test_select(test_select), .test_ce(data_test_ce[4]), .test_we(data_test_we[4]), .test(test),
+                           .test_fail(data_fail[4]), .test_word(data_word[4]));
   komarom_data_ram u_way5 (.clk(clk), .ce(way_ce[5]), .we(way_we[5]), .addr(way_addr[5]), .wdata(way_wdata[5]), .rdata(way_rdata[5]),
-                           .test_select(test_select), .test_ce(data_test_ce[5]), .test_we(data_test_we[5]), .test_addr(data_test_addr), .test_wdata(data_test_wdata));
+                           .test_select(test_select), .test_ce(data_test_ce[5]), .test_we(data_test_we[5]), .test(test),
+                           .test_fail(data_fail[5]), .test_word(data_word[5]));
   komarom_data_ram u_way6 (.clk(clk), .ce(way_ce[6]), .we(way_we[6]), .addr(way_addr[6]), .wdata(way_wdata[6]), .rdata(way_rdata[6]),
-                           .test_select(test_select), .test_ce(data_test_ce[6]), .test_we(data_test_we[6]), .test_addr(data_test_addr), .test_wdata(data_test_wdata));
+                           .test_select(test_select), .test_ce(data_test_ce[6]), .test_we(data_test_we[6]), .test(test),
+                           .test_fail(data_fail[6]), .test_word(data_word[6]));
   komarom_data_ram u_way7 (.clk(clk), .ce(way_ce[7]), .we(way_we[7]), .addr(way_addr[7]), .wdata(way_wdata[7]), .rdata(way_rdata[7]),
-                           .test_select(test_select), .test_ce(data_test_ce[7]), .test_we(data_test_we[7]), .test_addr(data_test_addr), .test_wdata(data_test_wdata));
-
-  assign data_rdata = way_rdata;
+                           .test_select(test_select), .test_ce(data_test_ce[7]), .test_we(data_test_we[7]), .test(test),
+                           .test_fail(data_fail[7]), .test_word(data_word[7]));
 
   // ------------------------------------------------------------------
   // way multiplexer: a 4:1 in each group's channel, then a 2:1 at the centre

@@ -80,15 +80,13 @@ module komarom_pipeline
   input  logic                             test_select,
   input  logic [1:0]                       tag_test_ce,
   input  logic [1:0]                       tag_test_we,
-  input  logic [5:0]                       tag_test_addr,
-  input  logic [255:0]                     tag_test_wdata,
-  output logic [1:0][255:0]                tag_rdata,
   input  logic [3:0]                       dir_test_read_enable,
-  input  logic [6:0]                       dir_test_read_addr,
   input  logic [3:0]                       dir_test_write_enable,
-  input  logic [6:0]                       dir_test_write_addr,
-  input  logic [63:0]                      dir_test_write_data,
-  output logic [3:0][63:0]                 dir_rdata,
+  input  macro_test_t                      test,
+  output logic [1:0]                       tag_fail,
+  output logic [1:0][31:0]                 tag_word,
+  output logic [3:0]                       dir_fail,
+  output logic [3:0][31:0]                 dir_word,
 
   // events
   output logic                             count_lookup,
@@ -231,8 +229,9 @@ module komarom_pipeline
     .test_select (test_select),
     .test_ce     (tag_test_ce[0]),
     .test_we     (tag_test_we[0]),
-    .test_addr   (tag_test_addr),
-    .test_wdata  (tag_test_wdata)
+    .test        (test),
+    .test_fail   (tag_fail[0]),
+    .test_word   (tag_word[0])
   );
 
   komarom_tag_ram u_tag1 (
@@ -245,11 +244,10 @@ module komarom_pipeline
     .test_select (test_select),
     .test_ce     (tag_test_ce[1]),
     .test_we     (tag_test_we[1]),
-    .test_addr   (tag_test_addr),
-    .test_wdata  (tag_test_wdata)
+    .test        (test),
+    .test_fail   (tag_fail[1]),
+    .test_word   (tag_word[1])
   );
-
-  assign tag_rdata = tag_read_data;
 
   // directory files, read from P0 and written from P2 or by the sweep
   logic [3:0][63:0]           directory_read_data;
@@ -280,10 +278,10 @@ module komarom_pipeline
     .write_mask        ({64{1'b1}}),
     .test_select       (test_select),
     .test_read_enable  (dir_test_read_enable[0]),
-    .test_read_addr    (dir_test_read_addr),
     .test_write_enable (dir_test_write_enable[0]),
-    .test_write_addr   (dir_test_write_addr),
-    .test_write_data   (dir_test_write_data)
+    .test              (test),
+    .test_fail         (dir_fail[0]),
+    .test_word         (dir_word[0])
   );
 
   komarom_dir_ram u_dir1 (
@@ -297,10 +295,10 @@ module komarom_pipeline
     .write_mask        ({64{1'b1}}),
     .test_select       (test_select),
     .test_read_enable  (dir_test_read_enable[1]),
-    .test_read_addr    (dir_test_read_addr),
     .test_write_enable (dir_test_write_enable[1]),
-    .test_write_addr   (dir_test_write_addr),
-    .test_write_data   (dir_test_write_data)
+    .test              (test),
+    .test_fail         (dir_fail[1]),
+    .test_word         (dir_word[1])
   );
 
   komarom_dir_ram u_dir2 (
@@ -314,10 +312,10 @@ module komarom_pipeline
     .write_mask        ({64{1'b1}}),
     .test_select       (test_select),
     .test_read_enable  (dir_test_read_enable[2]),
-    .test_read_addr    (dir_test_read_addr),
     .test_write_enable (dir_test_write_enable[2]),
-    .test_write_addr   (dir_test_write_addr),
-    .test_write_data   (dir_test_write_data)
+    .test              (test),
+    .test_fail         (dir_fail[2]),
+    .test_word         (dir_word[2])
   );
 
   komarom_dir_ram u_dir3 (
@@ -331,13 +329,11 @@ module komarom_pipeline
     .write_mask        ({64{1'b1}}),
     .test_select       (test_select),
     .test_read_enable  (dir_test_read_enable[3]),
-    .test_read_addr    (dir_test_read_addr),
     .test_write_enable (dir_test_write_enable[3]),
-    .test_write_addr   (dir_test_write_addr),
-    .test_write_data   (dir_test_write_data)
+    .test              (test),
+    .test_fail         (dir_fail[3]),
+    .test_word         (dir_word[3])
   );
-
-  assign dir_rdata = directory_read_data;
 
   // P1 registers; the set compares tell P1 whether P2 or the cycle after it wrote its row
   logic p1_tags_q;
