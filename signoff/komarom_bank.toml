@@ -72,6 +72,16 @@ names = ["mesh_rsp_in_flit[262]", "mesh_rsp_in_flit[263]", "mesh_rsp_in_flit[264
 reason = "txn bits 7:4 of a response to the bank, which echoes the index of one of its 16 table entries"
 
 [[allow]]
+what = "unread_input"
+names = ["mesh_rsp_in_flit[275]"]
+reason = "src bit 3 of a response to the bank: a memory controller or snoop agent has it fixed, and a REP_ACK carries the bank's own index bit there, so the cluster is read from src bits 2:0 or 6:4 by opcode"
+
+[[allow]]
+what = "unread_input"
+names = ["mesh_rsp_in_flit[279]"]
+reason = "src bit 7 of a response: node numbers have seven bits"
+
+[[allow]]
 what = "constant_output"
 names = ["mesh_req_out_flit[279]", "mesh_rsp_out_flit[279]", "mesh_snp_out_flit[279]"]
 reason = "src bit 7: the bank's node number is the 7-bit cfg_bank_id"
