@@ -233,12 +233,14 @@ ci:
 model:
 	$(MAKE) --no-print-directory -C model
 
-# Layout picture of the routed block, committed as doc/layout.png
-picture: $(BUILD)/final.gds
-	PICTURE_DB=$(BUILD)/final.odb PICTURE_BOXES=$(BUILD)/picture_boxes.txt \
-	openroad -exit -no_init scripts/layout_picture.tcl
-	klayout -zz -rd gds=$(BUILD)/final.gds -rd lyp=$(PLATFORM_DIR)/KLayout/asap7.lyp \
-		-rd boxes=$(BUILD)/picture_boxes.txt -rd picture=doc/layout.png -r scripts/layout_picture.py
+# Layout picture of a placed or routed database, committed as doc/layout.png. It reads the database as
+# it stands and builds none. klayout draws on Qt's offscreen display, since its -zz mode has no fonts.
+PICTURE_DB ?= $(BUILD)/final.odb
+picture:
+	boxes=$$(mktemp) && trap 'rm -f $$boxes' EXIT && \
+	PICTURE_DB=$(PICTURE_DB) PICTURE_BOXES=$$boxes openroad -exit -no_init scripts/layout_picture.tcl && \
+	QT_QPA_PLATFORM=offscreen klayout -z -nc -rx -rd boxes=$$boxes -rd picture=doc/layout.png \
+		-r scripts/layout_picture.py
 
 # Hand-off of the bank to the chip: views written from the final database, netlist, parasitics and
 # GDS, with the power and IR reports of sign-off's own run on them, and a check of each view
