@@ -29,7 +29,7 @@ set bump_pad 20.0
 
 # grid: M5 to M7 straps (width, spacing, pitch), M8 and M9 pairs under the bumps
 set strap_m5 {0.12 0.072 5.4}
-set strap_m6 {0.288 0.096 5.4}
-set strap_m7 {0.544 0.224 10.8}
+set strap_m6 {0.288 0.096 16.2}
+set strap_m7 {0.544 0.224 16.2}
 set strap_m8 {2.0 2.0}
 set strap_m9 {4.0 2.0}
