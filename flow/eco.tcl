@@ -79,7 +79,10 @@ foreach net [dict values $touched] {
   }
 }
 puts "ECO: [dict size $touched] nets routed again"
-global_route -end_incremental -congestion_report_file $::env(BUILD)/logs/congestion_eco.rpt
+# On route-05 the incremental routing of 7,323 nets spent over an hour in maze routing against the
+# block's overflow, so its overflow passes are bounded and what remains is left to the detailed router.
+global_route -end_incremental -allow_congestion -congestion_iterations 3 \
+  -congestion_report_file $::env(BUILD)/logs/congestion_eco.rpt
 
 # As many iterations as the detailed routing stage
 detailed_route -output_drc $::env(BUILD)/logs/eco_drc.rpt -droute_end_iter 13 -drc_report_iter_step 4 \
