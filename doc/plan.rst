@@ -13,8 +13,11 @@ sizes and margins derived. What is seen at the ports and registers is
 specified in ``doc/interface.rst``.
 
 The bank holds 64 KB in eight ways of 64-byte lines, so 128 sets. It is
-built as one flat block in ASAP7 at about 50,000 placed cells and 14 SRAM
-macros.
+built as one flat block in ASAP7 with 14 SRAM macros. The first estimate
+of about 50,000 placed cells was low: synthesis of commit 6a0555f gives
+57,422 cells, and the placed database of run place-11 holds 65,692 with
+the taps, port and repair buffers, before the clock tree and hold repair
+add more.
 
 Units
 -----
