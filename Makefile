@@ -99,9 +99,10 @@ define mode_stage
 endef
 
 $(BUILD)/cts_shift.odb: private export CORNERS = SS FF
-$(BUILD)/cts_shift.odb: $(BUILD)/place.odb flow/cts.tcl flow/repair_mode.tcl flow/scan_stitch.tcl flow/clock_domains.tcl \
-	flow/setup.tcl $(ALL_SDC)
+$(BUILD)/cts_shift.odb: $(BUILD)/place.odb flow/cts.tcl flow/cts_repair.tcl flow/repair_mode.tcl flow/scan_stitch.tcl \
+	flow/clock_domains.tcl flow/setup.tcl $(ALL_SDC)
 	$(call stage,cts)
+	$(call stage,cts_repair)
 	$(call mode_stage,cts,cts_bist,bist)
 	$(call mode_stage,cts_bist,cts_shift,shift)
 	$(call stamp)

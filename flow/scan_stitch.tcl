@@ -327,8 +327,10 @@ while {[llength $scan_buffers]} {
       && [lsearch -exact $scan_buffers [$driver getInst]] < 0} {
     lappend scan_buffers [$driver getInst]
   }
-  odb::dbInst_destroy $inst
-  odb::dbNet_destroy $net
+  # removed through the timer's network commands
+  set net_name [$net getName]
+  delete_instance [$inst getName]
+  delete_net $net_name
   incr unloaded
 }
 if {$unloaded} {
