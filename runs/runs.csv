@@ -26,3 +26,10 @@ route-03,2026-12-20,a65ea2a,detailed route of groute-03 stopped after iteration 
 route-04,2026-12-21,a0fb74d,detailed route of groute-03 to iteration 13 (end_iter 13 on a0fb74d) then lost at the filler step (runs/route-03.rst),,,,,160,65645,75195
 route-05,2026-12-21,555d20f,detailed route of groute-03 to iteration 9 with filler (runs/route-03.rst),,,,,587,65645,75195
 final-01,2026-12-21,555d20f,final database of route-05 on extracted parasitics (runs/route-03.rst),-818.0,-437931,-105.3,,587,65645,75195
+eco-01,2026-12-21,2050c97,ECO repair of route-05 on reduced extracted parasitics; incremental routing stalled and was stopped (runs/eco-01.rst),-141.2,-10247,5.0,,,65645,
+place-11,2026-12-21,a841b77,placement of the BIST netlist at density 0.6 (runs/place-11.rst),-95.8,-104455,15.7,,,65645,65692
+cts-03,2026-12-21,a841b77+7ba025c tree stage,clock tree and repair of place-11 (runs/place-11.rst),-140.8,-133901,-0.8,,,65645,67754
+groute-04,2026-12-21,a841b77+7ba025c tree stage,global route of cts-03 (runs/place-11.rst),-450.2,-515974,-185.1,747,,65645,67754
+place-12,2026-12-21,7ba025c,placement at density 0.4 routability driven with the 16.2 um grid (runs/place-11.rst),-182.1,-298924,15.8,,,65645,67259
+cts-04,2026-12-21,7ba025c,clock tree and repair of place-12 (runs/place-11.rst),-229.2,-373362,-0.8,,,65645,70225
+groute-05,2026-12-21,7ba025c,global route of cts-04 without overflow (runs/place-11.rst),-336.2,-380084,-36.5,0,,65645,70225

@@ -9,74 +9,86 @@ east-west link through one register stage, and is configured over a 100 MHz
 register ring with memory BIST behind it. It is built as one flat block in
 ASAP7 at 850 MHz, with 14 SRAM macros.
 
-![Routed bank, M2 to M7](doc/layout.png)
+![Bank floorplan with cells by unit](doc/layout.png)
 
-The picture is the routed block of run route-05, drawn from its GDS with
-only the signal metals M2 to M7 and the macro outlines: data ways 0 to 3
-and 4 to 7 in mirrored column pairs at the west and east edges, the tag
-macros and directory register files against the inner walls, and the
-logic in the centre column and along the north edge.
+The picture is drawn from the final database of run final-01 by
+`make picture`: the data ways 0 to 3 and 4 to 7 in mirrored column pairs at
+the west and east edges, the tag macros and directory register files
+against the inner walls, standard cells coloured by unit (grey for the
+unnamed glue logic), and the M8 and M9 supply straps. It shows the
+crowding of final-01's placement in the north band and the centre column,
+which the fourth pass spreads out (`runs/place-11.rst`).
 
 ## Status
 
-The bank is **not signed off**. The third pass (`runs/route-03.rst`)
-routed the second pass's global-route database in detail, stopped after
-iteration 9 with 587 violations (route-05), wrote the final database on
-extracted parasitics (final-01) and the GDS, and ran `signoff run` in full
-with `make signoff` on commit 555d20f: `SIGNOFF FAIL` after 2 h 26 min,
-17 checks passed (figures in `runs/signoff.csv`, written by `--record`).
-The failures, each with its figure and cause, stand in
-`signoff/pending`: setup, hold and output
-timing, slew and load, DRC and LVS shorts left by the unfinished routing,
-routing-rule and short markers, the gate-level bench (an RTL reset fault,
-below), one unbuffered scan input, two unread input bits,
-the VSS drop, one port register's clock skew, 31 clock pins' slew, and the
-clock tree's skew and insertion delay. The ECO stage, which repairs
-on extracted parasitics, has not yet run on a routed database.
+The bank is **not signed off**. The last full sign-off is still that of
+final-01 (commit 555d20f, `runs/route-03.rst`): `SIGNOFF FAIL` with 17
+checks passed, figures in `runs/signoff.csv`, and every miss in
+`signoff/pending` with its figure and cause. Those misses are the work of
+the closure now under way, and the fourth pass has reached global routing
+without a routed block yet:
+
+- RTL: the reset fault behind the gate-level bench is mended (mesh valid
+  and credit outputs and `ring_out_valid` clear asynchronously), a false
+  tag parity error found from random starts is mended, and the BIST
+  compares beside each macro, so the way macros' read data no longer run
+  to the centre. CI now runs the bench from all-ones and random starts.
+- Flow: pins in bit order, buffered scan inputs, measured wire figures
+  (`runs/parasitics-01.rst`), a new clock tree with 1,614 hold buffers in
+  place of 10,675 (`runs/cts-02.rst`), a grid that passes the drop limit
+  on both rails on a rebuilt final-01 (`runs/ir-01.rst`, an estimate), and a
+  spread placement. The best chain (groute-05, commit 7ba025c) routes
+  globally without overflow at setup WNS -336 ps and hold -36.5 ps, so it
+  was not routed in detail (`runs/place-11.rst`).
+- The ECO stage repairs a routed block on its extracted parasitics
+  (route-05: WNS -818 to -141 ps, hold to +5 ps) but its incremental
+  routing of 7,323 changed nets did not finish (`runs/eco-01.rst`), so the
+  final stage does not read it yet.
+
+The table gives the sign-off figures of final-01 unless a row names a
+later run.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| clock | 850 MHz (1.176 ns) at SS 0.63 V 100 C, 5% OCV | setup WNS -818.0 ps, TNS -437.9 ns at SS on extracted parasitics (signoff: 2,830 of 24,906 endpoints in `func`), **open** | final-01, 555d20f |
-| hold | 8 ps, SS and FF | -105.3 ps in the final stage's report; signoff: -87.3 ps at SS, -62.5 ps at FF in `func`, **open** | final-01, 555d20f |
+| clock | 850 MHz (1.176 ns) at SS 0.63 V 100 C, 5% OCV | setup WNS -818.0 ps, TNS -437.9 ns at SS on extracted parasitics (signoff: 2,830 of 24,906 endpoints in `func`), **open**; -336.2 ps on global-route parasitics in groute-05 | final-01, 555d20f; groute-05, 7ba025c |
+| hold | 8 ps, SS and FF | -105.3 ps in the final stage's report; signoff: -87.3 ps at SS, -62.5 ps at FF in `func`, **open**; -36.5 ps on global-route parasitics in groute-05 | final-01, 555d20f; groute-05, 7ba025c |
 | lookup rate | a lookup a cycle, scaled by depth/4 | 100 lookups per 100 cycles at depth 3 (133% of goal) | bench `test=workload`, 555d20f |
 | lines out | a line every two cycles | 50 per 100 cycles (133% of goal) | bench `test=workload`, 555d20f |
 | lines in | a line every two cycles | 66 per 100 cycles (176% of goal) | bench `test=workload`, 555d20f |
 | read-hit latency | first beat within 6 cycles | 6 cycles | bench `test=workload`, 555d20f |
 | link crossing | exactly 1 cycle | 1 cycle | bench `test=workload`, 555d20f |
 | memory fill rate (plan) | 0.5 lines a cycle | 0.33 lines a cycle, **open** | bench `test=workload`, 555d20f |
-| size | about 50,000 placed cells | 75,181 cells besides taps in the final database (10,675 of them hold buffers), **over** | final-01 |
+| size | about 50,000 placed cells (the plan's first estimate, now corrected in `doc/plan.rst`) | 57,422 cells synthesized, 70,225 after the tree and hold repair (1,614 hold buffers), **over** the estimate | synthesis of 6a0555f; cts-04, 7ba025c |
 | utilization | 53% at the start | 52.96% at floorplan, 56.6% in the final database (`scripts/check_utilization.tcl`) | final-01, 555d20f |
 | SLVT share | at most 28% of cells | 13.5% (10,138 of 75,181, `scripts/check_slvt.tcl`) | final-01, 555d20f |
 | clock tree (plan) | skew 59 ps, insertion 350 ps at SS | register arrivals 454.9 to 635.5 ps (skew 180.6 ps), SRAM clock pins up to 606.6 ps, on extracted parasitics (`scripts/check_clock_tree.tcl`), **open** | final-01, 555d20f |
 | power | from the workload's peak window | signoff `power` passes; an estimate, since the SRAM figures are the plan's and the SRAM views typical only | final-01, 555d20f |
-| static IR drop | 2.4% at peak power (3% at 1.25 times) | signoff `ir`: VDD within the limit, VSS 3.73% (23.5 mV) at (203.7, 132.3) um, an estimate on the plan's SRAM power, **open** | final-01, 555d20f |
+| static IR drop | 2.4% at peak power (3% at 1.25 times) | signoff `ir`: VDD within the limit, VSS 3.73% (23.5 mV) at (203.7, 132.3) um, **open**; with the new grid rebuilt on final-01, VDD 1.93% and VSS 1.76% (`runs/ir-01.rst`, not yet through the flow); estimates on the plan's SRAM power | final-01, 555d20f; ir-01 |
 | scan | 16 chains, chain 15 the ring | `scripts/check_scan.sh` shifted all 16 chains (10,949 flops, 793 cycles) on the final netlist | final-01, 555d20f |
 | macros | 14 | 8 fakeram7_256x256, 2 fakeram7_64x256, 4 fakeregfile_128x64 | |
 
 The bench figures are from the full run on commit 555d20f, whose `bench`,
 `coverage` and `mutants` checks passed (27 of 30 and 18 of 20 mutants
-caught, with the five survivors of `runs/mutants-01.rst`). The gate-level
-bench (`gatesim`) fails every run on both netlists at cycle 2 of a core
-reset: the RTL bench fails the same way when started from all ones
-(`+verilator+rand+reset+1`) and passes from zeros, so some registers behind
-the mesh valid and credit outputs are not reset within two clock edges, an
-RTL fault against the interface's reset rules that the next RTL change must
-mend. The SRAM power for the power check is an estimate from the stated
-figures and the bench's access rates (`doc/plan.rst`, Power grid). signoff
-measures port-register skew itself (its `clocks` check), so the project has
-no script of its own for it. The run's `crossings` and `structure`
-failures came from crossing entries written with RTL register names and
-from unlisted header bits; commit 433b065 mended the configuration, and
-`signoff run ... --only structure,crossings` then passed `crossings` and
-left the two unread bits. A clean clone of commit 433b065 ran `.ci/run`
-with all seven steps passing.
+caught, with the five survivors of `runs/mutants-01.rst`). After the RTL
+changes of commit 6a0555f the same checks pass (97.9% of lines, 97.3% of
+branches, 27 of 30 and 18 of 20 mutants caught), the bench passes from all
+ones and from random starts, and one new survivor inverts the word select
+of way 3 in the array read, which the bench's array reads do not see. The
+gate-level bench of final-01 failed on the reset fault now mended; it has
+not run on a new netlist. The SRAM power for the power check is an
+estimate from the stated figures and the bench's access rates
+(`doc/plan.rst`, Power grid). A clean clone of commit b24c5df ran
+`.ci/run` with all nine steps passing in 47 minutes.
 
 ## RTL freeze
 
 The RTL is frozen at commit db7e408, whose last change (the egress slots no
 longer clock gated) came from the clock-tree timing report described in
 `runs/cts-01.rst`. Later RTL changes need a reason from a report, a review
-or a failing test, written in the commit. At 53% utilization the frozen
+or a failing test, written in the commit. Since the freeze there have been
+three: d64297c (the reset fault of the gate-level bench), 28fda90 (a false
+tag parity error in a random-start bench run) and 6a0555f (the BIST compare
+beside each macro, from the setup and routing reports of final-01). At 53% utilization the frozen
 netlist, with its flops swapped to scan flops, gives this outline:
 
 | | width (um) | height (um) | area (um2) |
@@ -97,7 +109,8 @@ The test command, which CI runs through `.ci/run`, is
 
 It builds the power check's SRAM views, runs the lock, design, bench,
 coverage and mutants checks of `signoff`, the four-state reset check and its
-proof case, the flow through global placement (scan included) with the
+proof case, the bench from all-ones and random register starts
+(`scripts/check_reset_start.sh`) and its proof case, the flow through global placement (scan included) with the
 floorplan and scan-chain check and its proof case, and `signoff --early` on
 the placed database, then prints a pass and fail count.
 
@@ -109,13 +122,14 @@ fails counts as open when `signoff/pending` lists its name.
 | command | result |
 |---|---|
 | `make synth`, `floorplan`, `macros`, `pins`, `pdn`, `global-place`, `place`, `cts`, `global-route`, `detail-route`, `final`, `gds` | one stage each, from `build/` databases (`build/` is a link to a cache folder and is not committed); a stage whose inputs keep their contents keeps its database, whatever the files' dates (`scripts/restamp.sh`) |
-| `make eco` | timing repair on the extracted routed block with the changed nets routed again (`flow/eco.tcl`), not yet read by the final stage because it has not run on a routed database |
+| `make eco` | timing repair on the extracted routed block with the changed nets routed again (`flow/eco.tcl`), not yet read by the final stage, since its incremental routing has not yet finished on a routed block (`runs/eco-01.rst`) |
 | `make ci-flow` | the flow through global placement and the floorplan check |
 | `make signoff` | everything above, then the full sign-off |
 | `make check-scan`, `check-targets` | the scan shift simulation, and the utilization, SLVT and clock-tree checks on the final database (`-bad` targets run the proof cases) |
 | `make views` | the SRAM views without power groups that the power check reads |
 | `make model` | both Murphi models (outside CI, about seven minutes) |
-| `make picture` | `doc/layout.png` from the routed GDS (signal metals M2 to M7 and the macro outlines) |
+| `make picture` | `doc/layout.png` from a database (`PICTURE_DB`, default `build/final.odb`): macros, cells by unit and the M8 and M9 straps |
+| `make handoff`, `check-handoff` | the hand-off views (GDS, LEF, Liberty at SS and FF, netlists, SPEF, SDC of each mode, reports) in `build/handoff/` from the final database and sign-off's run, and a check of each (`-bad` runs the proof cases); see `doc/integration.rst` |
 | `scripts/run_bench.sh` | every bench run in Verilator, outside `signoff` |
 
 ## Contents
