@@ -293,11 +293,15 @@ Power grid
 ----------
 
 Signals use M1 to M7, and M8 and M9 carry only power. Rails run on M1 and
-M2, with straps on M5 to M7. The M8 and M9 straps line up with the bumps,
-which sit on a 50 um pitch starting 25 um in from the block's lower-left
-corner, VDD where column plus row is even. Each bump's 20 um pad covers a
-pair of straps, one of each net, and feeds the one of its own net. The bumps
-are the grid's only sources.
+M2, with straps on M5 every 5.4 um and on M6 and M7 every 16.2 um. The
+bumps sit on a 50 um pitch starting 25 um in from the block's lower-left
+corner, VDD where column plus row is even, and are the grid's only sources.
+M9 strap pairs run every 12.5 um, one pair under each bump column, and M8
+pairs every 8.33 um, so that each 20 um pad covers straps of both nets and
+feeds the one of its own net. The M5 pitch is set by the directory register
+files, which are 8.36 um wide and need a strap of each net across them. The
+M6 and M7 pitches are the widest that keep both rails under nine tenths of
+the limit below in the drop analysis of ``runs/ir-01.rst``.
 
 The drop limit is 3% of 0.63 V at 1.25 times peak power. Drop is linear in
 current, so the limit at peak power is ``3% / 1.25 = 2.4%``, 15.1 mV, at the
