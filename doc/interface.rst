@@ -138,7 +138,7 @@ Credits
 -------
 
 Each network has its own credits in each direction. The bank has
-``INGRESS_DEPTH`` (4) ingress slots a network and pulses ``mesh_V_in_credit``
+``INGRESS_DEPTH`` (3) ingress slots a network and pulses ``mesh_V_in_credit``
 for one cycle each time it frees one. The router may send a flit only while
 it holds a credit. After a core reset the router holds none, and the bank
 returns ``INGRESS_DEPTH`` credits a network, one a cycle, once it is ready.
@@ -365,7 +365,7 @@ A ``GETS`` that hits with no contention, whose head flit is on
 ``DATA_S`` beat on ``mesh_rsp_out_flit`` in cycle 6 at the latest, and the
 second beat in the next cycle. The same holds for a replica hit.
 
-With ``INGRESS_DEPTH`` 4 and a router that returns credits within two
+With ``INGRESS_DEPTH`` 3 and a router that returns credits within two
 cycles, the bank sustains
 
 - one lookup a cycle, for lookups that move no data and take no table entry
