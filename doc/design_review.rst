@@ -218,3 +218,142 @@ variant that must fail.
      - high
      - A ``PUTX`` taken by a busy entry counts as dirty data returned.
      - ``protocol_taken_putx_clean``
+
+BIST change review
+------------------
+
+Commit 6a0555f moves the March compare and the array word into the macro
+wrappers. Each wrapper compares its own reads against a registered copy of
+the expected value and sends one registered fail bit to the sequencer, and an
+array access keeps the addressed 32-bit word beside its macro. What the ring
+sees of BIST and array access was meant to stay as it was. We reviewed the
+change from the requirements, the plan, ``doc/interface.rst`` and the commit
+alone, and tried to break it with probe simulations.
+
+The probes ran in a scratch copy and are not part of the repository. Their
+macro models can hold a stuck bit at a chosen row. The full-bank probes reuse
+the bench's ring master and reference model in Verilator and were run on both
+6a0555f and its parent, so a ring-visible difference shows up as a difference
+in the logged ring answers. A four-state probe in Icarus drove the sequencer
+and the fourteen wrappers alone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 46 40
+
+   * - probe
+     - cases
+     - result on 6a0555f
+   * - planted faults
+     - A stuck bit in each macro kind at its first and last row and in data
+       ways at rows 64, 128 and 200, which the tag or directory macros lack,
+       each of these 14 runs followed by a clean one. A stuck bit in each of
+       the 14 macros in turn. Two macros failing in one read, two failing
+       rows in one macro, and faults that appear only in element 3 or only
+       in the last read of the run (52 BIST runs in all).
+     - Every ``BIST_RESULT`` and ``STATUS`` as expected. Each fail bit rose
+       only in the compare cycles of its own fault, with the right row, and
+       never outside a compare or after a run.
+   * - every bit
+     - One stuck bit at a time in each of the 256 bits of data way 0 and tag
+       macro 9 and the 64 bits of directory file 13 (576 runs, four-state,
+       starting from arrays that hold X).
+     - Each fault recorded with its macro and row. No fail bit was unknown
+       in any cycle.
+   * - BIST after traffic
+     - Traffic drained, then a core reset with ``HOLD`` set and three runs
+       (clean, one fault, clean). A core reset in mid-traffic, then BIST.
+       Array writes to all 14 macros, then BIST. Then 3,000 cycles of live
+       traffic checked by the reference model, and every home line read
+       back.
+     - All passed. ``ARRAY_DATA`` read 0 after BIST, and so did the data and
+       tag words written before it.
+   * - resets in mid-run
+     - A core reset after a failure was recorded, in element 0, in the drain
+       and in the closing sweep, each followed by a run with a new fault. A
+       ring reset in element 2, both resets together, and a ring reset while
+       the ``BIST_CMD`` write was on the ring.
+     - After every core reset ``STATUS`` read 0x01 and ``BIST_RESULT`` 0,
+       and the next run recorded only its own fault. A ring reset left the
+       recorded result in place once ``HOLD`` was set again.
+   * - array access
+     - Every word of a data, tag and directory row, words 2 to 7 of a
+       directory row, the tag and directory row aliases, two ``ARRAY_DATA``
+       writes with no new ``ARRAY_ADDR``, macros 14 and 15, access during
+       BIST and during the closing sweep, and ``ARRAY_DATA`` after a core
+       reset and after BIST.
+     - As the interface describes, except for macros 14 and 15 (B1). Access
+       during BIST and during the sweep answered ``RING_ERROR``.
+   * - answer time
+     - Every core-domain access of the array probe.
+     - At most 9 ring cycles for an ``ARRAY_DATA`` write (8 on the parent),
+       where 16 are allowed.
+   * - bench
+     - The 12 bench runs and the four-state reset check, on 6a0555f.
+     - All passed (the reset check made 408 checks).
+
+We found no stuck or missing fail bit and no stale result after either
+reset. The ring logs of the two versions differed in four reads only. Two are
+B1 and one is B2 below. In the fourth the parent was wrong and the change is
+right. After a core reset the parent's row buffer still held the last row
+read, and an ``ARRAY_DATA`` write with no new ``ARRAY_ADDR`` copied that
+stale row into the addressed macro (0x44444444, written to word 4 of row 44 of
+macro 2, appeared in word 4 of row 0 of macro 0). The change merges the word
+into the addressed row instead.
+
+Note that ``STATUS`` bit 3 stays set after the bank goes live, in both
+versions, and the interface does not say when it clears. One traffic probe
+expected it clear and failed on that alone. It passed once the expectation
+was corrected.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - B1
+     - ``ARRAY_ADDR`` 0x0000003e (macro 14, row 3, word 0), then an
+       ``ARRAY_DATA`` write of 0x5a5a000e. A read of ``ARRAY_DATA`` returns
+       0, where the parent returned 0x5a5a000e and the new interface text
+       says the written word is returned. Macro 15 behaves the same, because
+       no wrapper holds a word for a macro number that does not exist.
+     - low
+     - Not fixed. Either the sequencer keeps the written word for macros 14
+       and 15, or the interface states that these numbers read 0 (or answer
+       ``RING_ERROR``).
+     - review probe only
+   * - B2
+     - ``ARRAY_ADDR`` 0x0000109b (directory file 11, row 9, word 1), a BIST
+       run, then an ``ARRAY_DATA`` write of 0x5a5a5a5a with no new
+       ``ARRAY_ADDR``. Word 0 of that row then reads 0xa0000000, the entry
+       the closing sweep wrote, where the parent wrote 0 over it from its
+       row buffer. The commit names this difference and the interface was
+       rewritten to match, although the change was to leave ring-visible
+       behaviour as it was.
+     - low
+     - None in the RTL. The new behaviour is the one the interface now
+       states, and the parent's came from a row buffer whose contents after
+       BIST the old text never defined. The interface change needs the
+       lead's acceptance.
+     - review probe only
+   * - B3
+     - The bench never sees a failing BIST, because no bench run plants a
+       fault. With the tag fail bits swapped in ``komarom_bank``
+       (``{dir_fail, tag_fail[0], tag_fail[1], data_fail}``) ``test=bist``
+       still passes, while a stuck bit in tag macro 8 is reported as macro 9
+       and one in macro 9 as macro 8. The rule this change added to the
+       interface, the lowest macro number when several fail in one read, is
+       not tested either.
+     - medium
+     - Add a bench case that plants a stuck bit through the macro models in
+       each macro kind at its first and last row, and in two macros in one
+       read, and checks ``STATUS`` bit 4 and the macro and row in
+       ``BIST_RESULT``.
+     - none yet
+
+BIST was not simulated on a netlist of this change. The commit's flop and
+cell counts and its timing and routing claims were not checked.
