@@ -45,6 +45,13 @@ without a routed block yet:
   routing of 7,323 changed nets did not finish (`runs/eco-01.rst`), so the
   final stage does not read it yet.
 
+- A review of the BIST change (`doc/design_review.rst`, BIST change
+  review) found no stuck or stale fail bit, but one fault and one test
+  gap, both open: a word written through `ARRAY_DATA` to the absent
+  macros 14 and 15 reads back 0 instead of the written word, and no bench
+  run plants a memory fault, so a swap of two macros' fail bits passes the
+  bench.
+
 The table gives the sign-off figures of final-01 unless a row names a
 later run.
 
