@@ -5,6 +5,7 @@
   "rtl/komarom_core_pkg.sv",
   "rtl/komarom_bank.sv",
   "rtl/komarom_bist.sv",
+  "rtl/komarom_bist_compare.sv",
   "rtl/komarom_clock_gate.sv",
   "rtl/komarom_clock_mux.sv",
   "rtl/komarom_core_regs.sv",
