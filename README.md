@@ -77,10 +77,11 @@ later run.
 The bench figures are from the full run on commit 555d20f, whose `bench`,
 `coverage` and `mutants` checks passed (27 of 30 and 18 of 20 mutants
 caught, with the five survivors of `runs/mutants-01.rst`). After the RTL
-changes of commit 6a0555f the same checks pass (97.9% of lines, 97.3% of
-branches, 27 of 30 and 18 of 20 mutants caught), the bench passes from all
-ones and from random starts, and one new survivor inverts the word select
-of way 3 in the array read, which the bench's array reads do not see. The
+changes, with the BIST compare factored into one module (commit 17ea3af),
+the same checks pass (97.9% of lines, 97.2% of branches, 27 of 30 and 18
+of 20 mutants caught) and the bench passes from all ones and from random
+starts. One survivor is new: it inverts the read qualifier of way 0's
+compare, which no bench run sees, since none plants a memory fault. The
 gate-level bench of final-01 failed on the reset fault now mended; it has
 not run on a new netlist. The SRAM power for the power check is an
 estimate from the stated figures and the bench's access rates
@@ -95,7 +96,8 @@ longer clock gated) came from the clock-tree timing report described in
 or a failing test, written in the commit. Since the freeze there have been
 three: d64297c (the reset fault of the gate-level bench), 28fda90 (a false
 tag parity error in a random-start bench run) and 6a0555f (the BIST compare
-beside each macro, from the setup and routing reports of final-01). At 53% utilization the frozen
+beside each macro, from the setup and routing reports of final-01), whose
+logic 17ea3af gathered into one module after the duplicate-code report. At 53% utilization the frozen
 netlist, with its flops swapped to scan flops, gives this outline:
 
 | | width (um) | height (um) | area (um2) |
