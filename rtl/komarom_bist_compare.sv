@@ -62,10 +62,16 @@ module komarom_bist_compare
   assign test_fail = fail_q;
 
   // array word
+  logic [31:0] masked_word [WORDS];
+
+  for (genvar word = 0; word < WORDS; word++) begin : g_read_word
+    assign masked_word[word] = {32{test.word_select[word]}} & read_data[32 * word +: 32];
+  end
+
   always_comb begin
     read_word = '0;
     for (int word = 0; word < WORDS; word++) begin
-      read_word = read_word | ({32{test.word_select[word]}} & read_data[32 * word +: 32]);
+      read_word = read_word | masked_word[word];
     end
   end
 

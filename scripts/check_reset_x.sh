@@ -49,7 +49,7 @@ if ! iverilog -g2012 -o "$out/reset_x.vvp" -s komarom_reset_x_tb $files tb/komar
     "${cells[@]}" > "$out/build.log" 2>&1; then
   grep -v "sorry: ifnone" "$out/build.log" | head -20
   echo "X CHECK FAIL: Icarus could not build the design"
-  result=1
+  result=2
 else
   vvp -n "$out/reset_x.vvp" > "$out/run.log" 2>&1
   cat "$out/run.log"
@@ -57,6 +57,11 @@ else
 fi
 
 if [ -n "$patch_file" ]; then
+  if [ $result = 2 ]; then
+    # A design that does not build shows nothing about the check.
+    echo "the design with $patch_file did not build, so the check was not tried"
+    exit 1
+  fi
   if [ $result = 1 ]; then
     echo "the check caught the fault of $patch_file"
     exit 0
@@ -64,4 +69,4 @@ if [ -n "$patch_file" ]; then
   echo "the check missed the fault of $patch_file"
   exit 1
 fi
-exit $result
+[ $result = 0 ]
