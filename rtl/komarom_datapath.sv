@@ -555,8 +555,10 @@ module komarom_datapath
   // way multiplexer: a 4:1 in each group's channel, then a 2:1 at the centre
 
   logic [2:0]   select_way;
+  logic         load_next;
   logic [3:0]   west_select;
   logic [3:0]   east_select;
+  logic         east_half;
   logic [255:0] west_data;
   logic [255:0] east_data;
   logic [255:0] line_data;
@@ -564,13 +566,18 @@ module komarom_datapath
   logic         data_clk;
   logic [255:0] data_q;
 
-  assign select_way = (e1_valid_q && e1_q.read) ? e1_q.way : e2_q.way;
+  // The selects and the load come from registers, since each drives 256 bits across both channels.
+  // They are set a cycle ahead from what E1 and E2 will hold, so the line read is the same.
+  assign select_way = (rst_n && start && candidate.read) ? candidate.way : e1_q.way;
+  assign load_next = rst_n && ((start && candidate.read) || (e1_valid_q && e1_q.read));
 
-  always_comb begin
+  always_ff @(posedge clk) begin
     for (int way = 0; way < 4; way++) begin
-      west_select[way] = (select_way == 3'(way));
-      east_select[way] = (select_way == 3'(way + 4));
+      west_select[way] <= (select_way == 3'(way));
+      east_select[way] <= (select_way == 3'(way + 4));
     end
+    east_half <= select_way[2];
+    data_load <= load_next;
   end
 
   komarom_way_mux u_west_mux (
@@ -585,8 +592,7 @@ module komarom_datapath
     .data     (east_data)
   );
 
-  assign line_data = select_way[2] ? east_data : west_data;
-  assign data_load = (e1_valid_q && e1_q.read) || (e2_valid_q && e2_q.read);
+  assign line_data = east_half ? east_data : west_data;
 
   komarom_clock_gate u_data_gate (
     .clk       (clk),
