@@ -67,16 +67,17 @@ puts "SRAM clock pins taken off the tree: [llength $sram_clocks]"
 set_wire_rc -clock -resistance 0.031 -capacitance 0.20
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 
-# Leaves of up to 30 sinks within 50 um, and the wider spacing rule on the trunk only
-set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
-clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_L -buf_list $clock_buffers -sink_clustering_enable \
+# Leaves of up to 30 sinks within 50 um, and the wider spacing rule on the trunk only. The buffers are
+# SLVT, since a shorter tree also takes less of the 5% derate, for a few hundred leaky cells.
+set clock_buffers {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
+clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_SL -buf_list $clock_buffers -sink_clustering_enable \
   -sink_clustering_size 30 -sink_clustering_max_diameter 50 -balance_levels -dont_use_dummy_load \
   -apply_ndr root_only -repair_clock_nets
 
 # Each SRAM clock pin gets a buffer beside it, driven from the branch that feeds the nearest leaf of
 # the register tree (named after its root net with _regs). Hung on the leaf itself, a pin loaded the
 # leaf's registers and was reached through up to 57 ps of wire.
-set sram_buffer [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+set sram_buffer [[ord::get_db] findMaster BUFx12_ASAP7_75t_SL]
 set sram_index 0
 foreach entry $sram_clocks {
   lassign $entry pin root_name
