@@ -322,9 +322,8 @@ was corrected.
        says the written word is returned. Macro 15 behaves the same, because
        no wrapper holds a word for a macro number that does not exist.
      - low
-     - Not fixed. Either the sequencer keeps the written word for macros 14
-       and 15, or the interface states that these numbers read 0 (or answer
-       ``RING_ERROR``).
+     - The interface now states that macros 14 and 15 read 0, also after
+       a write. The RTL is unchanged.
      - review probe only
    * - B2
      - ``ARRAY_ADDR`` 0x0000109b (directory file 11, row 9, word 1), a BIST

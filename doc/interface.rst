@@ -476,7 +476,9 @@ A write of ``ARRAY_ADDR`` reads the addressed word, and a read of
 the row, leaves the row's other words unchanged, and is returned by later
 reads of ``ARRAY_DATA``. A directory row has words 0 and 1 only, so words 2
 to 7 of a directory row read 0 and a write to them changes no macro, though
-``ARRAY_DATA`` still returns the value written. After a core reset or a BIST
+``ARRAY_DATA`` still returns the value written. Macro numbers 14 and 15 have
+no macro behind them, so ``ARRAY_DATA`` reads 0 there, including after a
+write, which changes nothing. After a core reset or a BIST
 run, ``ARRAY_DATA`` reads 0 until ``ARRAY_ADDR`` or ``ARRAY_DATA`` is
 written.
 
