@@ -220,19 +220,20 @@ module komarom_transaction_table
     end
   end
 
+  function automatic logic two_set(logic [TABLE_ENTRIES-1:0] vector);
+    logic seen;
+    logic result;
+    seen = 1'b0;
+    result = 1'b0;
+    for (int index = 0; index < TABLE_ENTRIES; index++) begin
+      result = result || (seen && vector[index]);
+      seen = seen || vector[index];
+    end
+    return result;
+  endfunction
+
   assign free_index = lowest_entry(free);
   assign next_entry = free_index;
-  assign free_one = |free;
-
-  always_comb begin
-    logic seen;
-    seen = 1'b0;
-    free_two = 1'b0;
-    for (int index = 0; index < TABLE_ENTRIES; index++) begin
-      free_two = free_two || (seen && free[index]);
-      seen = seen || free[index];
-    end
-  end
 
   // P1 search
   logic [TABLE_ENTRIES-1:0] line_match;
@@ -563,6 +564,71 @@ module komarom_transaction_table
   always_ff @(posedge clk) begin
     state_q <= state_next;
   end
+
+  // Registered free flags
+  // P2 decides its commit from free_one and free_two, so both come from flops. The next value is
+  // worked out from the free vector for each outcome of this cycle's allocation and release, and
+  // those late signals and the forward send on req only choose among the results at the end. The
+  // choice is an AND-OR on a decoded outcome because Yosys's opt_share turns a multiplexer of four
+  // OR trees into one tree behind a multiplexer of the vectors.
+  logic [3:0] one_after;
+  logic [3:0] two_after;
+  logic       forward_freed;
+  logic [3:0] forward_added;
+  logic [3:0] forward_new;
+  logic [3:0] outcome;
+  logic       free_one_q;
+  logic       free_two_q;
+
+  assign forward_freed = req_send && req_is_forward;
+  assign outcome = {allocate && release_entry, allocate && !release_entry, !allocate && release_entry, !allocate && !release_entry};
+
+  // The entry sent on is valid, so never in the free vector. It stays taken only when this
+  // allocation lands on it, which needs a full table (free_index is then 0).
+  always_comb begin
+    for (int index = 0; index < 4; index++) begin
+      logic [TABLE_ENTRIES-1:0] free_after;
+      free_after = free;
+      if (index[0]) begin
+        free_after[commit_entry] = 1'b1;
+      end
+      if (index[1]) begin
+        free_after[free_index] = 1'b0;
+      end
+      one_after[index] = |free_after;
+      two_after[index] = two_set(free_after);
+      forward_added[index] = forward_freed && !(index[1] && (chosen == free_index));
+      forward_new[index] = forward_added[index] && !(index[0] && (chosen == commit_entry));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      free_one_q <= 1'b1;
+      free_two_q <= 1'b1;
+    end else begin
+      free_one_q <= |(outcome & (one_after | forward_added));
+      free_two_q <= |(outcome & (two_after | (forward_new & one_after)));
+    end
+  end
+
+  assign free_one = free_one_q;
+  assign free_two = free_two_q;
+
+`ifndef SYNTHESIS
+  // flags against the free vector, from the first reset edge on
+  bit flags_checked = 1'b0;
+
+  always @(posedge clk) begin
+    if (flags_checked) begin
+      assert ({free_one_q, free_two_q} == {|free, two_set(free)})
+        else $error("free flags %b %b for free vector %h", free_one_q, free_two_q, free);
+    end
+    if (!rst_n) begin
+      flags_checked <= 1'b1;
+    end
+  end
+`endif
 
   // the fixed fields of each entry load only when it is allocated
   for (genvar index = 0; index < TABLE_ENTRIES; index++) begin : g_entry
