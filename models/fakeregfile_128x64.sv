@@ -13,10 +13,26 @@ module fakeregfile_128x64 (
 
   logic [63:0] memory [0:127];
 
+  // Planted fault for the bench's BIST runs. A write that leaves FAULT_PLANT in word 0 of a row
+  // makes every later read of that row return bit word1[5:0] as word1[31], until a write leaves
+  // FAULT_CLEAR in word 0 of any row. Bits 30:8 of word 1 must be 0. The bench plants faults
+  // through the array registers this way because it may not reach into the bank by name.
+  localparam logic [31:0] FAULT_PLANT = 32'hfa01_7bad;
+  localparam logic [31:0] FAULT_CLEAR = 32'hfa01_7c1e;
+
+  logic        fault_on;
+  logic [6:0]  fault_row;
+  logic [5:0]  fault_bit;
+  logic        fault_value;
+  logic [63:0] written_row;
+
+  initial fault_on = 1'b0;
+
   // read port, old data when the write port takes the same row
   always_ff @(posedge rclk) begin
     if (ren_in) begin
       rdata_out <= memory[raddr_in];
+      if (fault_on && raddr_in == fault_row) rdata_out[fault_bit] <= fault_value;
     end else begin
       rdata_out <= 'x;
     end
@@ -26,6 +42,22 @@ module fakeregfile_128x64 (
   always_ff @(posedge wclk) begin
     if (wen_in) begin
       memory[waddr_in] <= (memory[waddr_in] & ~wmask_in) | (wdata_in & wmask_in);
+    end
+  end
+
+  // fault plant and clear
+  assign written_row = (memory[waddr_in] & ~wmask_in) | (wdata_in & wmask_in);
+
+  always @(posedge wclk) begin
+    if (wen_in) begin
+      if (written_row[31:0] == FAULT_PLANT && written_row[62:40] == '0) begin
+        fault_on <= 1'b1;
+        fault_row <= waddr_in;
+        fault_bit <= written_row[37:32];
+        fault_value <= written_row[63];
+      end else if (written_row[31:0] == FAULT_CLEAR) begin
+        fault_on <= 1'b0;
+      end
     end
   end
 

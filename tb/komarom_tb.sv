@@ -2224,6 +2224,48 @@ module komarom_tb;
                      expected));
   endtask
 
+  // Stuck bits are planted through the array registers. The SRAM models take a row written with
+  // FAULT_PLANT in word 0 as a stuck bit at that row, with its value in bit 31 of word 1 and its
+  // bit number in bits 7:0. FAULT_CLEAR in word 0 of any row removes it.
+  localparam logic [31:0] FAULT_PLANT = 32'hfa01_7bad;
+  localparam logic [31:0] FAULT_CLEAR = 32'hfa01_7c1e;
+
+  task automatic plant_fault(int macro, int row, int bit_index, bit value);
+    array_write(macro, row, 1, {value, 23'b0, 8'(bit_index)});
+    array_write(macro, row, 0, FAULT_PLANT);
+  endtask
+
+  task automatic clear_fault(int macro);
+    array_write(macro, 0, 0, FAULT_CLEAR);
+  endtask
+
+  // A BIST run after an earlier one. Bit 3 of STATUS may still be set from that run and bit 2
+  // may fall before the closing sweep ends, so the run counts as over only once the sweep is
+  // done too. A clean run is expected when fail_macro is negative.
+  task automatic rerun_bist(string name, int fail_macro = -1, int fail_row = 0);
+    logic [31:0] value;
+    logic [31:0] expected;
+    int waited = 0;
+    ring_write(REG_BIST_CMD, 1);
+    ring_read(REG_STATUS, value);
+    check(value[2], $sformatf("%s: STATUS %h just after BIST started", name, value));
+    while (!(value[3] && value[0] && !value[2]) && waited < 100) begin
+      ring_step_wait(20);
+      ring_read(REG_STATUS, value);
+      waited++;
+    end
+    expected = fail_macro < 0 ? 32'h09 : 32'h19;
+    check(value[4:0] == expected[4:0], $sformatf("%s: STATUS %h after BIST, expected %h under mask 1f",
+                                                 name, value, expected));
+    ring_read(REG_BIST_RESULT, value);
+    if (fail_macro < 0)
+      check(value[1:0] == 2'b01, $sformatf("%s: BIST_RESULT %h, expected done and not failed", name, value));
+    else
+      check(value[1:0] == 2'b11 && value[7:4] == 4'(fail_macro) && value[15:8] == 8'(fail_row),
+            $sformatf("%s: BIST_RESULT %h, expected failed in macro %0d row %0d", name, value, fail_macro,
+                      fail_row));
+  endtask
+
   task automatic test_bist();
     logic [31:0] value;
     int waited;
@@ -2252,6 +2294,34 @@ module komarom_tb;
     end while (!value[3] && waited < 40);
     check(value[3] && !value[4] && !value[2], $sformatf("STATUS %h after BIST", value));
     ring_expect_read(REG_BIST_RESULT, 32'h1, 32'h3);
+
+    // planted stuck bits, one macro of each kind at its first and last row
+    plant_fault(0, 0, 0, 1);
+    rerun_bist("data macro 0 row 0", 0, 0);
+    clear_fault(0);
+    plant_fault(7, 255, 255, 0);
+    rerun_bist("data macro 7 row 255", 7, 255);
+    clear_fault(7);
+    plant_fault(9, 0, 128, 0);
+    rerun_bist("tag macro 9 row 0", 9, 0);
+    clear_fault(9);
+    plant_fault(8, 63, 31, 1);
+    rerun_bist("tag macro 8 row 63", 8, 63);
+    clear_fault(8);
+    plant_fault(10, 0, 63, 1);
+    rerun_bist("directory macro 10 row 0", 10, 0);
+    clear_fault(10);
+    plant_fault(13, 127, 32, 0);
+    rerun_bist("directory macro 13 row 127", 13, 127);
+    clear_fault(13);
+
+    // two macros failing in the same read report the lower one
+    plant_fault(5, 77, 100, 1);
+    plant_fault(2, 77, 100, 1);
+    rerun_bist("data macros 2 and 5 row 77", 2, 77);
+    clear_fault(5);
+    clear_fault(2);
+    rerun_bist("clean run after the faults");
 
     // array access to every macro kind while the bank is not live
     for (int macro = 0; macro < 14; macro++) begin
@@ -2458,7 +2528,9 @@ module komarom_tb;
   // watchdog
   initial begin
     #60000.0;
-    fail($sformatf("watchdog: test %s still running after 60 us", test_name));
+    // test=bist runs BIST nine times and gets twice as long
+    if (test_name == "bist") #60000.0;
+    fail($sformatf("watchdog: test %s still running after %0t", test_name, $realtime));
     finish_run();
   end
 
