@@ -615,20 +615,9 @@ module komarom_transaction_table
   assign free_one = free_one_q;
   assign free_two = free_two_q;
 
-`ifndef SYNTHESIS
-  // flags against the free vector, from the first reset edge on
-  bit flags_checked = 1'b0;
-
-  always @(posedge clk) begin
-    if (flags_checked) begin
-      assert ({free_one_q, free_two_q} == {|free, two_set(free)})
-        else $error("free flags %b %b for free vector %h", free_one_q, free_two_q, free);
-    end
-    if (!rst_n) begin
-      flags_checked <= 1'b1;
-    end
-  end
-`endif
+  // flags against the free vector
+  assert property (@(posedge clk) disable iff (!rst_n) {free_one_q, free_two_q} == {|free, two_set(free)})
+    else $error("free flags %b %b for free vector %h", free_one_q, free_two_q, free);
 
   // the fixed fields of each entry load only when it is allocated
   for (genvar index = 0; index < TABLE_ENTRIES; index++) begin : g_entry
