@@ -27,11 +27,12 @@ set_global_routing_layer_adjustment [join $signal_layers -] 0.25
 # A buffer at each switching port, so each port sees one cell next to its pin.
 buffer_ports -inputs -outputs
 
-# Timing-driven placement was slower and no better than plain placement followed by repair_timing.
+# Timing-driven placement takes twice as long, but at the spread density below it left the placed
+# block 54 ps and 40% of TNS better (place-14 against place-13).
 # Standard cells fill a quarter of the area beside the macros. At a target density of 0.6 the placer
 # packed them into 40% of it, north and in the centre column, where routing then crowded. The target
 # is 0.4, and the routability mode inflates cells where routes crowd.
-global_placement -density 0.4 -routability_driven
+global_placement -density 0.4 -routability_driven -timing_driven
 source flow/scan_stitch.tcl
 
 # buffer_ports skips scan_en, which the mission constraints hold by case analysis, and the scan inputs,
