@@ -348,11 +348,13 @@ was corrected.
        interface, the lowest macro number when several fail in one read, is
        not tested either.
      - medium
-     - Add a bench case that plants a stuck bit through the macro models in
-       each macro kind at its first and last row, and in two macros in one
-       read, and checks ``STATUS`` bit 4 and the macro and row in
-       ``BIST_RESULT``.
-     - none yet
+     - Fixed in the bench (ed5f31e). ``test=bist`` plants a stuck bit
+       through the SRAM models in data, tag and directory macros at their
+       first and last rows and in two data macros in one read, and checks
+       ``STATUS`` and ``BIST_RESULT``.
+     - ``test=bist``, which fails on both patches
+       (``tests/cases/bist_tag_fail_swapped.patch``,
+       ``tests/cases/bist_compare_read_inverted.patch``)
 
 BIST was not simulated on a netlist of this change. The commit's flop and
 cell counts and its timing and routing claims were not checked.
