@@ -1,26 +1,35 @@
-# Core clock tree from the clock multiplexer at the centre, scan chains in leaf order, then timing repair
+# Core clock: buffered port, hand-placed trunk to regional drivers, a built tree below each driver
 source flow/settings.tcl
 read_db $::env(BUILD)/place.odb
 source flow/setup.tcl
 read_sdc flow/sdc/func.sdc
+source flow/clock_domains.tcl
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# core clock multiplexer at the centre, just north of the link stage fence
-set centre_x [expr {[ord::dbu_to_microns [[$block getDieArea] dx]] / 2}]
-set centre_y [expr {[ord::dbu_to_microns [[$block getDieArea] dy]] / 2 + $link_fence_height / 2 + 2.0}]
+# Core clock multiplexer in the north band below the clk pin. At the centre it cost the north band,
+# which holds two thirds of the sinks, 120 um of trunk down to it and back up.
+set mux_x [expr {[ord::dbu_to_microns [[$block getDieArea] dx]] / 2}]
+set mux_y [expr {[ord::dbu_to_microns [[$block getCoreArea] yMax]] - 22.0}]
 set mux_cells [get_cells u_core_clock_mux*]
 if {![llength $mux_cells]} {
   error "no cell matches u_core_clock_mux*"
 }
 foreach cell $mux_cells {
   set inst [$block findInst [get_full_name $cell]]
-  $inst setLocation [expr {round($centre_x * $dbu)}] [expr {round($centre_y * $dbu)}]
+  $inst setLocation [expr {round($mux_x * $dbu)}] [expr {round($mux_y * $dbu)}]
   $inst setPlacementStatus PLACED
 }
 
+# The multiplexer and the clock gates are instantiated as RVT cells of the smallest size. They are
+# swapped for SLVT, and the gates for the x4 size: an ICGx1 took 65 to 110 ps to drive the root of
+# a table entry's tree.
+set mux [$block findInst u_core_clock_mux.u_mux]
+$mux swapMaster [[ord::get_db] findMaster AO22x2_ASAP7_75t_SL]
+
 # Placement pulls each clock gate towards its enable logic, up to 70 um from the registers it gates,
 # so the gate is moved to the centre of its registers before the tree is built.
+set clock_gates {}
 foreach inst [$block getInsts] {
   if {![string match ICG* [[$inst getMaster] getName]]} {
     continue
@@ -38,82 +47,377 @@ foreach inst [$block getInsts] {
     incr sum_y $y
   }
   $inst setLocation [expr {$sum_x / $count}] [expr {$sum_y / $count}]
+  $inst swapMaster [[ord::get_db] findMaster ICGx4_ASAP7_75t_SL]
+  lappend clock_gates $inst
 }
 detailed_placement
 foreach cell $mux_cells {
   [$block findInst [get_full_name $cell]] setPlacementStatus FIRM
 }
 
+set_wire_rc -clock -resistance 0.031 -capacitance 0.20
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+
+# new clock cells and nets
+proc clock_buffer {name cell x y} {
+  set inst [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster ${cell}_ASAP7_75t_SL] $name]
+  $inst setLocation [expr {round($x * $::dbu)}] [expr {round($y * $::dbu)}]
+  $inst setPlacementStatus PLACED
+  return $inst
+}
+
+proc clock_net {name} {
+  set net [odb::dbNet_create [ord::get_db_block] $name]
+  $net setSigType CLOCK
+  return $net
+}
+
+# Puts a new buffer ahead of the pin: the buffer takes the pin's net, the pin the buffer's output.
+proc buffer_ahead {pin name cell x y} {
+  set buffer [clock_buffer $name $cell $x $y]
+  set input [$pin getNet]
+  set output [clock_net clknet_[string range $name 7 end]]
+  $pin disconnect
+  [$buffer findITerm A] connect $input
+  [$buffer findITerm Y] connect $output
+  $pin connect $output
+  return $buffer
+}
+
+proc location {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $::dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $::dbu}]]
+}
+
+# The port's net ran 95 um from the north edge to the multiplexer unbuffered, and the multiplexer
+# drove the whole first level, which cost about 150 ps before the first clock buffer. The port now
+# gets a buffer at its pin, and the multiplexer drives a single root buffer beside it.
+set port_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
+set port_x [expr {([$port_box xMin] + [$port_box xMax]) / 2.0 / $dbu}]
+set port_y [expr {[$port_box yMin] / double($dbu) - 2.0}]
+buffer_ahead [$mux findITerm A1] clkbuf_port BUFx16f $port_x $port_y
+set root_net [$block findNet core_clk]
+set root [clock_buffer clkbuf_root BUFx16f $mux_x [expr {$mux_y + 1.5}]]
+set trunk_net [clock_net clknet_root]
+foreach load [$root_net getITerms] {
+  if {[$load isInputSignal]} {
+    $load disconnect
+    $load connect $trunk_net
+  }
+}
+[$root findITerm A] connect $root_net
+[$root findITerm Y] connect $trunk_net
+
+# Trunk hubs, each driven from the one named. The west and east hubs sit at the inner edges of the
+# macro groups, so that the channels and the directory macros get short nets of their own. The
+# table's 16 clock gates have a hub of their own: in a trial on the centre hub's net, they made the
+# hubs behind it the latest of the trunk.
+set hubs {
+  clkbuf_hub_north_west  root    75.0 195.0
+  clkbuf_hub_north_east  root   232.0 195.0
+  clkbuf_hub_table       root   180.0 150.0
+  clkbuf_hub_centre      root   153.0 150.0
+  clkbuf_hub_west        centre 100.0 100.0
+  clkbuf_hub_east        centre 206.0 100.0
+}
+set hub_nets [dict create root $trunk_net]
+foreach {name parent x y} $hubs {
+  set hub [clock_buffer $name BUFx16f $x $y]
+  set net [clock_net clknet_[string range $name 11 end]]
+  [$hub findITerm A] connect [dict get $hub_nets $parent]
+  [$hub findITerm Y] connect $net
+  dict set hub_nets [string range $name 11 end] $net
+}
+set hub_locations [dict create root [list $mux_x $mux_y]]
+foreach {name parent x y} $hubs {
+  dict set hub_locations [string range $name 11 end] [list $x $y]
+}
+
+proc nearest_hub {x y} {
+  set best ""
+  set best_distance 1e18
+  dict for {hub location} $::hub_locations {
+    if {$hub eq "table"} {
+      continue
+    }
+    lassign $location hub_x hub_y
+    set distance [expr {abs($hub_x - $x) + abs($hub_y - $y)}]
+    if {$distance < $best_distance} {
+      set best $hub
+      set best_distance $distance
+    }
+  }
+  return [dict get $::hub_nets $best]
+}
+
 # The tree builder would put the SRAMs on a macro tree of their own, clocked well ahead of the
-# registers, so their clock pins leave the net here and get leaf buffers of their own afterwards.
-set sram_clocks {}
+# registers. Each SRAM gets a buffer beside its clock pins instead, fed from the nearest hub, so
+# the channel macros are no longer reached through leaves on the far side of a data macro.
+set branches {}
+set sram_index 0
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {
     continue
   }
+  set pins {}
   foreach pin [$inst getITerms] {
-    if {[lsearch -exact {clk rclk wclk} [[$pin getMTerm] getName]] < 0} {
-      continue
+    if {[lsearch -exact {clk rclk wclk} [[$pin getMTerm] getName]] >= 0} {
+      lappend pins $pin
     }
-    lappend sram_clocks [list $pin [[$pin getNet] getName]]
+  }
+  if {![llength $pins]} {
+    continue
+  }
+  lassign [[lindex $pins 0] getAvgXY] found pin_x pin_y
+  set pin_x [expr {$pin_x / double($dbu)}]
+  set pin_y [expr {$pin_y / double($dbu)}]
+  set edge [expr {abs($pin_x * $dbu - [[$inst getBBox] xMax]) < abs($pin_x * $dbu - [[$inst getBBox] xMin]) ? 1 : -1}]
+  set buffer [clock_buffer clkbuf_sram_$sram_index BUFx12 [expr {$pin_x + $edge * ($macro_halo + 1.0) - ($edge < 0 ? 2.0 : 0.0)}] $pin_y]
+  set net [clock_net clknet_sram_$sram_index]
+  [$buffer findITerm A] connect [nearest_hub $pin_x $pin_y]
+  [$buffer findITerm Y] connect $net
+  foreach pin $pins {
     $pin disconnect
+    $pin connect $net
+  }
+  lappend branches [$buffer findITerm A]
+  incr sram_index
+}
+puts "SRAM clock buffers: $sram_index"
+
+# Free registers go to five regional drivers: the north band west and east of the clock pin, and
+# the centre column above the multiplexer and below it, west and east.
+proc region {x y} {
+  if {$y > 181.0} {
+    return [expr {$x < 153.0 ? "north_west" : "north_east"}]
+  }
+  if {$y > 97.0} {
+    return centre_north
+  }
+  return [expr {$x < 149.0 ? "south_west" : "south_east"}]
+}
+
+set region_pins {}
+foreach load [$trunk_net getITerms] {
+  if {![$load isInputSignal]} {
+    continue
+  }
+  set inst [$load getInst]
+  if {[string match ICG* [[$inst getMaster] getName]] || [string match clkbuf_hub_* [$inst getName]]} {
+    continue
+  }
+  lassign [location $inst] x y
+  dict lappend region_pins [region $x $y] $load
+}
+set tap_nets {}
+dict for {name pins} $region_pins {
+  set sum_x 0
+  set sum_y 0
+  foreach pin $pins {
+    lassign [location [$pin getInst]] x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  set x [expr {$sum_x / [llength $pins]}]
+  set y [expr {$sum_y / [llength $pins]}]
+  set driver [clock_buffer clkbuf_region_$name BUFx16f $x $y]
+  set net [clock_net clknet_region_$name]
+  [$driver findITerm A] connect [nearest_hub $x $y]
+  [$driver findITerm Y] connect $net
+  foreach pin $pins {
+    $pin disconnect
+    $pin connect $net
+  }
+  lappend tap_nets [$net getName]
+  lappend branches [$driver findITerm A]
+  puts [format "region %-12s %5d registers, driver at %.1f %.1f" $name [llength $pins] $x $y]
+}
+
+# Each clock gate is a branch of its own, fed from the nearest hub, and its registers get a tree
+# below it.
+foreach gate $clock_gates {
+  lassign [location $gate] x y
+  set pin [$gate findITerm CLK]
+  $pin disconnect
+  if {[string match u_table.* [$gate getName]]} {
+    $pin connect [dict get $hub_nets table]
+  } else {
+    $pin connect [nearest_hub $x $y]
+  }
+  lappend tap_nets [[[$gate findITerm GCLK] getNet] getName]
+  lappend branches $pin
+}
+foreach load [$trunk_net getITerms] {
+  set inst [$load getInst]
+  if {[has_clock_pin $inst] && ![string match ICG* [[$inst getMaster] getName]]} {
+    error "[$inst getName] left on the root net"
   }
 }
-puts "SRAM clock pins taken off the tree: [llength $sram_clocks]"
 
-# Clock wires get the resistance and capacitance per um that extraction gave the routed clock nets
-# of final-01 (trunks on M4 and M5, leaves on M2 and M3, vias included). The M5 figures read the
-# tree 50 ps early there.
-set_wire_rc -clock -resistance 0.031 -capacitance 0.20
-set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
-
-# Leaves of up to 30 sinks within 50 um, and the wider spacing rule on the trunk only. The buffers are
-# SLVT, since a shorter tree also takes less of the 5% derate, for a few hundred leaky cells.
+# Leaves of up to 30 sinks within 50 um below each regional driver and clock gate
 set clock_buffers {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
-clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_SL -buf_list $clock_buffers -sink_clustering_enable \
-  -sink_clustering_size 30 -sink_clustering_max_diameter 50 -balance_levels -dont_use_dummy_load \
+clock_tree_synthesis -clk_nets [join $tap_nets " "] -root_buf BUFx16f_ASAP7_75t_SL -buf_list $clock_buffers \
+  -sink_clustering_enable -sink_clustering_size 30 -sink_clustering_max_diameter 50 -dont_use_dummy_load \
   -apply_ndr root_only -repair_clock_nets
+detailed_placement
 
-# Each SRAM clock pin gets a buffer beside it, driven from the branch that feeds the nearest leaf of
-# the register tree (named after its root net with _regs). Hung on the leaf itself, a pin loaded the
-# leaf's registers and was reached through up to 57 ps of wire.
-set sram_buffer [[ord::get_db] findMaster BUFx12_ASAP7_75t_SL]
-set sram_index 0
-foreach entry $sram_clocks {
-  lassign $entry pin root_name
-  lassign [$pin getAvgXY] found pin_x pin_y
-  set best ""
-  set best_distance 1e18
-  foreach inst [$block getInsts] {
-    if {![string match "clkbuf_leaf_*_${root_name}_regs" [$inst getName]]} {
+# From here the clocks are propagated.
+set ::clock_tree_built 1
+read_sdc flow/sdc/func.sdc
+
+# Leaves of the free registers' trees: buffers below a regional driver that clock registers
+set leaves {}
+set nets {}
+foreach name $tap_nets {
+  if {[string match clknet_region_* $name]} {
+    lappend nets [$block findNet $name]
+  }
+}
+while {[llength $nets]} {
+  set nets [lassign $nets net]
+  foreach load [$net getITerms] {
+    if {![$load isInputSignal]} {
       continue
     }
-    set box [$inst getBBox]
-    set distance [expr {abs(([$box xMin] + [$box xMax]) / 2 - $pin_x) + abs(([$box yMin] + [$box yMax]) / 2 - $pin_y)}]
+    set inst [$load getInst]
+    if {[string match BUF* [[$inst getMaster] getName]]} {
+      lappend nets [[$inst findITerm Y] getNet]
+    } elseif {[has_clock_pin $inst]} {
+      dict set leaves [[$net getFirstOutput] getInst] 1
+    }
+  }
+}
+puts "leaves of the free register trees: [dict size $leaves]"
+
+# An SRAM buffer within 30 um of such a leaf is fed from the leaf's input net, so that it is clocked
+# with the registers around it. The tag SRAMs' delay chains, in the crowded centre column, were
+# spread by legalization and came out 80 to 150 ps late.
+foreach branch $branches {
+  set buffer [$branch getInst]
+  if {![string match clkbuf_sram_* [$buffer getName]]} {
+    continue
+  }
+  lassign [location $buffer] x y
+  set best ""
+  set best_distance 1e18
+  foreach leaf [dict keys $leaves] {
+    lassign [location $leaf] leaf_x leaf_y
+    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
     if {$distance < $best_distance} {
-      set best $inst
+      set best $leaf
       set best_distance $distance
     }
   }
-  if {$best eq ""} {
-    error "no leaf buffer of $root_name for [[$pin getInst] getName]"
+  if {$best_distance > 30.0} {
+    continue
   }
-  set buffer [odb::dbInst_create $block $sram_buffer "clkbuf_sram_$sram_index"]
-  set net [odb::dbNet_create $block "clknet_sram_$sram_index"]
-  $net setSigType CLOCK
-  [$buffer findITerm A] connect [[$best findITerm A] getNet]
-  [$buffer findITerm Y] connect $net
-  $pin connect $net
-  $buffer setLocation [expr {round($pin_x)}] [expr {round($pin_y)}]
-  $buffer setPlacementStatus PLACED
-  puts [format "%s/%s beside %s, %.1f um away" [[$pin getInst] getName] [[$pin getMTerm] getName] [$best getName] \
-    [expr {$best_distance / double($dbu)}]]
-  incr sram_index
+  $branch disconnect
+  $branch connect [[$best findITerm A] getNet]
+  set branches [lsearch -all -inline -not -exact $branches $branch]
+  puts [format "%s fed beside %s, %.1f um away" [$buffer getName] [$best getName] $best_distance]
+}
+
+# registers and SRAM pins below a clock net, through buffers and clock gates
+proc clock_sinks {net} {
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    if {[string match ICG* [$master getName]]} {
+      lappend sinks {*}[clock_sinks [[$inst findITerm GCLK] getNet]]
+    } elseif {[$master isBlock] || [has_clock_pin $inst]} {
+      lappend sinks "[$inst getName]/[[$iterm getMTerm] getName]"
+    } else {
+      lappend sinks {*}[clock_sinks [[$inst findITerm Y] getNet]]
+    }
+  }
+  return $sinks
+}
+
+set clock_pins {}
+foreach pin [all_registers -clock clk -clock_pins] {
+  set iterm [sta::sta_to_db_pin $pin]
+  dict set clock_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" $pin
+}
+set branch_sinks {}
+foreach branch $branches {
+  set head [$branch getInst]
+  set output [$head findITerm [expr {[string match ICG* [[$head getMaster] getName]] ? "GCLK" : "Y"}]]
+  set pins {}
+  foreach name [clock_sinks [$output getNet]] {
+    if {[dict exists $clock_pins $name]} {
+      lappend pins [dict get $clock_pins $name]
+    } elseif {![[[$block findInst [lindex [split $name /] 0]] getMaster] isBlock]} {
+      error "clock pin $name is not timed on clk"
+    }
+  }
+  if {![llength $pins]} {
+    error "no timed clock pin below [$head getName]"
+  }
+  dict set branch_sinks $branch $pins
+}
+
+proc branch_mean {branch} {
+  set sum 0.0
+  set pins [dict get $::branch_sinks $branch]
+  foreach pin $pins {
+    set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+  }
+  return [expr {$sum / [llength $pins]}]
+}
+
+# Branches are balanced by hand, since the tree builder balances none of the nets that it is given.
+# Each round puts delay buffers ahead of the branches whose sinks' mean arrival is more than 8 ps
+# before the latest register branch of the first round, about one buffer for every 20 ps short. The SRAM branches are
+# brought to the same mean.
+set delay_index 0
+for {set round 1} {$round <= 12} {incr round} {
+  estimate_parasitics -placement
+  set means {}
+  set latest 0.0
+  foreach branch $branches {
+    set mean [branch_mean $branch]
+    dict set means $branch $mean
+    if {![string match clkbuf_sram_* [[$branch getInst] getName]]} {
+      set latest [expr {max($latest, $mean)}]
+    }
+  }
+  if {$round == 1} {
+    set target $latest
+  }
+  set added 0
+  foreach branch $branches {
+    set short [expr {$target - [dict get $means $branch]}]
+    if {$short < 8.0} {
+      continue
+    }
+    set count [expr {max(1, int($short / 20.0))}]
+    lassign [location [$branch getInst]] x y
+    for {set index 0} {$index < $count} {incr index} {
+      buffer_ahead $branch clkbuf_delay_$delay_index BUFx4 [expr {$x - 1.0}] $y
+      incr delay_index
+      incr added
+    }
+  }
+  puts [format "balance round %d: latest branch mean %.1f ps, target %.1f ps, %d delay buffers added" $round $latest $target $added]
+  if {!$added} {
+    break
+  }
 }
 detailed_placement
+estimate_parasitics -placement
+foreach branch $branches {
+  set inst [$branch getInst]
+  puts [format "branch %-50s %5d sinks, mean %.1f ps" [$inst getName] [llength [dict get $branch_sinks $branch]] \
+    [branch_mean $branch]]
+}
+report_clock_skew -digits 1
+report_clock_latency -digits 1
 
 # Chains in leaf order. The repairs run in a session of their own on the written database: after
 # the stitch's edits in this one, repair_design crashed on a stale pin (signal 11 in findFlatDbNet).
-set ::clock_tree_built 1
 source flow/scan_stitch.tcl
 write_db $::env(BUILD)/cts_tree.odb
