@@ -189,8 +189,8 @@ Clocks, resets and modes
 =============  ========  ==========================================================
 clock          period    use
 =============  ========  ==========================================================
-``clk``        1.176 ns  core and mesh, through the core clock multiplexer at the
-                         block's centre
+``clk``        1.176 ns  core and mesh, through the core clock multiplexer below
+                         the ``clk`` pin in the north band
 ``ring_clk``   10 ns     ring slave, through its own multiplexer near the slave,
                          asynchronous to ``clk``
 ``test_clk``   10 ns     scan shift, selected by ``test_mode`` in both multiplexers
@@ -221,15 +221,20 @@ Sixteen scan chains are stitched after placement. Chain 15 holds the ring
 domain, chains 0 to 14 the core. Every flop but the asynchronous ones is a scan
 flop (``SDFHx1``, which has only an inverted output, so each chain inverts).
 
-The core clock tree starts at the core clock multiplexer, which is placed at
-the block's centre just north of the link stage fence, and is built of
-``BUFx12`` buffers with its wires estimated on M5, where it is routed. The
-tree builder would give the SRAMs a tree of their own, clocked well ahead of
-the registers around them, so their clock pins are taken off the net before
-the tree is built and joined afterwards to the nearest leaf of the register
-tree. Clock gates sit where the enable is known early in the cycle (ingress
+The core clock tree starts with a buffer at the ``clk`` pin on the north edge.
+The core clock multiplexer is placed just below it, in the north band,
+because at the centre the trunk to it and back took about 27 ps at the root
+and 90 ps on the north band's branches (``runs/cts-03.rst``). From the
+multiplexer a hand-placed trunk of SLVT buffers feeds six hubs (north-west,
+north-east, table, centre, west and east). Each hub drives regional drivers
+for the free registers, one branch for each clock gate and one buffer beside
+each SRAM clock pin, and the tree builder builds only the trees below the
+regional drivers and the gates. The branches are then balanced with delay
+buffers ahead of the early ones. The tree builder would otherwise give the
+SRAMs a tree of their own, clocked well ahead of the registers around them.
+Clock gates sit where the enable is known early in the cycle (ingress
 slots, table entries and data path stages). A gate is clocked a subtree and
-its own delay, about 180 ps, ahead of its registers, so the egress slots,
+its own delay ahead of its registers, so the egress slots,
 whose load enables come out of the credit and grant logic at the end of the
 cycle, are not gated and load every cycle. Timing is repaired after the tree
 in ``func``, then in ``bist`` and ``shift`` (hold on the scan paths), at SS
