@@ -1877,6 +1877,55 @@ module komarom_tb;
       wait_done(fetch);
       wait_quiet();
     end
+
+    // Write-backs to way 4 and fills to way 7 of empty sets all need the upper write bus.
+    // Released together, req and snp must take turns on it and finish together. A bank that
+    // favours one network whenever both wait leaves the other about a dozen cycles behind.
+    begin
+      logic [43:0] upper [$];
+      logic [43:0] fills [$];
+      int req_start;
+      int snp_start;
+      int req_done;
+      int snp_done;
+      int release_cycle;
+      int count = 12;
+      for (int i = 0; i < count; i++) begin
+        int set = fresh_set();
+        for (int way = 0; way < 5; way++) begin
+          logic [43:0] addr = new_home_line(set);
+          own_line(core_in(remote, way), addr);
+          if (way == 4) upper.push_back(addr);
+        end
+        fills.push_back(new_foreign_line(fresh_set()));
+      end
+      wait_quiet();
+      hold_ingress();
+      foreach (upper[i]) begin
+        void'(model.evict(core_in(remote, 4), upper[i]));
+        model.foreign_fill(fills[i]);
+      end
+      req_start = credits_total[NETWORK_REQ];
+      snp_start = credits_total[NETWORK_SNP];
+      req_done = -1;
+      snp_done = -1;
+      release_ingress();
+      release_cycle = cycle;
+      for (int i = 0; i < 400 && (req_done < 0 || snp_done < 0); i++) begin
+        step();
+        if (req_done < 0 && credits_total[NETWORK_REQ] - req_start >= 3 * count)
+          req_done = cycle - release_cycle;
+        if (snp_done < 0 && credits_total[NETWORK_SNP] - snp_start >= 3 * count)
+          snp_done = cycle - release_cycle;
+      end
+      $display("shared write bus: %0d write-backs done after %0d cycles, %0d fills after %0d",
+               count, req_done, count, snp_done);
+      check(req_done >= 0 && snp_done >= 0 && req_done - snp_done <= 6 && snp_done - req_done <= 6,
+            $sformatf("write-backs and fills on one write bus done %0d and %0d cycles after release",
+                      req_done, snp_done));
+      wait_quiet();
+      read_back(upper);
+    end
     check_counters();
   endtask
 
