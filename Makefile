@@ -108,9 +108,10 @@ $(BUILD)/cts_shift.odb: $(BUILD)/place.odb flow/cts.tcl flow/cts_repair.tcl flow
 	$(call stamp)
 
 $(BUILD)/global_route.odb: private export CORNERS = SS FF
-$(BUILD)/global_route.odb: $(BUILD)/cts_shift.odb flow/global_route.tcl flow/routing_reserve.tcl flow/setup.tcl \
-	flow/sdc/func.sdc flow/sdc/mission.sdc
+$(BUILD)/global_route.odb: $(BUILD)/cts_shift.odb flow/global_route.tcl flow/groute_repair.tcl flow/routing_reserve.tcl \
+	flow/setup.tcl flow/sdc/func.sdc flow/sdc/mission.sdc
 	$(call stage,global_route)
+	$(call stage,groute_repair)
 	$(call stamp)
 
 # Detailed routing is most of the run, and nothing else runs beside it, so it takes 14 threads. The

@@ -1,4 +1,4 @@
-# Global routing on M2 to M7
+# First global routing on M2 to M7
 source flow/settings.tcl
 read_db $::env(BUILD)/cts_shift.odb
 source flow/setup.tcl
@@ -8,19 +8,15 @@ source flow/routing_reserve.tcl
 
 # Each overflow iteration took two to three minutes here. Five left 3,638 edges of overflow on the
 # block and twelve left 47 (runs/route-02.rst), which detailed routing clears.
-global_route -congestion_iterations 12 -allow_congestion -congestion_report_file $::env(BUILD)/logs/congestion.rpt \
+global_route -congestion_iterations 12 -allow_congestion -congestion_report_file $::env(BUILD)/logs/congestion_initial.rpt \
   -verbose
-write_db $::env(BUILD)/global_route.odb
+write_db $::env(BUILD)/groute_initial.odb
 
-# Repair on these parasitics reroutes the changed nets for every repeater it inserts, and each
-# reroute updates the congestion history of the whole grid: repair_design had not finished its
-# first 1,000 of 79,528 nets after fifteen minutes. Slew, load and setup are repaired on placement
-# estimates with routed wire RC before this stage, and on extracted parasitics by the ECO stage.
-estimate_parasitics -global_routing
+# Repair runs in flow/groute_repair.tcl on these parasitics, written out for it.
+estimate_parasitics -global_routing -spef_file $::env(BUILD)/groute_initial.spef
 report_design_area
 report_tns
 report_wns
 report_worst_slack -min
 report_checks -path_delay max -group_path_count 5 -fields {fanout cap slew} -digits 1
-report_checks -path_delay min -group_path_count 3 -digits 1
 report_check_types -max_slew -max_capacitance -max_fanout -violators -max_count 20

@@ -1,0 +1,45 @@
+# Repair on global-route parasitics, then global routing again
+source flow/settings.tcl
+read_db $::env(BUILD)/groute_initial.odb
+source flow/setup.tcl
+set ::clock_tree_built 1
+read_sdc flow/sdc/func.sdc
+source flow/routing_reserve.tcl
+
+# The routes' parasitics come from a SPEF that the routing stage wrote, reduced, since repair with the
+# router's own estimates reroutes every changed net and took minutes for each thousand nets. Cells
+# that repair adds have no parasitics of their own until the block is routed again.
+if {[llength $::corners] > 1} {
+  foreach corner $::corners {
+    read_spef -corner $corner -reduce $::env(BUILD)/groute_initial_$corner.spef
+  }
+} else {
+  read_spef -reduce $::env(BUILD)/groute_initial.spef
+}
+report_tns
+report_wns
+report_worst_slack -min
+
+# Slew and load in func only. Reading the SDC again after the SPEF, as the repair in all modes does,
+# would leave the port loads timed wrongly until the SPEF was read again.
+repair_design
+repair_timing -setup -phases WNS -max_passes 20 -skip_last_gasp -verbose
+report_tns
+report_wns
+unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
+repair_timing -hold -hold_margin 0 -verbose
+detailed_placement
+check_placement
+
+global_route -congestion_iterations 12 -allow_congestion -congestion_report_file $::env(BUILD)/logs/congestion.rpt \
+  -verbose
+write_db $::env(BUILD)/global_route.odb
+
+estimate_parasitics -global_routing
+report_design_area
+report_tns
+report_wns
+report_worst_slack -min
+report_checks -path_delay max -group_path_count 5 -fields {fanout cap slew} -digits 1
+report_checks -path_delay min -group_path_count 3 -digits 1
+report_check_types -max_slew -max_capacitance -max_fanout -violators -max_count 20
