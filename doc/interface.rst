@@ -373,7 +373,8 @@ cycles, the bank sustains
   ``REP_INV``);
 - one line out every two cycles, for back-to-back read hits;
 - one line in every two cycles, for ``PUTX`` on ``req`` and ``REP_FILL`` on
-  ``snp`` arriving together;
+  ``snp`` arriving together, written in turn where they wait for the same
+  data macros, so that neither network falls behind the other;
 - memory fills at ``16 / (17 + R)`` lines a cycle for a memory round trip of
   ``R`` cycles, and at most 0.5, the rate of ``rsp`` for two-beat answers.
   The testbench's memory answers after 20 cycles. A miss that finds all 16
