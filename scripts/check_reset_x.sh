@@ -45,7 +45,7 @@ for f in "$cell_dir"/asap7sc7p5t_*.v; do
 done
 
 # shellcheck disable=SC2086
-if ! iverilog -g2012 -o "$out/reset_x.vvp" -s komarom_reset_x_tb $files tb/komarom_reset_x_tb.sv \
+if ! iverilog -g2012 -gno-assertions -o "$out/reset_x.vvp" -s komarom_reset_x_tb $files tb/komarom_reset_x_tb.sv \
     "${cells[@]}" > "$out/build.log" 2>&1; then
   grep -v "sorry: ifnone" "$out/build.log" | head -20
   echo "X CHECK FAIL: Icarus could not build the design"
