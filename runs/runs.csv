@@ -33,3 +33,10 @@ groute-04,2026-12-21,a841b77+7ba025c tree stage,global route of cts-03 (runs/pla
 place-12,2026-12-21,7ba025c,placement at density 0.4 routability driven with the 16.2 um grid (runs/place-11.rst),-182.1,-298924,15.8,,,65645,67259
 cts-04,2026-12-21,7ba025c,clock tree and repair of place-12 (runs/place-11.rst),-229.2,-373362,-0.8,,,65645,70225
 groute-05,2026-12-21,7ba025c,global route of cts-04 without overflow (runs/place-11.rst),-336.2,-380084,-36.5,0,,65645,70225
+place-13,2026-12-21,d6403ae+ee1bf33,placement of the registered way selects with SLVT tree buffers (runs/groute-06.rst),-198.2,-380772,15.8,,,65645,66150
+place-14,2026-12-21,d6403ae+ee1bf33,as place-13 with timing-driven global placement (runs/groute-06.rst),-144.6,-230628,15.4,,,65645,68366
+cts-05,2026-12-21,d6403ae+ee1bf33,clock tree and repair of place-13 (runs/groute-06.rst),-231.2,-445450,-0.1,,,65645,68634
+groute-06,2026-12-21,d6403ae+ee1bf33,global route of cts-05 (runs/groute-06.rst),-350.8,-454244,-23.9,0,,65645,68634
+groute-07,2026-12-21,83e6563,repair on groute-06's global-route parasitics and global route again; SS only (runs/groute-06.rst),-273.8,-426223,-10.1,,,65645,68793
+place-15,2026-12-21,83e6e7b,placement of the registered free flags with timing-driven global placement (runs/groute-06.rst),-140.3,-146928,15.7,,,65645,68969
+cts-06,2026-12-21,83e6e7b+2517af2,clock tree (runs/cts-03.rst) and repair of place-15; global routing stopped by the session end (runs/groute-06.rst),-202.5,-275000,-1.4,,,65645,
