@@ -615,8 +615,17 @@ module komarom_transaction_table
   assign free_one = free_one_q;
   assign free_two = free_two_q;
 
-  // flags against the free vector
-  assert property (@(posedge clk) disable iff (!rst_n) {free_one_q, free_two_q} == {|free, two_set(free)})
+  // flags against the free vector, from the first reset on: before it, a bench that starts from
+  // random register values has no invariant to check (reset_seen has no load in the netlist)
+  logic reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) {free_one_q, free_two_q} == {|free, two_set(free)})
     else $error("free flags %b %b for free vector %h", free_one_q, free_two_q, free);
 
   // the fixed fields of each entry load only when it is allocated
