@@ -336,8 +336,8 @@ was corrected.
      - low
      - None in the RTL. The new behaviour is the one the interface now
        states, and the parent's came from a row buffer whose contents after
-       BIST the old text never defined. The interface change needs the
-       lead's acceptance.
+       BIST the old text never defined. The interface text was changed
+       to say so (ea9f89f).
      - review probe only
    * - B3
      - The bench never sees a failing BIST, because no bench run plants a

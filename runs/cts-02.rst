@@ -13,7 +13,7 @@ repaired to the SDC's 8 ps.
 
 The run is cts-02: ``flow/cts.tcl`` and ``flow/repair_mode.tcl`` in the
 Makefile's ``cts_shift.odb`` sequence, on a copy of ``place.odb`` with 4
-threads. The figures of the old flow come from the lead's ``cts.odb`` to
+threads. The figures of the old flow come from the main chain's ``cts.odb`` to
 ``cts_shift.odb`` and from final-01. Every "estimate" below is a placement
 estimate with the clock wires of the next section, timed at SS, unless the
 line says otherwise. cts-02 and the timing of the old databases ran with the

@@ -195,8 +195,8 @@ Open
 
 - The multiplexer was moved from the block's centre, where the plan places
   it, to the north band. This saved 27 ps at the root and about 90 ps on
-  the north band's branches (trials t2 and t3). The plan's text needs the
-  lead's decision.
+  the north band's branches (trials t2 and t3). The plan's text was changed
+  to match (7aea2d0).
 - The insertion delay is set by the latest branches: the table gates, the
   north-east free region and the ingress gates of network 1 (383 to 392 ps
   on estimates). The built trees below the regional drivers take about

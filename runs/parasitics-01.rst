@@ -216,8 +216,8 @@ limit less the 20% slew margin that global placement now repairs with.
 Only ``net4907`` (133 ps on the new figures, 599 ps extracted) would still
 be missed.
 
-What the lead must decide
--------------------------
+What was left to decide
+-----------------------
 
 A single ``-signal`` figure cannot serve both the long nets, which detour,
 and the short ones, which do not. The choice is between the lines above,

@@ -17,7 +17,7 @@ if [ "${1:-}" = "--no-build" ]; then
   shift
 fi
 
-# file lists: design.json when the lead has written it, else the tree as it stands
+# file lists: design.json where the repository has one, else the tree as it stands
 eval "$(python3 - <<'PY'
 import json, os, glob, shlex
 if os.path.exists("design.json"):

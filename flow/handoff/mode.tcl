@@ -12,7 +12,7 @@ foreach corner $corners {
 }
 
 # The written SDC names the mean-arrival reference pins and the BIST select register outright, so it
-# reads without the sign-off helper that the flow's SDC sources.
+# reads without the sign-off procedure that the flow's SDC sources.
 file mkdir $::env(HANDOFF)/sdc $::env(HANDOFF)/reports
 write_sdc -no_timestamp -digits 3 $::env(HANDOFF)/sdc/komarom_bank_$mode.sdc
 
