@@ -350,6 +350,7 @@ module komarom_bank
   logic                 memory_write_sent;
   logic [3:0]           memory_write_entry;
   logic                 fill_pending;
+  logic                 fill_bound;
   logic                 fill_blocked;
   logic [3:0]           commit_entry;
   logic                 job_valid;
@@ -436,6 +437,7 @@ module komarom_bank
     .snp_reserve           (snp_reserve),
     .req_reserve_bound     (req_reserve_bound),
     .snp_reserve_bound     (snp_reserve_bound),
+    .fill_bound            (fill_bound),
     .sweep_write           (sweep_write),
     .sweep_row             (sweep_row),
     .test_select           (test_select),
@@ -550,6 +552,7 @@ module komarom_bank
     .rsp_reserve        (rsp_reserve),
     .memory_write_sent  (memory_write_sent),
     .memory_write_entry (memory_write_entry),
+    .fill_bound         (fill_bound),
     .fill_pending       (fill_pending),
     .fill_blocked       (fill_blocked),
     .test_select        (test_select),

@@ -53,6 +53,7 @@ module komarom_datapath
   output logic [2:0]                  rsp_reserve,
   output logic                        memory_write_sent,
   output logic [3:0]                  memory_write_entry,
+  input  logic                        fill_bound,
   output logic                        fill_pending,
   output logic                        fill_blocked,
 
@@ -608,9 +609,12 @@ module komarom_datapath
   // ------------------------------------------------------------------
   // flits to egress
 
-  // Replica fills already decided must reach snp egress ahead of the table's invalidations.
+  // Replica fills already decided must reach snp egress ahead of the table's invalidations. A fill
+  // that P2 holds counts from P2 on, whether or not it commits and starts this cycle (the pipeline's
+  // fill_bound), which keeps the engine's start decision off the table's send path; a fill that
+  // starts from the queue is counted by the queue's term.
   always_comb begin
-    fill_pending = (start && candidate.snp_valid) || (e1_valid_q && e1_q.read && e1_q.snp_valid);
+    fill_pending = fill_bound || (e1_valid_q && e1_q.read && e1_q.snp_valid);
     for (int slot = 0; slot < JOB_DEPTH; slot++) begin
       job_t item;
       item = queue_q[slot];

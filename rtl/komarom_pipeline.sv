@@ -71,6 +71,7 @@ module komarom_pipeline
   output logic [2:0]                       snp_reserve,
   output logic [2:0]                       req_reserve_bound,
   output logic [2:0]                       snp_reserve_bound,
+  output logic                             fill_bound,
 
   // directory sweep
   input  logic                             sweep_write,
@@ -678,6 +679,7 @@ module komarom_pipeline
   logic       commit;
   logic       snp_room;
   logic       fill;
+  logic       fill_wanted;
   logic [2:0] p2_cluster;
 
   assign p2_cluster = p2_q.requester[5:3];
@@ -756,6 +758,7 @@ module komarom_pipeline
     .snp_room       (snp_room),
     .reuse_next     (reuse_next),
     .replica_next   (replica_next),
+    .fill_wanted    (fill_wanted),
     .fill           (fill)
   );
 
@@ -926,9 +929,13 @@ module komarom_pipeline
 
   // The table checks its own sends against these bounds, which leave out commit and the
   // forwarding choice. That keeps P2's resource checks off the table's send path, at the cost of
-  // a table send held back now and then in a cycle when P2 replays.
+  // a table send held back now and then in a cycle when P2 replays. The snp bound and the fill
+  // that holds the table's snoops back (the data path's fill_pending) also leave out the snp
+  // room, which comes from the data path's queue, so that the table's send decision starts from
+  // registers; a snoop is then held back in the few cycles when a wanted fill finds no room.
   assign req_reserve_bound = !p2_valid_q ? 3'd0 : (p2_action_q.memory_write ? 3'd3 : ((p2_action_q.reply == REPLY_FORWARD) ? 3'd1 : 3'd0));
-  assign snp_reserve_bound = (p2_valid_q && fill) ? 3'd3 : 3'd0;
+  assign snp_reserve_bound = (p2_valid_q && fill_wanted) ? 3'd3 : 3'd0;
+  assign fill_bound = p2_valid_q && fill_wanted;
 
   // table
   assign allocate = allocating_now;

@@ -27,6 +27,7 @@ module komarom_replication
   input  logic                 snp_room,
   output logic [15:0]          reuse_next,
   output logic                 replica_next,
+  output logic                 fill_wanted,
   output logic                 fill
 );
 
@@ -69,7 +70,9 @@ module komarom_replication
   // wait for P2's choice of word. A fresh line starts from 0.
   assign reader_raised = fresh_share ? 2'd1 : count_raised;
   assign wanted = (cluster != home_cluster) && (threshold != 2'd0) && (reader_raised >= threshold);
-  assign fill = (read_share || fresh_share) && wanted && snp_room;
+  // a fill that the read would take if the snp egress had room for it
+  assign fill_wanted = (read_share || fresh_share) && wanted;
+  assign fill = fill_wanted && snp_room;
   assign reader_count = fill ? 2'd1 : reader_raised;
 
   // The reader's count is written through a decoded mask and not a part-select at 2 * cluster,
