@@ -293,6 +293,7 @@ module komarom_transaction_table
   logic                     snp_open;
   logic                     operation_open;
   logic [TABLE_ENTRIES-1:0] acting;
+  logic [TABLE_ENTRIES-1:0] chosen_onehot;
   logic [3:0]               chosen;
   entry_t                   chosen_item;
   logic                     operation_load;
@@ -318,12 +319,31 @@ module komarom_transaction_table
   assign acting = ((forward_ready | memory_read_ready) & {TABLE_ENTRIES{req_open}})
                | (snp_wanted & {TABLE_ENTRIES{snp_open}})
                | (operation_wanted & {TABLE_ENTRIES{operation_open}});
-  assign chosen = lowest_entry(acting);
-  assign chosen_item = entry_q[chosen];
+  // The lowest acting entry, as a one-hot vector that gates each entry's fields beside the entry
+  // and an OR of them, and not as an index that selects among all sixteen: the index's fanout
+  // across the table took twelve buffers and 340 ps on the send path (groute-09).
+  always_comb begin
+    logic lower;
+    lower = 1'b0;
+    for (int index = 0; index < TABLE_ENTRIES; index++) begin
+      chosen_onehot[index] = acting[index] && !lower;
+      lower = lower || acting[index];
+    end
+  end
+
+  always_comb begin
+    chosen = '0;
+    chosen_item = '0;
+    for (int index = 0; index < TABLE_ENTRIES; index++) begin
+      chosen = chosen | ({4{chosen_onehot[index]}} & 4'(index));
+      chosen_item = chosen_item | ({$bits(entry_t){chosen_onehot[index]}} & entry_q[index]);
+    end
+  end
+
   assign is_miss = (chosen_item.kind == ENTRY_MISS);
 
-  assign operation_load = (|acting) && operation_wanted[chosen] && operation_open;
-  assign req_send = (|acting) && !operation_load && (forward_ready[chosen] || memory_read_ready[chosen]) && req_open;
+  assign operation_load = |(chosen_onehot & operation_wanted) && operation_open;
+  assign req_send = |(chosen_onehot & (forward_ready | memory_read_ready)) && !operation_load && req_open;
   assign snp_send = (|acting) && !operation_load && !req_send;
 
   // snoops and replica invalidations
@@ -373,8 +393,8 @@ module komarom_transaction_table
     operation_next = '0;
     operation_next.source = SOURCE_TABLE;
     operation_next.opcode = chosen_item.opcode;
-    operation_next.final_step = final_ready[chosen];
-    operation_next.tag = final_ready[chosen] ? chosen_item.tag : chosen_item.victim_tag;
+    operation_next.final_step = |(chosen_onehot & final_ready);
+    operation_next.tag = |(chosen_onehot & final_ready) ? chosen_item.tag : chosen_item.victim_tag;
     operation_next.set = chosen_item.set;
     operation_next.requester = chosen_item.requester;
     operation_next.requester_txn = chosen_item.requester_txn;
@@ -484,14 +504,14 @@ module komarom_transaction_table
       memory_beats = item.memory_beats;
 
       // messages sent
-      if (snp_send && (chosen == 4'(index))) begin
+      if (snp_send && chosen_onehot[index]) begin
         if (snp_is_replica) begin
           replica_todo[snp_cluster] = 1'b0;
         end else begin
           snoop_todo[snp_cluster] = 1'b0;
         end
       end
-      if (req_send && (chosen == 4'(index))) begin
+      if (req_send && chosen_onehot[index]) begin
         if (req_is_forward) begin
           item.valid = 1'b0;
         end else begin
@@ -533,7 +553,7 @@ module komarom_transaction_table
       item.memory_beats = memory_beats;
 
       // pipeline
-      if (operation_load && (chosen == 4'(index))) begin
+      if (operation_load && chosen_onehot[index]) begin
         item.operation_busy = 1'b1;
       end
       if (writeback && (commit_entry == 4'(index))) begin
