@@ -2325,6 +2325,12 @@ module komarom_tb;
     request_record request;
     logic [43:0] parity_lines [2];
     logic [31:0] parity_count [2];
+    logic [43:0] owned_line;
+    logic [30:0] owned_tag;
+    int owned_set;
+    int owner;
+    int reader;
+    int start;
 
     // HOLD set while the core is in reset, BIST much later
     bring_up(1);
@@ -2404,6 +2410,28 @@ module komarom_tb;
       array_write(10, bad_set + 1 + i, 0, directory_entry(ST_SHARED, i));
     end
 
+    // An owned line in way 0 whose entry still has the replica bit set. The bit only says that
+    // a replica may exist, so the home must treat it as set until a write clears it.
+    owned_set = 90;
+    owner = other_cluster(hc);
+    reader = other_cluster(hc, owner);
+    owned_line = new_home_line(owned_set);
+    owned_tag = owned_line[43:13];
+    array_write(8 + owned_set / 64, owned_set % 64, 0, {^owned_tag, owned_tag});
+    array_write(10, owned_set, 0, directory_entry(ST_OWNED, 0, 8'b1 << owner, 1));
+    begin
+      line_record record = model.line(owned_line);
+      int owner_core = core_in(owner, 0);
+      record.value = random_line();
+      record.core_state[owner_core] = CORE_MODIFIED;
+      record.core_data[owner_core] = record.value;
+      record.core_dirty[owner_core] = 1;
+      record.may_share[owner] = 1;
+      record.allocated = 1;
+      record.ever_allocated = 1;
+      model.set_lines[owned_set]++;
+    end
+
     // clear HOLD: credits come back and traffic starts
     hold_expected = 0;
     ring_write(REG_HOLD, 0);
@@ -2442,6 +2470,28 @@ module komarom_tb;
     check(value[5], $sformatf("STATUS %h: bad tag parity not seen", value));
     ring_expect_read(REG_COUNT_PARITY_ERRORS, 2);
 
+    // A read of the owned line snoops the owner and leaves the replica bit as it was, so the
+    // write after it invalidates the replica banks of both sharer clusters before any snoop.
+    model.log_enable = 1;
+    read_line(core_in(reader, 1), owned_line);
+    start = model.log_message.size();
+    own_line(core_in(hc, 2), owned_line);
+    wait_quiet();
+    begin
+      int sharers [2] = '{owner, reader};
+      int snoop = model.find(OP_SNP_INV, owned_line, -1, start);
+      foreach (sharers[i]) begin
+        int replica_bank = sharers[i] * 16 + bank_id % 16;
+        int invalidate = model.find(OP_REP_INV, owned_line, replica_bank, start);
+        check(invalidate >= 0,
+              $sformatf("write of a line with the replica bit set sent no REP_INV to bank %0d",
+                        replica_bank));
+        check(snoop > invalidate,
+              $sformatf("write of a line with the replica bit set snooped before the REP_INV to bank %0d",
+                        replica_bank));
+      end
+    end
+
     // the error bits stay until a core reset, which clears them and the counters
     read_line(core_in(hc, 6), new_home_line(bad_set + 40));
     ring_expect_read(REG_STATUS, 32'h60, 32'h60);
@@ -2470,9 +2520,12 @@ module komarom_tb;
     read_line(core_in(hc, 7), new_home_line(bad_set));
   endtask
 
-  function automatic logic [31:0] directory_entry(logic [2:0] state, bit parity);
+  function automatic logic [31:0] directory_entry(logic [2:0] state, bit parity,
+                                                  logic [7:0] sharers = 0, bit replica = 0);
     logic [31:0] entry = 0;
     entry[DIR_STATE_LSB +: 3] = state;
+    entry[DIR_SHARERS_LSB +: 8] = sharers;
+    entry[DIR_REPLICA_BIT] = replica;
     entry[DIR_LRU_LSB +: 3] = 3'd7;
     entry[DIR_PARITY_BIT] = (^entry[30:0]) ^ parity;
     return entry;
