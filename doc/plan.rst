@@ -14,10 +14,10 @@ specified in ``doc/interface.rst``.
 
 The bank holds 64 KB in eight ways of 64-byte lines, so 128 sets. It is
 built as one flat block in ASAP7 with 14 SRAM macros. The first estimate
-of about 50,000 placed cells was low: synthesis of commit 6a0555f gives
-57,422 cells, and the placed database of run place-11 holds 65,692 with
-the taps, port and repair buffers, before the clock tree and hold repair
-add more.
+of about 50,000 placed cells was low: synthesis of commit a1f5646 gives
+56,045 cells, its placed database (run place-18) holds 67,666 instances
+with the port and repair buffers but without the 6,272 taps, and the clock
+tree and hold repair take that to 70,935 at global routing (groute-10).
 
 Units
 -----

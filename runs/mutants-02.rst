@@ -39,3 +39,32 @@ the earlier run. A copy of the tree with an assertion for each of the three
 arguments passed all 12 bench runs without one firing. That supports the
 arguments but does not prove them, and the assertions were not kept. The
 design is not changed to remove a mutant.
+
+After the sixth pass's RTL changes
+----------------------------------
+
+The mutant sites are drawn from the synthesized netlist, so a changed RTL
+draws a new sample. CI's function step on a clean clone of a1f5646 caught
+29 of 30 and 17 of 20 (98.4% of lines, 97.6% of branches). Survivors 20 and
+94 are those above, 107 is the former 109, and 109 is new:
+
+=====  ===============================================  ========  ==========================================
+id     mutant                                           now       reason
+=====  ===============================================  ========  ==========================================
+109    ``komarom_replication.sv:94``, the match of      caught    ``test=bist`` plants an owned line whose
+       ``WORD_FINAL_FILL_SHARE`` stuck at 1 in                    directory entry keeps the replica bit,
+       ``replica_next``: the bit is rewritten as                  then reads and writes it, and checks the
+       ``fill`` on every operation that should keep               replica invalidations to both sharer
+       it                                                         clusters ahead of any snoop (0274ca9)
+=====  ===============================================  ========  ==========================================
+
+Ordinary traffic cannot reach mutant 109, because every write clears the
+replica bit and an owned line then never has it set. The new check fails
+on ``tests/cases/mutant_replica_bit_dropped.patch``, which makes the same
+change in the source (no ``REP_INV`` to banks 53 and 69), and passes on the
+unmodified RTL. ``test=bist`` takes 54,425 cycles (54,017 before) and the
+other 11 runs are unchanged.
+
+CI's function step on a clean clone of 0274ca9 then caught 29 of 30 and 18
+of 20 (98.4% of lines, 97.6% of branches), with survivors 20, 94 and 107,
+the three argued above.

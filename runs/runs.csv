@@ -40,3 +40,12 @@ groute-06,2026-12-21,d6403ae+ee1bf33,global route of cts-05 (runs/groute-06.rst)
 groute-07,2026-12-21,83e6563,repair on groute-06's global-route parasitics and global route again; SS only (runs/groute-06.rst),-273.8,-426223,-10.1,,,65645,68793
 place-15,2026-12-21,83e6e7b,placement of the registered free flags with timing-driven global placement (runs/groute-06.rst),-140.3,-146928,15.7,,,65645,68969
 cts-06,2026-12-21,83e6e7b+2517af2,clock tree (runs/cts-03.rst) and repair of place-15; global routing stopped by the session end (runs/groute-06.rst),-202.5,-275000,-1.4,,,65645,
+place-16,2026-12-21,76cf9fa,placement; repeats place-15 on a new machine (runs/groute-08.rst),-140.3,-146928,15.7,,,65645,
+cts-07,2026-12-21,76cf9fa,clock tree and repair of place-16; repeats cts-06 (runs/groute-08.rst),-202.5,-275416,-1.4,,,65645,
+groute-08,2026-12-21,76cf9fa,global route of cts-07; hold with SS and FF loaded (runs/groute-08.rst),-189.0,-196719,-104.7,0,,65645,
+groute-09,2026-12-21,76cf9fa+cde78c1,two rounds of repair on global-route parasitics and global route again (runs/groute-08.rst),-180.0,-173782,-83.2,69,,65645,
+place-17,2026-12-21,1c82bef,placement of the table's send decision from P2's registers; chain stopped after the tree for CPU (runs/groute-08.rst),-11.3,-33,15.8,,,65645,
+place-18,2026-12-21,a1f5646,placement with the table's send decision from registers and its one-hot select (runs/groute-08.rst),0.0,0,15.5,,,65645,67666
+cts-08,2026-12-21,a1f5646,clock tree and repair of place-18 (runs/groute-08.rst),-28.3,-2793,0.0,,,65645,
+groute-10,2026-12-21,a1f5646,global route of cts-08; hold with SS and FF loaded (runs/groute-08.rst),-271.1,-9097,-47.6,0,,65645,70935
+groute-11,2026-12-21,a1f5646,two rounds of repair on global-route parasitics of groute-10 and global route again (runs/groute-08.rst),-66.0,-2067,-20.0,0,,65645,71734

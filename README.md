@@ -11,13 +11,13 @@ ASAP7 at 850 MHz, with 14 SRAM macros.
 
 ![Bank floorplan with cells by unit](doc/layout.png)
 
-The picture is drawn from the final database of run final-01 by
-`make picture`: the data ways 0 to 3 and 4 to 7 in mirrored column pairs at
-the west and east edges, the tag macros and directory register files
-against the inner walls, standard cells coloured by unit (grey for the
-unnamed glue logic), and the M8 and M9 supply straps. It shows the
-crowding of final-01's placement in the north band and the centre column,
-which the fourth pass spreads out (`runs/place-11.rst`).
+The picture is drawn by `make picture` from the placed database of run
+place-18 (commit a1f5646): the data ways 0 to 3 and 4 to 7 in mirrored
+column pairs at the west and east edges, the tag macros and directory
+register files against the inner walls, standard cells coloured by unit
+(grey for the glue logic that synthesis left unnamed), and the M8 and M9
+supply straps. The mesh ports fill the north band, and the link stage sits
+in its fence at the centre.
 
 ## Status
 
@@ -25,68 +25,82 @@ The bank is **not signed off**. The last full sign-off is still that of
 final-01 (commit 555d20f, `runs/route-03.rst`): `SIGNOFF FAIL` with 17
 checks passed, figures in `runs/signoff.csv`, and every miss in
 `signoff/pending` with its figure and cause. Those misses are the work of
-the closure now under way, and the fourth pass has reached global routing
-without a routed block yet:
+the closure now under way. No block since final-01 has been routed in
+detail, because setup has not yet come close enough at global routing:
 
 - RTL: the reset fault behind the gate-level bench is mended (mesh valid
   and credit outputs and `ring_out_valid` clear asynchronously), a false
   tag parity error found from random starts is mended, and the BIST
-  compares beside each macro, so the way macros' read data no longer run
-  to the centre. CI now runs the bench from all-ones and random starts.
+  compares beside each macro. The fifth pass registered the way
+  multiplexer's selects and the table's free flags a cycle ahead
+  (`runs/groute-06.rst`). The sixth pass (`runs/groute-08.rst`) took the
+  table's send decision off the data path's engine (1c82bef: placement
+  setup WNS from -140.3 to -11.3 ps, place-16 against place-17) and
+  selects the table's chosen entry one-hot (a1f5646).
 - Flow: pins in bit order, buffered scan inputs, measured wire figures
-  (`runs/parasitics-01.rst`), a new clock tree with 1,614 hold buffers in
-  place of 10,675 (`runs/cts-02.rst`), a grid that passes the drop limit
-  on both rails on a rebuilt final-01 (`runs/ir-01.rst`, an estimate), and a
-  spread placement. The best chain (groute-05, commit 7ba025c) routes
-  globally without overflow at setup WNS -336 ps and hold -36.5 ps, so it
-  was not routed in detail (`runs/place-11.rst`).
+  (`runs/parasitics-01.rst`), a hand-placed clock trunk with balanced
+  branches (`runs/cts-03.rst`), timing-driven global placement, a grid
+  that passes the drop limit on both rails on a rebuilt final-01
+  (`runs/ir-01.rst`, an estimate), and a repair stage on global-route
+  parasitics in two rounds (`flow/groute_repair.tcl`). On 76cf9fa that
+  stage took setup WNS from -189.0 to -180.0 ps but left 69 edges of
+  overflow (groute-08 and groute-09); on a1f5646 it took -271.1 to
+  -66.0 ps with none (groute-10 and groute-11).
+- The clock tree misses its budgets: on groute-10's routes the registers
+  are clocked between 319.5 and 430.3 ps (skew 110.8 ps against 58.8) and
+  the SRAMs up to 419.8 ps (insertion against 350).
 - The ECO stage repairs a routed block on its extracted parasitics
   (route-05: WNS -818 to -141 ps, hold to +5 ps) but its incremental
   routing of 7,323 changed nets did not finish (`runs/eco-01.rst`), so the
   final stage does not read it yet.
+- The BIST review's two findings are settled: a word written through
+  `ARRAY_DATA` to the absent macros 14 and 15 reads back 0, as the
+  interface now says (ea9f89f), and test=bist plants stuck bits through
+  the SRAM models (ed5f31e), which catches a swap of two macros' fail
+  bits (`doc/design_review.rst`).
 
-- A review of the BIST change (`doc/design_review.rst`, BIST change
-  review) found no stuck or stale fail bit, but one fault and one test
-  gap, both open: a word written through `ARRAY_DATA` to the absent
-  macros 14 and 15 reads back 0 instead of the written word, and no bench
-  run plants a memory fault, so a swap of two macros' fail bits passes the
-  bench.
+The best block is now groute-11 (commit a1f5646, `runs/groute-08.rst`): its
+placement closes setup, and after the tree and two rounds of repair at
+global routing it reads setup WNS -66.0 ps and TNS -2.07 ns on the routes'
+estimate, 142 failing endpoints, hold -20.0 ps with both corners loaded,
+and no overflow. The misses are the write data of the data macros behind
+the write grant. -66 ps is 5.6% of the period, so it was not routed in
+detail; every figure of `signoff/pending` other than those named here still
+comes from final-01.
 
 The table gives the sign-off figures of final-01 unless a row names a
 later run.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| clock | 850 MHz (1.176 ns) at SS 0.63 V 100 C, 5% OCV | setup WNS -818.0 ps, TNS -437.9 ns at SS on extracted parasitics (signoff: 2,830 of 24,906 endpoints in `func`), **open**; -336.2 ps on global-route parasitics in groute-05 | final-01, 555d20f; groute-05, 7ba025c |
-| hold | 8 ps, SS and FF | -105.3 ps in the final stage's report; signoff: -87.3 ps at SS, -62.5 ps at FF in `func`, **open**; -36.5 ps on global-route parasitics in groute-05 | final-01, 555d20f; groute-05, 7ba025c |
+| clock | 850 MHz (1.176 ns) at SS 0.63 V 100 C, 5% OCV | setup WNS -818.0 ps, TNS -437.9 ns at SS on extracted parasitics (signoff: 2,830 of 24,906 endpoints in `func`), **open**; on a1f5646 placement closes (0.0 ps) and global routing reads -271.1 ps, TNS -9.1 ns, on its estimate; -66.0 ps, TNS -2.07 ns after the repair stage (groute-11) | final-01, 555d20f; place-18, groute-10, groute-11, a1f5646 |
+| hold | 8 ps, SS and FF | -105.3 ps in the final stage's report; signoff: -87.3 ps at SS, -62.5 ps at FF in `func`, **open**; -47.6 ps on global-route parasitics in groute-10 before its repair, -20.0 ps after it (groute-11) | final-01, 555d20f; groute-10, groute-11, a1f5646 |
 | lookup rate | a lookup a cycle, scaled by depth/4 | 100 lookups per 100 cycles at depth 3 (133% of goal) | bench `test=workload`, 555d20f |
 | lines out | a line every two cycles | 50 per 100 cycles (133% of goal) | bench `test=workload`, 555d20f |
 | lines in | a line every two cycles | 66 per 100 cycles (176% of goal) | bench `test=workload`, 555d20f |
 | read-hit latency | first beat within 6 cycles | 6 cycles | bench `test=workload`, 555d20f |
 | link crossing | exactly 1 cycle | 1 cycle | bench `test=workload`, 555d20f |
 | memory fill rate (plan) | 0.5 lines a cycle | 0.33 lines a cycle, **open** | bench `test=workload`, 555d20f |
-| size | about 50,000 placed cells (the plan's first estimate, now corrected in `doc/plan.rst`) | 57,422 cells synthesized, 70,225 after the tree and hold repair (1,614 hold buffers), **over** the estimate | synthesis of 6a0555f; cts-04, 7ba025c |
+| size | about 50,000 placed cells (the plan's first estimate, now corrected in `doc/plan.rst`) | 56,045 cells synthesized from a1f5646 (57,422 from 6a0555f), **over** the estimate | synthesis of a1f5646 in chain E (`runs/groute-08.rst`) |
 | utilization | 53% at the start | 52.96% at floorplan, 56.6% in the final database (`scripts/check_utilization.tcl`) | final-01, 555d20f |
 | SLVT share | at most 28% of cells | 13.5% (10,138 of 75,181, `scripts/check_slvt.tcl`) | final-01, 555d20f |
-| clock tree (plan) | skew 59 ps, insertion 350 ps at SS | register arrivals 454.9 to 635.5 ps (skew 180.6 ps), SRAM clock pins up to 606.6 ps, on extracted parasitics (`scripts/check_clock_tree.tcl`), **open** | final-01, 555d20f |
+| clock tree (plan) | skew 59 ps, insertion 350 ps at SS | register arrivals 454.9 to 635.5 ps (skew 180.6 ps), SRAM clock pins up to 606.6 ps, on extracted parasitics (`scripts/check_clock_tree.tcl`), **open**; on groute-10's global-route estimate, registers 319.5 to 430.3 ps (skew 110.8 ps) and SRAMs up to 419.8 ps | final-01, 555d20f; groute-10, a1f5646 |
 | power | from the workload's peak window | signoff `power` passes; an estimate, since the SRAM figures are the plan's and the SRAM views typical only | final-01, 555d20f |
 | static IR drop | 2.4% at peak power (3% at 1.25 times) | signoff `ir`: VDD within the limit, VSS 3.73% (23.5 mV) at (203.7, 132.3) um, **open**; with the new grid rebuilt on final-01, VDD 1.93% and VSS 1.76% (`runs/ir-01.rst`, not yet through the flow); estimates on the plan's SRAM power | final-01, 555d20f; ir-01 |
 | scan | 16 chains, chain 15 the ring | `scripts/check_scan.sh` shifted all 16 chains (10,949 flops, 793 cycles) on the final netlist | final-01, 555d20f |
 | macros | 14 | 8 fakeram7_256x256, 2 fakeram7_64x256, 4 fakeregfile_128x64 | |
 
 The bench figures are from the full run on commit 555d20f, whose `bench`,
-`coverage` and `mutants` checks passed (27 of 30 and 18 of 20 mutants
-caught, with the five survivors of `runs/mutants-01.rst`). After the RTL
-changes, with the BIST compare factored into one module (commit 17ea3af),
-the same checks pass (97.9% of lines, 97.2% of branches, 27 of 30 and 18
-of 20 mutants caught) and the bench passes from all ones and from random
-starts. One survivor is new: it inverts the read qualifier of way 0's
-compare, which no bench run sees, since none plants a memory fault. The
-gate-level bench of final-01 failed on the reset fault now mended; it has
-not run on a new netlist. The SRAM power for the power check is an
-estimate from the stated figures and the bench's access rates
-(`doc/plan.rst`, Power grid). A clean clone of commit b24c5df ran
-`.ci/run` with all nine steps passing in 47 minutes.
+`coverage` and `mutants` checks passed. On commit 0274ca9, CI's run of
+`signoff run --only lock,design,bench,coverage,mutants` on a clean clone
+passed again (17 of 17 bench items, 98.4% of lines and 97.6% of branches,
+29 of 30 and 18 of 20 mutants caught). The three survivors and why no input
+reaches them are in `runs/mutants-02.rst`, with the test that caught the
+replica-bit survivor of a1f5646. The gate-level bench of final-01 failed on
+the reset fault now mended; it has not run on a new netlist. The SRAM power
+for the power check is an estimate from the stated figures and the bench's
+access rates (`doc/plan.rst`, Power grid). A clean clone of commit a1f5646 ran
+`.ci/run` with an empty HOME, all nine steps passing in 79 minutes.
 
 ## RTL freeze
 
@@ -94,10 +108,15 @@ The RTL is frozen at commit db7e408, whose last change (the egress slots no
 longer clock gated) came from the clock-tree timing report described in
 `runs/cts-01.rst`. Later RTL changes need a reason from a report, a review
 or a failing test, written in the commit. Since the freeze there have been
-three: d64297c (the reset fault of the gate-level bench), 28fda90 (a false
-tag parity error in a random-start bench run) and 6a0555f (the BIST compare
-beside each macro, from the setup and routing reports of final-01), whose
-logic 17ea3af gathered into one module after the duplicate-code report. At 53% utilization the frozen
+these, each with its reason in its commit message: d64297c (the reset fault
+of the gate-level bench), 28fda90 (a false tag parity error in a
+random-start bench run), 6a0555f and 17ea3af (the BIST compare beside each
+macro, from the setup and routing reports of final-01, then in one module),
+6cc8f57 (a select that Icarus could not build), d6403ae, 9313a5b and
+ce30127 (the way selects and the table's free flags a cycle ahead, from
+groute-05's paths), 381ee00 (the free-flag assertion from the first reset
+on, from CI's random-start runs), and 1c82bef and a1f5646 (the table's send
+decision, from place-16's and groute-09's paths). At 53% utilization the frozen
 netlist, with its flops swapped to scan flops, gives this outline:
 
 | | width (um) | height (um) | area (um2) |
@@ -130,7 +149,7 @@ fails counts as open when `signoff/pending` lists its name.
 
 | command | result |
 |---|---|
-| `make synth`, `floorplan`, `macros`, `pins`, `pdn`, `global-place`, `place`, `cts`, `global-route`, `detail-route`, `final`, `gds` | one stage each, from `build/` databases (`build/` is a link to a cache folder and is not committed); a stage whose inputs keep their contents keeps its database, whatever the files' dates (`scripts/restamp.sh`) |
+| `make synth`, `floorplan`, `macros`, `pins`, `pdn`, `global-place`, `place`, `cts`, `global-route`, `detail-route`, `final`, `gds` | one stage each, from `build/` databases (`build/` is a link to a cache folder and is not committed); a stage whose inputs keep their contents keeps its database, whatever the files' dates (`scripts/restamp.sh`); `global-route` routes, repairs on the routes' parasitics in two rounds and routes again (`flow/groute_repair.tcl`) |
 | `make eco` | timing repair on the extracted routed block with the changed nets routed again (`flow/eco.tcl`), not yet read by the final stage, since its incremental routing has not yet finished on a routed block (`runs/eco-01.rst`) |
 | `make ci-flow` | the flow through global placement and the floorplan check |
 | `make signoff` | everything above, then the full sign-off |
@@ -147,7 +166,7 @@ fails counts as open when `signoff/pending` lists its name.
 |---|---|
 | `doc/` | `plan.rst` (the specification: units, pipeline, memories, clocks, floorplan, grid, budgets), `interface.rst` (ports, messages, registers, resets, orders), `design_review.rst` (review cases and their tests), `integration.rst` (what the chip must provide) |
 | `rtl/` | the SystemVerilog RTL, one module per file |
-| `models/` | simulation models of the three macros |
+| `models/` | simulation models of the three macros; a row written with 0xfa01_7bad or 0xfa01_7c1e in word 0 (bits 30:8 of word 1 zero) plants or clears a stuck bit in that macro, which test=bist uses to check the fail bits |
 | `tb/` | the self-checking testbench, its reference model, and the four-state reset bench |
 | `model/` | the Murphi message and pipeline models |
 | `flow/` | ORFS synthesis settings, the constraints of each mode (`flow/sdc/`), and the Tcl stages from floorplan to GDS, scan insertion included |
