@@ -10,8 +10,8 @@ detail, because setup is still far from met at global routing. All figures
 are the stages' own reports at SS with propagated clocks unless a line says
 otherwise; the chains ran with 8 threads.
 
-The chain of 1c82bef's parent (place-16 to groute-09)
------------------------------------------------------
+The chain of 76cf9fa (place-16 to groute-09)
+--------------------------------------------
 
 The chain on commit 76cf9fa with the two-round repair stage of cde78c1
 (folder ``wt-chainC``) repeated place-15 and cts-06 exactly, as runs at a
@@ -220,6 +220,26 @@ multiplexer to ``wd_in`` of ways 5, 7 and 1 (-66 to -46 ps), and, at
 -66 ps is 5.6% of the period, above the 3% at which detailed routing
 should start, so the block was not routed in detail.
 
+Two more rounds on groute-11
+----------------------------
+
+To see whether more rounds converge, the same stage ran twice more on a
+copy of groute-11 (exp-r3, 6 threads, SPEF written from groute-11's routes):
+
+=====================  ==============  ==============  ==============
+after                  setup WNS       setup TNS       hold WNS (SS
+                                                       and FF)
+=====================  ==============  ==============  ==============
+groute-11              -66.0 ps        -2.07 ns        -20.0 ps
+round 3 and routing    -111.0 ps       -7.43 ns
+round 4 and routing    -96.2 ps        -1.57 ns        -19.7 ps
+=====================  ==============  ==============  ==============
+
+Each round repaired to -7 and -19 ps on its SPEF and lost 80 to 100 ps
+when routed again, and overflow stayed at 0. WNS moves by tens of ps from
+round to round without converging, so more rounds are not the fix; the
+stage stays at two.
+
 What is left
 ------------
 
@@ -230,5 +250,6 @@ What is left
   as d6403ae did for the read side, is the next RTL change to try.
 - The clock tree: 110.8 ps of register skew and 430.3 ps of insertion on
   groute-10's estimate, against 58.8 and 350.
-- The repair stage's give-back after routing again, and the hold that it
-  leaves at FF (-20.0 ps with both corners loaded).
+- The repair stage's give-back after routing again (80 to 100 ps a round
+  here), and the hold that it leaves at FF (-20.0 ps with both corners
+  loaded).

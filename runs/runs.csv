@@ -49,3 +49,4 @@ place-18,2026-12-21,a1f5646,placement with the table's send decision from regist
 cts-08,2026-12-21,a1f5646,clock tree and repair of place-18 (runs/groute-08.rst),-28.3,-2793,0.0,,,65645,
 groute-10,2026-12-21,a1f5646,global route of cts-08; hold with SS and FF loaded (runs/groute-08.rst),-271.1,-9097,-47.6,0,,65645,70935
 groute-11,2026-12-21,a1f5646,two rounds of repair on global-route parasitics of groute-10 and global route again (runs/groute-08.rst),-66.0,-2067,-20.0,0,,65645,71734
+exp-r3,2026-12-21,a1f5646,two further repair rounds on a copy of groute-11; WNS -111.0 after round 3 (runs/groute-08.rst),-96.2,-1573,-19.7,0,,65645,

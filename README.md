@@ -75,13 +75,13 @@ later run.
 |---|---|---|---|
 | clock | 850 MHz (1.176 ns) at SS 0.63 V 100 C, 5% OCV | setup WNS -818.0 ps, TNS -437.9 ns at SS on extracted parasitics (signoff: 2,830 of 24,906 endpoints in `func`), **open**; on a1f5646 placement closes (0.0 ps) and global routing reads -271.1 ps, TNS -9.1 ns, on its estimate; -66.0 ps, TNS -2.07 ns after the repair stage (groute-11) | final-01, 555d20f; place-18, groute-10, groute-11, a1f5646 |
 | hold | 8 ps, SS and FF | -105.3 ps in the final stage's report; signoff: -87.3 ps at SS, -62.5 ps at FF in `func`, **open**; -47.6 ps on global-route parasitics in groute-10 before its repair, -20.0 ps after it (groute-11) | final-01, 555d20f; groute-10, groute-11, a1f5646 |
-| lookup rate | a lookup a cycle, scaled by depth/4 | 100 lookups per 100 cycles at depth 3 (133% of goal) | bench `test=workload`, 555d20f |
-| lines out | a line every two cycles | 50 per 100 cycles (133% of goal) | bench `test=workload`, 555d20f |
-| lines in | a line every two cycles | 66 per 100 cycles (176% of goal) | bench `test=workload`, 555d20f |
-| read-hit latency | first beat within 6 cycles | 6 cycles | bench `test=workload`, 555d20f |
-| link crossing | exactly 1 cycle | 1 cycle | bench `test=workload`, 555d20f |
-| memory fill rate (plan) | 0.5 lines a cycle | 0.33 lines a cycle, **open** | bench `test=workload`, 555d20f |
-| size | about 50,000 placed cells (the plan's first estimate, now corrected in `doc/plan.rst`) | 56,045 cells synthesized from a1f5646 (57,422 from 6a0555f), **over** the estimate | synthesis of a1f5646 in chain E (`runs/groute-08.rst`) |
+| lookup rate | a lookup a cycle, scaled by depth/4 | 100 lookups per 100 cycles at depth 3 (133% of goal) | bench `test=workload`, 555d20f; the same in CI on 0274ca9 |
+| lines out | a line every two cycles | 50 per 100 cycles (133% of goal) | bench `test=workload`, 555d20f; the same in CI on 0274ca9 |
+| lines in | a line every two cycles | 66 per 100 cycles (176% of goal) | bench `test=workload`, 555d20f; the same in CI on 0274ca9 |
+| read-hit latency | first beat within 6 cycles | 6 cycles | bench `test=workload`, 555d20f; the same in CI on 0274ca9 |
+| link crossing | exactly 1 cycle | 1 cycle | bench `test=workload`, 555d20f; the same in CI on 0274ca9 |
+| memory fill rate (plan) | 0.5 lines a cycle | 0.33 lines a cycle, **open** | bench `test=workload`, 555d20f; the same in CI on 0274ca9 |
+| size | about 50,000 placed cells (the plan's first estimate, now corrected in `doc/plan.rst`) | 56,045 cells synthesized from a1f5646 (57,422 from 6a0555f), **over** the estimate | synthesis of a1f5646, the chain of place-18 (`runs/groute-08.rst`) |
 | utilization | 53% at the start | 52.96% at floorplan, 56.6% in the final database (`scripts/check_utilization.tcl`) | final-01, 555d20f |
 | SLVT share | at most 28% of cells | 13.5% (10,138 of 75,181, `scripts/check_slvt.tcl`) | final-01, 555d20f |
 | clock tree (plan) | skew 59 ps, insertion 350 ps at SS | register arrivals 454.9 to 635.5 ps (skew 180.6 ps), SRAM clock pins up to 606.6 ps, on extracted parasitics (`scripts/check_clock_tree.tcl`), **open**; on groute-10's global-route estimate, registers 319.5 to 430.3 ps (skew 110.8 ps) and SRAMs up to 419.8 ps | final-01, 555d20f; groute-10, a1f5646 |
@@ -99,8 +99,10 @@ reaches them are in `runs/mutants-02.rst`, with the test that caught the
 replica-bit survivor of a1f5646. The gate-level bench of final-01 failed on
 the reset fault now mended; it has not run on a new netlist. The SRAM power
 for the power check is an estimate from the stated figures and the bench's
-access rates (`doc/plan.rst`, Power grid). A clean clone of commit a1f5646 ran
-`.ci/run` with an empty HOME, all nine steps passing in 79 minutes.
+access rates (`doc/plan.rst`, Power grid). A clean clone of commit 0274ca9, the last
+commit that changed code, ran `.ci/run` with an empty HOME and passed all
+nine steps in 51 minutes (a1f5646's passed in 79 minutes on a loaded
+machine).
 
 ## RTL freeze
 
