@@ -178,6 +178,11 @@ module komarom_datapath
   logic [2:0]                      write_grant;
   logic [2:0]                      leaving;
   logic [WAYS-1:0]                 e1_reading;
+  // group write registers of the data ways (below)
+  logic [1:0]                      group_write_q;
+  logic [1:0][1:0]                 group_way_q;
+  logic [1:0][7:0]                 group_row_q;
+  logic [1:0][255:0]               group_data_q;
 
   always_comb begin
     write_ready[REQ] = stage_valid_q[REQ] && target_known[0] && !target_drop[0] && !read_ahead[0];
@@ -194,9 +199,10 @@ module komarom_datapath
     write_row[RSP] = {stage_set_q, stage_half_q[RSP]};
   end
 
-  // The second beat of a started read owns its way. Each macro group has one write bus, taken
-  // by a rsp beat first; req and snp take turns, and since write-backs of fresh lines land in
-  // low ways and replica fills in high ones, they usually use different groups.
+  // A granted write lands a cycle later, from its group's write register, and a read in flight has
+  // left its way by then (see there). Each macro group has one write bus, taken by a rsp beat
+  // first; req and snp take turns, and since write-backs of fresh lines land in low ways and
+  // replica fills in high ones, they usually use different groups.
   logic       prefer_snp_write_q;
   logic [1:0] group_claimed;
 
@@ -206,24 +212,24 @@ module komarom_datapath
     end
     group_claimed = '0;
     write_grant = '0;
-    if (write_ready[RSP] && !e1_reading[write_way[RSP]]) begin
+    if (write_ready[RSP]) begin
       write_grant[RSP] = 1'b1;
       group_claimed[write_way[RSP][2]] = 1'b1;
     end
     if (prefer_snp_write_q) begin
-      if (write_ready[SNP] && !e1_reading[write_way[SNP]] && !group_claimed[write_way[SNP][2]]) begin
+      if (write_ready[SNP] && !group_claimed[write_way[SNP][2]]) begin
         write_grant[SNP] = 1'b1;
         group_claimed[write_way[SNP][2]] = 1'b1;
       end
-      if (write_ready[REQ] && !e1_reading[write_way[REQ]] && !group_claimed[write_way[REQ][2]]) begin
+      if (write_ready[REQ] && !group_claimed[write_way[REQ][2]]) begin
         write_grant[REQ] = 1'b1;
       end
     end else begin
-      if (write_ready[REQ] && !e1_reading[write_way[REQ]] && !group_claimed[write_way[REQ][2]]) begin
+      if (write_ready[REQ] && !group_claimed[write_way[REQ][2]]) begin
         write_grant[REQ] = 1'b1;
         group_claimed[write_way[REQ][2]] = 1'b1;
       end
-      if (write_ready[SNP] && !e1_reading[write_way[SNP]] && !group_claimed[write_way[SNP][2]]) begin
+      if (write_ready[SNP] && !group_claimed[write_way[SNP][2]]) begin
         write_grant[SNP] = 1'b1;
       end
     end
@@ -359,7 +365,9 @@ module komarom_datapath
   end
 
   assign rsp_flits = !candidate.rsp_valid ? 2'd0 : (candidate.read ? 2'd2 : 2'd1);
-  assign candidate_write_pending = |(write_ready & {write_way[SNP] == candidate.way, write_way[RSP] == candidate.way, write_way[REQ] == candidate.way});
+  // A write waits a cycle in its group's write register (below), and a read of its way waits for it.
+  assign candidate_write_pending = |(write_ready & {write_way[SNP] == candidate.way, write_way[RSP] == candidate.way, write_way[REQ] == candidate.way})
+                                || (group_write_q[candidate.way[2]] && (group_way_q[candidate.way[2]] == candidate.way[1:0]));
 
   assign start = candidate_valid
               && (&slot_free)
@@ -478,10 +486,13 @@ module komarom_datapath
   logic [WAYS-1:0][7:0]    way_addr;
   logic [WAYS-1:0][255:0]  way_wdata;
   logic [WAYS-1:0][255:0]  way_rdata;
+  logic [WAYS-1:0]         way_read;
 
   // write buses of the west (ways 0 to 3) and east (4 to 7) groups
   logic [1:0][255:0] group_data;
   logic [1:0][7:0]   group_row;
+  logic [1:0][1:0]   group_way;
+  logic [1:0]        group_write;
   logic [2:0]        write_group;
 
   assign write_group = {write_way[SNP][2], write_way[RSP][2], write_way[REQ][2]};
@@ -492,17 +503,58 @@ module komarom_datapath
       for (int source = 0; source < 3; source++) begin
         writer[source] = write_grant[source] && (write_group[source] == 1'(group));
       end
+      group_write[group] = |writer;
       if (writer[REQ]) begin
         group_data[group] = stage_data_q[REQ];
         group_row[group] = write_row[REQ];
+        group_way[group] = write_way[REQ][1:0];
       end else if (writer[SNP]) begin
         group_data[group] = stage_data_q[SNP];
         group_row[group] = write_row[SNP];
+        group_way[group] = write_way[SNP][1:0];
       end else begin
         group_data[group] = stage_data_q[RSP];
         group_row[group] = write_row[RSP];
+        group_way[group] = write_way[RSP][1:0];
       end
     end
+  end
+
+  // Each group's granted write waits a cycle in a register beside the group's macros, so that the
+  // grant's decision ends at a register and not at the 256 data pins of four macros. A read cannot
+  // meet the write there: a read of the way that starts in the grant's cycle is held by the ready
+  // write, and one that would start in the next cycle by the write register (candidate_write_pending),
+  // so the write lands first and no second beat (e1_reading) is under way at that way.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      group_write_q <= '0;
+    end else begin
+      group_write_q <= group_write;
+    end
+  end
+
+  for (genvar group = 0; group < 2; group++) begin : g_write
+    logic         write_clk;
+    logic [1:0]   way_q;
+    logic [7:0]   row_q;
+    logic [255:0] data_q;
+
+    komarom_clock_gate u_gate (
+      .clk       (clk),
+      .enable    (group_write[group]),
+      .scan_en   (scan_en),
+      .gated_clk (write_clk)
+    );
+
+    always_ff @(posedge write_clk) begin
+      way_q <= group_way[group];
+      row_q <= group_row[group];
+      data_q <= group_data[group];
+    end
+
+    assign group_way_q[group] = way_q;
+    assign group_row_q[group] = row_q;
+    assign group_data_q[group] = data_q;
   end
 
   always_comb begin
@@ -510,22 +562,34 @@ module komarom_datapath
       logic start_read;
       logic write_here;
       start_read = start && candidate.read && (candidate.way == 3'(way));
-      write_here = 1'b0;
-      for (int source = 0; source < 3; source++) begin
-        write_here = write_here || (write_grant[source] && (write_way[source] == 3'(way)));
-      end
+      write_here = group_write_q[way / 4] && (group_way_q[way / 4] == 2'(way % 4));
+      way_read[way] = start_read || e1_reading[way];
       way_we[way] = write_here;
-      way_ce[way] = start_read || e1_reading[way] || write_here;
+      way_ce[way] = way_read[way] || write_here;
       if (e1_reading[way]) begin
         way_addr[way] = {e1_q.set, 1'b1};
       end else if (write_here) begin
-        way_addr[way] = group_row[way / 4];
+        way_addr[way] = group_row_q[way / 4];
       end else begin
         way_addr[way] = {candidate.set, 1'b0};
       end
-      way_wdata[way] = group_data[way / 4];
+      way_wdata[way] = group_data_q[way / 4];
     end
   end
+
+  // No way is read and written in one cycle (the argument at the group write registers), from the
+  // first reset on: before it, a bench that starts from random register values has no invariant to
+  // check (reset_seen has no load in the netlist).
+  logic reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) (way_we & way_read) == '0)
+    else $error("data ways %b read and written in one cycle", way_we & way_read);
 
   komarom_data_ram u_way0 (.clk(clk), .ce(way_ce[0]), .we(way_we[0]), .addr(way_addr[0]), .wdata(way_wdata[0]), .rdata(way_rdata[0]),
                            .test_select(test_select), .test_ce(data_test_ce[0]), .test_we(data_test_we[0]), .test(test),
