@@ -156,8 +156,10 @@ table entry for the round trip ``R`` to memory plus the bank's own cycles, so
 request to ``MEM_RD`` and 11 from ``MEM_DATA`` to the first answer beat, plus
 the table's own steps), which allows 0.43 lines a cycle. The workload run
 offers a miss every two cycles and retries those that find the table full,
-and measures 0.33 lines a cycle. This misses the plan's 0.5 and is listed as
-open.
+and measured 0.33 lines a cycle up to 0274ca9. Since 0734c34 a granted write
+lands a cycle later from its group's write register, and a write no longer
+waits for the second beat of a read of its way; the same run measures 0.368.
+This misses the plan's 0.5 and is listed as open.
 
 Egress credits
 ~~~~~~~~~~~~~~

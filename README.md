@@ -80,7 +80,7 @@ later run.
 | lines in | a line every two cycles | 66 per 100 cycles (176% of goal) | bench `test=workload`, 555d20f; the same in CI on 0274ca9 |
 | read-hit latency | first beat within 6 cycles | 6 cycles | bench `test=workload`, 555d20f; the same in CI on 0274ca9 |
 | link crossing | exactly 1 cycle | 1 cycle | bench `test=workload`, 555d20f; the same in CI on 0274ca9 |
-| memory fill rate (plan) | 0.5 lines a cycle | 0.33 lines a cycle, **open** | bench `test=workload`, 555d20f; the same in CI on 0274ca9 |
+| memory fill rate (plan) | 0.5 lines a cycle | 0.368 lines a cycle, **open** (0.33 up to 0274ca9) | bench `test=workload` on 0734c34 |
 | size | about 50,000 placed cells (the plan's first estimate, now corrected in `doc/plan.rst`) | 56,045 cells synthesized from a1f5646 (57,422 from 6a0555f), **over** the estimate | synthesis of a1f5646, the chain of place-18 (`runs/groute-08.rst`) |
 | utilization | 53% at the start | 52.96% at floorplan, 56.6% in the final database (`scripts/check_utilization.tcl`) | final-01, 555d20f |
 | SLVT share | at most 28% of cells | 13.5% (10,138 of 75,181, `scripts/check_slvt.tcl`) | final-01, 555d20f |
