@@ -184,10 +184,16 @@ module komarom_datapath
   logic [1:0][7:0]                 group_row_q;
   logic [1:0][255:0]               group_data_q;
 
+  // read held by the write register last cycle
+  logic       read_held_q;
+  logic [2:0] read_held_way_q;
+
   always_comb begin
-    write_ready[REQ] = stage_valid_q[REQ] && target_known[0] && !target_drop[0] && !read_ahead[0];
-    write_ready[SNP] = stage_valid_q[SNP] && target_known[1] && !target_drop[1] && !read_ahead[1];
-    write_ready[RSP] = stage_valid_q[RSP];
+    write_ready[REQ] = stage_valid_q[REQ] && target_known[0] && !target_drop[0] && !read_ahead[0]
+                    && !(read_held_q && (target_way[0] == read_held_way_q));
+    write_ready[SNP] = stage_valid_q[SNP] && target_known[1] && !target_drop[1] && !read_ahead[1]
+                    && !(read_held_q && (target_way[1] == read_held_way_q));
+    write_ready[RSP] = stage_valid_q[RSP] && !(read_held_q && (stage_way_q == read_held_way_q));
     discard[REQ] = stage_valid_q[REQ] && target_known[0] && target_drop[0];
     discard[SNP] = stage_valid_q[SNP] && target_known[1] && target_drop[1];
     discard[RSP] = 1'b0;
@@ -376,6 +382,20 @@ module komarom_datapath
 
   assign rsp_reserve = start ? {1'b0, rsp_flits} : 3'd0;
 
+  // Two-beat writes arriving back to back keep a way written or in the write register in every
+  // cycle, which would hold a read of the way for as long as they come. A read that only the write
+  // register holds therefore keeps new writes off its way for the next cycle, when it starts.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      read_held_q <= 1'b0;
+    end else begin
+      read_held_q <= candidate_valid && candidate.read && !start && !(|candidate_wait)
+                  && !(|(write_ready & {write_way[SNP] == candidate.way, write_way[RSP] == candidate.way, write_way[REQ] == candidate.way}))
+                  && group_write_q[candidate.way[2]] && (group_way_q[candidate.way[2]] == candidate.way[1:0]);
+    end
+    read_held_way_q <= candidate.way;
+  end
+
   // queue
   logic           incoming_queued;
   logic [1:0]     count;
@@ -525,6 +545,9 @@ module komarom_datapath
   // meet the write there: a read of the way that starts in the grant's cycle is held by the ready
   // write, and one that would start in the next cycle by the write register (candidate_write_pending),
   // so the write lands first and no second beat (e1_reading) is under way at that way.
+  //
+  // The registers' clock gate opens whenever a beat is staged, since a gate's enable is due well
+  // before a register's data, and group_write_q says whether they hold a write.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       group_write_q <= '0;
@@ -541,7 +564,7 @@ module komarom_datapath
 
     komarom_clock_gate u_gate (
       .clk       (clk),
-      .enable    (group_write[group]),
+      .enable    (|stage_valid_q),
       .scan_en   (scan_en),
       .gated_clk (write_clk)
     );
