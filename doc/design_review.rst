@@ -358,3 +358,59 @@ was corrected.
 
 BIST was not simulated on a netlist of this change. The commit's flop and
 cell counts and its timing and routing claims were not checked.
+
+Write register review
+---------------------
+
+Commit 0734c34 puts each macro group's granted write into a write register
+and writes the macro a cycle after the grant, so that the grant no longer
+drives the data pins of four macros. A read start is held while the
+register holds a write to its way, and the grant no longer waits for the
+second beat of a read. We reviewed the change from the requirements, the
+plan, ``doc/interface.rst`` and the commit, worked the cases below by hand,
+and ran directed simulations of the data path alone in Icarus on 0734c34
+and on its parent. The directed runs were in a scratch copy and are not part
+of the repository.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 44 10 22 18
+
+   * - no.
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - W1
+     - A replica bank after a core reset has way 7 free in every set, so
+       every ``REP_FILL`` that opens a set is written into way 7, two beats
+       in every three cycles. A read of way 7 is held by the ready beat in
+       the first two cycles and by the write register in the third, so it
+       waits for the whole stream. In a directed run of 20 fills the read
+       started in cycle 62, where the parent started it in cycle 10.
+     - medium
+     - A read that only the write register holds keeps new writes off its
+       way for the next cycle (f24f875). The same run starts the read in
+       cycle 11.
+     - ``test=datapath``, which fails on 0734c34 (replica hits answered
+       after 68 and 54 cycles) and passes on f24f875 (8 and 7 cycles).
+       Memory fills into way 0 on ``rsp`` take the same route and are not
+       tested.
+   * - W2
+     - The registers' clock gates took the write grant as their enable.
+       That is the late cone that the change moved off the macro pins, and
+       a gate's enable is due before the registers' data (the grant-enabled
+       gates of cts-01 missed by 186 ps).
+     - medium
+     - The gates open whenever a beat is staged (f24f875).
+     - not measured on 0734c34; the chain of f24f875 is in
+       ``runs/route-06.rst``
+
+The cases that did not fail were a read of the same way and row right after
+a write of beat 0 or beat 1 on each network, reads queued before a write
+context, the reply read after memory fill beats, snoop data, two writes to
+one group in consecutive cycles, BIST and array access (accepted only while
+the bank is not live, when the register is empty), a core reset with a write
+in the register, ``scan_en`` with the new gates, and ``pending_ways`` for the
+victim choice. The assertion that no way is read and written in one cycle
+held in every run.

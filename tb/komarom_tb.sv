@@ -1758,6 +1758,65 @@ module komarom_tb;
     other = other_cluster(hc, remote);
     model.log_enable = 1;
 
+    // Replica fills that open new sets all go into way 7, the top free way after reset, and
+    // arrive one flit a cycle on snp. Replica hits of a line in way 7 during the stream must
+    // not wait for the stream to end.
+    begin
+      logic [43:0] target;
+      logic [43:0] fills [$];
+      request_record hits [3];
+      int count = 30;
+      int issued = 0;
+      int stream_start = -1;
+      int stream_end = -1;
+      int waited = 0;
+
+      target = new_foreign_line(fresh_set());
+      model.foreign_fill(target);
+      wait_quiet();
+      for (int i = 0; i < count; i++) fills.push_back(new_foreign_line(fresh_set()));
+
+      // fill stream
+      ingress_hold[NETWORK_SNP] = 1;
+      foreach (fills[i]) model.foreign_fill(fills[i]);
+      wait_cycles(2);
+      ingress_hold[NETWORK_SNP] = 0;
+
+      // reads after 4, 9 and 14 fills, each one flit later in its fill
+      while ((issued < 3 || stream_end < 0) && waited < 400) begin
+        step();
+        waited++;
+        if (stream_start < 0 && ingress[NETWORK_SNP].size() < 3 * count) stream_start = cycle;
+        if (stream_end < 0 && ingress[NETWORK_SNP].size() == 0) stream_end = cycle;
+        if (issued < 3 && ingress[NETWORK_SNP].size() <= 3 * (count - 4 - 5 * issued) - issued) begin
+          hits[issued] = model.core_request(core_in(hc, issued), target, OP_GETS);
+          hits[issued].expect_no_retry = 1;
+          issued++;
+        end
+      end
+      check(issued == 3 && stream_end >= 0, "fill stream did not run");
+      for (int i = 0; i < issued; i++) wait_done(hits[i]);
+      $display("fill stream: %0d fills in %0d cycles", count, stream_end - stream_start + 1);
+      check(stream_end - stream_start < 3 * count + 6,
+            $sformatf("%0d fills took %0d cycles, not one flit a cycle", count,
+                      stream_end - stream_start + 1));
+
+      // A replica hit answers in 6 cycles when alone. A fill that holds way 7 delays it by its
+      // two beats and the cycle its write register keeps the way, and a fill head may take the
+      // read's P0 slot, so 12 cycles is ample. At least 15 fills follow each read, so a read
+      // held to the end of the stream waits far longer.
+      for (int i = 0; i < issued; i++) begin
+        int delay = hits[i].first_beat_cycle - hits[i].port_cycle;
+        $display("fill stream: replica hit %0d answered after %0d cycles", i, delay);
+        check(!hits[i].forwarded, "replica hit during a fill stream was sent on");
+        check(hits[i].done && delay <= 12 && hits[i].first_beat_cycle < stream_end,
+              $sformatf("replica hit of way 7 answered after %0d cycles, %0d cycles into a fill stream of %0d",
+                        delay, hits[i].first_beat_cycle - stream_start,
+                        stream_end - stream_start + 1));
+      end
+      wait_quiet();
+    end
+
     for (int round = 0; round < 8; round++) begin
       int gap = round % 4;
       credit_delay_min = round < 4 ? 1 : 3;
