@@ -382,16 +382,16 @@ module komarom_datapath
 
   assign rsp_reserve = start ? {1'b0, rsp_flits} : 3'd0;
 
-  // Two-beat writes arriving back to back keep a way written or in the write register in every
-  // cycle, which would hold a read of the way for as long as they come. A read that only the write
-  // register holds therefore keeps new writes off its way for the next cycle, when it starts.
+  // Beats arriving back to back keep a way written or in the write register in every cycle, which
+  // would hold a read of the way for as long as they come. A read that a write holds therefore keeps
+  // new writes off its way in the next cycle, and it starts in the cycle after at the latest, once
+  // the write register has emptied. A read that waits for a write context is left out, since that
+  // write must go first.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       read_held_q <= 1'b0;
     end else begin
-      read_held_q <= candidate_valid && candidate.read && !start && !(|candidate_wait)
-                  && !(|(write_ready & {write_way[SNP] == candidate.way, write_way[RSP] == candidate.way, write_way[REQ] == candidate.way}))
-                  && group_write_q[candidate.way[2]] && (group_way_q[candidate.way[2]] == candidate.way[1:0]);
+      read_held_q <= candidate_valid && candidate.read && !start && !(|candidate_wait) && candidate_write_pending;
     end
     read_held_way_q <= candidate.way;
   end

@@ -1742,6 +1742,77 @@ module komarom_tb;
     for (int n = 0; n < 3; n++) ingress_hold[n] = 1;
   endtask
 
+  // Memory fills that open new sets all go into way 0, the lowest free way, and arrive on rsp as
+  // two beats without a head. One miss takes each of count table entries, and the MEM_DATA
+  // answers wait at the port until all are queued. Released, they reach the bank one beat a
+  // cycle, or with spaced set with an idle cycle after each fill, the line rate of a replica fill
+  // stream on snp. Three read hits of target, a line in way 0, go in during the stream, at the
+  // first beat, the second beat and (spaced) the idle cycle of a fill.
+  task automatic way0_fill_stream(logic [43:0] target, int cluster, int first_reader, int count,
+                                  bit spaced);
+    string name = spaced ? "spaced memory fill stream" : "memory fill stream";
+    request_record hits [3];
+    int period = spaced ? 3 : 2;
+    int issued = 0;
+    int stream_start = -1;
+    int stream_end = -1;
+    int waited = 0;
+
+    // misses, answers held
+    ingress_hold[NETWORK_RSP] = 1;
+    for (int i = 0; i < count; i++)
+      void'(model.core_request(core_in(cluster, i % 8), way0_line(), OP_GETS));
+    while (ingress[NETWORK_RSP].size() < 2 * count && waited < 300) begin
+      step();
+      waited++;
+    end
+    check(ingress[NETWORK_RSP].size() == 2 * count,
+          $sformatf("%s: %0d of %0d memory answers queued", name,
+                    ingress[NETWORK_RSP].size() / 2, count));
+
+    // stream and reads after 1, 3 and 5 fills
+    ingress_hold[NETWORK_RSP] = 0;
+    waited = 0;
+    while ((issued < 3 || stream_end < 0) && waited < 400) begin
+      int queued;
+      step();
+      waited++;
+      queued = ingress[NETWORK_RSP].size();
+      if (stream_start < 0 && queued < 2 * count) stream_start = cycle;
+      if (stream_end < 0 && queued == 0) stream_end = cycle;
+      if (spaced) ingress_hold[NETWORK_RSP] = (queued % 2 == 0) && !ingress_hold[NETWORK_RSP];
+      if (issued < 3 && stream_start >= 0 &&
+          cycle - stream_start >= period * (1 + 2 * issued) + issued % period) begin
+        hits[issued] = model.core_request(core_in(cluster, first_reader + issued), target, OP_GETS);
+        hits[issued].expect_no_retry = 1;
+        issued++;
+      end
+    end
+    ingress_hold[NETWORK_RSP] = 0;
+    check(issued == 3 && stream_end >= 0, $sformatf("%s did not run", name));
+    for (int i = 0; i < issued; i++) wait_done(hits[i]);
+    $display("%s: %0d fills in %0d cycles", name, count, stream_end - stream_start + 1);
+    // Each fill takes way 0 for its two beats and again for the two-cycle read of its answer,
+    // so a stream that keeps the way busy ends within four cycles a fill.
+    check(stream_end - stream_start < 4 * count + 4,
+          $sformatf("%s: %0d fills took %0d cycles, more than 4 a fill", name, count,
+                    stream_end - stream_start + 1));
+
+    // A read hit answers in 6 cycles when alone. A fill that holds way 0 delays it by its two
+    // beats and the cycle its write register keeps the way, and the answer reads of two fills
+    // queued ahead of it take the way for two cycles each, so 16 cycles is ample. At least 8
+    // fills follow each read, so a read held to the end of the stream waits longer.
+    for (int i = 0; i < issued; i++) begin
+      int delay = hits[i].first_beat_cycle - hits[i].port_cycle;
+      $display("%s: read hit %0d answered after %0d cycles", name, i, delay);
+      check(hits[i].done && delay <= 16 && hits[i].first_beat_cycle < stream_end,
+            $sformatf("%s: read hit of way 0 answered after %0d cycles, %0d cycles into a stream of %0d",
+                      name, delay, hits[i].first_beat_cycle - stream_start,
+                      stream_end - stream_start + 1));
+    end
+    wait_quiet();
+  endtask
+
   task automatic test_datapath();
     int hc;
     int remote;
@@ -1815,6 +1886,17 @@ module komarom_tb;
                         stream_end - stream_start + 1));
       end
       wait_quiet();
+    end
+
+    // Memory fill streams into way 0. Every fill opens a set and the test uses 127 of the 128,
+    // so each stream has 14 fills, fewer than the table's 16 entries.
+    begin
+      logic [43:0] target;
+      target = way0_line();
+      read_line(core_in(hc, 0), target);
+      wait_quiet();
+      way0_fill_stream(target, hc, 1, 14, 1);
+      way0_fill_stream(target, hc, 4, 14, 0);
     end
 
     for (int round = 0; round < 8; round++) begin
