@@ -137,6 +137,12 @@ proc chain_output {port} {
     if {![string match BUF* $type]} {
       error "$port is driven by $type [$inst getName], not by a tie or a scan flop"
     }
+    # A buffer whose output also has other loads serves the logic too, since repair buffers a flop's
+    # fanout, so the chain's end is moved below it. Moving its input changed the function of the
+    # logic behind it (equiv on cts-08).
+    if {[$net getITermCount] - 1 + [$net getBTermCount] > 1} {
+      return $load
+    }
     set load [$inst findITerm A]
     set net [$load getNet]
   }
