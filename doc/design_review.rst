@@ -394,8 +394,18 @@ of the repository.
        cycle 11.
      - ``test=datapath``, which fails on 0734c34 (replica hits answered
        after 68 and 54 cycles) and passes on f24f875 (8 and 7 cycles).
-       Memory fills into way 0 on ``rsp`` take the same route and are not
-       tested.
+   * - W3
+     - Found while writing the test of W1 for memory fills. Their beats
+       arrive on ``rsp`` into way 0 one a cycle with no head between
+       fills, so a write to the way is ready in every cycle and the fix of
+       W1, which acted only when the write register alone held the read,
+       never fired. Read hits of way 0 answered after 36 to 65 cycles, at
+       the end of the stream. This also held before 0734c34.
+     - medium
+     - A read that any write of its way holds keeps new writes off the way
+       in the next cycle (4e38ccb).
+     - ``test=datapath``, two memory fill streams into way 0, which fail on
+       f24f875 and pass on 4e38ccb (hits after 8 to 15 cycles)
    * - W2
      - The registers' clock gates took the write grant as their enable.
        That is the late cone that the change moved off the macro pins, and

@@ -476,7 +476,7 @@ figures are the reference.
    * - scan input buffer
      - ``scan_in[14]`` meets its flop without a buffer
    * - memory fill rate
-     - 0.368 lines a cycle against the plan's 0.5 (bench on 0734c34)
+     - 0.412 lines a cycle against the plan's 0.5 (bench on 4e38ccb)
    * - size
      - 75,181 cells besides taps against about 50,000
    * - pin placement

@@ -158,8 +158,10 @@ the table's own steps), which allows 0.43 lines a cycle. The workload run
 offers a miss every two cycles and retries those that find the table full,
 and measured 0.33 lines a cycle up to 0274ca9. Since 0734c34 a granted write
 lands a cycle later from its group's write register, and a write no longer
-waits for the second beat of a read of its way; the same run measures 0.368.
-This misses the plan's 0.5 and is listed as open.
+waits for the second beat of a read of its way (0.368). Since 4e38ccb a read
+that a write of its way holds keeps new writes off the way for a cycle, so
+the answer reads of fills no longer wait behind a stream of fill beats, and
+the run measures 0.412. This misses the plan's 0.5 and is listed as open.
 
 Egress credits
 ~~~~~~~~~~~~~~

@@ -50,3 +50,13 @@ cts-08,2026-12-21,a1f5646,clock tree and repair of place-18 (runs/groute-08.rst)
 groute-10,2026-12-21,a1f5646,global route of cts-08; hold with SS and FF loaded (runs/groute-08.rst),-271.1,-9097,-47.6,0,,65645,70935
 groute-11,2026-12-21,a1f5646,two rounds of repair on global-route parasitics of groute-10 and global route again (runs/groute-08.rst),-66.0,-2067,-20.0,0,,65645,71734
 exp-r3,2026-12-21,a1f5646,two further repair rounds on a copy of groute-11; WNS -111.0 after round 3 (runs/groute-08.rst),-96.2,-1573,-19.7,0,,65645,
+route-06,2026-12-22,a1f5646,detailed route of groute-11 on 8 threads; 5 violations after iteration 9 (runs/route-06.rst),,,,,5,65645,
+final-02,2026-12-22,a1f5646,final stage on route-06; extracted parasitics (runs/route-06.rst),-147.3,-22241,-15.1,,,65645,
+place-19,2026-12-22,0734c34,placement with the group write registers; 6 threads (runs/route-06.rst),0.0,0,15.7,,,65645,
+cts-09,2026-12-22,0734c34,clock tree and repair of place-19 (runs/route-06.rst),-33.6,-37,-0.1,,,65645,
+groute-12,2026-12-22,0734c34,global route of cts-09; hold with SS and FF loaded; repair stage not run (runs/route-06.rst),-408.5,-34282,-179.7,44,,65645,
+place-20,2026-12-22,f24f875,placement with the write registers' early gate enable and the read hold rule; 6 threads (runs/route-06.rst),0.0,0,15.4,,,65645,
+cts-10,2026-12-22,f24f875,clock tree and repair of place-20 (runs/route-06.rst),-19.1,-66,0.0,,,65645,
+groute-13,2026-12-22,f24f875,global route of cts-10; hold with SS and FF loaded (runs/route-06.rst),-196.1,-14048,-161.2,11,,65645,
+groute-14,2026-12-22,f24f875,two rounds of repair on global-route parasitics of groute-13 and global route again (runs/route-06.rst),-202.2,-1768,-129.2,15,,65645,
+eqfix-01,2026-12-22,4e38ccb,the tree stage again on final-02's placement (place-18) with the scan stitch fix; signoff equiv passes on its tree database (runs/route-06.rst),,,,,,65645,

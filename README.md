@@ -11,8 +11,8 @@ ASAP7 at 850 MHz, with 14 SRAM macros.
 
 ![Bank floorplan with cells by unit](doc/layout.png)
 
-The picture is drawn by `make picture` from the placed database of run
-place-18 (commit a1f5646): the data ways 0 to 3 and 4 to 7 in mirrored
+The picture is drawn by `make picture` from the routed database of run
+final-02 (commit a1f5646): the data ways 0 to 3 and 4 to 7 in mirrored
 column pairs at the west and east edges, the tag macros and directory
 register files against the inner walls, standard cells coloured by unit
 (grey for the glue logic that synthesis left unnamed), and the M8 and M9
@@ -25,8 +25,26 @@ The bank is **not signed off**. The last full sign-off is still that of
 final-01 (commit 555d20f, `runs/route-03.rst`): `SIGNOFF FAIL` with 17
 checks passed, figures in `runs/signoff.csv`, and every miss in
 `signoff/pending` with its figure and cause. Those misses are the work of
-the closure now under way. No block since final-01 has been routed in
-detail, because setup has not yet come close enough at global routing:
+the closure now under way. The seventh pass (`runs/route-06.rst`) routed
+groute-11 (commit a1f5646) in detail for the first time since final-01 and
+ran part of sign-off on it (final-02):
+
+- Detailed routing ended with 5 violations after iteration 9 (587 on
+  route-05), in 13,801 s on 8 threads, and LVS found no short.
+- Setup WNS reads -147.3 ps and TNS -22.2 ns on the extracted block, hold
+  -15.1 ps, in the final stage's report. The ECO stage was not run.
+- `signoff equiv` failed from the tree stage on, because the scan stitch
+  moved a repair buffer's input. f9b436c's fix passes equiv on the tree
+  stage's database (eqfix-01) but has not been through a whole chain.
+- The data path's writes now land a cycle after their grant from a
+  register beside each macro group (0734c34, f24f875, 4e38ccb), which takes
+  the write grant off the macro pins and lifts the workload's fill rate to
+  0.412 lines a cycle. Physically it is not yet a gain: the registers' short
+  paths to the macro data pins need hold buffers, and its chain read
+  -202.2 ps after the repair stage (groute-14), against -66.0 ps for
+  a1f5646.
+
+Earlier passes:
 
 - RTL: the reset fault behind the gate-level bench is mended (mesh valid
   and credit outputs and `ring_out_valid` clear asynchronously), a false
@@ -59,28 +77,24 @@ detail, because setup has not yet come close enough at global routing:
   the SRAM models (ed5f31e), which catches a swap of two macros' fail
   bits (`doc/design_review.rst`).
 
-The best block is now groute-11 (commit a1f5646, `runs/groute-08.rst`): its
-placement closes setup, and after the tree and two rounds of repair at
-global routing it reads setup WNS -66.0 ps and TNS -2.07 ns on the routes'
-estimate, 142 failing endpoints, hold -20.0 ps with both corners loaded,
-and no overflow. The misses are the write data of the data macros behind
-the write grant. -66 ps is 5.6% of the period, so it was not routed in
-detail; every figure of `signoff/pending` other than those named here still
-comes from final-01.
+The best block is final-02 (commit a1f5646): routed, with the figures
+above. Sign-off's groups on it ran side by side in `runs/route-06.rst`;
+every figure of `signoff/pending` that neither names final-02 nor a later
+run still comes from final-01.
 
 The table gives the sign-off figures of final-01 unless a row names a
 later run.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| clock | 850 MHz (1.176 ns) at SS 0.63 V 100 C, 5% OCV | setup WNS -818.0 ps, TNS -437.9 ns at SS on extracted parasitics (signoff: 2,830 of 24,906 endpoints in `func`), **open**; on a1f5646 placement closes (0.0 ps) and global routing reads -271.1 ps, TNS -9.1 ns, on its estimate; -66.0 ps, TNS -2.07 ns after the repair stage (groute-11) | final-01, 555d20f; place-18, groute-10, groute-11, a1f5646 |
-| hold | 8 ps, SS and FF | -105.3 ps in the final stage's report; signoff: -87.3 ps at SS, -62.5 ps at FF in `func`, **open**; -47.6 ps on global-route parasitics in groute-10 before its repair, -20.0 ps after it (groute-11) | final-01, 555d20f; groute-10, groute-11, a1f5646 |
+| clock | 850 MHz (1.176 ns) at SS 0.63 V 100 C, 5% OCV | setup WNS -818.0 ps, TNS -437.9 ns at SS on extracted parasitics (signoff: 2,830 of 24,906 endpoints in `func`), **open**; on a1f5646 placement closes (0.0 ps) and global routing reads -271.1 ps, TNS -9.1 ns, on its estimate; -66.0 ps, TNS -2.07 ns after the repair stage (groute-11); routed and extracted, -147.3 ps, TNS -22.2 ns in the final stage's report (final-02) | final-01, 555d20f; place-18, groute-10, groute-11, final-02, a1f5646 |
+| hold | 8 ps, SS and FF | -105.3 ps in the final stage's report; signoff: -87.3 ps at SS, -62.5 ps at FF in `func`, **open**; -47.6 ps on global-route parasitics in groute-10 before its repair, -20.0 ps after it (groute-11), -15.1 ps routed in the final stage's report (final-02) | final-01, 555d20f; groute-10, groute-11, final-02, a1f5646 |
 | lookup rate | a lookup a cycle, scaled by depth/4 | 100 lookups per 100 cycles at depth 3 (133% of goal) | bench `test=workload`, 555d20f; the same in CI on 0274ca9 |
 | lines out | a line every two cycles | 50 per 100 cycles (133% of goal) | bench `test=workload`, 555d20f; the same in CI on 0274ca9 |
 | lines in | a line every two cycles | 66 per 100 cycles (176% of goal) | bench `test=workload`, 555d20f; the same in CI on 0274ca9 |
 | read-hit latency | first beat within 6 cycles | 6 cycles | bench `test=workload`, 555d20f; the same in CI on 0274ca9 |
 | link crossing | exactly 1 cycle | 1 cycle | bench `test=workload`, 555d20f; the same in CI on 0274ca9 |
-| memory fill rate (plan) | 0.5 lines a cycle | 0.368 lines a cycle, **open** (0.33 up to 0274ca9) | bench `test=workload` on 0734c34 |
+| memory fill rate (plan) | 0.5 lines a cycle | 0.412 lines a cycle, **open** (0.33 up to 0274ca9) | bench `test=workload` on 4e38ccb |
 | size | about 50,000 placed cells (the plan's first estimate, now corrected in `doc/plan.rst`) | 56,045 cells synthesized from a1f5646 (57,422 from 6a0555f), **over** the estimate | synthesis of a1f5646, the chain of place-18 (`runs/groute-08.rst`) |
 | utilization | 53% at the start | 52.96% at floorplan, 56.6% in the final database (`scripts/check_utilization.tcl`) | final-01, 555d20f |
 | SLVT share | at most 28% of cells | 13.5% (10,138 of 75,181, `scripts/check_slvt.tcl`) | final-01, 555d20f |
