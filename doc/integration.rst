@@ -434,8 +434,10 @@ bad input in ``tests/cases/`` (``make check-handoff-bad``).
 Open items
 ----------
 
-Every figure below is of final-01 and its sign-off run, which is not signed
-off. ``signoff/pending`` and the README hold the causes. The hand-off's own
+The figures below are of final-02 (commit a1f5646, routed, sign-off groups
+run side by side, ``runs/route-06.rst``) where a row names it, and else of
+final-01 and its sign-off run. Neither is signed off. ``signoff/pending`` and
+the README hold the causes. The hand-off's own
 timing reports use the flow's library set and read hold up to 18 ps worse
 than sign-off (-105.3 ps at SS and -77.9 ps at FF in ``func``), so sign-off's
 figures are the reference.
@@ -447,16 +449,24 @@ figures are the reference.
    * - item
      - figure
    * - setup
-     - -818.0 ps in ``func`` at SS, on 2,830 of 24,906 endpoints
+     - final-02: -147.3 ps in ``func`` at SS on 1,099 of 25,101 endpoints,
+       -460.9 ps in ``bist``
    * - output setup
-     - -223.2 ps at SS on 27 of 1,505 outputs (``link_east_out_flit[116]``)
+     - final-02: passes
    * - hold
-     - -87.3 ps at SS and -62.5 ps at FF in ``func``, worst ``scan_in[14]``
+     - final-02: -15.1 ps at FF on 33 to 37 endpoints in each mode
+   * - removal
+     - final-02: -2.6 ps at FF in ``shift``, ``rst_n`` to the core reset
+       synchronizer
    * - output hold in ``shift``
-     - -14.6 ps at FF on 34 outputs (``ring_out_data[0]``)
+     - final-02: -15.2 ps at FF on 12 outputs (``ring_out_data[32]``)
    * - slew and load
-     - 2,868 pins over 320 ps at SS (worst 1.235 ns), 33 to 35 pins over their
-       load limit
+     - final-02: 627 pins over 320 ps at SS (worst the ring clock's leaf,
+       806.8 ps), one pin over its load limit
+   * - netlist equivalence
+     - final-02: 35 registers differ from the synthesised netlist, caused by
+       the tree stage's scan stitch, fixed in f9b436c but not yet through a
+       whole chain
    * - clock tree
      - register skew 180.6 ps against 58.8, SRAM clock pins up to 606.6 ps
        against an insertion budget of 350 ps
@@ -465,16 +475,17 @@ figures are the reference.
    * - clock pin slew
      - 31 of 10,953 pins over 60 ps at TT, worst 356.7 ps
    * - static drop
-     - VSS 3.73% (23.5 mV) against 2.4%
+     - final-02: VDD 1.62% and VSS 1.58% against 2.4% (estimates), within the
+       limit
    * - layout
-     - detailed routing stopped at 587 violations (route-05), 24 DRC
-       markers, 77 LVS shorts
+     - final-02: 5 router violations after iteration 9 and no LVS short;
+       final-01 had 24 DRC markers
    * - gate-level bench
      - fails at cycle 2 of a core reset on both netlists (an RTL reset fault)
    * - unread inputs
      - ``mesh_rsp_in_flit[275]`` and ``[279]`` reach no logic
    * - scan input buffer
-     - ``scan_in[14]`` meets its flop without a buffer
+     - final-02: every port has its buffer
    * - memory fill rate
      - 0.412 lines a cycle against the plan's 0.5 (bench on 4e38ccb)
    * - size

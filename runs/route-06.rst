@@ -44,16 +44,34 @@ net that no stage repairs after routing. The ECO stage was not run: it routes
 again in detail, and with this router's time and memory it did not fit in
 the pass.
 
-Sign-off groups on final-02, each with its own output folder and 3 jobs:
+Sign-off groups on final-02 ran side by side, each with its own output
+folder and 3 jobs, from the chain's own checkout:
 
 =========================================  ==========================================
 group                                      result
 =========================================  ==========================================
-placement, macros, grid                    pass
+placement, macros, grid, power             pass
+ir                                         VDD 1.62% and VSS 1.58% against 2.4%
+                                           (estimates); fails only on the stale
+                                           pending row of final-01's VSS drop
 size, structure, crossings                 pass
+parasitics, corners                        pass
 lvs                                        no short and every pin on its net; the
                                            check fails only on the stale pending
                                            row of final-01's 77 shorts
+slack                                      func SS -147.3 ps on 1,099 of 25,101
+                                           endpoints (TNS -22.3 ns); bist SS
+                                           -460.9 ps on 906 (``u_bist.word_select_q``
+                                           to directory file 3's ``wmask_in``); hold
+                                           -15.1 ps at FF on 33 to 37 endpoints in
+                                           each mode; output hold -15.2 ps at FF in
+                                           shift on 12 outputs; removal -2.6 ps at FF
+                                           in shift (``rst_n`` to the core reset
+                                           synchronizer); output setup now passes
+electrical                                 627 slew misses at SS (worst the ring
+                                           clock's leaf at 806.8 ps), one load miss
+                                           (``u_ring_clock_mux.u_mux/Y``, 93.0 fF
+                                           against 92.2); every port has its buffer
 equiv                                      fails: 35 of 11,054 registers' next states
                                            differ from the synthesised netlist
 =========================================  ==========================================

@@ -99,8 +99,8 @@ later run.
 | utilization | 53% at the start | 52.96% at floorplan, 56.6% in the final database (`scripts/check_utilization.tcl`) | final-01, 555d20f |
 | SLVT share | at most 28% of cells | 13.5% (10,138 of 75,181, `scripts/check_slvt.tcl`) | final-01, 555d20f |
 | clock tree (plan) | skew 59 ps, insertion 350 ps at SS | register arrivals 454.9 to 635.5 ps (skew 180.6 ps), SRAM clock pins up to 606.6 ps, on extracted parasitics (`scripts/check_clock_tree.tcl`), **open**; on groute-10's global-route estimate, registers 319.5 to 430.3 ps (skew 110.8 ps) and SRAMs up to 419.8 ps | final-01, 555d20f; groute-10, a1f5646 |
-| power | from the workload's peak window | signoff `power` passes; an estimate, since the SRAM figures are the plan's and the SRAM views typical only | final-01, 555d20f |
-| static IR drop | 2.4% at peak power (3% at 1.25 times) | signoff `ir`: VDD within the limit, VSS 3.73% (23.5 mV) at (203.7, 132.3) um, **open**; with the new grid rebuilt on final-01, VDD 1.93% and VSS 1.76% (`runs/ir-01.rst`, not yet through the flow); estimates on the plan's SRAM power | final-01, 555d20f; ir-01 |
+| power | from the workload's peak window | signoff `power` passes on final-01 and final-02; an estimate, since the SRAM figures are the plan's and the SRAM views typical only | final-01, 555d20f; final-02, a1f5646 |
+| static IR drop | 2.4% at peak power (3% at 1.25 times) | signoff `ir` on final-02: VDD 1.62% (10.2 mV), VSS 1.58% (10.0 mV), both within the limit; final-01 had VSS at 3.73%. Estimates on the plan's SRAM power | final-02, a1f5646; final-01, 555d20f |
 | scan | 16 chains, chain 15 the ring | `scripts/check_scan.sh` shifted all 16 chains (10,949 flops, 793 cycles) on the final netlist | final-01, 555d20f |
 | macros | 14 | 8 fakeram7_256x256, 2 fakeram7_64x256, 4 fakeregfile_128x64 | |
 
