@@ -478,8 +478,8 @@ figures are the reference.
      - final-02: VDD 1.62% and VSS 1.58% against 2.4% (estimates), within the
        limit
    * - layout
-     - final-02: 5 router violations after iteration 9 and no LVS short;
-       final-01 had 24 DRC markers
+     - final-02: 5 router violations after iteration 9, no LVS short, and
+       no DRC marker on the windows that the deck samples
    * - gate-level bench
      - fails at cycle 2 of a core reset on both netlists (an RTL reset fault)
    * - unread inputs

@@ -56,6 +56,10 @@ ir                                         VDD 1.62% and VSS 1.58% against 2.4%
                                            pending row of final-01's VSS drop
 size, structure, crossings                 pass
 parasitics, corners                        pass
+drc                                        no marker in the judged rules, on 137
+                                           of the die's 682 windows that the deck
+                                           samples; fails only on the stale pending
+                                           rows of final-01's 24 markers
 lvs                                        no short and every pin on its net; the
                                            check fails only on the stale pending
                                            row of final-01's 77 shorts

@@ -30,7 +30,9 @@ groute-11 (commit a1f5646) in detail for the first time since final-01 and
 ran part of sign-off on it (final-02):
 
 - Detailed routing ended with 5 violations after iteration 9 (587 on
-  route-05), in 13,801 s on 8 threads, and LVS found no short.
+  route-05), in 13,801 s on 8 threads. LVS found no short, DRC no
+  marker on the windows that its deck samples, and the static drop is
+  1.62% on VDD and 1.58% on VSS (estimates).
 - Setup WNS reads -147.3 ps and TNS -22.2 ns on the extracted block, hold
   -15.1 ps, in the final stage's report. The ECO stage was not run.
 - `signoff equiv` failed from the tree stage on, because the scan stitch
@@ -110,7 +112,10 @@ The bench figures are from the full run on commit 555d20f, whose `bench`,
 passed again (17 of 17 bench items, 98.4% of lines and 97.6% of branches,
 29 of 30 and 18 of 20 mutants caught). The three survivors and why no input
 reaches them are in `runs/mutants-02.rst`, with the test that caught the
-replica-bit survivor of a1f5646. The gate-level bench of final-01 failed on
+replica-bit survivor of a1f5646. On commit c161cb1 the same step passed on a
+clean clone with the new data path (98.4% of lines, 97.6% of branches, 29 of
+30 and 17 of 20 mutants caught); its four survivors are in
+`runs/mutants-03.rst`. The gate-level bench of final-01 failed on
 the reset fault now mended; it has not run on a new netlist. The SRAM power
 for the power check is an estimate from the stated figures and the bench's
 access rates (`doc/plan.rst`, Power grid). A clean clone of commit 0274ca9, the last
