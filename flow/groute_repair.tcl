@@ -43,6 +43,11 @@ proc repair_round {stem} {
     -verbose
 }
 
+# The router's estimates are made before the first round's SPEF is read, as they are before the
+# second's. Without them the nets that repair changes fell back on wire-load models (EST-0027): on
+# groute-13 the first round's hold repair then added 1,822 buffers and the block read -330.4 ps once
+# routed again, where with them it added 426 and read -108.9 ps (exp-r4, runs/route-06.rst).
+estimate_parasitics -global_routing
 repair_round groute_initial
 estimate_parasitics -global_routing -spef_file $::env(BUILD)/groute_round1.spef
 report_tns

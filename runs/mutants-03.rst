@@ -4,7 +4,7 @@ Mutants after the write registers
 The write register commits (0734c34, f24f875, 4e38ccb) drew a new set of
 mutants. CI's function step on a clean clone of 4e38ccb (``signoff run
 signoff/komarom_bank.toml --only lock,design,bench,coverage,mutants -j 8``,
-453 s for the mutants) passed with 98.4% of lines and 97.6% of branches
+453 s for the mutants), and again on c161cb1 with the same RTL, passed with 98.4% of lines and 97.6% of branches
 covered, 29 of 30 mutants caught over all modules and 17 of 20 in control
 logic. Four mutants survived.
 
