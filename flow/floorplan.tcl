@@ -1,4 +1,4 @@
-# Outline from the synthesized area, rows, tracks and the link stage fence
+# Frozen outline, rows, tracks and the link stage fence
 source flow/settings.tcl
 read_db $::env(BUILD)/synth.odb
 source flow/scan_swap.tcl
@@ -18,17 +18,12 @@ foreach inst [$block getInsts] {
   }
 }
 
-# core at the target utilization and aspect, on whole rows and sites
-set site [[lindex [[ord::get_db] getLibs] 0] findSite asap7sc7p5t]
-set site_width [expr {double([$site getWidth]) / $dbu}]
-set row_height [expr {double([$site getHeight]) / $dbu}]
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
-set core_height [expr {round(sqrt($core_area / $aspect_ratio) / $row_height) * $row_height}]
-set core_width [expr {round($aspect_ratio * $core_height / $site_width) * $site_width}]
+# The outline is frozen, so a netlist that grew since the freeze starts above the target utilization.
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]
-puts [format "outline: cells %.0f um2, macros %.0f um2, core %.3f x %.3f um, die %.3f x %.3f um" \
-  $cell_area $macro_area $core_width $core_height $die_width $die_height]
+puts [format "outline: cells %.0f um2, macros %.0f um2, core %.3f x %.3f um, die %.3f x %.3f um, utilization %.4f" \
+  $cell_area $macro_area $core_width $core_height $die_width $die_height \
+  [expr {($cell_area + $macro_area) / $core_width / $core_height}]]
 
 initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 $die_width $die_height] \

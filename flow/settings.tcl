@@ -5,6 +5,10 @@ set utilization 0.53
 set aspect_ratio 1.4
 set core_margin 1.08
 
+# Core of the frozen outline: 53% of the netlist at the RTL freeze (doc/plan.rst), 1.4 to 1
+set core_width 303.156
+set core_height 216.540
+
 # bands from south to north, and the macro channels
 set south_band 12.0
 set north_band 28.0
