@@ -173,6 +173,19 @@ first round as well. A copy of chainG's global route with that change
 EST-0027, and found 1,106 hold endpoints; its end figures are in
 ``runs/runs.csv`` if it finished before this landing.
 
+The outline
+-----------
+
+Sign-off's figures on final-02 give a die of 67,103 um2, against the
+specification's goal of 66,772 to 66,773 um2 for the frozen outline.
+``flow/floorplan.tcl`` sized the core at 53% of each netlist's synthesized
+area, so every RTL change moved the outline (306.072 x 219.240 um on
+a1f5646, 307.962 x 220.590 um on the write registers' netlist). 7bc6a8b
+builds the frozen outline whatever the netlist. The netlist of f24f875 then
+starts at 53.94% utilization (8,831 um2 of cells and 26,580 um2 of macros in
+65,645 um2), within the floorplan check's point of the 53% target but outside
+the half point of ``scripts/check_utilization.tcl``.
+
 Not run or open
 ---------------
 
