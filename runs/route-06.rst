@@ -169,9 +169,25 @@ repair, and -330.4 ps once routed again. The second round, which comes after
 ``estimate_parasitics -global_routing``, shows no EST-0027 and on groute-11
 added 37 hold buffers. The stage now makes the router's estimates before the
 first round as well. A copy of chainG's global route with that change
-(exp-r4, 6 threads) read -43.4 ps after its first setup repair, with no
-EST-0027, and found 1,106 hold endpoints; its end figures are in
-``runs/runs.csv`` if it finished before this landing.
+(exp-r4, 6 threads, 5,105 s) ran as follows:
+
+===================================  ==============  ==============
+figure                               groute-14       exp-r4
+===================================  ==============  ==============
+round 1, setup WNS on the SPEF       -194.5 ps       -194.5 ps
+after its setup repair               0.0 ps          -43.4 ps
+hold buffers in round 1              1,822           426
+after routing again                  -330.4 ps       -108.9 ps
+hold buffers in round 2              142             286
+setup WNS at the end                 -202.2 ps       -108.8 ps
+setup TNS at the end                 -1.77 ns        -0.18 ns
+hold WNS (SS and FF) at the end      -129.2 ps       -17.4 ps
+overflow (edges)                     15              3
+===================================  ==============  ==============
+
+The first round's setup repair now stops at -43.4 ps, where on wire-load
+models it had seemed to close, and the block keeps most of its gain once
+routed again.
 
 The outline
 -----------

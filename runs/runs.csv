@@ -60,3 +60,4 @@ cts-10,2026-12-22,f24f875,clock tree and repair of place-20 (runs/route-06.rst),
 groute-13,2026-12-22,f24f875,global route of cts-10; hold with SS and FF loaded (runs/route-06.rst),-196.1,-14048,-161.2,11,,65645,
 groute-14,2026-12-22,f24f875,two rounds of repair on global-route parasitics of groute-13 and global route again (runs/route-06.rst),-202.2,-1768,-129.2,15,,65645,
 eqfix-01,2026-12-22,4e38ccb,the tree stage again on final-02's placement (place-18) with the scan stitch fix; signoff equiv passes on its tree database (runs/route-06.rst),,,,,,65645,
+exp-r4,2026-12-22,f24f875,the repair stage on a copy of groute-13 with the router's estimates made before round 1 (runs/route-06.rst),-108.8,-183,-17.4,3,,65645,
