@@ -45,6 +45,13 @@ ran part of sign-off on it (final-02):
   paths to the macro data pins need hold buffers, and its chain read
   -202.2 ps after the repair stage (groute-14), against -66.0 ps for
   a1f5646.
+- The repair stage at global routing ran its first round on wire-load
+  models for the nets it changed. With the router's estimates made first
+  (1135fe2), the same chain ends at -108.8 ps, TNS -0.18 ns and hold
+  -17.4 ps (exp-r4), against -202.2 ps, -1.77 ns and -129.2 ps.
+- The floorplan built each netlist's own outline, so final-02's die is
+  67,103 um2 against the frozen 66,772 to 66,773. 7bc6a8b builds the frozen
+  outline, in which the current netlist starts at 53.94% utilization.
 
 Earlier passes:
 
