@@ -56,6 +56,8 @@ ir                                         VDD 1.62% and VSS 1.58% against 2.4%
                                            pending row of final-01's VSS drop
 size, structure, crossings                 pass
 parasitics, corners                        pass
+routing                                    the router's 5 leftovers, M4 spacing;
+                                           no short
 drc                                        no marker in the judged rules, on 137
                                            of the die's 682 windows that the deck
                                            samples; fails only on the stale pending
