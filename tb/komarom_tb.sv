@@ -1749,7 +1749,7 @@ module komarom_tb;
   // stream on snp. Three read hits of target, a line in way 0, go in during the stream, at the
   // first beat, the second beat and (spaced) the idle cycle of a fill.
   task automatic way0_fill_stream(logic [43:0] target, int cluster, int first_reader, int count,
-                                  bit spaced);
+                                  bit spaced, ref logic [43:0] filled [$]);
     string name = spaced ? "spaced memory fill stream" : "memory fill stream";
     request_record hits [3];
     int period = spaced ? 3 : 2;
@@ -1760,8 +1760,10 @@ module komarom_tb;
 
     // misses, answers held
     ingress_hold[NETWORK_RSP] = 1;
-    for (int i = 0; i < count; i++)
-      void'(model.core_request(core_in(cluster, i % 8), way0_line(), OP_GETS));
+    for (int i = 0; i < count; i++) begin
+      filled.push_back(way0_line());
+      void'(model.core_request(core_in(cluster, i % 8), filled[$], OP_GETS));
+    end
     while (ingress[NETWORK_RSP].size() < 2 * count && waited < 300) begin
       step();
       waited++;
@@ -1822,6 +1824,8 @@ module komarom_tb;
     logic [43:0] extra;
     logic [43:0] foreign;
     logic [43:0] lines [$];
+    logic [43:0] way7_lines [$];
+    logic [43:0] way0_lines [$];
 
     bring_up();
     hc = model.home_cluster;
@@ -1886,6 +1890,7 @@ module komarom_tb;
                         stream_end - stream_start + 1));
       end
       wait_quiet();
+      way7_lines = fills;
     end
 
     // Memory fill streams into way 0. Every fill opens a set and the test uses 127 of the 128,
@@ -1895,8 +1900,86 @@ module komarom_tb;
       target = way0_line();
       read_line(core_in(hc, 0), target);
       wait_quiet();
-      way0_fill_stream(target, hc, 1, 14, 1);
-      way0_fill_stream(target, hc, 4, 14, 0);
+      way0_fill_stream(target, hc, 1, 14, 1, way0_lines);
+      way0_fill_stream(target, hc, 4, 14, 0, way0_lines);
+    end
+
+    // Memory fills into way 0 of the replica stream's sets meet replica fills into way 7 of the
+    // memory streams' sets, with replica hits of way 7 lines coming in meanwhile.
+    begin
+      logic [43:0] fills [$];
+      request_record hits [$];
+      int count = 16;
+      int stream_start = -1;
+      int stream_end = -1;
+      int replica_left = 0;
+      int waited = 0;
+      int length;
+      int slowest = 0;
+
+      foreach (way0_lines[i]) fills.push_back(new_foreign_line(set_of(way0_lines[i])));
+
+      // misses, answers held
+      ingress_hold[NETWORK_RSP] = 1;
+      for (int i = 0; i < count; i++)
+        void'(model.core_request(core_in(hc, i % 8), new_home_line(set_of(way7_lines[i])), OP_GETS));
+      while (ingress[NETWORK_RSP].size() < 2 * count && waited < 300) begin
+        step();
+        waited++;
+      end
+      check(ingress[NETWORK_RSP].size() == 2 * count,
+            $sformatf("crossed streams: %0d of %0d memory answers queued",
+                      ingress[NETWORK_RSP].size() / 2, count));
+
+      // both streams released together
+      ingress_hold[NETWORK_SNP] = 1;
+      foreach (fills[i]) model.foreign_fill(fills[i]);
+      wait_cycles(2);
+      ingress_hold[NETWORK_RSP] = 0;
+      ingress_hold[NETWORK_SNP] = 0;
+
+      // A replica hit every fifth cycle, each of a line of its own. Faster ones only queue
+      // behind the answer reads of the fills.
+      waited = 0;
+      while (stream_end < 0 && waited < 400) begin
+        int queued;
+        step();
+        waited++;
+        queued = ingress[NETWORK_RSP].size();
+        if (stream_start < 0 && queued < 2 * count) stream_start = cycle;
+        if (stream_end < 0 && queued == 0) begin
+          stream_end = cycle;
+          replica_left = ingress[NETWORK_SNP].size();
+        end
+        if (stream_start >= 0 && stream_end < 0 && (cycle - stream_start) % 5 == 0 &&
+            hits.size() < way7_lines.size()) begin
+          request_record hit;
+          hit = model.core_request(core_in(hc, hits.size() % 8), way7_lines[hits.size()], OP_GETS);
+          hit.expect_no_retry = 1;
+          hits.push_back(hit);
+        end
+      end
+      foreach (hits[i]) begin
+        wait_done(hits[i]);
+        check(!hits[i].forwarded, "replica hit during crossed streams was sent on");
+        if (hits[i].first_beat_cycle - hits[i].port_cycle > slowest)
+          slowest = hits[i].first_beat_cycle - hits[i].port_cycle;
+      end
+      length = stream_end - stream_start + 1;
+      $display("crossed streams: %0d memory fills in %0d cycles, %0d replica hits, the slowest %0d cycles",
+               count, length, hits.size(), slowest);
+      check(stream_end >= 0 && hits.size() > 0, "crossed streams did not run");
+      check(replica_left > 0, "crossed streams: the replica fills were over before the memory fills");
+
+      // Way 0 grants two beats a fill, and each fill's answer read keeps grants off the way for
+      // two cycles, the cycle after it is held and the cycle it starts in, since a grant lands a
+      // cycle late from the write register. That is at most four cycles a fill, as for the
+      // streams above, and a read held on way 7 keeps nothing off way 0. Holding rsp writes for
+      // a read of any way costs a cycle or two a hit, some 25 cycles here.
+      check(length <= 4 * count + 4,
+            $sformatf("crossed streams: %0d memory fills took %0d cycles, more than 4 a fill", count,
+                      length));
+      wait_quiet();
     end
 
     for (int round = 0; round < 8; round++) begin
