@@ -770,10 +770,16 @@ module komarom_tb;
     return addr;
   endfunction
 
+  // A set that holds no line and that no test has taken yet. The draw is bounded, so that a bench
+  // that runs out of such sets stops with a message instead of spinning at one simulation time.
   function automatic int fresh_set();
     int set;
-    do set = random_range(0, SETS - 1);
-    while (model.set_lines[set] != 0 || used_sets.exists(set));
+    int tries = 0;
+    do begin
+      set = random_range(0, SETS - 1);
+      tries++;
+      if (tries > 64 * SETS) $fatal(1, "no empty, unused set found in %0d draws", tries - 1);
+    end while (model.set_lines[set] != 0 || used_sets.exists(set));
     used_sets[set] = 1;
     return set;
   endfunction
@@ -1726,10 +1732,7 @@ module komarom_tb;
   // The first line allocated in a set takes way 0, so lines that each open a new set all live
   // in data macro 0 and their reads and writes compete for it.
   function automatic logic [43:0] way0_line(bit foreign = 0);
-    int set;
-    do set = random_range(0, SETS - 1);
-    while (model.set_lines[set] != 0 || used_sets.exists(set));
-    used_sets[set] = 1;
+    int set = fresh_set();
     return foreign ? new_foreign_line(set) : new_home_line(set);
   endfunction
 
