@@ -133,6 +133,43 @@ foreach {name parent x y} $hubs {
   dict set hub_locations [string range $name 11 end] [list $x $y]
 }
 
+# outline of the one macro whose name matches, in um
+proc macro_box {pattern} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock] && [string match $pattern [$inst getName]]} {
+      lappend found $inst
+    }
+  }
+  if {[llength $found] != 1} {
+    error "expected one macro matching $pattern, found [llength $found]"
+  }
+  set box [[lindex $found 0] getBBox]
+  return [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {expr {$value / double($::dbu)}}]
+}
+
+# A hub in each data channel, at the middle of its stack, fed down the channel from the north band.
+# From the west hub the global router took the clock net of ways 0 and 2 down to the south edge and
+# round the outer column (a 158 ps wire at SS on the global-route estimate), and the even ways'
+# clock pins came 40 to 90 ps after the odd ways'.
+foreach {side inner outer parent} {west *way0* *way2* north_west east *way4* *way6* north_east} {
+  set inner_box [macro_box $inner]
+  set outer_box [macro_box $outer]
+  if {[lindex $inner_box 2] < [lindex $outer_box 0]} {
+    set x [expr {([lindex $inner_box 2] + [lindex $outer_box 0]) / 2.0}]
+  } else {
+    set x [expr {([lindex $outer_box 2] + [lindex $inner_box 0]) / 2.0}]
+  }
+  set y [lindex $inner_box 3]
+  set hub [clock_buffer clkbuf_hub_${side}_channel BUFx16f $x $y]
+  set net [clock_net clknet_${side}_channel]
+  [$hub findITerm A] connect [dict get $hub_nets $parent]
+  [$hub findITerm Y] connect $net
+  dict set hub_nets ${side}_channel $net
+  dict set hub_locations ${side}_channel [list $x $y]
+  puts [format "hub %s channel at %.1f %.1f" $side $x $y]
+}
+
 proc nearest_hub {x y} {
   set best ""
   set best_distance 1e18
@@ -254,7 +291,17 @@ foreach load [$trunk_net getITerms] {
   }
 }
 
-# Leaves of up to 30 sinks within 50 um below each regional driver and clock gate
+# The ring clock's multiplexer drove its registers with no tree: at global routing its leaf slew
+# read 848 ps, and at signoff of final-02 the multiplexer's output was over its load limit. The
+# ring clock gets a tree of its own.
+set ring_mux [$block findInst u_ring_clock_mux.u_mux]
+if {$ring_mux eq "NULL"} {
+  error "no instance u_ring_clock_mux.u_mux"
+}
+set ring_net [[$ring_mux findITerm Y] getNet]
+lappend tap_nets [$ring_net getName]
+
+# Leaves of up to 30 sinks within 50 um below each regional driver, clock gate and the ring clock
 set clock_buffers {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
 clock_tree_synthesis -clk_nets [join $tap_nets " "] -root_buf BUFx16f_ASAP7_75t_SL -buf_list $clock_buffers \
   -sink_clustering_enable -sink_clustering_size 30 -sink_clustering_max_diameter 50 -dont_use_dummy_load \
@@ -337,8 +384,16 @@ proc clock_sinks {net} {
   return $sinks
 }
 
+# The ring clock's tree is balanced as a branch: in shift both trees carry test_clk, and the scan
+# chains cross between them.
+foreach load [$ring_net getITerms] {
+  if {[$load isInputSignal]} {
+    lappend branches $load
+  }
+}
+
 set clock_pins {}
-foreach pin [all_registers -clock clk -clock_pins] {
+foreach pin [all_registers -clock_pins] {
   set iterm [sta::sta_to_db_pin $pin]
   dict set clock_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" $pin
 }
@@ -351,7 +406,7 @@ foreach branch $branches {
     if {[dict exists $clock_pins $name]} {
       lappend pins [dict get $clock_pins $name]
     } elseif {![[[$block findInst [lindex [split $name /] 0]] getMaster] isBlock]} {
-      error "clock pin $name is not timed on clk"
+      error "clock pin $name is not timed"
     }
   }
   if {![llength $pins]} {

@@ -12,7 +12,19 @@ estimate_parasitics -placement
 report_tns
 report_worst_slack -min
 
-# Setup is repaired in func after global routing, and the bist paths differ only at the SRAM inputs.
+# Setup in bist: the March sweep's word and group selects drive the write data and mask pins of
+# every macro, and no stage repaired them. On final-02 bist read -460.9 ps at signoff, through 25
+# load buffers in series along directory file 3's mask pins. The WNS phase with a bound on the
+# passes of an endpoint, as in the func repair after the tree.
+if {$::env(MODE) eq "bist"} {
+  repair_timing -setup -phases WNS -max_passes 20 -skip_last_gasp -verbose
+  detailed_placement
+  estimate_parasitics -placement
+  report_tns
+  report_wns
+}
+
+# Setup in func is repaired after global routing.
 # Hold is repaired to the constraints' 8 ps, with the HB delay cells as in the tree stage.
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 repair_timing -hold -hold_margin 0 -verbose

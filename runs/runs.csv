@@ -61,3 +61,11 @@ groute-13,2026-12-22,f24f875,global route of cts-10; hold with SS and FF loaded 
 groute-14,2026-12-22,f24f875,two rounds of repair on global-route parasitics of groute-13 and global route again (runs/route-06.rst),-202.2,-1768,-129.2,15,,65645,
 eqfix-01,2026-12-22,4e38ccb,the tree stage again on final-02's placement (place-18) with the scan stitch fix; signoff equiv passes on its tree database (runs/route-06.rst),,,,,,65645,
 exp-r4,2026-12-22,f24f875,the repair stage on a copy of groute-13 with the router's estimates made before round 1 (runs/route-06.rst),-108.8,-183,-17.4,3,,65645,
+exp-x,2026-12-22,96617b0,the chain of 96617b0 in the frozen outline through the repair stage; database lost with the machine (runs/cts-04.rst),-125.7,-240,-22.8,0,,65645,
+exp-y,2026-12-22,96617b0+,channel hubs and ring tree and bist repair on exp-x's placement; database lost (runs/cts-04.rst),-16.5,-90,-24.5,1,,65645,
+exp-z,2026-12-22,96617b0+,balanced ring tree and bist repair on exp-x's placement; database lost (runs/cts-04.rst),-112.6,-370,-24.6,0,,65645,
+place-21,2026-12-22,96617b0,placement in the frozen outline on a new machine; 8 threads (runs/cts-04.rst),,,,,,65645,
+cts-11,2026-12-22,96617b0+,channel hubs and unbalanced ring tree and bist repair on place-21; 7 threads (runs/cts-04.rst),-52.1,-509,-0.4,,,65645,
+groute-15,2026-12-22,96617b0+,global route and repair stage of cts-11 (runs/cts-04.rst),-118.3,-205,-9.2,3,,65645,
+cts-12,2026-12-22,96617b0+,as cts-11 with the ring tree balanced; 7 threads (runs/cts-04.rst),-52.1,-509,-0.4,,,65645,
+groute-16,2026-12-22,96617b0+,global route and repair stage of cts-12 (runs/cts-04.rst),-63.4,-516,-15.3,0,,65645,

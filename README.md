@@ -53,6 +53,16 @@ ran part of sign-off on it (final-02):
   67,103 um2 against the frozen 66,772 to 66,773. 7bc6a8b builds the frozen
   outline, in which the current netlist starts at 53.94% utilization.
 
+The eighth pass (`runs/cts-04.rst`) built the frozen outline again from
+synthesis on a new machine and changed the tree stage: a clock hub in each
+data channel (the even ways' SRAM clocks had detoured round the outer
+column), a tree for the ring clock balanced with the core clock's branches
+(shift hold buffers 601 to 290), and setup repair in bist after the tree
+(bist -442.9 to -29.2 ps at the tree stage). Its chain reads -63.4 ps, TNS
+-0.52 ns and hold -15.3 ps after the repair stage at global routing, with
+no overflow (groute-16); that is outside the 35 ps at which detailed
+routing is to start, and nothing of this pass was routed in detail.
+
 Earlier passes:
 
 - RTL: the reset fault behind the gate-level bench is mended (mesh valid
