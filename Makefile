@@ -121,11 +121,13 @@ $(BUILD)/route.odb: $(BUILD)/global_route.odb flow/detail_route.tcl flow/filler.
 	$(call stage,detail_route)
 	$(call stamp)
 
-# Timing repair on the extracted routed block, with the changed nets routed again. Its repair steps
-# were tried on the global-route database only, so the final stage does not read it yet.
+# Timing repair on the extracted routed block, then the changed nets routed again in a session of
+# its own (runs/route-07.rst). Its routing has not yet finished on a block, so the final stage does
+# not read it yet.
 $(BUILD)/eco.odb: private export CORNERS = SS FF
-$(BUILD)/eco.odb: $(BUILD)/route.odb flow/eco.tcl flow/extract.tcl flow/filler.tcl flow/routing_reserve.tcl flow/setup.tcl flow/sdc/func.sdc flow/sdc/mission.sdc
+$(BUILD)/eco.odb: $(BUILD)/route.odb flow/eco.tcl flow/eco_route.tcl flow/extract.tcl flow/filler.tcl flow/routing_reserve.tcl flow/setup.tcl flow/sdc/func.sdc flow/sdc/mission.sdc
 	$(call stage,eco)
+	$(call stage,eco_route)
 	$(call stamp)
 
 $(BUILD)/final.odb: private export CORNERS = SS FF

@@ -1,4 +1,4 @@
-# Timing repair of the routed block on its extracted parasitics, then incremental routing
+# Timing repair of the routed block on its extracted parasitics, then incremental global routing
 source flow/settings.tcl
 read_db $::env(BUILD)/route.odb
 source flow/setup.tcl
@@ -32,11 +32,15 @@ global_route -start_incremental
 repair_design_all_modes flow/sdc/func.sdc
 report_tns
 report_wns
-# Setup repair at about 4 s an iteration on this block (runs/route-02.rst), so it is bounded.
+# Setup repair at about 4 s an iteration on this block (runs/route-02.rst), so it is bounded: the WNS
+# phase with a bound on the passes of an endpoint, as in the repair stage after global routing.
 set start [clock seconds]
-repair_timing -setup -max_iterations 300
+repair_timing -setup -phases WNS -max_passes 20 -skip_last_gasp -verbose
 puts "ECO: setup repair took [expr {[clock seconds] - $start}] s"
-repair_timing -hold -hold_margin 5
+# Hold to the constraints' 8 ps with no further margin, with the HB delay cells as in the earlier stages.
+unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
+repair_timing -hold -hold_margin 0 -verbose
+set_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 report_tns
 report_wns
 report_worst_slack -min
@@ -84,12 +88,7 @@ puts "ECO: [dict size $touched] nets routed again"
 global_route -end_incremental -allow_congestion -congestion_iterations 3 \
   -congestion_report_file $::env(BUILD)/logs/congestion_eco.rpt
 
-# As many iterations as the detailed routing stage
-detailed_route -output_drc $::env(BUILD)/logs/eco_drc.rpt -droute_end_iter 13 -drc_report_iter_step 4 \
-  -verbose 1
-source flow/filler.tcl
-place_fillers
-global_connect
-check_placement
-
-write_db $::env(BUILD)/eco.odb
+# The router runs in a session of its own (flow/eco_route.tcl), without the timer and the
+# extracted parasitics: the first ECO on final-02 was stopped by the kernel at 46 GB in the
+# router's iteration 0 of this session.
+write_db $::env(BUILD)/eco_groute.odb
