@@ -69,3 +69,10 @@ cts-11,2026-12-22,96617b0+,channel hubs and unbalanced ring tree and bist repair
 groute-15,2026-12-22,96617b0+,global route and repair stage of cts-11 (runs/cts-04.rst),-118.3,-205,-9.2,3,,65645,
 cts-12,2026-12-22,96617b0+,as cts-11 with the ring tree balanced; 7 threads (runs/cts-04.rst),-52.1,-509,-0.4,,,65645,
 groute-16,2026-12-22,96617b0+,global route and repair stage of cts-12 (runs/cts-04.rst),-63.4,-516,-15.3,0,,65645,
+place-22,2026-12-22,6cb51d0,placement in the frozen outline on a new machine; repeats place-21; 8 threads (runs/route-07.rst),,,,,,65645,
+cts-13,2026-12-22,6cb51d0,clock tree and repair of place-22; repeats cts-12 at 8 threads (runs/route-07.rst),-52.1,-509,-0.4,,,65645,
+groute-17,2026-12-22,6cb51d0,global route and repair stage of cts-13; repeats groute-16 (runs/route-07.rst),-63.4,-516,-15.3,0,,65645,
+exp-sram,2026-12-22,6cb51d0+,SRAM clock buffers fed beside a leaf balanced after the register branches; tree stage -31.7 ps; global route and repair stage of place-22 at 7 threads (runs/route-07.rst),-53.9,-179,-60.2,10,,65645,
+route-07,2026-12-22,6cb51d0,detailed route of groute-17 on 14 threads; 5 violations after iteration 9; 45.4 GB peak (runs/route-07.rst),,,,,5,65645,
+final-03,2026-12-22,6cb51d0,final stage on route-07; extracted parasitics; signoff groups (runs/route-07.rst),-109.7,-2405,-11.1,,,65645,
+eco-02,2026-12-22,9e8b0ce,ECO repair session on route-07 (6 threads); estimate with wire-load models for the changed nets; its routing did not finish (runs/route-07.rst),-27.0,-207,0.0,,,65645,

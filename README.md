@@ -12,7 +12,7 @@ ASAP7 at 850 MHz, with 14 SRAM macros.
 ![Bank floorplan with cells by unit](doc/layout.png)
 
 The picture is drawn by `make picture` from the routed database of run
-final-02 (commit a1f5646): the data ways 0 to 3 and 4 to 7 in mirrored
+final-03 (commit 6cb51d0, frozen outline): the data ways 0 to 3 and 4 to 7 in mirrored
 column pairs at the west and east edges, the tag macros and directory
 register files against the inner walls, standard cells coloured by unit
 (grey for the glue logic that synthesis left unnamed), and the M8 and M9
@@ -25,7 +25,39 @@ The bank is **not signed off**. The last full sign-off is still that of
 final-01 (commit 555d20f, `runs/route-03.rst`): `SIGNOFF FAIL` with 17
 checks passed, figures in `runs/signoff.csv`, and every miss in
 `signoff/pending` with its figure and cause. Those misses are the work of
-the closure now under way. The seventh pass (`runs/route-06.rst`) routed
+the closure now under way.
+
+The ninth pass (`runs/route-07.rst`) routed the frozen outline in detail
+for the first time: groute-17, a repeat of groute-16 on commit 6cb51d0,
+routed with 5 spacing violations left (route-07, 10,968 s on 14 threads,
+45.4 GB at its peak), and sign-off's groups ran on its final stage
+(final-03):
+
+- Setup -109.7 ps at SS in func and bist (TNS -2.41 ns in func; bist was
+  -460.9 ps on final-02), worst a data way's read data into its March
+  compare; hold -11.1 ps at FF in func and -27.3 ps in bist and shift;
+  508 slew misses at SS. All timing figures are estimates (typical-only
+  SRAM views).
+- `equiv` and `gatesim` now pass in full (the scan stitch fix and the reset
+  fix, first on a routed netlist), as do placement, grid, size,
+  structure, crossings, power (39.5 mW), ir (VDD 1.67%, VSS 1.55%,
+  estimates), lvs, parasitics and corners; removal and load limits pass.
+- `rtl` fails: 3,593 registers and 310 macro inputs, almost all unmatched
+  between the RTL and the netlist rather than proved different, while
+  `equiv` proves the netlist equal to the synthesised one. Listed in
+  `signoff/pending`; not yet traced.
+- The ECO stage now routes in a session of its own. On route-07 its
+  repair took the extracted block from -109.7 to -27.0 ps (TNS -0.21 ns)
+  and hold to +0.04 ps before routing again; the routing of its 1,284
+  changed nets did not finish in this pass, so the final stage does not
+  read it yet.
+- A tree-stage change that balances the SRAM clock buffers fed beside a
+  leaf (tag 0 and directories 0 and 2 had been clocked 25 to 57 ps late)
+  took the tree stage from -52.1 to -31.7 ps and global routing from
+  -184.6 to -135.0 ps, but after the repair stage it left a hold miss of
+  -60.2 ps on one clock leaf and 10 edges of overflow (exp-sram).
+
+The seventh pass (`runs/route-06.rst`) routed
 groute-11 (commit a1f5646) in detail for the first time since final-01 and
 ran part of sign-off on it (final-02):
 
@@ -106,8 +138,8 @@ later run.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| clock | 850 MHz (1.176 ns) at SS 0.63 V 100 C, 5% OCV | setup WNS -818.0 ps, TNS -437.9 ns at SS on extracted parasitics (signoff: 2,830 of 24,906 endpoints in `func`), **open**; on a1f5646 placement closes (0.0 ps) and global routing reads -271.1 ps, TNS -9.1 ns, on its estimate; -66.0 ps, TNS -2.07 ns after the repair stage (groute-11); routed and extracted, -147.3 ps, TNS -22.2 ns in the final stage's report (final-02) | final-01, 555d20f; place-18, groute-10, groute-11, final-02, a1f5646 |
-| hold | 8 ps, SS and FF | -105.3 ps in the final stage's report; signoff: -87.3 ps at SS, -62.5 ps at FF in `func`, **open**; -47.6 ps on global-route parasitics in groute-10 before its repair, -20.0 ps after it (groute-11), -15.1 ps routed in the final stage's report (final-02) | final-01, 555d20f; groute-10, groute-11, final-02, a1f5646 |
+| clock | 850 MHz (1.176 ns) at SS 0.63 V 100 C, 5% OCV | setup WNS -818.0 ps, TNS -437.9 ns at SS on extracted parasitics (signoff: 2,830 of 24,906 endpoints in `func`), **open**; on a1f5646 placement closes (0.0 ps) and global routing reads -271.1 ps, TNS -9.1 ns, on its estimate; -66.0 ps, TNS -2.07 ns after the repair stage (groute-11); routed and extracted, -147.3 ps, TNS -22.2 ns in the final stage's report (final-02); in the frozen outline, signoff on final-03: -109.7 ps on 161 of 26,173 endpoints, TNS -2.41 ns (estimate) | final-01, 555d20f; place-18, groute-10, groute-11, final-02, a1f5646; final-03, 6cb51d0 |
+| hold | 8 ps, SS and FF | -105.3 ps in the final stage's report; signoff: -87.3 ps at SS, -62.5 ps at FF in `func`, **open**; -47.6 ps on global-route parasitics in groute-10 before its repair, -20.0 ps after it (groute-11), -15.1 ps routed in the final stage's report (final-02); signoff on final-03: -11.1 ps at FF in func, -27.3 ps at FF in bist and shift | final-01, 555d20f; groute-10, groute-11, final-02, a1f5646; final-03, 6cb51d0 |
 | lookup rate | a lookup a cycle, scaled by depth/4 | 100 lookups per 100 cycles at depth 3 (133% of goal) | bench `test=workload`, 555d20f; the same in CI on 0274ca9 |
 | lines out | a line every two cycles | 50 per 100 cycles (133% of goal) | bench `test=workload`, 555d20f; the same in CI on 0274ca9 |
 | lines in | a line every two cycles | 66 per 100 cycles (176% of goal) | bench `test=workload`, 555d20f; the same in CI on 0274ca9 |
@@ -118,8 +150,8 @@ later run.
 | utilization | 53% at the start | 52.96% at floorplan, 56.6% in the final database (`scripts/check_utilization.tcl`) | final-01, 555d20f |
 | SLVT share | at most 28% of cells | 13.5% (10,138 of 75,181, `scripts/check_slvt.tcl`) | final-01, 555d20f |
 | clock tree (plan) | skew 59 ps, insertion 350 ps at SS | register arrivals 454.9 to 635.5 ps (skew 180.6 ps), SRAM clock pins up to 606.6 ps, on extracted parasitics (`scripts/check_clock_tree.tcl`), **open**; on groute-10's global-route estimate, registers 319.5 to 430.3 ps (skew 110.8 ps) and SRAMs up to 419.8 ps | final-01, 555d20f; groute-10, a1f5646 |
-| power | from the workload's peak window | signoff `power` passes on final-01 and final-02; an estimate, since the SRAM figures are the plan's and the SRAM views typical only | final-01, 555d20f; final-02, a1f5646 |
-| static IR drop | 2.4% at peak power (3% at 1.25 times) | signoff `ir` on final-02: VDD 1.62% (10.2 mV), VSS 1.58% (10.0 mV), both within the limit; final-01 had VSS at 3.73%. Estimates on the plan's SRAM power | final-02, a1f5646; final-01, 555d20f |
+| power | from the workload's peak window | signoff `power` passes on final-01, final-02 and final-03 (39.5 mW on final-03); an estimate, since the SRAM figures are the plan's and the SRAM views typical only | final-01, 555d20f; final-02, a1f5646; final-03, 6cb51d0 |
+| static IR drop | 2.4% at peak power (3% at 1.25 times) | signoff `ir` on final-02: VDD 1.62% (10.2 mV), VSS 1.58% (10.0 mV), both within the limit; final-01 had VSS at 3.73%; final-03: VDD 1.67%, VSS 1.55%. Estimates on the plan's SRAM power | final-02, a1f5646; final-01, 555d20f; final-03, 6cb51d0 |
 | scan | 16 chains, chain 15 the ring | `scripts/check_scan.sh` shifted all 16 chains (10,949 flops, 793 cycles) on the final netlist | final-01, 555d20f |
 | macros | 14 | 8 fakeram7_256x256, 2 fakeram7_64x256, 4 fakeregfile_128x64 | |
 
