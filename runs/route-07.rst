@@ -132,7 +132,7 @@ GROUPS --out build/so/X -j N``), beside the ECO run below:
 ==============================================  ===========================================
 group                                           result on final-03
 ==============================================  ===========================================
-placement, grid                                 pass
+placement, grid, macros                         pass
 size, structure, crossings                      pass
 equiv                                           passes in full; fails only on the stale
                                                 pending row of final-02's 35 registers,
@@ -203,7 +203,36 @@ repair session                         462 s
 These figures are on the extracted parasitics with wire-load models for the
 nets that repair changed (EST-0027), so they are optimistic until the block
 is routed again. The router's session then read the block (77,169 nets) and
-started iteration 0 over the whole die with 18 GB; it reported 10% after
-5 minutes and had not reported more when this record was written, some
-25 minutes later, so eco-02 has no routed result, and the final stage still
-reads route-07.
+started iteration 0 over the whole die: it reported 10% after 5 minutes at
+18 GB, and about 6 minutes later the kernel stopped it for want of memory at
+22.7 GB, while sign-off's groups on final-03 held the rest of the machine.
+So eco-02 has no routed result, and the final stage still reads route-07.
+The router's iteration 0 visits the whole die even when 1,284 of 77,169
+nets lost their wires, and it grows as route-07's did, so the routing
+session needs the machine alone, as detailed routing does.
+
+The project's own target checks ran on final-03 by their scripts (with the
+Makefile's settings given by hand, not through make, since the tree stage
+commit after this record makes make rebuild the chain):
+``scripts/check_slvt.tcl`` passes with 7,461 of 72,649 cells SLVT (10.27%);
+``scripts/check_utilization.tcl`` fails as listed, 53.89% at floorplan
+against 53% within half a point (57.14% in the final database);
+``scripts/check_clock_tree.tcl`` fails on final-03's SPEF because two clock
+nets, the first ``clknet_1_0__leaf_clknet_region_north_east``, have a name
+in the SPEF's map but no parasitics of their own, as it failed on
+groute-08's SPEF. signoff's ``parasitics`` check passes on the same block;
+why the two nets carry no parasitics was not traced.
+
+Not run or open
+---------------
+
+- Sign-off's groups ``clocks``, ``sdc``, ``constrained``, ``exceptions``,
+  ``routing``, ``goals`` and ``drc`` were still running on
+  final-03 when this pass ended, and have no result on it; ``lock``,
+  ``design``, ``bench``, ``coverage`` and ``mutants`` were not run on it
+  (CI runs them on each commit). No full ``make signoff`` ran, so there is
+  no verdict for final-03 and ``runs/signoff.csv`` is unchanged.
+- The ECO's routing (above), and with it any final stage after the ECO.
+- The cause of the ``rtl`` check's unmatched registers.
+- The clock leaf and the overflow of exp-sram.
+- The two clock nets without parasitics that stop the clock tree check.

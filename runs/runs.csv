@@ -75,4 +75,4 @@ groute-17,2026-12-22,6cb51d0,global route and repair stage of cts-13; repeats gr
 exp-sram,2026-12-22,6cb51d0+,SRAM clock buffers fed beside a leaf balanced after the register branches; tree stage -31.7 ps; global route and repair stage of place-22 at 7 threads (runs/route-07.rst),-53.9,-179,-60.2,10,,65645,
 route-07,2026-12-22,6cb51d0,detailed route of groute-17 on 14 threads; 5 violations after iteration 9; 45.4 GB peak (runs/route-07.rst),,,,,5,65645,
 final-03,2026-12-22,6cb51d0,final stage on route-07; extracted parasitics; signoff groups (runs/route-07.rst),-109.7,-2405,-11.1,,,65645,
-eco-02,2026-12-22,9e8b0ce,ECO repair session on route-07 (6 threads); estimate with wire-load models for the changed nets; its routing did not finish (runs/route-07.rst),-27.0,-207,0.0,,,65645,
+eco-02,2026-12-22,9e8b0ce,ECO repair session on route-07 (6 threads); estimate with wire-load models for the changed nets; its routing session stopped by the kernel at 22.7 GB in iteration 0 (runs/route-07.rst),-27.0,-207,0.0,,,65645,

@@ -48,9 +48,9 @@ routed with 5 spacing violations left (route-07, 10,968 s on 14 threads,
   `signoff/pending`; not yet traced.
 - The ECO stage now routes in a session of its own. On route-07 its
   repair took the extracted block from -109.7 to -27.0 ps (TNS -0.21 ns)
-  and hold to +0.04 ps before routing again; the routing of its 1,284
-  changed nets did not finish in this pass, so the final stage does not
-  read it yet.
+  and hold to +0.04 ps before routing again; its routing session, run
+  beside sign-off's groups, was stopped by the kernel for want of memory
+  in iteration 0, so the final stage does not read it yet.
 - A tree-stage change that balances the SRAM clock buffers fed beside a
   leaf (tag 0 and directories 0 and 2 had been clocked 25 to 57 ps late)
   took the tree stage from -52.1 to -31.7 ps and global routing from
