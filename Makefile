@@ -116,22 +116,22 @@ $(BUILD)/global_route.odb: $(BUILD)/cts_shift.odb flow/global_route.tcl flow/gro
 
 # Detailed routing is most of the run, and nothing else runs beside it, so it takes 14 threads. The
 # setting is private, so that the stages before it keep their own thread count.
-$(BUILD)/route.odb $(BUILD)/eco.odb: private THREADS = 14
+$(BUILD)/route.odb: private THREADS = 14
 $(BUILD)/route.odb: $(BUILD)/global_route.odb flow/detail_route.tcl flow/filler.tcl
 	$(call stage,detail_route)
 	$(call stamp)
 
-# Timing repair on the extracted routed block, then the changed nets routed again in a session of
-# its own (runs/route-07.rst). Its routing has not yet finished on a block, so the final stage does
-# not read it yet.
+# Timing repair on the extracted routed block by threshold swaps, which need no routing
+# (runs/eco-03.rst)
 $(BUILD)/eco.odb: private export CORNERS = SS FF
-$(BUILD)/eco.odb: $(BUILD)/route.odb flow/eco.tcl flow/eco_route.tcl flow/extract.tcl flow/filler.tcl flow/routing_reserve.tcl flow/setup.tcl flow/sdc/func.sdc flow/sdc/mission.sdc
+$(BUILD)/eco.odb: $(BUILD)/route.odb flow/eco.tcl flow/eco_apply.tcl flow/extract.tcl flow/routing_reserve.tcl flow/setup.tcl \
+	flow/sdc/func.sdc flow/sdc/bist.sdc flow/sdc/mission.sdc
 	$(call stage,eco)
-	$(call stage,eco_route)
+	$(call stage,eco_apply)
 	$(call stamp)
 
 $(BUILD)/final.odb: private export CORNERS = SS FF
-$(BUILD)/final.odb: $(BUILD)/route.odb flow/final.tcl flow/extract.tcl
+$(BUILD)/final.odb: $(BUILD)/eco.odb flow/final.tcl flow/extract.tcl
 	$(call stage,final)
 	$(call stamp)
 

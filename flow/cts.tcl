@@ -336,7 +336,6 @@ while {[llength $nets]} {
 }
 puts "leaves of the free register trees: [dict size $leaves]"
 
-set fed_beside {}
 # An SRAM buffer within 30 um of such a leaf is fed from the leaf's input net, so that it is clocked
 # with the registers around it. The tag SRAMs' delay chains, in the crowded centre column, were
 # spread by legalization and came out 80 to 150 ps late.
@@ -362,7 +361,6 @@ foreach branch $branches {
   $branch disconnect
   $branch connect [[$best findITerm A] getNet]
   set branches [lsearch -all -inline -not -exact $branches $branch]
-  lappend fed_beside $branch
   puts [format "%s fed beside %s, %.1f um away" [$buffer getName] [$best getName] $best_distance]
 }
 
@@ -400,7 +398,7 @@ foreach pin [all_registers -clock_pins] {
   dict set clock_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" $pin
 }
 set branch_sinks {}
-foreach branch [concat $branches $fed_beside] {
+foreach branch $branches {
   set head [$branch getInst]
   set output [$head findITerm [expr {[string match ICG* [[$head getMaster] getName]] ? "GCLK" : "Y"}]]
   set pins {}
@@ -464,37 +462,6 @@ for {set round 1} {$round <= 12} {incr round} {
     break
   }
 }
-# The SRAM buffers fed beside a leaf are brought to the same target once the register branches are
-# balanced, since the delay buffers ahead of a region's driver delay its leaves' input nets too. On
-# place-22 those of directories 0 and 2 and of tag 0 came out 25 to 57 ps late (446.0, 441.7 and
-# 413.4 ps against 388.7). While one is more than 8 ps late it is fed one level up the tree; if it
-# is then early, delay buffers go ahead of it as above (exp-sram, runs/route-07.rst).
-estimate_parasitics -placement
-foreach branch $fed_beside {
-  while {[set mean [branch_mean $branch]] > $target + 8.0} {
-    set driver [[[$branch getNet] getFirstOutput] getInst]
-    if {![string match BUF* [[$driver getMaster] getName]] || [string match clkbuf_hub_* [$driver getName]]} {
-      break
-    }
-    set up [[$driver findITerm A] getNet]
-    $branch disconnect
-    $branch connect $up
-    estimate_parasitics -placement
-    puts [format "%s at %.1f ps against %.1f: fed from %s, now %.1f ps" [[$branch getInst] getName] $mean $target \
-      [$up getName] [branch_mean $branch]]
-  }
-  set short [expr {$target - [branch_mean $branch]}]
-  if {$short >= 8.0} {
-    lassign [location [$branch getInst]] x y
-    for {set index 0} {$index < max(1, int($short / 20.0))} {incr index} {
-      buffer_ahead $branch clkbuf_delay_$delay_index BUFx4 [expr {$x - 1.0}] $y
-      incr delay_index
-    }
-    estimate_parasitics -placement
-  }
-  lappend branches $branch
-}
-
 detailed_placement
 estimate_parasitics -placement
 foreach branch $branches {

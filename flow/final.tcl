@@ -1,6 +1,6 @@
 # Final database, netlist, DEF and parasitics, with the timing of the routed block
 source flow/settings.tcl
-read_db $::env(BUILD)/route.odb
+read_db $::env(BUILD)/eco.odb
 source flow/setup.tcl
 source flow/extract.tcl
 set ::clock_tree_built 1
