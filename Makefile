@@ -55,7 +55,7 @@ eco: $(BUILD)/eco.odb
 final: $(BUILD)/final.odb
 gds: $(BUILD)/final.gds
 
-$(BUILD)/synth.odb: $(RTL) flow/config.mk
+$(BUILD)/synth.odb: $(RTL) flow/config.mk flow/keep_registers.tcl
 	@mkdir -p $(BUILD)/logs
 	@start=$$(date +%s); \
 	$(ORFS) synth 2>&1 | tee $(BUILD)/logs/synth.log && \

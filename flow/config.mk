@@ -22,4 +22,8 @@ export ASAP7_USE_VT = LVT RVT SLVT
 
 # The stock adder map gives ripple chains of FAx1 that miss the period, so Yosys keeps its own adders.
 export ADDER_MAP_FILE =
-export SYNTH_ARGS = -noabc
+
+# The rtl check pairs flops by name, so synthesis keeps the RTL's registers: no recoded state
+# machines, no counter address flops moved into read ports, no merged flops.
+export SYNTH_ARGS = -noabc -nofsm -nordff
+export SYNTH_CANONICALIZE_TCL = $(PROJECT_ROOT)/flow/keep_registers.tcl

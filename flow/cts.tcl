@@ -462,6 +462,27 @@ for {set round 1} {$round <= 12} {incr round} {
     break
   }
 }
+
+# Tree buffers whose sinks all moved to other branches clock nothing (two region buffers on final-03).
+set removed 1
+while {$removed} {
+  set removed 0
+  foreach inst [$block getInsts] {
+    if {![string match clkbuf* [$inst getName]]} {
+      continue
+    }
+    set net [[$inst findITerm Y] getNet]
+    if {$net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+      continue
+    }
+    puts "[$inst getName] clocks nothing and is removed"
+    odb::dbInst_destroy $inst
+    if {$net ne "NULL"} {
+      odb::dbNet_destroy $net
+    }
+    incr removed
+  }
+}
 detailed_placement
 estimate_parasitics -placement
 foreach branch $branches {

@@ -29,7 +29,7 @@ proc repair_round {stem} {
 
   # Slew and load in func only. Reading the SDC again after the SPEF, as the repair in all modes does,
   # would leave the port loads timed wrongly until the SPEF was read again.
-  repair_design
+  repair_design -slew_margin 20 -cap_margin 20
   repair_timing -setup -phases WNS -max_passes 20 -skip_last_gasp -verbose
   report_tns
   report_wns

@@ -425,7 +425,14 @@ module komarom_transaction_table
   end
 
   assign operation_valid = operation_valid_q;
-  assign operation = operation_q;
+
+  // The constant fields skip the register, which has no reset: synthesis ties them off, and the
+  // rtl check would find no flop for them.
+  always_comb begin
+    operation = operation_q;
+    operation.source = SOURCE_TABLE;
+    operation.is_home = 1'b1;
+  end
 
   // entry updates
   entry_t allocated;

@@ -78,3 +78,4 @@ final-03,2026-12-22,6cb51d0,final stage on route-07; extracted parasitics; signo
 eco-02,2026-12-22,9e8b0ce,ECO repair session on route-07 (6 threads); estimate with wire-load models for the changed nets; its routing session stopped by the kernel at 22.7 GB in iteration 0 (runs/route-07.rst),-27.0,-207,0.0,,,65645,
 eco-03,2026-12-23,9e8b0ce+,ECO repair session on route-07 with buffers (func and bist); its router stopped by us at 44.9 GB a fifth of the way through iteration 0 on 8 threads (runs/eco-03.rst),-27.0,-207,0.0,,,65645,
 final-04,2026-12-23,abe4ddd,ECO by 404 threshold swaps on route-07 and final stage; extracted parasitics; full sign-off (runs/eco-03.rst),-40.0,-679,-11.1,,5,65645,
+groute-18,2026-12-23,9f7baae+,synthesis that keeps every register; tree buffers that clock nothing removed; 20% slew and load margins in the repair stage; global route and repair stage at 6 threads beside sign-off (runs/eco-03.rst),-35.2,-135,-18.4,0,,65645,

@@ -126,7 +126,9 @@ macro, from the setup and routing reports of final-01, then in one module),
 ce30127 (the way selects and the table's free flags a cycle ahead, from
 groute-05's paths), 381ee00 (the free-flag assertion from the first reset
 on, from CI's random-start runs), and 1c82bef and a1f5646 (the table's send
-decision, from place-16's and groute-09's paths). At 53% utilization the frozen
+decision, from place-16's and groute-09's paths), and the commit after
+9f7baae (the table's constant operation fields taken past their register,
+from the rtl check of final-04, `runs/eco-03.rst`). At 53% utilization the frozen
 netlist, with its flops swapped to scan flops, gives this outline:
 
 | | width (um) | height (um) | area (um2) |
