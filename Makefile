@@ -121,12 +121,14 @@ $(BUILD)/route.odb: $(BUILD)/global_route.odb flow/detail_route.tcl flow/filler.
 	$(call stage,detail_route)
 	$(call stamp)
 
-# Timing repair on the extracted routed block by threshold swaps, which need no routing
-# (runs/eco-03.rst)
+# Timing repair on the extracted routed block by threshold swaps, which need no routing: setup first,
+# then slew and hold (runs/eco-03.rst, runs/eco-04.rst)
 $(BUILD)/eco.odb: private export CORNERS = SS FF
-$(BUILD)/eco.odb: $(BUILD)/route.odb flow/eco.tcl flow/eco_apply.tcl flow/extract.tcl flow/routing_reserve.tcl flow/setup.tcl \
-	flow/sdc/func.sdc flow/sdc/bist.sdc flow/sdc/mission.sdc
+$(BUILD)/eco.odb: $(BUILD)/route.odb flow/eco.tcl flow/eco_swap_lib.tcl flow/eco_hold.tcl flow/eco_shift.tcl \
+	flow/eco_apply.tcl flow/extract.tcl flow/routing_reserve.tcl flow/setup.tcl $(ALL_SDC)
 	$(call stage,eco)
+	$(call stage,eco_hold)
+	$(call stage,eco_shift)
 	$(call stage,eco_apply)
 	$(call stamp)
 

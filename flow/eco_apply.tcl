@@ -14,22 +14,26 @@ proc wired_nets {block} {
 }
 set wired [wired_nets $block]
 
-set swaps [open $::env(BUILD)/eco_swaps.txt]
-set count 0
-while {[gets $swaps line] >= 0} {
-  lassign $line name master_name
-  set inst [$block findInst $name]
-  set master [$db findMaster $master_name]
-  if {$inst eq "NULL" || $master eq "NULL"} {
-    error "ECO: no cell $name or master $master_name"
+# The setup swaps of flow/eco.tcl, the slew and hold swaps of flow/eco_hold.tcl and the shift hold
+# swaps of flow/eco_shift.tcl; a later list may change a cell again.
+foreach file {eco_swaps.txt eco_swaps_hold.txt eco_swaps_shift.txt} {
+  set swaps [open $::env(BUILD)/$file]
+  set count 0
+  while {[gets $swaps line] >= 0} {
+    lassign $line name master_name
+    set inst [$block findInst $name]
+    set master [$db findMaster $master_name]
+    if {$inst eq "NULL" || $master eq "NULL"} {
+      error "ECO: no cell $name or master $master_name"
+    }
+    if {![$inst swapMaster $master]} {
+      error "ECO: $name cannot take $master_name"
+    }
+    incr count
   }
-  if {![$inst swapMaster $master]} {
-    error "ECO: $name cannot take $master_name"
-  }
-  incr count
+  close $swaps
+  puts "ECO: $count cells changed flavor from $file"
 }
-close $swaps
-puts "ECO: $count cells changed flavor"
 
 if {[wired_nets $block] != $wired} {
   error "ECO: [expr {$wired - [wired_nets $block]}] nets lost their wires"

@@ -79,3 +79,5 @@ eco-02,2026-12-22,9e8b0ce,ECO repair session on route-07 (6 threads); estimate w
 eco-03,2026-12-23,9e8b0ce+,ECO repair session on route-07 with buffers (func and bist); its router stopped by us at 44.9 GB a fifth of the way through iteration 0 on 8 threads (runs/eco-03.rst),-27.0,-207,0.0,,,65645,
 final-04,2026-12-23,abe4ddd,ECO by 404 threshold swaps on route-07 and final stage; extracted parasitics; full sign-off (runs/eco-03.rst),-40.0,-679,-11.1,,5,65645,
 groute-18,2026-12-23,9f7baae+,synthesis that keeps every register; tree buffers that clock nothing removed; 20% slew and load margins in the repair stage; global route and repair stage at 6 threads beside sign-off (runs/eco-03.rst),-35.2,-135,-18.4,0,,65645,
+route-08,2026-12-23,b6774d4,detailed route of groute-18 on 14 threads (18708 s); did not converge: 364 violations after iteration 8 in one hotspot at tag 1's read-data pins (runs/eco-04.rst),,,,,364,65645,
+eco-04,2026-12-23,b6774d4+,setup slew and hold swaps (flow/eco_hold.tcl) on route-07 with final-04's setup swaps; the stage's own figures after the SPEF was read again; bist hold -19.0 ps; 396 slew misses (runs/eco-04.rst),-23.2,-84,-11.1,,5,65645,

@@ -60,6 +60,16 @@ between LVT, RVT and SLVT:
   (groute-18: -35.2 ps, TNS -0.13 ns, hold -18.4 ps, no overflow after the
   repair stage, `runs/eco-03.rst`).
 
+The eleventh pass (`runs/eco-04.rst`, no sign-off run) added ECO stages
+that swap flavors for setup, slew and hold (`flow/eco_hold.tcl`) and for
+hold in shift (`flow/eco_shift.tcl`). On route-07 with final-04's swaps
+they read setup -23.2 ps (TNS -84 ps, from -40.0 ps), bist hold -19.0 ps
+(from -27.3 ps) and 396 slew misses (from 517), func hold unchanged at
+-11.1 ps: the stage's own estimates, not sign-off figures. The detailed
+route of b6774d4 (route-08) did not converge: 364 violations after
+iteration 8 in one hotspot at tag 1's read-data pins, so b6774d4's chain
+has no database fit for sign-off.
+
 Earlier passes, each with its record:
 
 - Ninth (`runs/route-07.rst`): the frozen outline routed in detail
@@ -162,7 +172,7 @@ fails counts as open when `signoff/pending` lists its name.
 | command | result |
 |---|---|
 | `make synth`, `floorplan`, `macros`, `pins`, `pdn`, `global-place`, `place`, `cts`, `global-route`, `detail-route`, `final`, `gds` | one stage each, from `build/` databases (`build/` is a link to a cache folder and is not committed); a stage whose inputs keep their contents keeps its database, whatever the files' dates (`scripts/restamp.sh`); `global-route` routes, repairs on the routes' parasitics in two rounds and routes again (`flow/groute_repair.tcl`) |
-| `make eco` | timing repair of the extracted routed block by threshold swaps alone, found in one session (`flow/eco.tcl`) and made on the routed database in another (`flow/eco_apply.tcl`); the final stage reads its database (`runs/eco-03.rst`) |
+| `make eco` | timing repair of the extracted routed block by threshold swaps alone: setup repair (`flow/eco.tcl`), then swaps for setup, slew and hold in func and bist (`flow/eco_hold.tcl`) and for hold in shift (`flow/eco_shift.tcl`), all made on the routed database in a last session (`flow/eco_apply.tcl`); the final stage reads its database (`runs/eco-03.rst`, `runs/eco-04.rst`) |
 | `make ci-flow` | the flow through global placement and the floorplan check |
 | `make signoff` | everything above, then the full sign-off |
 | `make check-scan`, `check-targets` | the scan shift simulation, and the utilization, SLVT and clock-tree checks on the final database (`-bad` targets run the proof cases) |
