@@ -86,8 +86,11 @@ Setup gained 16.8 ps from 49 swaps faster. 171 drivers went faster for
 slew; the 103 pins left are driven by cells already SLVT, and the rest
 need buffers. Func hold did not move: its worst path,
 ``u_pipeline.events_q[5]`` to ``u_core_regs.event_q[5]``, has no cell
-left to slow. The shift session and the final stage on this database
-had not finished when this record was written.
+left to slow. The shift session (326 s) changed nothing: its worst miss,
+-19.0 ps, is the bist path above, on cells that func also reads. The
+final stage on the swapped database (final-05, 282 s, a session of its
+own that extracts again) read setup -23.23 ps, TNS -84.17 ps and hold
+-11.14 ps, as the stage did. final-05 was not signed off.
 
 On route-08 (b6774d4, in ``make build/eco.odb``): extracted -117.5 ps, TNS
 -1.21 ns, hold -16.0 ps; after ``flow/eco.tcl``'s 162 swaps the fresh

@@ -81,3 +81,4 @@ final-04,2026-12-23,abe4ddd,ECO by 404 threshold swaps on route-07 and final sta
 groute-18,2026-12-23,9f7baae+,synthesis that keeps every register; tree buffers that clock nothing removed; 20% slew and load margins in the repair stage; global route and repair stage at 6 threads beside sign-off (runs/eco-03.rst),-35.2,-135,-18.4,0,,65645,
 route-08,2026-12-23,b6774d4,detailed route of groute-18 on 14 threads (18708 s); did not converge: 364 violations after iteration 8 in one hotspot at tag 1's read-data pins (runs/eco-04.rst),,,,,364,65645,
 eco-04,2026-12-23,b6774d4+,setup slew and hold swaps (flow/eco_hold.tcl) on route-07 with final-04's setup swaps; the stage's own figures after the SPEF was read again; bist hold -19.0 ps; 396 slew misses (runs/eco-04.rst),-23.2,-84,-11.1,,5,65645,
+final-05,2026-12-23,b2dacdb,final stage on route-07 after final-04's setup swaps and the swap stages of eco-04 (build of its own); extracted; not signed off (runs/eco-04.rst),-23.2,-84,-11.1,,5,65645,
