@@ -23,6 +23,11 @@ proc read_round_spef {stem} {
 
 proc repair_round {stem} {
   read_round_spef $stem
+
+  # Only the nets that repair changes are routed again. Routing every net again after the round gave
+  # back what the round had gained: groute-20 read 0.0 ps after its second round and -175.4 ps once
+  # routed again, where the incremental route read -9.5 ps on the same placement (groute-21).
+  global_route -start_incremental
   report_tns
   report_wns
   report_worst_slack -min
@@ -39,8 +44,7 @@ proc repair_round {stem} {
   detailed_placement
   check_placement
 
-  global_route -congestion_iterations 12 -allow_congestion -congestion_report_file $::env(BUILD)/logs/congestion_$stem.rpt \
-    -verbose
+  global_route -end_incremental -congestion_report_file $::env(BUILD)/logs/congestion_$stem.rpt -verbose
 }
 
 # The router's estimates are made before the first round's SPEF is read, as they are before the

@@ -82,3 +82,9 @@ groute-18,2026-12-23,9f7baae+,synthesis that keeps every register; tree buffers 
 route-08,2026-12-23,b6774d4,detailed route of groute-18 on 14 threads (18708 s); did not converge: 364 violations after iteration 8 in one hotspot at tag 1's read-data pins (runs/eco-04.rst),,,,,364,65645,
 eco-04,2026-12-23,b6774d4+,setup slew and hold swaps (flow/eco_hold.tcl) on route-07 with final-04's setup swaps; the stage's own figures after the SPEF was read again; bist hold -19.0 ps; 396 slew misses (runs/eco-04.rst),-23.2,-84,-11.1,,5,65645,
 final-05,2026-12-23,b2dacdb,final stage on route-07 after final-04's setup swaps and the swap stages of eco-04 (build of its own); extracted; not signed off (runs/eco-04.rst),-23.2,-84,-11.1,,5,65645,
+final-05 groups,2026-12-23,999f1d2,signoff --only slack electrical clocks on final-05 (route-07 with swaps); 385 slew and 632 clock slew misses; no sign-off (runs/eco-05.rst),-23.2,-84,-11.1,,5,65645,
+eco-05,2026-12-23,999f1d2+,eco-03's ECO route again with jemalloc on 8 threads; stopped by a watcher at 31 GB past 10% of iteration 0 (runs/eco-05.rst),,,,,,65645,
+groute-19,2026-12-23,999f1d2+,rows cut before the tag read pins at the macro stage; first global route only; stopped in the repair stage at -318 ps (runs/eco-05.rst),-586.6,-23280,-79.3,189,,65645,
+groute-20,2026-12-23,999f1d2+,rows cut before the tag read pins after global placement on groute-18's placement; global route and repair stage at 6 threads (runs/eco-05.rst),-175.4,-2052,-14.7,13,,65645,
+eco-06,2026-12-23,999f1d2+,scratch-design ECO router on final-05 (138 buffers); 2712 violations after iteration 0 (25.3 GB); stopped by DRT-0300 before writing a database (runs/eco-05.rst),,,,,2712,65645,
+groute-21,2026-12-23,999f1d2+,groute-20's first global route with the repair stage routing only changed nets again (incremental); 6 threads; 762 s; not routed in detail (runs/eco-05.rst),-9.5,-38,-0.2,0,,65645,

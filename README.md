@@ -70,6 +70,26 @@ route of b6774d4 (route-08) did not converge: 364 violations after
 iteration 8 in one hotspot at tag 1's read-data pins, so b6774d4's chain
 has no database fit for sign-off.
 
+The twelfth pass (`runs/eco-05.rst`) read final-05 with sign-off's slack,
+electrical and clocks groups alone (no full sign-off): setup -23.2 ps on 7
+endpoints (TNS -84 ps), hold -11.1 ps in func and -19.0 ps in bist and
+shift, 385 slew misses at SS and the same 632 clock slew misses, as the
+swap stage had estimated. Two ways of routing an ECO that adds buffers
+failed on this block: the ECO router under jemalloc grew as before (31 GB
+past a tenth of its first iteration), and a scratch design with every
+other net special took 25 GB and 30 minutes for its first iteration and
+then stopped with DRT-0300. Tag 1's hotspot comes from the table's tree
+roots and first-level buffers on the tag's pin edge. Cutting the rows in
+front of the read-data pins after global placement (groute-20) left the
+roots just below the band and read -175.4 ps with 13 overflow after the
+repair stage. The repair stage now routes again only the nets that it
+changed: on the same placement that read -9.5 ps, TNS -0.04 ns and hold
+-0.2 ps at global route with no overflow reported (groute-21), the first
+database of the frozen outline fit for a detailed route by the flow's
+rule. Its detailed route was started at the close
+of the pass and is not recorded yet. The placement stages now run at 6
+threads by default, as groute-18 to groute-21 did.
+
 Earlier passes, each with its record:
 
 - Ninth (`runs/route-07.rst`): the frozen outline routed in detail
