@@ -143,10 +143,16 @@ every row, after the 140 removed in the bands), sdc, constrained and
 exceptions.
 
 groute-21 meets the rule for starting a detailed route. Its detailed
-route (route-09, 14 threads) was started at the close of this pass, with
-three to five hours to go, so its outcome is not part of this record. Its
-database is the committed chain's
-``global_route.odb`` (``flow/place.tcl`` and ``flow/groute_repair.tcl`` of
+route (route-09, 14 threads) was started at the close of this pass and
+stopped by us early in iteration 2, so that the machine was free for CI
+at landing. Its iteration 0 ended after 33 min with 38,304 violations (route-07 29,633,
+route-08 29,683), more of them end-of-line keep-outs on M2 (10,479) and
+shorts on M3 (1,849, against 695 on route-08), and iteration 1 after
+another 46 min with 10,249 (route-07 5,723, route-08 5,972). Early counts
+did not foretell convergence on earlier routes (route-07 and route-08
+started alike), but these are the highest yet, and their locations were
+not read. The next detailed route starts from groute-21 again,
+whose database is the committed chain's ``global_route.odb`` (``flow/place.tcl`` and ``flow/groute_repair.tcl`` of
 this pass, 6 threads).
 
 An ECO router on a scratch design

@@ -88,3 +88,4 @@ groute-19,2026-12-23,999f1d2+,rows cut before the tag read pins at the macro sta
 groute-20,2026-12-23,999f1d2+,rows cut before the tag read pins after global placement on groute-18's placement; global route and repair stage at 6 threads (runs/eco-05.rst),-175.4,-2052,-14.7,13,,65645,
 eco-06,2026-12-23,999f1d2+,scratch-design ECO router on final-05 (138 buffers); 2712 violations after iteration 0 (25.3 GB); stopped by DRT-0300 before writing a database (runs/eco-05.rst),,,,,2712,65645,
 groute-21,2026-12-23,999f1d2+,groute-20's first global route with the repair stage routing only changed nets again (incremental); 6 threads; 762 s; not routed in detail (runs/eco-05.rst),-9.5,-38,-0.2,0,,65645,
+route-09,2026-12-23,5134064,detailed route of groute-21 on 14 threads; 38304 violations after iteration 0 and 10249 after iteration 1; stopped early in iteration 2 before landing (runs/eco-05.rst),,,,,10249,65645,

@@ -86,8 +86,9 @@ repair stage. The repair stage now routes again only the nets that it
 changed: on the same placement that read -9.5 ps, TNS -0.04 ns and hold
 -0.2 ps at global route with no overflow reported (groute-21), the first
 database of the frozen outline fit for a detailed route by the flow's
-rule. Its detailed route was started at the close
-of the pass and is not recorded yet. The placement stages now run at 6
+rule. Its detailed route (route-09) was stopped
+early in its third iteration, with more violations after two iterations
+than route-07 or route-08 had. The placement stages now run at 6
 threads by default, as groute-18 to groute-21 did.
 
 Earlier passes, each with its record:
