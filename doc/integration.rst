@@ -338,16 +338,18 @@ are given in ``doc/interface.rst`` (Configuration ring).
      - bit 0 done, 1 failed, 7:4 first failing macro, 15:8 its row
    * - 0x20, 0x21
      - ``ARRAY_ADDR``, ``ARRAY_DATA``
-     - direct access to any macro row while the bank is not live
+     - direct access to any macro row while the bank is ready, not live and
+       running no BIST
    * - 0x30 to 0x36
      - counters
      - lookups, read hits, misses, replica fills, replica hits, retries,
        parity errors
 
-A write of 1 to ``BIST_CMD`` is accepted only while the bank is not live,
-that is between a core reset and its first credit return, and answers
-``RING_ERROR`` otherwise. Because the bank goes live 128 cycles after
-``rst_n`` rises, the chip should set ``HOLD`` first. BIST runs March C- on
+A write of 1 to ``BIST_CMD`` is accepted only while the bank is ready
+(``STATUS`` bit 0, the directory sweep done), not live and running no BIST,
+and answers ``RING_ERROR`` otherwise. Unless ``HOLD`` is set the bank goes
+live as soon as its sweep is done, so the chip must set ``HOLD`` first and
+start BIST once ``STATUS`` bit 0 is set. BIST runs March C- on
 all 14 macros, ends with the directory sweep and sets ``STATUS`` bit 3 (and
 bit 4 on a failure). The bank then returns its credits unless ``HOLD`` is
 still set.
@@ -487,7 +489,9 @@ figures are the reference.
    * - scan input buffer
      - final-02: every port has its buffer
    * - memory fill rate
-     - 0.412 lines a cycle against the plan's 0.5 (bench on 4e38ccb)
+     - 0.401 lines a cycle with misses to ways 0 to 3 in turn (bench on
+       4e38ccb), and 0.344 to 0.382 with fills on one or two ways, against
+       the plan's 0.5
    * - size
      - 75,181 cells besides taps against about 50,000
    * - pin placement

@@ -43,31 +43,31 @@ sends every other request on to the home unchanged. Write-backs and evictions
 Ports
 -----
 
-================================  =====  ======  =========================================
-port                              dir    width   use
-================================  =====  ======  =========================================
-``clk``                           in     1       core and mesh clock, 850 MHz
-``rst_n``                         in     1       core reset, active low, asynchronous
-``mesh_V_in_valid``               in     1       a flit for the bank on network ``V``
-``mesh_V_in_flit``                in     288     the flit
-``mesh_V_in_credit``              out    1       one pulse for each freed ingress slot
-``mesh_V_out_valid``              out    1       a flit from the bank on network ``V``
-``mesh_V_out_flit``               out    288     the flit
-``mesh_V_out_credit``             in     1       one pulse for each slot the router frees
-``link_west_in_valid``, ``_flit`` in     1, 288  eastbound link from the west neighbour
-``link_east_out_valid``, ``_flit`` out   1, 288  eastbound link to the east neighbour
-``link_east_in_valid``, ``_flit`` in     1, 288  westbound link from the east neighbour
-``link_west_out_valid``, ``_flit`` out   1, 288  westbound link to the west neighbour
-``ring_clk``                      in     1       configuration ring clock, 100 MHz
-``ring_rst_n``                    in     1       ring reset, active low, asynchronous
-``ring_in_valid``, ``ring_in_data``  in  1, 52   ring frame from the previous slave
-``ring_out_valid``, ``ring_out_data`` out 1, 52  ring frame to the next slave
-``test_clk``                      in     1       scan shift clock, 100 MHz
-``test_mode``                     in     1       1 in scan test: clocks from ``test_clk``
-``scan_en``                       in     1       1 while scan chains shift
-``scan_in``, ``scan_out``         in/out 16      scan chains (stitched in layout)
-``cfg_bank_id``                   in     7       strap: this bank's number
-================================  =====  ======  =========================================
+=====================================  ======  ======  ========================================
+port                                   dir     width   use
+=====================================  ======  ======  ========================================
+``clk``                                in      1       core and mesh clock, 850 MHz
+``rst_n``                              in      1       core reset, active low, asynchronous
+``mesh_V_in_valid``                    in      1       a flit for the bank on network ``V``
+``mesh_V_in_flit``                     in      288     the flit
+``mesh_V_in_credit``                   out     1       one pulse for each freed ingress slot
+``mesh_V_out_valid``                   out     1       a flit from the bank on network ``V``
+``mesh_V_out_flit``                    out     288     the flit
+``mesh_V_out_credit``                  in      1       one pulse for each slot the router frees
+``link_west_in_valid``, ``_flit``      in      1, 288  eastbound link from the west neighbour
+``link_east_out_valid``, ``_flit``     out     1, 288  eastbound link to the east neighbour
+``link_east_in_valid``, ``_flit``      in      1, 288  westbound link from the east neighbour
+``link_west_out_valid``, ``_flit``     out     1, 288  westbound link to the west neighbour
+``ring_clk``                           in      1       configuration ring clock, 100 MHz
+``ring_rst_n``                         in      1       ring reset, active low, asynchronous
+``ring_in_valid``, ``ring_in_data``    in      1, 52   ring frame from the previous slave
+``ring_out_valid``, ``ring_out_data``  out     1, 52   ring frame to the next slave
+``test_clk``                           in      1       scan shift clock, 100 MHz
+``test_mode``                          in      1       1 in scan test: clocks from ``test_clk``
+``scan_en``                            in      1       1 while scan chains shift
+``scan_in``, ``scan_out``              in/out  16      scan chains (stitched in layout)
+``cfg_bank_id``                        in      7       strap: this bank's number
+=====================================  ======  ======  ========================================
 
 ``V`` is one of ``req``, ``rsp`` and ``snp``. Every output is driven from a
 flip-flop. In functional operation ``test_mode`` and ``scan_en`` are 0.
@@ -97,31 +97,31 @@ beats (three flits), or two beats alone whose headers carry the transaction
 number. The flits of one message are sent on consecutive cycles whenever the
 sender has the credits, but a receiver must accept gaps between them.
 
-=============  ==  =======  ======  =====================  ============================================
-message        op  network  flits   from, to               meaning
-=============  ==  =======  ======  =====================  ============================================
-``GETS``       1   req      1       core or bank, bank     read a shared copy
-``GETX``       2   req      1       core or bank, bank     read with ownership
-``UPGR``       3   req      1       core or bank, bank     ownership of a line the cluster shares
-``PUTX``       4   req      3       core, home             write-back of a dirty line
-``PUTS``       5   req      1       core, home             the cluster dropped a clean line
-``MEM_RD``     8   req      1       home, memory           read a line from memory
-``MEM_WR``     9   req      3       home, memory           write a line to memory
-``DATA_S``     16  rsp      2 beats bank, core             shared data
-``DATA_X``     17  rsp      2 beats home, core             data with ownership
-``GRANT``      18  rsp      1       home, core             ownership without data
-``RETRY``      19  rsp      1       bank, core             request refused, send it again later
-``PUT_ACK``    20  rsp      1       home, core             ``PUTX`` or ``PUTS`` taken
-``MEM_DATA``   21  rsp      2 beats memory, home           line read from memory
-``SNP_ACK``    22  rsp      1       agent, home            snoop done, the cluster holds no dirty data
-``SNP_DATA``   23  rsp      2 beats agent, home            snoop done, with the cluster's dirty line
-``SNP_ACK_WB`` 24  rsp      1       agent, home            snoop done, a ``PUTX`` of the line is under way
-``REP_ACK``    25  rsp      1       bank, home             replica invalidation done
-``SNP_SHR``    32  snp      1       home, agent            keep at most a shared copy, return dirty data
-``SNP_INV``    33  snp      1       home, agent            drop the line, return dirty data
-``REP_FILL``   34  snp      3       home, bank             install a replica
-``REP_INV``    35  snp      1       home, bank             remove a replica
-=============  ==  =======  ======  =====================  ============================================
+==============  ==  =======  =======  ==================  ===============================================
+message         op  network  flits    from, to            meaning
+==============  ==  =======  =======  ==================  ===============================================
+``GETS``        1   req      1        core or bank, bank  read a shared copy
+``GETX``        2   req      1        core or bank, bank  read with ownership
+``UPGR``        3   req      1        core or bank, bank  ownership of a line the cluster shares
+``PUTX``        4   req      3        core, home          write-back of a dirty line
+``PUTS``        5   req      1        core, home          the cluster dropped a clean line
+``MEM_RD``      8   req      1        home, memory        read a line from memory
+``MEM_WR``      9   req      3        home, memory        write a line to memory
+``DATA_S``      16  rsp      2 beats  bank, core          shared data
+``DATA_X``      17  rsp      2 beats  home, core          data with ownership
+``GRANT``       18  rsp      1        home, core          ownership without data
+``RETRY``       19  rsp      1        bank, core          request refused, send it again later
+``PUT_ACK``     20  rsp      1        home, core          ``PUTX`` or ``PUTS`` taken
+``MEM_DATA``    21  rsp      2 beats  memory, home        line read from memory
+``SNP_ACK``     22  rsp      1        agent, home         snoop done, the cluster holds no dirty data
+``SNP_DATA``    23  rsp      2 beats  agent, home         snoop done, with the cluster's dirty line
+``SNP_ACK_WB``  24  rsp      1        agent, home         snoop done, a ``PUTX`` of the line is under way
+``REP_ACK``     25  rsp      1        bank, home          replica invalidation done
+``SNP_SHR``     32  snp      1        home, agent         keep at most a shared copy, return dirty data
+``SNP_INV``     33  snp      1        home, agent         drop the line, return dirty data
+``REP_FILL``    34  snp      3        home, bank          install a replica
+``REP_INV``     35  snp      1        home, bank          remove a replica
+==============  ==  =======  =======  ==================  ===============================================
 
 Transaction numbers follow the requester. A core's request carries its own
 number in the header and again in the body. A bank that sends a request on
@@ -129,10 +129,12 @@ copies the body and puts the core's number in the header too. Every answer to
 a core (``DATA_S``, ``DATA_X``, ``GRANT``, ``RETRY``, ``PUT_ACK``) goes to the
 body's requesting core with the body's transaction number, whichever bank
 sends it. Requests that the home makes itself (``MEM_RD``, ``MEM_WR``,
-``SNP_SHR``, ``SNP_INV``, ``REP_FILL``, ``REP_INV``) carry the index of its
-transaction-table entry (0 to 15), and their answers echo it. A ``SNP_INV``
-names in its requester field the core that keeps its copy, or ``8'hff`` for
-none. ``SNP_SHR`` names the reading core.
+``SNP_SHR``, ``SNP_INV``, ``REP_INV``) carry the index of its
+transaction-table entry (0 to 15), and their answers echo it. A ``REP_FILL``
+sent with a miss's answer carries that miss's entry index, and one sent at a
+read hit carries 0. A ``SNP_INV`` names in its requester field the core that
+keeps its copy, or ``8'hff`` for none, and a write's ``REP_INV`` names the
+same core and its transaction number. ``SNP_SHR`` names the reading core.
 
 Credits
 -------
@@ -140,8 +142,14 @@ Credits
 Each network has its own credits in each direction. The bank has
 ``INGRESS_DEPTH`` (3) ingress slots a network and pulses ``mesh_V_in_credit``
 for one cycle each time it frees one. The router may send a flit only while
-it holds a credit. After a core reset the router holds none, and the bank
-returns ``INGRESS_DEPTH`` credits a network, one a cycle, once it is ready.
+it holds a credit, and may use a credit from the cycle after its pulse. The
+port budgets allow for no router that uses it in the cycle of the pulse.
+After a core reset the router holds none, and the bank returns
+``INGRESS_DEPTH`` credits a network, one a cycle, once it is ready. With
+``HOLD`` clear the first pulses come 132 cycles after ``rst_n`` rises. A
+flit sent in the cycle of that first pulse is taken, but it costs the router
+a credit until the next core reset, because the bank normally frees its slot
+in a cycle that already returns a credit and sends one pulse for both.
 
 The bank has two egress flits a network. Its egress credit counter starts at
 ``ROUTER_DEPTH`` (8) after a core reset, falls by one for each flit sent and
@@ -162,9 +170,18 @@ So the bank never holds a ``rsp`` flit for want of credits, and a withheld
 Directory
 ---------
 
-Each way of each set has a directory entry. Its fields are the line state,
-the cluster sharer vector, the replica bit, a 2-bit reuse count for each of
-the eight clusters, the way's LRU rank (0 most recent, 7 least) and parity.
+Each way of each set has a directory entry, one 32-bit word.
+
+=====  ==============================================================
+bits   field
+=====  ==============================================================
+2:0    line state
+10:3   cluster sharer vector, cluster ``c`` in bit ``3 + c``
+11     replica bit
+27:12  2-bit reuse counts, cluster ``c`` in bits ``13 + 2c:12 + 2c``
+30:28  the way's LRU rank, 0 most recent and 7 least
+31     even parity of the word
+=====  ==============================================================
 
 ===================  ==  ======================================================
 state                    meaning
@@ -187,9 +204,12 @@ Home behaviour
 
 A request at the home first checks the transaction table. If an entry holds
 the line, as its own line or as the victim it is clearing, the line is busy.
-``GETS``, ``GETX`` and ``UPGR`` to a busy line get ``RETRY``. So does a
-request that needs a table entry when all 16 are taken, and a miss whose set
-has every way held by the table. ``c`` below is the requesting core's cluster
+An entry holds its line until its final step is decided, before the answer
+leaves. It holds a dirty victim until the victim's ``MEM_WR`` head is sent,
+and a clean one until its ``MEM_RD`` is sent. ``GETS``, ``GETX`` and
+``UPGR`` to a busy line get ``RETRY``. So does a request that needs a table
+entry when all 16 are taken, and a miss whose set has no way that it may
+take as a victim (below). ``c`` below is the requesting core's cluster
 and ``hc`` the home's own cluster, ``cfg_bank_id[6:4]``.
 
 ``GETS`` hit, state shared or shared-dirty
@@ -234,10 +254,13 @@ and ``hc`` the home's own cluster, ``cfg_bank_id[6:4]``.
   sharer vector when the ``UPGR`` is looked up.
 
 Miss
-  The home chooses a victim way in the set: the invalid way of lowest index,
-  else the way of highest LRU rank that no table entry holds. It writes the
-  new tag into that way in the same lookup and takes a table entry. A replica
-  victim is dropped silently. A home-line victim is cleared first: if its
+  The home chooses a victim among the ways of the set that no table entry
+  holds and no queued data read or write still needs: the invalid way of
+  lowest index, else the way of highest LRU rank. So a miss right behind the
+  ``PUTX`` of the least recently used line, while that data waits for its
+  macro, evicts the next-oldest line. The home writes the new tag into the
+  victim way in the same lookup and takes a table entry. A replica victim is
+  dropped silently. A home-line victim is cleared first: if its
   replica bit is set, ``REP_INV`` to the local bank of every sharer cluster
   other than ``hc`` and all ``REP_ACK``; then ``SNP_INV`` (naming no core)
   to every sharer's agent and all answers; then, if the line is dirty here or
@@ -247,8 +270,8 @@ Miss
   reuse count of ``c`` raised from 0 to 1, so a threshold of 1 sends a fill
   at once) or ``DATA_X`` (owned by ``c``). A victim's ``REP_INV``,
   ``SNP_INV`` and ``MEM_WR`` carry requester ``8'hff`` and transaction 0 in
-  their body. ``MEM_RD`` names the requesting core. ``REP_ACK`` echoes the
-  body of its ``REP_INV``.
+  their body. The body of ``MEM_RD`` names the requesting core and its
+  transaction number. ``REP_ACK`` echoes the body of its ``REP_INV``.
 
 ``PUTX`` from cluster ``c``
   Never refused. If the line is present and ``c`` owns it, in the directory
@@ -271,9 +294,19 @@ Miss
   the replica bit is set, because the replica bank of ``c`` may still hold
   the line. When the line is busy, or absent, nothing else changes.
 
-A parity error in a tag or directory entry is reported in ``STATUS`` and
-counted, and the lookup carries on. The LRU ranks change on read hits,
-replica hits, allocations and fills, and on nothing else.
+A lookup of a request or snoop checks the parity of the tags of the valid
+ways of its set and of the directory entries of all eight ways. An entry's
+final step checks the directory entries only. An error is reported in
+``STATUS`` and counted, and the lookup carries on. A lookup counts one error
+however many it finds, and is checked again on each replay. The pass that is
+replayed behind a tag write checks no tag, and a lookup whose directory row
+is forwarded from the write of a lookup just ahead of it checks no directory
+entry.
+
+The LRU ranks change on read hits, replica hits, ``DATA_X`` sent at once,
+allocations and ``REP_FILL`` messages taken (also one that replaces a
+replica's data), and on nothing else. The answers of table entries, memory
+fills included, leave them.
 
 Replica bank behaviour
 ----------------------
@@ -284,15 +317,20 @@ A bank that is not the line's home keeps replicas for its own cluster.
   ``DATA_S`` from the replica, with the same timing as a read hit at a home.
 
 ``GETS`` that misses, ``GETX``, ``UPGR``
-  Sent on to the home on ``req``, the body unchanged. It waits in the table
-  for ``req`` egress space; with the table full the core gets ``RETRY``.
+  Sent on to the home on ``req``, the body unchanged. It is sent at once when
+  ``req`` egress has a credit, else kept in a table entry, which is freed
+  when the request is sent. With no credit and the table full, the core gets
+  ``RETRY``.
 
 ``REP_FILL``
   If the line is already a replica its data is replaced. Otherwise it goes
   into the invalid way of highest index, else over the replica of highest LRU
-  rank, else it is dropped. No answer is sent. Taking free ways from the top
-  keeps fills and home allocations, which take free ways from the bottom, in
-  different data macros.
+  rank, taking no way that a table entry holds or a queued data read or write
+  still needs. If no way qualifies it is dropped, so a fill whose only
+  replica candidate has a read waiting for ``rsp`` egress is dropped. No
+  answer is sent. Taking free ways from the top keeps fills and home
+  allocations, which take free ways from the bottom, in different data
+  macros.
 
 ``REP_INV``
   The replica, if any, is removed, and ``REP_ACK`` goes to the sender.
@@ -336,9 +374,12 @@ Order where requests meet
 =====================================================  =====================================================
 case                                                   outcome
 =====================================================  =====================================================
-two lookups of one set on consecutive cycles           the second sees the first's directory and tag writes
+two lookups of one set on consecutive cycles           the second sees the first's directory and tag
+                                                       writes, unless the first is replayed
 a miss writes a tag while another lookup of the set    the second is replayed inside the bank and then sees
-is already past its tag read                           the new tag; neither write is lost
+is already past its tag read                           the new tag; neither write is lost. Lookups already
+                                                       issued behind the replayed one may take effect
+                                                       before it
 a victim's ``MEM_WR`` and a later ``MEM_RD`` of the     memory sees them in the order sent, because ``req``
 same line                                              keeps order between the home and its controller
 a lookup of the other set of the same tag macro        served in order; the tag write owns the macro for
@@ -354,6 +395,12 @@ a replica read and a write to the same line            a read that the replica b
                                                        reached the core
 a home miss picks a line with replicas                 replicas are invalidated before the agents
 BIST request while the bank carries traffic            refused with ``RING_ERROR``
+a lookup waits for ``rsp`` egress space                later lookups of either network that need none may
+                                                       pass it, and the outcome is that of the order in
+                                                       which they take effect
+a ``CTRL`` write while lookups run                     the threshold changes between the write's request
+                                                       frame and its response, and lookups in that span
+                                                       may see either threshold
 two requests on different networks at one cycle        order free; each is answered as if alone
 =====================================================  =====================================================
 
@@ -375,12 +422,21 @@ cycles, the bank sustains
 - one line in every two cycles, for ``PUTX`` on ``req`` and ``REP_FILL`` on
   ``snp`` arriving together, written in turn where they wait for the same
   data macros, so that neither network falls behind the other;
-- memory fills at ``16 / (17 + R)`` lines a cycle for a memory round trip of
-  ``R`` cycles, and at most 0.5, the rate of ``rsp`` for two-beat answers.
-  The testbench's memory answers after 20 cycles. A miss that finds all 16
-  entries taken gets ``RETRY``.
+- memory fills at 0.401 lines a cycle, for a ``GETS`` miss offered every two
+  cycles with consecutive misses taking ways 0, 1, 2 and 3 in turn, memory
+  answering after 20 cycles and refused misses retried after 6 to 30 cycles.
+  The rate counts the 145 answers that arrive between the first beats of
+  requests 40 and 189 of that stream, counting from 0.
 
-With a depth below 4 these rates scale by depth / 4.
+Memory fills that fall on one or two ways come slower. With a miss offered
+every two cycles, memory answering after 20 cycles and refused misses retried
+after 1 to 4 cycles, the answers counted over 1,000 cycles give 0.344 to
+0.382 lines a cycle for misses to random sets of an empty bank, and 0.358 in
+a full bank of clean lines whose victims need no clearing. A miss that finds
+all 16 entries taken gets ``RETRY``.
+
+With a depth below 4 the other rates scale by depth / 4. The memory fill
+rates were measured at depth 3 only, and no scaling is claimed for them.
 
 Link stage
 ----------
@@ -417,7 +473,10 @@ has at most one request outstanding on the whole ring.
 Ring-domain registers answer within two ring cycles. A core-domain register
 is reached by a request and acknowledge handshake, and answers within 16
 ring cycles. While the core is in reset, a core-domain register answers at
-once with ``RING_NOT_READY`` and nothing changes.
+once with ``RING_NOT_READY`` and nothing changes. ``RING_STATUS`` bit 0 and
+this answer follow ``rst_n`` through a two-flop synchronizer on
+``ring_clk``, so for up to four ring cycles after either edge of ``rst_n``
+an access may get the answer of the state before the edge.
 
 ============  ============  ====  ====================================================
 address       name          kind  fields
@@ -435,14 +494,27 @@ address       name          kind  fields
                                   15:8 its row
 0x20          ARRAY_ADDR    core  RW 3:0 macro, 11:4 row, 14:12 word
 0x21          ARRAY_DATA    core  RW the addressed 32-bit word
-0x30 to 0x36  counters      core  RO, 32 bits, wrapping: lookups, read hits, misses,
-                                  replica fills sent, replica hits, retries sent,
-                                  parity errors
+0x30 to 0x36  counters      core  RO, 32 bits each, wrapping (below)
 ============  ============  ====  ====================================================
 
 An unknown address, and a write to a read-only register, answer
-``RING_ERROR`` and change nothing. Parity error bits and counters clear only
-with a core reset.
+``RING_ERROR`` and change nothing. Register bits without a field read 0, and
+writes to them are dropped. Parity error bits and counters clear only with a
+core reset.
+
+=======  =============  ======================================================
+address  counter        counts
+=======  =============  ======================================================
+0x30     lookups        ``req`` and ``snp`` lookups, once each however often
+                        replayed (``rsp`` flits are not lookups)
+0x31     read hits      home ``GETS`` answered at once with ``DATA_S``
+0x32     misses         home misses that take a way
+0x33     replica fills  ``REP_FILL`` messages sent
+0x34     replica hits   ``GETS`` answered from a replica
+0x35     retries        every ``RETRY`` sent, including those for requests
+                        that could not be sent on
+0x36     parity errors  lookups that find any parity error, once a pass
+=======  =============  ======================================================
 
 ``HOLD`` acts only between a core reset and the first credit return: while
 it is 1 the bank, once ready, keeps its credits and stays out of traffic.
@@ -452,10 +524,11 @@ Memory BIST and array access
 ----------------------------
 
 A write of 1 to ``BIST_CMD`` is accepted (``RING_OK``) only while the bank is
-not live, that is after a core reset and before the first credit return, and
-while no BIST runs. Otherwise it answers ``RING_ERROR``, because BIST would
-erase dirty lines and sharer state. With ``HOLD`` set first, BIST can be
-started at any time before the bank goes live.
+ready (``STATUS`` bit 0, the directory sweep done), not live and running no
+BIST. Otherwise it answers ``RING_ERROR``, because BIST would erase dirty
+lines and sharer state. A write of 0 starts nothing and is answered as a
+write of 1 would be. With ``HOLD`` set first, the bank waits once its sweep
+is done, and BIST can be started then.
 
 BIST runs a March C- test (up w0; up r0 w1; up r1 w0; down r0 w1; down r1
 w0; down r0) on every row of all 14 macros together, the data words all
@@ -464,13 +537,17 @@ macro number when several fail in the same read, ends with the directory
 sweep, and sets ``STATUS`` bit 3 (and bit 4 on a failure). The bank then
 returns its credits unless ``HOLD`` is set.
 
-The array registers reach any macro directly while the bank is not live;
-when it is live they answer ``RING_ERROR``. Macros 0 to 7 are the data ways
-(row ``{set, half}``), 8 and 9 the tag macros for set bit 6 equal to 0 and 1
-(row set bits 5:0), 10 to 13 the directory register files for ways 0-1, 2-3,
-4-5 and 6-7 (row = set). A row is read in 32-bit words, word ``k`` holding
-bits ``32k+31:32k``. Tag rows hold way ``w`` in bits ``32w+31:32w``, tag in
-bits 30:0 and even parity of the tag in bit 31.
+The array registers reach any macro directly under the same condition
+(ready, not live and no BIST running), and otherwise answer ``RING_ERROR``
+to reads and writes. Macros 0 to 7 are the data ways (row ``{set, half}``),
+8 and 9 the tag macros for set bit 6 equal to 0 and 1 (row set bits 5:0),
+10 to 13 the directory register files for ways 0-1, 2-3, 4-5 and 6-7
+(row = set). A row is read in 32-bit words, word ``k`` holding bits
+``32k+31:32k``. Half 0 of a data row holds the beat with ``seq`` 1, and a
+data row holds the beat's body bits unchanged, so word ``k`` is body bits
+``32k+31:32k``. Tag rows hold way ``w`` in bits ``32w+31:32w``, tag in bits
+30:0 and even parity of the tag in bit 31. Word 0 of a directory row is the
+entry of the even way and word 1 that of the odd way (Directory).
 
 A write of ``ARRAY_ADDR`` reads the addressed word, and a read of
 ``ARRAY_DATA`` returns it. A write of ``ARRAY_DATA`` writes that word into

@@ -154,14 +154,22 @@ table entry for the round trip ``R`` to memory plus the bank's own cycles, so
 7, which at the testbench's ``R`` of 20 would leave the two-beat answers on
 ``rsp`` (0.5 lines a cycle) to bind first. The RTL takes about 17 (5 from the
 request to ``MEM_RD`` and 11 from ``MEM_DATA`` to the first answer beat, plus
-the table's own steps), which allows 0.43 lines a cycle. The workload run
-offers a miss every two cycles and retries those that find the table full,
-and measured 0.33 lines a cycle up to 0274ca9. Since 0734c34 a granted write
-lands a cycle later from its group's write register, and a write no longer
-waits for the second beat of a read of its way (0.368). Since 4e38ccb a read
-that a write of its way holds keeps new writes off the way for a cycle, so
-the answer reads of fills no longer wait behind a stream of fill beats, and
-the run measures 0.412. This misses the plan's 0.5 and is listed as open.
+the table's own steps), which allows at most 0.43 lines a cycle. A granted
+write lands a cycle later from its group's write register and need not wait
+for the second beat of a read of its way. A read that a write of its way
+holds keeps new writes off the way for a cycle, which keeps the answer reads
+of fills from waiting behind a stream of fill beats.
+
+The workload run offers a ``GETS`` miss every two cycles, steers consecutive
+misses to ways 0, 1, 2 and 3 in turn and retries those that find the table
+full after 6 to 30 cycles. Its figure (``memory_fills_per_100_cycles``, 41.2)
+divides 149 answers by the span from the first beat of request 40 to that of
+request 189 (counting from 0), but 4 of those answers arrive after the span. The 145 answers
+inside it give the rate that the bank sustains, 0.401 lines a cycle. Fills
+that fall on one or two ways come slower. With refused misses retried after
+1 to 4 cycles and the answers counted over 1,000 cycles, misses to random
+sets of an empty bank give 0.344 to 0.382 lines a cycle, and a full bank of
+clean lines gives 0.358. These miss the plan's 0.5, which is listed as open.
 
 Egress credits
 ~~~~~~~~~~~~~~

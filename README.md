@@ -101,8 +101,8 @@ Earlier passes, each with its record:
   clock tree balanced with the core's, and setup repair in bist after the
   tree (groute-16: -63.4 ps, hold -15.3 ps, no overflow).
 - Seventh (`runs/route-06.rst`): a1f5646 routed in detail (final-02) and
-  the write registers beside each macro group, which lifted the fill rate
-  to 0.412 lines a cycle.
+  the write registers beside each macro group, which lifted the bench's
+  memory fill figure to 41.2 per 100 cycles.
 - RTL: the reset fault behind the gate-level bench is mended, the BIST
   compares beside each macro, the way multiplexer's selects and the table's
   free flags are registered a cycle ahead (`runs/groute-06.rst`), and the
@@ -126,7 +126,7 @@ another run.
 | lines in | a line every two cycles | 66.3 per 100 cycles (177% of goal) | bench `test=workload` in the sign-off of final-04, abe4ddd |
 | read-hit latency | first beat within 6 cycles | 6 cycles | bench `test=workload` in the sign-off of final-04, abe4ddd |
 | link crossing | exactly 1 cycle | 1 cycle | bench `test=workload` in the sign-off of final-04, abe4ddd |
-| memory fill rate (plan) | 0.5 lines a cycle | 0.412 lines a cycle, **open** (0.33 up to 0274ca9) | bench `test=workload` on 4e38ccb |
+| memory fill rate (plan) | 0.5 lines a cycle | 0.401 lines a cycle with misses to ways 0 to 3 in turn, from the 145 answers inside the bench figure's span (the figure, 41.2 per 100 cycles, counts 149), and 0.344 to 0.382 with fills on one or two ways, **open** | bench `test=workload` on 4e38ccb (0.401) |
 | size | about 50,000 placed cells (the plan's first estimate, now corrected in `doc/plan.rst`) | 58,983 cells synthesized (signoff `size`), **over** the estimate; 58,729 with the synthesis that keeps every register | final-04, abe4ddd; groute-18 |
 | utilization | 53% at the start | 53.89% at floorplan, 57.14% in the final database (`scripts/check_utilization.tcl`), **open** | final-04, abe4ddd |
 | SLVT share | at most 28% of cells | 10.83% (7,865 of 72,649, `scripts/check_slvt.tcl`) | final-04, abe4ddd |
