@@ -60,10 +60,14 @@
  "bench": {
   "top": "komarom_tb",
   "files": [
+   "tb/komarom_macro_access_pkg.sv",
    "tb/komarom_model.sv",
    "tb/komarom_tb.sv"
   ],
   "inc": [],
+  "defines": [
+   "KOMAROM_MACRO_ACCESS"
+  ],
   "data": [],
   "seconds": 40,
   "plusargs": [

@@ -270,8 +270,10 @@ an input before the mean clock arrival.
      - held at 0
      - held at 1
 
-The mode is set at the pins alone, except that ``bist`` also holds the BIST
-select register, which only a ring write sets.
+The mode is set at the pins alone. ``func`` also holds the BIST select
+register at 0, which is true of a live bank, since it refuses every BIST
+start and array access. ``bist`` leaves the select free, because it switches
+at the start and end of every BIST run and array access.
 
 Mesh port and router
 --------------------

@@ -143,6 +143,14 @@ tag write read the old row, so it is replayed and its directory and tag
 writes are dropped. Lookups issued after the write read the new row and need
 no replay.
 
+A lookup that finds its other resources busy at P2 (the job queue, a write
+context) is replayed as well, since those free within a few cycles. A table
+entry's memory write waits for ``req`` egress instead, which the router may
+hold for as long as it likes. The table offers the step only with three
+``req`` credits free, and a step that finds fewer at P2 goes back to the
+table rather than to the replay register, so held ``req`` egress never takes
+P0 from the ``req`` and ``snp`` heads.
+
 The data macros have one port. Reads and writes take two-cycle slots on one
 macro, so a line moves in two cycles. Lookups that move no data and allocate
 nothing (clean evictions, replica misses sent on, replica invalidations) go
@@ -224,10 +232,18 @@ through two-flop synchronizers. Signals that cross are bounded by
 =========  =====================================================================
 mode       setting
 =========  =====================================================================
-``func``   ``test_mode`` 0, ``scan_en`` 0, BIST select 0, ``clk`` and ``ring_clk``
-``bist``   as ``func`` with the BIST select register held at 1
+``func``   the live bank: ``test_mode`` 0, ``scan_en`` 0, BIST select 0, ``clk`` and ``ring_clk``
+``bist``   the bank before it goes live: as ``func`` with the BIST select free
 ``shift``  ``test_mode`` 1, ``scan_en`` 1, ``test_clk`` only
 =========  =====================================================================
+
+The BIST select register follows the BIST sequencer's state. It rises when a
+BIST run or an array access starts and falls when the sequencer returns to
+idle, on the same clock edge as the test controls that it passes to the
+macros, so ``bist`` times its switching like any other register. A live bank
+answers every BIST start and array access with ``RING_ERROR``, so in ``func``
+the select stays 0. An assertion in ``komarom_bank`` checks this in every
+testbench run.
 
 Sixteen scan chains are stitched after placement. Chain 15 holds the ring
 domain, chains 0 to 14 the core. Every flop but the asynchronous ones is a scan
@@ -334,14 +350,19 @@ views carry their own clock-pin energy and leakage, which would count the
 SRAMs about five times over, so the power check reads run-time copies of
 those views without power groups.
 
-The bench's workload run (``test=workload``) gives access rates of 0.125 for
-a data way, 0.2667 for the busier tag macro and 0.625 for a directory
-register file over its 300-cycle peak window. The power check therefore adds
-an estimated 0.5 mW to each 256x256 (4.0 mW x 0.125), 0.40 mW to each 64x256
-(1.5 mW x 0.2667) and 0.75 mW to each 128x64 (1.2 mW x 0.625), 7.8 mW for
-the 14 macros, as ``macro_mw`` in the sign-off configuration. These figures
-are estimates that rest on the stated SRAM power, and ``make views`` writes
-the view copies that go with them.
+The workload run (``test=workload``) spreads its peak lines over all eight
+ways, eight lines in each of eight sets that alternate between the tag
+macros, and counts every macro's accesses at its enable pins over the
+300-cycle window. A data way takes 36 to 38 reads, a tag macro 74 or 76, and
+every directory file 150 reads and 150 writes, because each lookup reads a
+row of all four files and each directory write goes to all four. A read and
+a write of a two-port file count as one access each, so the stated 1.2 mW
+is taken to be the power of one access a cycle. Each macro type is given the
+rate of its busiest instance: 0.1267 for a data way (0.507 mW), 0.2533 for a
+tag macro (0.38 mW) and 1.0 for a directory file (1.2 mW), 9.6 mW for the
+14 macros, as ``macro_mw`` in the sign-off configuration. These figures are
+estimates that rest on the stated SRAM power, and ``make views`` writes the
+view copies that go with them.
 
 Budgets
 -------

@@ -55,4 +55,19 @@ module fakeram7_64x256 (
     end
   end
 
+  // Access count for the testbench. It is built only where KOMAROM_MACRO_ACCESS is defined, as
+  // the bench's entry in design.json does, so that the model still builds on its own.
+`ifdef KOMAROM_MACRO_ACCESS
+  int access_slot = -1;
+
+  initial access_slot = komarom_macro_access_pkg::add_instance($sformatf("%m"), "fakeram7_64x256");
+
+  always @(posedge clk) begin
+    if (ce_in && access_slot >= 0) begin
+      if (we_in) komarom_macro_access_pkg::writes[access_slot]++;
+      else komarom_macro_access_pkg::reads[access_slot]++;
+    end
+  end
+`endif
+
 endmodule

@@ -61,4 +61,20 @@ module fakeregfile_128x64 (
     end
   end
 
+  // Access count for the testbench. It is built only where KOMAROM_MACRO_ACCESS is defined, as
+  // the bench's entry in design.json does, so that the model still builds on its own.
+`ifdef KOMAROM_MACRO_ACCESS
+  int access_slot = -1;
+
+  initial access_slot = komarom_macro_access_pkg::add_instance($sformatf("%m"), "fakeregfile_128x64");
+
+  always @(posedge rclk) begin
+    if (ren_in && access_slot >= 0) komarom_macro_access_pkg::reads[access_slot]++;
+  end
+
+  always @(posedge wclk) begin
+    if (wen_in && access_slot >= 0) komarom_macro_access_pkg::writes[access_slot]++;
+  end
+`endif
+
 endmodule

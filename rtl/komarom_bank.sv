@@ -251,6 +251,19 @@ module komarom_bank
     .macro_word            ({dir_word, tag_word, data_word})
   );
 
+  // The func constraints hold the BIST select at 0 in a live bank. Checked from the first reset on,
+  // since a bench that starts from random register values has no invariant before it.
+  logic reset_seen = 1'b0;
+
+  always @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  assert property (@(posedge core_clk) disable iff (!core_rst_n || !reset_seen) live |-> !test_select)
+    else $error("BIST select high in a live bank");
+
   // reset and sweep sequencer
   logic                 accept;
   logic                 return_credit;
@@ -347,6 +360,7 @@ module komarom_bank
   logic                 release_entry;
   logic                 writeback;
   logic                 memory_write_issued;
+  logic                 memory_write_returned;
   logic                 memory_write_sent;
   logic [3:0]           memory_write_entry;
   logic                 fill_pending;
@@ -417,6 +431,7 @@ module komarom_bank
     .release_entry         (release_entry),
     .writeback             (writeback),
     .memory_write_issued   (memory_write_issued),
+    .memory_write_returned (memory_write_returned),
     .commit_entry          (commit_entry),
     .job_valid             (job_valid),
     .job                   (job),
@@ -488,6 +503,7 @@ module komarom_bank
     .release_entry       (release_entry),
     .writeback           (writeback),
     .memory_write_issued (memory_write_issued),
+    .memory_write_returned (memory_write_returned),
     .commit_entry        (commit_entry),
     .memory_write_sent   (memory_write_sent),
     .memory_write_entry  (memory_write_entry),

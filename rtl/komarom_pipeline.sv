@@ -47,6 +47,7 @@ module komarom_pipeline
   output logic                             release_entry,
   output logic                             writeback,
   output logic                             memory_write_issued,
+  output logic                             memory_write_returned,
   output logic [3:0]                       commit_entry,
 
   // data path
@@ -675,6 +676,7 @@ module komarom_pipeline
   logic       forward_entry;
   logic [2:0] reply;
   logic       job_needed;
+  logic       memory_write_waits;
   logic       replay;
   logic       commit;
   logic       snp_room;
@@ -704,11 +706,15 @@ module komarom_pipeline
   assign job_needed = ((p2_action_q.reply != REPLY_NONE) && (p2_action_q.reply != REPLY_FORWARD))
                    || ((p2_action_q.reply == REPLY_FORWARD) && ((req_budget != '0) || !free_one))
                    || p2_action_q.memory_write;
-  assign replay = p2_stale_q
-               || (job_needed && !job_accept)
-               || (p2_action_q.context_create && context_busy[p2_q.source == SOURCE_SNP])
-               || (p2_action_q.memory_write && (req_budget < 4'd3));
-  assign commit = p2_valid_q && !replay;
+  // A memory write that finds fewer than three req credits goes back to the table, which offers it
+  // again once they are free. Replayed, it would take P0 every third cycle for as long as req
+  // egress is held, ahead of the req and snp heads that need only rsp space.
+  assign memory_write_waits = p2_action_q.memory_write && (req_budget < 4'd3);
+  assign replay = !memory_write_waits
+               && (p2_stale_q
+                   || (job_needed && !job_accept)
+                   || (p2_action_q.context_create && context_busy[p2_q.source == SOURCE_SNP]));
+  assign commit = p2_valid_q && !replay && !memory_write_waits;
 
   assign tag_write_now = commit && p2_action_q.tag_write;
   assign directory_write_now = commit && p2_action_q.directory_write;
@@ -947,6 +953,7 @@ module komarom_pipeline
   assign release_entry = commit && p2_action_q.entry_free;
   assign writeback = commit && p2_action_q.entry_writeback;
   assign memory_write_issued = commit && p2_action_q.memory_write;
+  assign memory_write_returned = p2_valid_q && memory_write_waits;
   assign commit_entry = p2_action_q.entry;
 
   // write-data context of the message's beats

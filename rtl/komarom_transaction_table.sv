@@ -38,6 +38,7 @@ module komarom_transaction_table
   input  logic                        release_entry,
   input  logic                        writeback,
   input  logic                        memory_write_issued,
+  input  logic                        memory_write_returned,
   input  logic [3:0]                  commit_entry,
   input  logic                        memory_write_sent,
   input  logic [3:0]                  memory_write_entry,
@@ -200,6 +201,11 @@ module komarom_transaction_table
   logic [TABLE_ENTRIES-1:0] snp_wanted;
   logic [TABLE_ENTRIES-1:0] operation_wanted;
 
+  // A memory write is offered to the pipeline only with its three req credits free.
+  logic memory_write_room;
+
+  assign memory_write_room = (req_budget >= 4'd3);
+
   always_comb begin
     for (int index = 0; index < TABLE_ENTRIES; index++) begin
       entry_t item;
@@ -212,7 +218,8 @@ module komarom_transaction_table
       cleared[index] = replicas_done[index] && snoops_done[index] && (!item.writeback_announced || item.writeback_received);
       write_back_needed[index] = item.dirty || item.data_seen || item.writeback_received;
       final_ready[index] = item.valid && (is_miss ? (item.memory_beats == 2'b11) : (item.kind != ENTRY_FORWARD) && cleared[index]);
-      memory_write_ready[index] = item.valid && is_miss && cleared[index] && write_back_needed[index] && !item.memory_write_issued;
+      memory_write_ready[index] = item.valid && is_miss && cleared[index] && write_back_needed[index] && !item.memory_write_issued
+                               && memory_write_room;
       memory_read_ready[index] = item.valid && is_miss && cleared[index] && (!write_back_needed[index] || item.memory_write_done) && !item.memory_read_sent;
       forward_ready[index] = item.valid && (item.kind == ENTRY_FORWARD);
       snp_wanted[index] = item.valid && ((item.replica_todo != '0) || (replicas_done[index] && (item.snoop_todo != '0)));
@@ -568,6 +575,9 @@ module komarom_transaction_table
       end
       if (memory_write_issued && (commit_entry == 4'(index))) begin
         item.memory_write_issued = 1'b1;
+        item.operation_busy = 1'b0;
+      end
+      if (memory_write_returned && (commit_entry == 4'(index))) begin
         item.operation_busy = 1'b0;
       end
       // the memory read follows the write-back's head out on req

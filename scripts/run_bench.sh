@@ -33,10 +33,10 @@ else:
     packages = ["rtl/komarom_pkg.sv"] + sorted(f for f in glob.glob("rtl/*_pkg.sv") if f != "rtl/komarom_pkg.sv")
     rtl = packages + sorted(f for f in glob.glob("rtl/*.sv") if f not in packages)
     inc = []
-    tb = ["tb/komarom_model.sv", "tb/komarom_tb.sv"]
+    tb = ["tb/komarom_macro_access_pkg.sv", "tb/komarom_model.sv", "tb/komarom_tb.sv"]
     top = "komarom_tb"
     plus = []
-    defines = []
+    defines = ["KOMAROM_MACRO_ACCESS"]
 if not plus:
     plus = ["+test=workload", "+test=latency", "+test=random +seed=1", "+test=random +seed=2",
             "+test=random +seed=3", "+test=random +seed=4", "+test=races", "+test=datapath", "+test=deadlock", "+test=resets", "+test=ring",

@@ -46,14 +46,16 @@ workload = "test=workload"
 from_ns = "peak_start_ns"
 to_ns = "peak_end_ns"
 
-# SRAM power per instance, the stated figure for an access every cycle times the peak window's
-# rate. The lib entries above carry no power groups, so this is the SRAMs' only power.
-# data way, estimate from the stated 4.0 mW at data_macro_access_rate 0.125
-macro_mw.fakeram7_256x256 = 0.5
-# tag, estimate from the stated 1.5 mW at tag_macro_access_rate 0.2667 (the busier tag macro)
-macro_mw.fakeram7_64x256 = 0.40
-# directory, estimate from the stated 1.2 mW at dir_macro_access_rate 0.625
-macro_mw.fakeregfile_128x64 = 0.75
+# SRAM power per instance: the stated figure for an access every cycle times the busiest instance's
+# accesses per cycle in the peak window, as test=workload counts them at the macros' enables. A read
+# and a write of the two-port register file count as one access each. The lib entries above carry
+# no power groups, so this is the SRAMs' only power.
+# data way: 4.0 mW x data_macro_access_rate 0.1267 (38 reads in 300 cycles)
+macro_mw.fakeram7_256x256 = 0.507
+# tag: 1.5 mW x tag_macro_access_rate 0.2533 (76 reads)
+macro_mw.fakeram7_64x256 = 0.38
+# directory: 1.2 mW x dir_macro_access_rate 1.0 (150 reads and 150 writes)
+macro_mw.fakeregfile_128x64 = 1.2
 
 # Header bits that the bank never reads or never varies (interface description, Flits and messages)
 [[allow]]

@@ -340,6 +340,7 @@ package komarom_model_pkg;
     bit foreign_busy;
     bit foreign_invalidate_pending;
     logic [7:0] foreign_invalidate_txn;
+    int foreign_invalidate_port;
     int foreign_write_request;
   endclass
 
@@ -757,6 +758,7 @@ package komarom_model_pkg;
 
     function void ingress_start(message_t message, int network, int port_cycle);
       messages_in[network]++;
+      if (message.opcode == OP_REP_INV) line(message.addr).foreign_invalidate_port = port_cycle;
       if (message.opcode inside {OP_GETS, OP_GETX, OP_UPGR} && line(message.addr).home)
         line(message.addr).may_share[cluster_of_core(int'(message.requester) - 128)] = 1;
       if (message.opcode inside {OP_GETS, OP_GETX, OP_UPGR, OP_PUTX, OP_PUTS}) begin
@@ -1317,6 +1319,7 @@ package komarom_model_pkg;
       if (record.home || record.foreign_invalidate_pending) return;
       record.foreign_invalidate_txn = 8'(foreign_txn++ % 16);
       record.foreign_invalidate_pending = 1;
+      record.foreign_invalidate_port = -1;
       message = head_message(OP_REP_INV, bank_id, record.home_bank, record.foreign_invalidate_txn,
                              addr, NODE_NONE, 0);
       schedule(message, 0);

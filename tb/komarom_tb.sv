@@ -784,6 +784,14 @@ module komarom_tb;
     return set;
   endfunction
 
+  // Any set that no test has taken, empty or not.
+  function automatic int unused_set();
+    int set;
+    do set = random_range(0, SETS - 1);
+    while (used_sets.exists(set));
+    return set;
+  endfunction
+
   function automatic int core_in(int cluster, int index = -1);
     if (index < 0) index = random_range(0, 7);
     return cluster * 8 + index;
@@ -923,6 +931,49 @@ module komarom_tb;
     return credits_total[network] - credit_snapshot[network];
   endfunction
 
+  // Macro instances of one type, in the order of their hierarchical names. The names sort the
+  // same way in the RTL and in a flattened netlist (u_way0 to u_way7, u_tag0 and u_tag1,
+  // u_dir0 to u_dir3), so index k is data way k, tag macro k or directory file k.
+  function automatic void macro_instances(string macro_type, ref int found [$]);
+    found.delete();
+    foreach (komarom_macro_access_pkg::instance_type[i])
+      if (komarom_macro_access_pkg::instance_type[i] == macro_type) begin
+        int at = found.size();
+        while (at > 0 && komarom_macro_access_pkg::instance_path[found[at - 1]] >
+                         komarom_macro_access_pkg::instance_path[i]) at--;
+        found.insert(at, i);
+      end
+  endfunction
+
+  function automatic void macro_snapshot(ref longint unsigned reads [$],
+                                         ref longint unsigned writes [$]);
+    reads = komarom_macro_access_pkg::reads;
+    writes = komarom_macro_access_pkg::writes;
+  endfunction
+
+  // Accesses of every instance of one macro type since the snapshot, as FIGUREs, and the
+  // busiest instance's accesses per cycle. A two-port register file can read and write in one
+  // cycle, and each counts as one access, so its rate can reach 2.
+  function automatic real macro_rate(string macro_type, string label, int expected, int cycles,
+                                     longint unsigned reads_before [$],
+                                     longint unsigned writes_before [$]);
+    int found [$];
+    longint unsigned busiest = 0;
+    macro_instances(macro_type, found);
+    check(found.size() == expected, $sformatf("%0d %s instances count accesses, expected %0d",
+                                              found.size(), macro_type, expected));
+    foreach (found[k]) begin
+      int i = found[k];
+      longint unsigned reads = komarom_macro_access_pkg::reads[i] - reads_before[i];
+      longint unsigned writes = komarom_macro_access_pkg::writes[i] - writes_before[i];
+      $display("%s %0d is %s: %0d reads, %0d writes", label, k,
+               komarom_macro_access_pkg::instance_path[i], reads, writes);
+      $display("FIGURE %s_%0d_accesses %0d", label, k, reads + writes);
+      if (reads + writes > busiest) busiest = reads + writes;
+    end
+    return real'(busiest) / cycles;
+  endfunction
+
   task automatic test_workload();
     logic [43:0] peak_lines [$];
     logic [43:0] owned_lines [$];
@@ -932,8 +983,10 @@ module komarom_tb;
     int lines_out;
     int lines_in;
     int latency;
-    int hits_per_macro [2];
-    int reads_in_window;
+    logic [43:0] peak_table [8][8];
+    int peak_sets [8];
+    longint unsigned peak_reads [$];
+    longint unsigned peak_writes [$];
     real peak_start_ns;
     real peak_end_ns;
     real data_rate;
@@ -969,13 +1022,24 @@ module komarom_tb;
           "lookup traffic ran out before the window closed");
     wait_quiet();
 
-    // peak window: back-to-back read hits with replicas going out
-    for (int i = 0; i < 64; i++) begin
-      logic [43:0] addr = new_home_line(i * 2 + (i / 64));
-      peak_lines.push_back(addr);
-      void'(model.core_request(0, addr, OP_GETS));
+    // Peak window: back-to-back read hits with replicas going out. Eight lines in each of eight
+    // sets, which alternate between the tag macros (set bit 6). Each round allocates one line in
+    // every set, so that the line of round k takes way k, the lowest free one.
+    foreach (peak_sets[s]) begin
+      peak_sets[s] = (s % 2) * 64 + (s / 2) * 16 + 3;
+      used_sets[peak_sets[s]] = 1;
     end
-    wait_quiet();
+    for (int way = 0; way < WAYS; way++) begin
+      foreach (peak_sets[s]) begin
+        peak_table[s][way] = new_home_line(peak_sets[s]);
+        void'(model.core_request(0, peak_table[s][way], OP_GETS));
+      end
+      wait_quiet();
+    end
+
+    // Line i is in way i % 8, and each run of eight lines starts one set further on, so
+    // consecutive reads change way and tag macro.
+    for (int i = 0; i < 64; i++) peak_lines.push_back(peak_table[(i % 8 + i / 8) % 8][i % 8]);
     set_threshold(1);
     ingress_hold[NETWORK_REQ] = 1;
     for (int i = 0; i < 448; i++) begin
@@ -990,17 +1054,13 @@ module komarom_tb;
     start_window();
     out_start = model.count_data_s;
     peak_start_ns = $realtime;
-    hits_per_macro[0] = 0;
-    hits_per_macro[1] = 0;
-    model.log_enable = 1;
-    model.log_message.delete();
-    model.log_cycle.delete();
+    macro_snapshot(peak_reads, peak_writes);
     wait_cycles(window);
     peak_end_ns = $realtime;
+    data_rate = macro_rate("fakeram7_256x256", "data_macro", WAYS, window, peak_reads, peak_writes);
+    tag_rate = macro_rate("fakeram7_64x256", "tag_macro", 2, window, peak_reads, peak_writes);
+    dir_rate = macro_rate("fakeregfile_128x64", "dir_macro", 4, window, peak_reads, peak_writes);
     lines_out = model.count_data_s - out_start;
-    foreach (model.log_message[i])
-      if (model.log_message[i].opcode == OP_DATA_S) hits_per_macro[model.log_message[i].addr[12]]++;
-    model.log_enable = 0;
     check(ingress[NETWORK_REQ].size() > 0, "read traffic ran out before the window closed");
     check(model.count_fill > 0, "no replica fill went out in the peak window");
     wait_quiet();
@@ -1008,7 +1068,7 @@ module komarom_tb;
 
     // lines in: PUTX on req and REP_FILL on snp together
     for (int i = 0; i < 150; i++) begin
-      logic [43:0] addr = new_home_line();
+      logic [43:0] addr = new_home_line(unused_set());
       owned_lines.push_back(addr);
       void'(model.core_request(random_range(0, CORES - 1), addr, OP_GETX));
     end
@@ -1018,7 +1078,7 @@ module komarom_tb;
       for (int core = 0; core < CORES; core++)
         if (record.core_state[core] == CORE_MODIFIED) model.core_write(core, owned_lines[i]);
     end
-    for (int i = 0; i < 150; i++) fill_lines.push_back(new_foreign_line());
+    for (int i = 0; i < 150; i++) fill_lines.push_back(new_foreign_line(unused_set()));
     ingress_hold[NETWORK_REQ] = 1;
     ingress_hold[NETWORK_SNP] = 1;
     foreach (owned_lines[i]) begin
@@ -1094,19 +1154,6 @@ module komarom_tb;
     end
     check(latency <= 6, $sformatf("read hit latency %0d cycles", latency));
     wait_quiet();
-
-    // Macro access rates in the peak window. Every read hit reads one half-line row of one data
-    // way in each of two cycles, spread over the eight data macros, so one data macro is busy
-    // 2 * lines / 8 of the cycles. Every lookup reads the tag macro chosen by set bit 6 (address
-    // bit 12), counted here per macro and the busier one given. Every lookup reads one row of
-    // all four directory register files and writes back the hit way's entry in one of them, so
-    // one directory macro is accessed (1 + 1/4) times per lookup.
-    reads_in_window = hits_per_macro[0] + hits_per_macro[1];
-    data_rate = 2.0 * lines_out / 8.0 / window;
-    tag_rate = real'(hits_per_macro[0] > hits_per_macro[1] ? hits_per_macro[0] :
-                     hits_per_macro[1]) / window;
-    dir_rate = 1.25 * reads_in_window / window;
-    if (dir_rate > 1.0) dir_rate = 1.0;
 
     $display("FIGURE ingress_depth %0d", INGRESS_DEPTH);
     $display("FIGURE lookups_per_100_cycles %0.1f", 100.0 * lookups / window);
@@ -2207,6 +2254,187 @@ module komarom_tb;
     wait_quiet(6000);
     foreach (owned[i]) read_line(core_in(hc, 0), owned[i]);
     wait_quiet();
+
+    // The bench may have twelve runs at most, so this run goes on to hold req and snp egress.
+    egress_hold_cases();
+  endtask
+
+  // ------------------------------------------------------------------------------------------
+  // req or snp egress held while table entries wait to send
+
+  function automatic void release_egress(int network);
+    egress_block[network] = 0;
+    for (int i = 0; i < egress_blocked[network]; i++) credit_due[network].push(cycle + 1 + i);
+    egress_blocked[network] = 0;
+  endfunction
+
+  // A fresh set whose least recently used way holds a line that cluster owner owns dirty and
+  // whose seven other ways hold lines that cluster reader shares. The owned line is allocated
+  // first, so the seven allocations after it leave it at LRU rank 7.
+  task automatic victim_set(int owner, int reader, output logic [43:0] victim,
+                            output logic [43:0] shared);
+    int set = fresh_set();
+    request_record reads [$];
+    victim = new_home_line(set);
+    own_line(core_in(owner, 0), victim);
+    for (int way = 1; way < WAYS; way++)
+      reads.push_back(model.core_request(core_in(reader, way), new_home_line(set), OP_GETS));
+    foreach (reads[i]) wait_done(reads[i]);
+    shared = reads[0].addr;
+  endtask
+
+  // The router keeps the credits of network while eight requests of the bank spend its counter.
+  // Then one miss in each victim set makes an entry that must send on network (MEM_WR for req,
+  // the victim's SNP_INV for snp), and 20 cycles later two read hits and a REP_INV of an absent
+  // line come in together. Those need only rsp space, so they are answered while the entries
+  // wait.
+  task automatic egress_hold_case(int network, int victims);
+    string name = $sformatf("%s egress held, %0d victims waiting",
+                            network == NETWORK_REQ ? "req" : "snp", victims);
+    int hc = model.home_cluster;
+    int owner = other_cluster(hc);
+    int reader = other_cluster(hc, owner);
+    logic [43:0] victim_lines [$];
+    logic [43:0] shared_lines [$];
+    logic [43:0] spenders [$];
+    logic [43:0] elsewhere;
+    logic [43:0] absent;
+    request_record requests [$];
+    request_record hits [2];
+    int sent;
+    int start;
+    int offered;
+    int acknowledge;
+    int latency;
+    string answers = "";
+
+    // A read hit answers within 6 cycles alone. The other two lookups may each go ahead of it
+    // through the pipeline and take rsp for up to two cycles, so every answer here is due within
+    // 10 cycles of its flit on the port.
+    int limit = 10;
+
+    for (int i = 0; i < victims; i++) begin
+      logic [43:0] victim;
+      logic [43:0] shared;
+      victim_set(owner, reader, victim, shared);
+      victim_lines.push_back(victim);
+      shared_lines.push_back(shared);
+    end
+    elsewhere = new_home_line(fresh_set());
+    read_line(core_in(owner, 1), elsewhere);
+
+    // requests that spend the counter: misses for req, reads of owned lines for snp
+    if (network == NETWORK_REQ) begin
+      int set;
+      for (int i = 0; i < ROUTER_DEPTH; i++) begin
+        if (i % 2 == 0) set = fresh_set();
+        spenders.push_back(new_home_line(set));
+      end
+    end else begin
+      int set = fresh_set();
+      for (int i = 0; i < ROUTER_DEPTH; i++) begin
+        spenders.push_back(new_home_line(set));
+        requests.push_back(model.core_request(core_in(owner, i), spenders[i], OP_GETX));
+      end
+      foreach (requests[i]) wait_done(requests[i]);
+      foreach (spenders[i]) model.core_write(core_in(owner, i), spenders[i]);
+      requests.delete();
+    end
+    wait_quiet();
+
+    // counter spent
+    egress_block[network] = 1;
+    sent = egress_flits[network];
+    start = model.log_message.size();
+    foreach (spenders[i])
+      requests.push_back(model.core_request(core_in(reader, i), spenders[i], OP_GETS));
+    foreach (requests[i]) wait_done(requests[i]);
+    check(egress_flits[network] - sent == ROUTER_DEPTH,
+          $sformatf("%s: %0d flits sent on %0d credits", name, egress_flits[network] - sent,
+                    ROUTER_DEPTH));
+
+    // one miss in each victim set
+    foreach (victim_lines[i]) begin
+      void'(model.core_request(core_in(reader, i), new_home_line(set_of(victim_lines[i])),
+                               OP_GETS));
+      wait_cycles(2);
+    end
+    wait_cycles(20);
+    if (network == NETWORK_REQ)
+      foreach (victim_lines[i])
+        check(model.find(OP_SNP_INV, victim_lines[i], 200 + owner, start) >= 0,
+              $sformatf("%s: line %h of LRU rank 7 was not snooped as the victim", name,
+                        victim_lines[i]));
+
+    // two read hits and a REP_INV, offered in one cycle
+    absent = new_foreign_line();
+    offered = cycle;
+    start = model.log_message.size();
+    hits[0] = model.core_request(core_in(reader, 7), shared_lines[0], OP_GETS);
+    hits[1] = model.core_request(core_in(reader, 7), elsewhere, OP_GETS);
+    foreach (hits[i]) hits[i].expect_no_retry = 1;
+    model.foreign_invalidate(absent);
+    for (int waited = 0; waited < 4 * limit; waited++) begin
+      if (hits[0].done && hits[1].done && model.find(OP_REP_ACK, absent, -1, start) >= 0) break;
+      step();
+    end
+
+    foreach (hits[i]) begin
+      string what = i == 0 ? "read hit in a victim set" : "read hit in another set";
+      if (hits[i].port_cycle < 0)
+        fail($sformatf("%s: %s still waits for a req credit %0d cycles after it was offered",
+                       name, what, cycle - offered));
+      else if (!hits[i].done)
+        fail($sformatf("%s: %s not answered %0d cycles after it reached the port", name, what,
+                       cycle - hits[i].port_cycle));
+      else begin
+        latency = hits[i].first_beat_cycle - hits[i].port_cycle;
+        answers = {answers, $sformatf(" %0d", latency)};
+        check(latency <= limit, $sformatf("%s: %s answered after %0d cycles, limit %0d", name,
+                                          what, latency, limit));
+      end
+    end
+    acknowledge = model.find(OP_REP_ACK, absent, -1, start);
+    if (model.line(absent).foreign_invalidate_port < 0)
+      fail($sformatf("%s: REP_INV still waits for a snp credit %0d cycles after it was offered",
+                     name, cycle - offered));
+    else if (acknowledge < 0)
+      fail($sformatf("%s: REP_INV not answered %0d cycles after it reached the port", name,
+                     cycle - model.line(absent).foreign_invalidate_port));
+    else begin
+      latency = model.log_cycle[acknowledge] - model.line(absent).foreign_invalidate_port;
+      answers = {answers, $sformatf(" %0d", latency)};
+      check(latency <= limit, $sformatf("%s: REP_ACK after %0d cycles, limit %0d", name, latency,
+                                        limit));
+    end
+    if (answers != "") $display("%s: answers after%s cycles", name, answers);
+    check(egress_flits[network] - sent == ROUTER_DEPTH,
+          $sformatf("%s: %0d flits sent on %0d credits", name, egress_flits[network] - sent,
+                    ROUTER_DEPTH));
+
+    // credits back, then the victims' data read back from memory
+    release_egress(network);
+    wait_quiet();
+    foreach (victim_lines[i]) read_line(core_in(owner, 2), victim_lines[i]);
+    wait_quiet();
+  endtask
+
+  task automatic egress_hold_cases();
+    credit_delay_min = 1;
+    credit_delay_max = 1;
+    set_threshold(0);
+    model.log_enable = 1;
+    egress_hold_case(NETWORK_REQ, 3);
+    egress_hold_case(NETWORK_REQ, 4);
+    egress_hold_case(NETWORK_SNP, 3);
+    egress_hold_case(NETWORK_SNP, 4);
+    set_threshold(3);
+    check_counters();
+  endtask
+
+  task automatic test_egress_hold();
+    bring_up();
+    egress_hold_cases();
   endtask
 
   // ------------------------------------------------------------------------------------------
@@ -2845,6 +3073,7 @@ module komarom_tb;
       "random": test_random();
       "races": test_races();
       "deadlock": test_deadlock();
+      "egress_hold": test_egress_hold();
       "datapath": test_datapath();
       "resets": test_resets();
       "ring": test_ring();

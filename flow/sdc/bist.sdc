@@ -1,3 +1,3 @@
-# BIST mode: the functional clocks, BIST driving the macros
-set bist_select 1
+# BIST mode: the bank before it goes live, running BIST and array accesses on the functional clocks
+set bank_live 0
 source flow/sdc/mission.sdc

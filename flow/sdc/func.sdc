@@ -1,3 +1,3 @@
-# Functional mode: clk and ring_clk, BIST off
-set bist_select 0
+# Functional mode: the live bank on clk and ring_clk
+set bank_live 1
 source flow/sdc/mission.sdc

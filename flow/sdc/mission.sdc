@@ -21,17 +21,20 @@ set_case_analysis 0 [get_ports test_mode]
 # Scan multiplexers take functional data.
 set_case_analysis 0 [get_ports scan_en]
 
-# BIST select register, held by mode. Synthesis names it (bist_select_q in the RTL) after the BIST
-# output that it drives, and may keep only its inverted output (QN).
-set bist_select_pin [get_pins -hierarchical u_bist.test_select*/Q*]
-if {[llength $bist_select_pin] != 1} {
-  error "expected one BIST select register, found [llength $bist_select_pin]"
+# BIST select register
+# The select rises and falls with every BIST run and array access, on the edge at which the test
+# controls that it passes to the macros change, so bist leaves it free and times its switching.
+# func is the live bank. A live bank answers every BIST start and array access with RING_ERROR,
+# so the sequencer stays idle and the select stays 0 (asserted in komarom_bank).
+if {$bank_live} {
+  # Synthesis names the register after the BIST output that it drives (bist_select_q in the RTL),
+  # and may keep only its inverted output (QN).
+  set bist_select_pin [get_pins -hierarchical u_bist.test_select*/Q*]
+  if {[llength $bist_select_pin] != 1} {
+    error "expected one BIST select register, found [llength $bist_select_pin]"
+  }
+  set_case_analysis [expr {[string match *QN [get_full_name $bist_select_pin]] ? 1 : 0}] $bist_select_pin
 }
-set bist_select_held [expr {[string match *QN [get_full_name $bist_select_pin]] ? !$bist_select : $bist_select}]
-
-# The select register is written only through the ring, before the first credit return, so the mode
-# fixes it.
-set_case_analysis $bist_select_held $bist_select_pin
 
 # derates
 set_timing_derate -early 0.95 -cell_delay
