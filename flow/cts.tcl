@@ -111,11 +111,11 @@ foreach load [$root_net getITerms] {
 # Trunk hubs, each driven from the one named. The west and east hubs sit at the inner edges of the
 # macro groups, so that the channels and the directory macros get short nets of their own. The
 # table's 16 clock gates have a hub of their own: in a trial on the centre hub's net, they made the
-# hubs behind it the latest of the trunk.
+# hubs behind it the latest of the trunk. It stands clear of tag 1's pin edge (x 182.5).
 set hubs {
   clkbuf_hub_north_west  root    75.0 195.0
   clkbuf_hub_north_east  root   232.0 195.0
-  clkbuf_hub_table       root   180.0 150.0
+  clkbuf_hub_table       root   165.0 150.0
   clkbuf_hub_centre      root   153.0 150.0
   clkbuf_hub_west        centre 100.0 100.0
   clkbuf_hub_east        centre 206.0 100.0
@@ -306,6 +306,32 @@ set clock_buffers {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUF
 clock_tree_synthesis -clk_nets [join $tap_nets " "] -root_buf BUFx16f_ASAP7_75t_SL -buf_list $clock_buffers \
   -sink_clustering_enable -sink_clustering_size 30 -sink_clustering_max_diameter 50 -dont_use_dummy_load \
   -apply_ndr root_only -repair_clock_nets
+
+# The table's entries lie on both sides of tag 1, so the tree builder centres their trees on the
+# macro's pin edge, where the read data pins fill every M4 track. Their roots and upper levels
+# stood there in a column, and detailed routing did not converge at those pins (route-08). They
+# are moved out of a 15 um band in front of each tag macro's pin edge, which leaves the leaves
+# beside their registers.
+set pin_band 15.0
+foreach tag [list [macro_box *u_tag0*] [macro_box *u_tag1*]] {
+  lassign $tag tag_x0 tag_y0 tag_x1 tag_y1
+  set facing_east [expr {$tag_x1 < $mux_x}]
+  set edge [expr {$facing_east ? $tag_x1 : $tag_x0}]
+  set moved 0
+  foreach inst [$block getInsts] {
+    if {![string match clkbuf_*u_table.g_entry* [$inst getName]] || [string match clkbuf_leaf* [$inst getName]]} {
+      continue
+    }
+    lassign [location $inst] x y
+    if {$y < $tag_y0 - 3.0 || $y > $tag_y1 + 3.0 || abs($x - $edge) > $pin_band} {
+      continue
+    }
+    set new_x [expr {$facing_east ? $edge + $pin_band + 1.0 : $edge - $pin_band - 1.0}]
+    $inst setLocation [expr {round($new_x * $dbu)}] [lindex [$inst getLocation] 1]
+    incr moved
+  }
+  puts [format "%d table tree buffers moved off the pin edge at x %.1f" $moved $edge]
+}
 detailed_placement
 
 # From here the clocks are propagated.
