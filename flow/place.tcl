@@ -38,6 +38,7 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set read_pin_keepout_depth 10.0
 set read_pin_keepout_margin 1.0
+set read_pin_keepout_below 6.0
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne "fakeram7_64x256"} continue
 
@@ -54,8 +55,11 @@ foreach inst [$block getInsts] {
     }
   }
 
-  # MY and R0 keep y; the pin edge is the right one in MY and the left one in R0
-  set y0 [expr {[$box yMin] + $pin_y0 - round($read_pin_keepout_margin * $dbu)}]
+  # MY and R0 keep y; the pin edge is the right one in MY and the left one in R0. The keep-out also
+  # reaches below the macro's corner, where the read data turns south to its loads: with cells
+  # there, 534 of route-10's 541 violations after iteration 4 lay in x 172 to 182 um, y 128.5 to
+  # 134.2 um, under tag 1's pins.
+  set y0 [expr {min([$box yMin] + $pin_y0 - round($read_pin_keepout_margin * $dbu), [$box yMin] - round($read_pin_keepout_below * $dbu))}]
   set y1 [expr {[$box yMin] + $pin_y1 + round($read_pin_keepout_margin * $dbu)}]
   set depth [expr {round($read_pin_keepout_depth * $dbu)}]
   if {[$inst getOrient] eq "MY"} {
