@@ -89,3 +89,9 @@ groute-20,2026-12-23,999f1d2+,rows cut before the tag read pins after global pla
 eco-06,2026-12-23,999f1d2+,scratch-design ECO router on final-05 (138 buffers); 2712 violations after iteration 0 (25.3 GB); stopped by DRT-0300 before writing a database (runs/eco-05.rst),,,,,2712,65645,
 groute-21,2026-12-23,999f1d2+,groute-20's first global route with the repair stage routing only changed nets again (incremental); 6 threads; 762 s; not routed in detail (runs/eco-05.rst),-9.5,-38,-0.2,0,,65645,
 route-09,2026-12-23,5134064,detailed route of groute-21 on 14 threads; 38304 violations after iteration 0 and 10249 after iteration 1; stopped early in iteration 2 before landing (runs/eco-05.rst),,,,,10249,65645,
+groute-22,2026-12-24,d0c74f7,new chain from synthesis (memory-write hand-back; BIST select free in bist; counted SRAM powers); global route and repair stage at 6 threads (runs/route-10.rst),-19.9,-49,0.3,0,,65645,
+groute-23,2026-12-24,23ef948,groute-22's placement with the table's tree roots and upper levels moved off the tag pin edges; repair stage at 6 threads (runs/route-10.rst),-6.2,-14,-0.1,0,,65645,72533
+route-10,2026-12-24,23ef948,detailed route of groute-23 on 14 threads; 541 violations after iteration 4 (534 under tag 1's read-data pins); stopped in iteration 5 (runs/route-10.rst),,,,,541,65645,72533
+groute-24,2026-12-24,b72dace,groute-23's global placement with the read-data keep-out extended 6 um below each tag macro; repair stage at 6 threads (runs/route-10.rst),-7.9,-9,-0.3,0,,65645,72690
+route-11,2026-12-24,b72dace,detailed route of groute-24 on 14 threads; 121 violations after iteration 9 (117 at tag 1's read-data loads); 5946 s; not converged (runs/route-10.rst),,,,,121,65645,72690
+final-06,2026-12-24,b72dace,final stage on route-11 without the ECO stage in a scratch folder for power and ir only; extracted func setup and hold (runs/route-10.rst),-51.1,-486,-9.4,,121,65645,72690

@@ -11,9 +11,8 @@ ASAP7 at 850 MHz, with 14 SRAM macros.
 
 ![Bank floorplan with cells by unit](doc/layout.png)
 
-The picture is drawn by `make picture` from the routed database of run
-final-03 (commit 6cb51d0, frozen outline; final-04 differs from it only in
-cell flavors): the data ways 0 to 3 and 4 to 7 in mirrored
+The picture is drawn by `make picture` from route-11 (commit b72dace,
+frozen outline, 121 routing violations left, `runs/route-10.rst`): the data ways 0 to 3 and 4 to 7 in mirrored
 column pairs at the west and east edges, the tag macros and directory
 register files against the inner walls, standard cells coloured by unit
 (grey for the glue logic that synthesis left unnamed), and the M8 and M9
@@ -70,29 +69,34 @@ route of b6774d4 (route-08) did not converge: 364 violations after
 iteration 8 in one hotspot at tag 1's read-data pins, so b6774d4's chain
 has no database fit for sign-off.
 
-The twelfth pass (`runs/eco-05.rst`) read final-05 with sign-off's slack,
-electrical and clocks groups alone (no full sign-off): setup -23.2 ps on 7
-endpoints (TNS -84 ps), hold -11.1 ps in func and -19.0 ps in bist and
-shift, 385 slew misses at SS and the same 632 clock slew misses, as the
-swap stage had estimated. Two ways of routing an ECO that adds buffers
-failed on this block: the ECO router under jemalloc grew as before (31 GB
-past a tenth of its first iteration), and a scratch design with every
-other net special took 25 GB and 30 minutes for its first iteration and
-then stopped with DRT-0300. Tag 1's hotspot comes from the table's tree
-roots and first-level buffers on the tag's pin edge. Cutting the rows in
-front of the read-data pins after global placement (groute-20) left the
-roots just below the band and read -175.4 ps with 13 overflow after the
-repair stage. The repair stage now routes again only the nets that it
-changed: on the same placement that read -9.5 ps, TNS -0.04 ns and hold
--0.2 ps at global route with no overflow reported (groute-21), the first
-database of the frozen outline fit for a detailed route by the flow's
-rule. Its detailed route (route-09) was stopped
-early in its third iteration, with more violations after two iterations
-than route-07 or route-08 had. The placement stages now run at 6
-threads by default, as groute-18 to groute-21 did.
+The thirteenth pass (`runs/route-10.rst`) changed the RTL, the
+constraints and the sign-off configuration together (d0c74f7). A table
+entry's memory write that finds fewer than three `req` credits goes back
+to the table, which offers it again only with three free, so held `req`
+egress no longer stops `req` and `snp` ingress (a new bench case fails
+without it). The BIST select register is free in `bist`, where it
+switches, and held at 0 only in `func`, the live bank, with an assertion
+behind it. The SRAM powers follow the accesses that the workload now counts
+at the macros' enables, with its peak lines spread over all eight ways
+(9.6 mW for the 14 macros, from 7.8 mW). The block was laid out again from
+synthesis: with the table's clock trees moved off tag 1's pin edge
+(23ef948) global route read -6.2 ps, TNS -13.9 ps and hold -0.1 ps with no
+overflow (groute-23). Neither detailed route converged. Tag 1's read data
+meets its 1,280 load pins at the macro's corner, and route-10 left 541
+violations there after four iterations. Extending the keep-out below the
+corner (b72dace, groute-24) only moved the hotspot to the keep-out's edge
+(route-11: 121 violations after nine iterations, 117 of them there). So this chain has no database fit for sign-off. On route-11 without
+the ECO stage (final-06) power (43.07 mW) and IR drop (VDD 2.01%, VSS
+1.70%) pass with the new SRAM powers; the timing reports of the select's
+paths wait for a routed database. The
+function checks (lock, design, bench, coverage, mutants) pass on d0c74f7.
 
 Earlier passes, each with its record:
 
+- Twelfth (`runs/eco-05.rst`): final-05 in sign-off's slack, electrical
+  and clocks groups (setup -23.2 ps, hold -11.1 and -19.0 ps, 385 slew
+  misses), two ECO routers that failed on this block, and the repair
+  stage's incremental routes (groute-21, route-09).
 - Ninth (`runs/route-07.rst`): the frozen outline routed in detail
   (route-07, 5 spacing violations, 10,968 s on 14 threads, 45.4 GB peak);
   sign-off groups on final-03, where `equiv` and `gatesim` first passed on
@@ -131,8 +135,8 @@ another run.
 | utilization | 53% at the start | 53.89% at floorplan, 57.14% in the final database (`scripts/check_utilization.tcl`), **open** | final-04, abe4ddd |
 | SLVT share | at most 28% of cells | 10.83% (7,865 of 72,649, `scripts/check_slvt.tcl`) | final-04, abe4ddd |
 | clock tree (plan) | skew 59 ps, insertion 350 ps at SS | `scripts/check_clock_tree.tcl` stops on two clock buffers that drive nothing (final-04, **open**); the last figures, on final-01, were register arrivals 454.9 to 635.5 ps (skew 180.6 ps) and SRAM clock pins up to 606.6 ps | final-04, abe4ddd; final-01, 555d20f |
-| power | from the workload's peak window | signoff `power` passes, 39.6 mW; an estimate, since the SRAM figures are the plan's and the SRAM views typical only | final-04, abe4ddd |
-| static IR drop | 2.4% at peak power (3% at 1.25 times) | signoff `ir`: VDD 1.68% (10.6 mV), VSS 1.55% (9.8 mV), both within the limit; estimates on the plan's SRAM power (final-01 had VSS at 3.73%) | final-04, abe4ddd |
+| power | from the workload's peak window | signoff `power` passes, 39.6 mW; an estimate, since the SRAM figures are the plan's and the SRAM views typical only. With d0c74f7's counted SRAM powers (9.6 mW for the macros against 7.8 mW) it passes at 43.07 mW on final-06, route-11 without the ECO stage (121 routing violations left) | final-04, abe4ddd; final-06, b72dace |
+| static IR drop | 2.4% at peak power (3% at 1.25 times) | signoff `ir`: VDD 1.68% (10.6 mV), VSS 1.55% (9.8 mV), both within the limit; estimates on the plan's SRAM power (final-01 had VSS at 3.73%); with d0c74f7's SRAM powers (1.2 mW instead of 0.75 mW on each directory file) VDD 2.01% (12.7 mV) and VSS 1.70% (10.7 mV), both within the limit | final-04, abe4ddd; final-06, b72dace |
 | scan | 16 chains, chain 15 the ring | `scripts/check_scan.sh` shifted all 16 chains (11,578 flops, 835 cycles) on the final netlist | final-04, abe4ddd |
 | macros | 14 | 8 fakeram7_256x256, 2 fakeram7_64x256, 4 fakeregfile_128x64 | |
 
@@ -159,7 +163,9 @@ groute-05's paths), 381ee00 (the free-flag assertion from the first reset
 on, from CI's random-start runs), and 1c82bef and a1f5646 (the table's send
 decision, from place-16's and groute-09's paths), and the commit after
 9f7baae (the table's constant operation fields taken past their register,
-from the rtl check of final-04, `runs/eco-03.rst`). At 53% utilization the frozen
+from the rtl check of final-04, `runs/eco-03.rst`), and d0c74f7 (a table entry's memory
+write handed back to the table while `req` egress is held, from a bench case in which held `req`
+egress stopped all `req` and `snp` ingress, `runs/route-10.rst`). At 53% utilization the frozen
 netlist, with its flops swapped to scan flops, gives this outline:
 
 | | width (um) | height (um) | area (um2) |
