@@ -66,7 +66,7 @@ $(BUILD)/synth.odb: $(RTL) flow/config.mk flow/keep_registers.tcl
 	cp $(ORFS_RESULTS)/1_synth.odb $@
 	$(call stamp)
 
-$(BUILD)/floorplan.odb: $(BUILD)/synth.odb flow/floorplan.tcl flow/scan_swap.tcl $(SETTINGS)
+$(BUILD)/floorplan.odb: $(BUILD)/synth.odb flow/floorplan.tcl flow/setup.tcl flow/scan_swap.tcl $(SETTINGS)
 	$(call stage,floorplan)
 	$(call stamp)
 

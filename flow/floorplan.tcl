@@ -1,7 +1,11 @@
 # Frozen outline, rows, tracks and the link stage fence
 source flow/settings.tcl
 read_db $::env(BUILD)/synth.odb
+source flow/setup.tcl
 source flow/scan_swap.tcl
+# Synthesis buffers its nets for a placement it cannot see; as in the ORFS floorplan step, they go, and
+# the placement and repair stages buffer what the placed nets need.
+remove_buffers
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 

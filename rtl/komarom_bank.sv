@@ -261,7 +261,7 @@ module komarom_bank
     end
   end
 
-  assert property (@(posedge core_clk) disable iff (!core_rst_n || !reset_seen) live |-> !test_select)
+  assert property (@(posedge core_clk) disable iff (!core_rst_n || !reset_seen) !(live && test_select))
     else $error("BIST select high in a live bank");
 
   // reset and sweep sequencer
