@@ -82,7 +82,7 @@ $(BUILD)/pdn.odb: $(BUILD)/pins.odb flow/pdn.tcl $(SETTINGS)
 	$(call stage,pdn)
 	$(call stamp)
 
-$(BUILD)/global_place.odb: $(BUILD)/pdn.odb flow/global_place.tcl flow/scan_stitch.tcl flow/clock_domains.tcl flow/setup.tcl $(SETTINGS) $(SDC)
+$(BUILD)/global_place.odb: $(BUILD)/pdn.odb flow/global_place.tcl flow/read_pin_keepout.tcl flow/scan_stitch.tcl flow/clock_domains.tcl flow/setup.tcl $(SETTINGS) $(SDC)
 	$(call stage,global_place)
 	$(call stamp)
 

@@ -3,10 +3,65 @@ source flow/settings.tcl
 read_db $::env(BUILD)/synth.odb
 source flow/setup.tcl
 source flow/scan_swap.tcl
-# Synthesis buffers its nets for a placement it cannot see; as in the ORFS floorplan step, they go, and
-# the placement and repair stages buffer what the placed nets need.
-remove_buffers
 set block [ord::get_db_block]
+
+# Synthesis buffers its nets for a placement it cannot see; as in the ORFS floorplan step, they go, and
+# the placement and repair stages buffer what the placed nets need. The trees that synthesis built in
+# the BIST registers' combinational fanout, up to the next registers and macros, stay: those nets are
+# constant in func, whose repair never times them. With every tree removed, the electrical repair
+# rebuilt the select's net as 26 load buffers in series and the mask selects' as chains of ten, and
+# bist read -172 ps after the tree stage's setup repair, against -39 ps with the trees kept
+# (runs/route-12.rst).
+proc buffer_root {inst} {
+  while {[string match BUF* [[$inst getMaster] getName]]} {
+    set driver [[[$inst findITerm A] getNet] getFirstOutput]
+    if {$driver eq "NULL"} break
+    set inst [$driver getInst]
+  }
+  return $inst
+}
+array set bist_cone {}
+set front {}
+foreach inst [$block getInsts] {
+  if {[string match u_bist.* [$inst getName]] && [[$inst getMaster] isSequential]} {
+    set bist_cone([$inst getName]) 1
+    lappend front $inst
+  }
+}
+if {![llength $front]} {
+  error "no BIST register matches u_bist.*"
+}
+while {[llength $front]} {
+  set next {}
+  foreach inst $front {
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+      foreach load [[$iterm getNet] getITerms] {
+        if {![$load isInputSignal]} continue
+        set load_inst [$load getInst]
+        set master [$load_inst getMaster]
+        if {[$master isBlock] || [$master isSequential] || [info exists bist_cone([$load_inst getName])]} continue
+        set bist_cone([$load_inst getName]) 1
+        lappend next $load_inst
+      }
+    }
+  }
+  set front $next
+}
+set removed_buffers {}
+set kept_buffers 0
+foreach inst [$block getInsts] {
+  if {![string match BUF* [[$inst getMaster] getName]]} continue
+  if {[info exists bist_cone([[buffer_root $inst] getName])]} {
+    incr kept_buffers
+  } else {
+    lappend removed_buffers [$inst getName]
+  }
+}
+puts "synthesis buffers: [llength $removed_buffers] removed, $kept_buffers kept in the BIST registers' fanout"
+if {[llength $removed_buffers]} {
+  remove_buffers {*}$removed_buffers
+}
 set dbu [$block getDbUnitsPerMicron]
 
 # synthesized area

@@ -32,7 +32,10 @@ buffer_ports -inputs -outputs
 # Standard cells fill a quarter of the area beside the macros. At a target density of 0.6 the placer
 # packed them into 40% of it, north and in the centre column, where routing then crowded. The target
 # is 0.4, and the routability mode inflates cells where routes crowd.
+source flow/read_pin_keepout.tcl
+set read_pin_blockages [block_read_pin_keepouts]
 global_placement -density 0.4 -routability_driven -timing_driven
+cut_read_pin_keepouts $read_pin_blockages
 source flow/scan_stitch.tcl
 
 # buffer_ports skips scan_en, which the mission constraints hold by case analysis, and the scan inputs,
