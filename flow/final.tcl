@@ -6,6 +6,24 @@ source flow/extract.tcl
 set ::clock_tree_built 1
 read_sdc flow/sdc/func.sdc
 
+# The repair stages can move a port to a new net and leave the port's name on the net it left, and
+# write_verilog then writes both under the port's name, which joins them: on final-07, the buffer
+# chain behind scan_out[3] read as a loop and two drivers in sign-off's structure and equiv checks
+# (runs/route-12.rst). Such a net takes a name of its own.
+set block [ord::get_db_block]
+foreach net [$block getNets] {
+  set name [string map {\\ {}} [$net getName]]
+  set bterm [$block findBTerm $name]
+  if {$bterm eq "NULL" || [$bterm getNet] eq $net} continue
+  set stem "[string map {\[ _ \] _} $name]segment"
+  set new $stem
+  for {set n 1} {[$block findNet $new] ne "NULL"} {incr n} {
+    set new $stem$n
+  }
+  puts "net [$net getName] does not carry port $name, renamed $new"
+  $net rename $new
+}
+
 write_db $::env(BUILD)/final.odb
 write_def $::env(BUILD)/final.def
 write_verilog $::env(BUILD)/final.v

@@ -57,32 +57,9 @@ macro_mw.fakeram7_64x256 = 0.38
 # directory: 1.2 mW x dir_macro_access_rate 1.0 (150 reads and 150 writes)
 macro_mw.fakeregfile_128x64 = 1.2
 
-# Header bits that the bank never reads or never varies (interface description, Flits and messages)
-[[allow]]
-what = "unread_input"
-names = ["mesh_req_in_flit[280]", "mesh_req_in_flit[281]", "mesh_req_in_flit[282]", "mesh_req_in_flit[283]",
-  "mesh_req_in_flit[284]", "mesh_req_in_flit[285]", "mesh_req_in_flit[286]", "mesh_req_in_flit[287]",
-  "mesh_rsp_in_flit[280]", "mesh_rsp_in_flit[281]", "mesh_rsp_in_flit[282]", "mesh_rsp_in_flit[283]",
-  "mesh_rsp_in_flit[284]", "mesh_rsp_in_flit[285]", "mesh_rsp_in_flit[286]", "mesh_rsp_in_flit[287]",
-  "mesh_snp_in_flit[280]", "mesh_snp_in_flit[281]", "mesh_snp_in_flit[282]", "mesh_snp_in_flit[283]",
-  "mesh_snp_in_flit[284]", "mesh_snp_in_flit[285]", "mesh_snp_in_flit[286]", "mesh_snp_in_flit[287]"]
-reason = "the header's dest field, which the router has already used: the bank takes every flit that its router gives it"
-
-[[allow]]
-what = "unread_input"
-names = ["mesh_rsp_in_flit[262]", "mesh_rsp_in_flit[263]", "mesh_rsp_in_flit[264]", "mesh_rsp_in_flit[265]"]
-reason = "txn bits 7:4 of a response to the bank, which echoes the index of one of its 16 table entries"
-
-[[allow]]
-what = "unread_input"
-names = ["mesh_rsp_in_flit[275]"]
-reason = "src bit 3 of a response to the bank: a memory controller or snoop agent has it fixed, and a REP_ACK carries the bank's own index bit there, so the cluster is read from src bits 2:0 or 6:4 by opcode"
-
-[[allow]]
-what = "unread_input"
-names = ["mesh_rsp_in_flit[279]"]
-reason = "src bit 7 of a response: node numbers have seven bits"
-
+# Header bits that the bank never varies (interface description, Flits and messages). The header bits
+# that it never reads need no entry: synthesis keeps every ingress register (flow/keep_registers.tcl),
+# so those inputs now reach a register, whose output nothing reads.
 [[allow]]
 what = "constant_output"
 names = ["mesh_req_out_flit[279]", "mesh_rsp_out_flit[279]", "mesh_snp_out_flit[279]"]
