@@ -322,6 +322,14 @@ because the macros block only M1 to M4. Macros are placed R0 or MY on the
 manufacturing grid, flush with the core edge where a short row would
 otherwise lose its taps.
 
+The floorplan stage removes the buffers that synthesis inserted, except the
+trees in the BIST registers' fanout, whose nets are constant in ``func``
+(flow/floorplan.tcl); the netlist then fills 53.57% of the core against
+54.01% with every buffer kept. In front of each tag macro's read-data pins
+a keep-out 10 um deep, from 1 um above the pins to 6 um below the macro,
+is a placement blockage during global placement and holds no rows after it
+(flow/read_pin_keepout.tcl).
+
 Power grid
 ----------
 

@@ -95,3 +95,7 @@ route-10,2026-12-24,23ef948,detailed route of groute-23 on 14 threads; 541 viola
 groute-24,2026-12-24,b72dace,groute-23's global placement with the read-data keep-out extended 6 um below each tag macro; repair stage at 6 threads (runs/route-10.rst),-7.9,-9,-0.3,0,,65645,72690
 route-11,2026-12-24,b72dace,detailed route of groute-24 on 14 threads; 121 violations after iteration 9 (117 at tag 1's read-data loads); 5946 s; not converged (runs/route-10.rst),,,,,121,65645,72690
 final-06,2026-12-24,b72dace,final stage on route-11 without the ECO stage in a scratch folder for power and ir only; extracted func setup and hold (runs/route-10.rst),-51.1,-486,-9.4,,121,65645,72690
+groute-25,2026-12-24,cf1ca41,new chain with every synthesis buffer removed at floorplan (53.44%) and the read-data keep-outs blocked in global placement; stopped in the first global route after the tree stage read bist -172.3 ps (runs/route-12.rst),-38.3,-3715,,,,65645,
+groute-26,2026-12-24,7a7834c,chain with the BIST registers' buffer trees kept at floorplan (53.57%) and the read-data keep-outs blocked in global placement; global route and repair stage at 6 threads (runs/route-12.rst),-11.1,-35,0.2,0,,65645,72662
+route-12,2026-12-24,7a7834c,detailed route of groute-26 on 14 threads; 5 violations after iteration 9 (M4 spacing at the way columns' seams); 4031 s; 44.3 GB peak (runs/route-12.rst),,,,,5,65645,72662
+final-07,2026-12-24,a055101,ECO stages (390 flavor swaps) and final stage on route-12 and GDS; full signoff run: SIGNOFF FAIL on slack, electrical, clocks and the goals row (runs/route-12.rst),-52.2,-549,-24.2,,5,65645,72662

@@ -11,88 +11,70 @@ ASAP7 at 850 MHz, with 14 SRAM macros.
 
 ![Bank floorplan with cells by unit](doc/layout.png)
 
-The picture is drawn by `make picture` from route-11 (commit b72dace,
-frozen outline, 121 routing violations left, `runs/route-10.rst`): the data ways 0 to 3 and 4 to 7 in mirrored
-column pairs at the west and east edges, the tag macros and directory
-register files against the inner walls, standard cells coloured by unit
-(grey for the glue logic that synthesis left unnamed), and the M8 and M9
-supply straps. The mesh ports fill the north band, and the link stage sits
-in its fence at the centre.
+The picture is drawn by `make picture` from final-07 (commit a055101,
+route-12, frozen outline, 5 routing violations left, `runs/route-12.rst`):
+the data ways 0 to 3 and 4 to 7 in mirrored column pairs at the west and
+east edges, the tag macros and directory register files against the inner
+walls, standard cells coloured by unit (grey for the glue logic that
+synthesis left unnamed), and the M8 and M9 supply straps. The mesh ports
+fill the north band, and the link stage sits in its fence at the centre.
 
 ## Status
 
-The bank is **not signed off**. The last full sign-off is that of final-04
-(commit abe4ddd, `runs/eco-03.rst`), the first in the frozen outline:
-`SIGNOFF FAIL` with 22 checks passed, failing on slack, electrical,
-clocks, routing, rtl and the memory fill goal (`clocks` and `goals` also on
-two stale pending rows, since removed). Every miss stands in
-`signoff/pending` with its figure and cause, and `runs/signoff.csv` holds
-the run's figures.
+The bank is **not signed off**. The last full sign-off is that of final-07
+(commit a055101, `runs/route-12.rst`): route-12, the detailed route of the
+chain of 7a7834c in the frozen outline, after the ECO and final stages.
+It ends `SIGNOFF FAIL`; every miss stands in `signoff/pending` with its
+figure and cause, and `runs/signoff.csv` holds the run's figures. All
+timing, power and drop figures are estimates (typical-only SRAM views).
 
-final-04 is route-07 (the detailed route of the frozen outline,
-`runs/route-07.rst`) after the ECO stage, which now changes cells only
-between LVT, RVT and SLVT:
+- Routing: the route converged (5 violations after iteration 9, 4,031 s
+  on 14 threads). The hotspot at tag 1's read data that stopped route-08,
+  route-10 and route-11 is gone: the read-data keep-outs are placement
+  blockages during global placement, so legalisation no longer packs the
+  cells that stood in them along their edges. The five left are M4 spacing
+  at the seams of the way columns, route-07's class.
+- Setup: func -28.2 ps on 5 endpoints (TNS -0.045 ns); bist -52.2 ps on
+  24, into directory 2's mask pins through about 20 load buffers in series.
+  The BIST select's own paths are timed in bist (3,233 endpoints, worst
+  -46.8 ps at SS, hold +16.2 ps at FF) and have none in func, where the
+  select is held at 0 (`scripts/select_paths.tcl`, `runs/route-12.rst`).
+- Hold: -14.9 ps at FF in func and bist, -24.2 ps at FF in shift on the
+  `snp` ingress inputs, output hold -10.6 ps on `scan_out[15]`.
+- Electrical: 28 slew misses at SS (508 on final-04), and 8 scan outputs
+  without a port buffer since the floorplan stage removes synthesis
+  buffers (cf1ca41).
+- Passed: lock, size, structure, design, bench, equiv, placement,
+  crossings, coverage, gatesim, mutants, lvs, grid, drc, power (43.1 mW),
+  macros, parasitics, corners and ir (VDD 1.52%, VSS 1.45%). `rtl` passes
+  every item and fails only on its two pending rows, which were stale and
+  are now removed: synthesis keeps every register since b6774d4.
+- Own checks: SLVT share 12.45% passes; the starting utilization is
+  53.57%, 0.07 points outside the half point; the clock tree check now
+  runs and reads skew 133.3 ps and insertion 471.1 ps against 58.8 and
+  350.
 
-- Setup: -40.0 ps at SS in func and bist on 45 endpoints (TNS -0.68 ns),
-  from -109.7 ps on final-03, after 404 threshold swaps. The worst path is
-  E1 into the `rsp` egress flit over a long wire. An estimate, as are all
-  timing figures here (typical-only SRAM views).
-- Hold: -11.1 ps at FF in func on 27 endpoints, -27.3 ps in bist and
-  shift (BIST's row register into tag 0's address), and -4.0 ps of output
-  hold on `scan_out[15]` in shift; 508 slew misses at SS.
-- An ECO that adds or moves cells cannot be routed on this block: its
-  router passed 45 GB a fifth of the way through its first iteration and
-  was stopped. So hold, slew and the router's five spacing violations
-  wait for a chain that closes them before detailed routing.
-- Passed: lock, design, bench, coverage, mutants, gatesim, size, equiv,
-  structure, crossings, placement, macros, grid, power (39.6 mW), ir (VDD
-  1.68%, VSS 1.55%), drc, lvs, corners, parasitics, sdc, constrained and
-  exceptions; the die area goal (66,773 um2) and the port skew now pass.
-  Power and drop are estimates on the plan's SRAM figures.
-- Clock slew: 632 clock pins over 60 ps at TT, worst 201.5 ps in the
-  table's entry leaves, whose buffers stand far from their registers.
-- `rtl` fails because synthesis merges, recodes and ties off registers
-  that the RTL keeps; a synthesis that keeps them passed the check on its
-  own netlist. The two clock buffers that drive nothing, which stop the
-  clock tree check, come from the tree stage. Both fixes are committed
-  after final-04 and have been run through global routing only
-  (groute-18: -35.2 ps, TNS -0.13 ns, hold -18.4 ps, no overflow after the
-  repair stage, `runs/eco-03.rst`).
-
-The eleventh pass (`runs/eco-04.rst`, no sign-off run) added ECO stages
-that swap flavors for setup, slew and hold (`flow/eco_hold.tcl`) and for
-hold in shift (`flow/eco_shift.tcl`). On route-07 with final-04's swaps
-they read setup -23.2 ps (TNS -84 ps, from -40.0 ps), bist hold -19.0 ps
-(from -27.3 ps) and 396 slew misses (from 517), func hold unchanged at
--11.1 ps: the stage's own estimates, not sign-off figures. The detailed
-route of b6774d4 (route-08) did not converge: 364 violations after
-iteration 8 in one hotspot at tag 1's read-data pins, so b6774d4's chain
-has no database fit for sign-off.
+This pass also mended CI, which failed on 138b028: Icarus could not parse
+the BIST select assertion (cf1ca41 rewrites it, same property), and the
+netlist of d0c74f7 started at 54.01% in the frozen core, outside the
+floorplan check's point (the floorplan stage now removes synthesis's
+buffers, keeping those in the BIST registers' fanout, 7a7834c). A port
+name left on an internal net made the final netlist read as a loop on
+`scan_out[3]`; the final stage renames such nets (a055101).
 
 The thirteenth pass (`runs/route-10.rst`) changed the RTL, the
-constraints and the sign-off configuration together (d0c74f7). A table
+constraints and the sign-off configuration together (d0c74f7): a table
 entry's memory write that finds fewer than three `req` credits goes back
-to the table, which offers it again only with three free, so held `req`
-egress no longer stops `req` and `snp` ingress (a new bench case fails
-without it). The BIST select register is free in `bist`, where it
-switches, and held at 0 only in `func`, the live bank, with an assertion
-behind it. The SRAM powers follow the accesses that the workload now counts
-at the macros' enables, with its peak lines spread over all eight ways
-(9.6 mW for the 14 macros, from 7.8 mW). The block was laid out again from
-synthesis: with the table's clock trees moved off tag 1's pin edge
-(23ef948) global route read -6.2 ps, TNS -13.9 ps and hold -0.1 ps with no
-overflow (groute-23). Neither detailed route converged. Tag 1's read data
-meets its 1,280 load pins at the macro's corner, and route-10 left 541
-violations there after four iterations. Extending the keep-out below the
-corner (b72dace, groute-24) only moved the hotspot to the keep-out's edge
-(route-11: 121 violations after nine iterations, 117 of them there). So this chain has no database fit for sign-off. On route-11 without
-the ECO stage (final-06) power (43.07 mW) and IR drop (VDD 2.01%, VSS
-1.70%) pass with the new SRAM powers; the timing reports of the select's
-paths wait for a routed database. The
-function checks (lock, design, bench, coverage, mutants) pass on d0c74f7.
+to the table, so held `req` egress no longer stops `req` and `snp`
+ingress; the BIST select is free in `bist` and held at 0 only in `func`,
+with an assertion behind it; and the SRAM powers follow the accesses that
+the workload counts at the macros' enables (9.6 mW for the 14 macros).
 
 Earlier passes, each with its record:
 
+- Thirteenth (`runs/route-10.rst`): d0c74f7 laid out from synthesis;
+  route-10 and route-11 stopped at tag 1's read data (541 and 121
+  violations).
 - Twelfth (`runs/eco-05.rst`): final-05 in sign-off's slack, electrical
   and clocks groups (setup -23.2 ps, hold -11.1 and -19.0 ps, 385 slew
   misses), two ECO routers that failed on this block, and the repair
@@ -118,13 +100,13 @@ Earlier passes, each with its record:
   rounds.
 - The BIST review's findings are settled (`doc/design_review.rst`).
 
-The table gives the sign-off figures of final-04 unless a row names
+The table gives the sign-off figures of final-07 unless a row names
 another run.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| clock | 850 MHz (1.176 ns) at SS 0.63 V 100 C, 5% OCV | signoff: setup WNS -40.0 ps at SS in func and bist on 45 of 26,173 endpoints, TNS -0.68 ns, **open** (final-03: -109.7 ps; final-01: -818.0 ps); an estimate | final-04, abe4ddd |
-| hold | 8 ps, SS and FF | signoff: -11.1 ps at FF in func, -27.3 ps at FF in bist and shift, output hold -4.0 ps in shift, **open** (final-01: -87.3 ps) | final-04, abe4ddd |
+| clock | 850 MHz (1.176 ns) at SS 0.63 V 100 C, 5% OCV | signoff: setup WNS -28.2 ps in func on 5 of 26,459 endpoints (TNS -0.045 ns), -52.2 ps in bist on 24 (TNS -0.55 ns), **open** (final-04: -40.0 ps; final-01: -818.0 ps); an estimate | final-07, a055101 |
+| hold | 8 ps, SS and FF | signoff: -14.9 ps at FF in func and bist, -24.2 ps at FF in shift, output hold -10.6 ps in shift, **open** (final-04: -11.1 and -27.3 ps; final-01: -87.3 ps) | final-07, a055101 |
 | lookup rate | a lookup a cycle, scaled by depth/4 | 100 lookups per 100 cycles at depth 3 (133% of goal) | bench `test=workload` in the sign-off of final-04, abe4ddd |
 | lines out | a line every two cycles | 50 per 100 cycles (133% of goal) | bench `test=workload` in the sign-off of final-04, abe4ddd |
 | lines in | a line every two cycles | 66.3 per 100 cycles (177% of goal) | bench `test=workload` in the sign-off of final-04, abe4ddd |
@@ -132,12 +114,12 @@ another run.
 | link crossing | exactly 1 cycle | 1 cycle | bench `test=workload` in the sign-off of final-04, abe4ddd |
 | memory fill rate (plan) | 0.5 lines a cycle | 0.401 lines a cycle with misses to ways 0 to 3 in turn, from the 145 answers inside the bench figure's span (the figure, 41.2 per 100 cycles, counts 149), and 0.344 to 0.382 with fills on one or two ways, **open** | bench `test=workload` on 4e38ccb (0.401) |
 | size | about 50,000 placed cells (the plan's first estimate, now corrected in `doc/plan.rst`) | 58,983 cells synthesized (signoff `size`), **over** the estimate; 58,729 with the synthesis that keeps every register | final-04, abe4ddd; groute-18 |
-| utilization | 53% at the start | 53.89% at floorplan, 57.14% in the final database (`scripts/check_utilization.tcl`), **open** | final-04, abe4ddd |
-| SLVT share | at most 28% of cells | 10.83% (7,865 of 72,649, `scripts/check_slvt.tcl`) | final-04, abe4ddd |
-| clock tree (plan) | skew 59 ps, insertion 350 ps at SS | `scripts/check_clock_tree.tcl` stops on two clock buffers that drive nothing (final-04, **open**); the last figures, on final-01, were register arrivals 454.9 to 635.5 ps (skew 180.6 ps) and SRAM clock pins up to 606.6 ps | final-04, abe4ddd; final-01, 555d20f |
-| power | from the workload's peak window | signoff `power` passes, 39.6 mW; an estimate, since the SRAM figures are the plan's and the SRAM views typical only. With d0c74f7's counted SRAM powers (9.6 mW for the macros against 7.8 mW) it passes at 43.07 mW on final-06, route-11 without the ECO stage (121 routing violations left) | final-04, abe4ddd; final-06, b72dace |
-| static IR drop | 2.4% at peak power (3% at 1.25 times) | signoff `ir`: VDD 1.68% (10.6 mV), VSS 1.55% (9.8 mV), both within the limit; estimates on the plan's SRAM power (final-01 had VSS at 3.73%); with d0c74f7's SRAM powers (1.2 mW instead of 0.75 mW on each directory file) VDD 2.01% (12.7 mV) and VSS 1.70% (10.7 mV), both within the limit | final-04, abe4ddd; final-06, b72dace |
-| scan | 16 chains, chain 15 the ring | `scripts/check_scan.sh` shifted all 16 chains (11,578 flops, 835 cycles) on the final netlist | final-04, abe4ddd |
+| utilization | 53% at the start | 53.57% at floorplan, 57.26% in the final database (`scripts/check_utilization.tcl`), **open** by 0.07 points | final-07, a055101 |
+| SLVT share | at most 28% of cells | 12.45% (9,048 of 72,662, `scripts/check_slvt.tcl`) | final-07, a055101 |
+| clock tree (plan) | skew 59 ps, insertion 350 ps at SS | `scripts/check_clock_tree.tcl`: register arrivals 337.7 to 471.1 ps (skew 133.3 ps), SRAM clock pins 374.4 to 424.3 ps, **open** (final-01: skew 180.6 ps, SRAM pins up to 606.6 ps) | final-07, a055101 |
+| power | from the workload's peak window | signoff `power` passes, 43.1 mW with the counted SRAM powers of d0c74f7 (9.6 mW for the macros); an estimate, since the SRAM figures are stated powers and the SRAM views typical only (final-04: 39.6 mW on the plan's SRAM figures) | final-07, a055101 |
+| static IR drop | 2.4% at peak power (3% at 1.25 times) | signoff `ir`: VDD 1.52% (9.55 mV), VSS 1.45% (9.14 mV), both within the limit; estimates (final-06: 2.01% and 1.70%; final-01 had VSS at 3.73%) | final-07, a055101 |
+| scan | 16 chains, chain 15 the ring | `scripts/check_scan.sh` shifted all 16 chains (11,721 flops, 845 cycles) on the final netlist | final-07, a055101 |
 | macros | 14 | 8 fakeram7_256x256, 2 fakeram7_64x256, 4 fakeregfile_128x64 | |
 
 The bench figures are from the full sign-off of final-04 (commit abe4ddd),
@@ -165,7 +147,9 @@ decision, from place-16's and groute-09's paths), and the commit after
 9f7baae (the table's constant operation fields taken past their register,
 from the rtl check of final-04, `runs/eco-03.rst`), and d0c74f7 (a table entry's memory
 write handed back to the table while `req` egress is held, from a bench case in which held `req`
-egress stopped all `req` and `snp` ingress, `runs/route-10.rst`). At 53% utilization the frozen
+egress stopped all `req` and `snp` ingress, `runs/route-10.rst`), and cf1ca41 (that change's
+assertion rewritten in a form that Icarus reads, the same property, from CI's reset-x step,
+`runs/route-12.rst`). At 53% utilization the frozen
 netlist, with its flops swapped to scan flops, gives this outline:
 
 | | width (um) | height (um) | area (um2) |
