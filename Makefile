@@ -232,6 +232,17 @@ check-scan-bad:
 signoff: $(BUILD)/final.gds views
 	scripts/signoff.sh
 
+# Paths through the BIST select register on the final database, in func and bist at SS and FF, one
+# session each (a report, not a check)
+.PHONY: select-paths
+select-paths: $(BUILD)/final.odb $(BUILD)/final_SS.spef scripts/select_paths.tcl flow/setup.tcl flow/sdc/func.sdc \
+	flow/sdc/bist.sdc flow/sdc/mission.sdc
+	@mkdir -p $(BUILD)/select
+	for mode in func bist; do for corner in SS FF; do \
+		MODE=$$mode CORNER=$$corner openroad -exit -no_init -threads $(THREADS) scripts/select_paths.tcl \
+			> $(BUILD)/select/$${mode}_$$corner.rpt 2>&1 || exit 1; \
+	done; done
+
 # Checks of every landing, as CI runs them
 .PHONY: ci model picture
 ci:

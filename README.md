@@ -187,6 +187,7 @@ fails counts as open when `signoff/pending` lists its name.
 | `make ci-flow` | the flow through global placement and the floorplan check |
 | `make signoff` | everything above, then the full sign-off |
 | `make check-scan`, `check-targets` | the scan shift simulation, and the utilization, SLVT and clock-tree checks on the final database (`-bad` targets run the proof cases) |
+| `make select-paths` | the paths through the BIST select register on the final database in func and bist at SS and FF, one session each, into `build/select/` (a report) |
 | `make views` | the SRAM views without power groups that the power check reads |
 | `make model` | both Murphi models (outside CI, about seven minutes) |
 | `make picture` | `doc/layout.png` from a database (`PICTURE_DB`, default `build/final.odb`): macros, cells by unit and the M8 and M9 straps |
