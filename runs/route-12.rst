@@ -179,7 +179,8 @@ Sign-off of final-07
 
 ``signoff run signoff/komarom_bank.toml --out build/signoff/komarom_bank
 -j 15 --record`` on final-07 (a055101), alone on the machine but for the
-short reports below. The groups as they ended (seconds from the start):
+short reports and own checks below; it took 5,394 s. The groups as they
+ended (seconds from the start):
 
 ============  =======  ==========================================================
 group         result   figures
@@ -220,7 +221,21 @@ clocks        FAIL     12 of 21, 4,422 s: port skew 70.1 ps at SS against
                        u_table.entry_q[1540]/CLK
 constrained   PASS     26 of 26
 sdc           PASS
+exceptions    PASS     3 of 3 (15 exceptions, 1,160 excepted endpoints)
+routing       OPEN     5 of 6, 5,394 s: the five M4 spacing violations of
+                       route-12, on the pending row
+goals         OPEN     8 of 9: memory fills 41 per 100 cycles against 50, on
+                       the pending row; lookups 133%, lines out 133%, lines
+                       in 178% of the goals; die area 66,773 um2
 ============  =======  ==========================================================
+
+The verdict: ``SIGNOFF FAIL komarom_bank (not signed off): 22 passed;
+failed: rtl, clocks, electrical; open: routing, slack, goals``. The run
+wrote 43 figures to ``runs/signoff.csv`` (synthesized cells 58,628, cell
+area 10,833 um2, wire length 1,774,300 um, power 43.111 mW). rtl fails only
+on its two stale pending rows, now removed; clocks and electrical fail on
+the port skew and the scan outputs' port buffers, new misses now listed
+with their causes, beside the clock slew and slew rows.
 
 Against final-04 (abe4ddd), structure, equiv and placement still pass,
 rtl's registers and macros now pass, the slew misses fall from 508 to 28,
@@ -257,3 +272,17 @@ The select's setup miss in bist is the same chain of load buffers as the
 group's worst path, and stands in the setup row of ``signoff/pending``.
 The sign-off's own reports show the same paths among bist's worst
 (``timing/bist/SS/setup.rpt`` names the select three times).
+
+The own checks' proof cases ran on final-07 too: ``check-scan-bad`` (two
+chain faults found) and ``check-targets-bad`` (each target check fails on
+its case) passed.
+
+Not run
+-------
+
+The hand-off views were not rebuilt from final-07. No ECO could mend the
+remaining setup, hold, slew, port skew and port buffer misses, since the
+ECO stage only swaps flavors; each needs a change before detailed routing
+(buffers kept at the ports and a tree for the directory mask selects at
+the floorplan and repair stages, hold buffers on the ingress inputs), which
+is a new chain, not started in this pass.

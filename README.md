@@ -24,8 +24,9 @@ fill the north band, and the link stage sits in its fence at the centre.
 The bank is **not signed off**. The last full sign-off is that of final-07
 (commit a055101, `runs/route-12.rst`): route-12, the detailed route of the
 chain of 7a7834c in the frozen outline, after the ECO and final stages.
-It ends `SIGNOFF FAIL`; every miss stands in `signoff/pending` with its
-figure and cause, and `runs/signoff.csv` holds the run's figures. All
+It ends `SIGNOFF FAIL` (22 passed; failed: rtl, clocks, electrical;
+open: routing, slack, goals); every miss stands in `signoff/pending` with
+its figure and cause, and `runs/signoff.csv` holds the run's figures. All
 timing, power and drop figures are estimates (typical-only SRAM views).
 
 - Routing: the route converged (5 violations after iteration 9, 4,031 s
@@ -107,13 +108,13 @@ another run.
 |---|---|---|---|
 | clock | 850 MHz (1.176 ns) at SS 0.63 V 100 C, 5% OCV | signoff: setup WNS -28.2 ps in func on 5 of 26,459 endpoints (TNS -0.045 ns), -52.2 ps in bist on 24 (TNS -0.55 ns), **open** (final-04: -40.0 ps; final-01: -818.0 ps); an estimate | final-07, a055101 |
 | hold | 8 ps, SS and FF | signoff: -14.9 ps at FF in func and bist, -24.2 ps at FF in shift, output hold -10.6 ps in shift, **open** (final-04: -11.1 and -27.3 ps; final-01: -87.3 ps) | final-07, a055101 |
-| lookup rate | a lookup a cycle, scaled by depth/4 | 100 lookups per 100 cycles at depth 3 (133% of goal) | bench `test=workload` in the sign-off of final-04, abe4ddd |
-| lines out | a line every two cycles | 50 per 100 cycles (133% of goal) | bench `test=workload` in the sign-off of final-04, abe4ddd |
-| lines in | a line every two cycles | 66.3 per 100 cycles (177% of goal) | bench `test=workload` in the sign-off of final-04, abe4ddd |
-| read-hit latency | first beat within 6 cycles | 6 cycles | bench `test=workload` in the sign-off of final-04, abe4ddd |
-| link crossing | exactly 1 cycle | 1 cycle | bench `test=workload` in the sign-off of final-04, abe4ddd |
+| lookup rate | a lookup a cycle, scaled by depth/4 | 100 lookups per 100 cycles at depth 3 (133% of goal) | bench `test=workload` in the sign-off of final-07, a055101 |
+| lines out | a line every two cycles | 50 per 100 cycles (133% of goal) | bench `test=workload` in the sign-off of final-07, a055101 |
+| lines in | a line every two cycles | 66.7 per 100 cycles (178% of goal) | bench `test=workload` in the sign-off of final-07, a055101 |
+| read-hit latency | first beat within 6 cycles | 6 cycles | bench `test=workload` in the sign-off of final-07, a055101 |
+| link crossing | exactly 1 cycle | 1 cycle | bench `test=workload` in the sign-off of final-07, a055101 |
 | memory fill rate (plan) | 0.5 lines a cycle | 0.401 lines a cycle with misses to ways 0 to 3 in turn, from the 145 answers inside the bench figure's span (the figure, 41.2 per 100 cycles, counts 149), and 0.344 to 0.382 with fills on one or two ways, **open** | bench `test=workload` on 4e38ccb (0.401) |
-| size | about 50,000 placed cells (the plan's first estimate, now corrected in `doc/plan.rst`) | 58,983 cells synthesized (signoff `size`), **over** the estimate; 58,729 with the synthesis that keeps every register | final-04, abe4ddd; groute-18 |
+| size | about 50,000 placed cells (the plan's first estimate, now corrected in `doc/plan.rst`) | 58,628 cells synthesized (signoff `size`), **over** the estimate; 72,662 placed and routed, taps, end caps and macros left out (final-07) | final-07, a055101 |
 | utilization | 53% at the start | 53.57% at floorplan, 57.26% in the final database (`scripts/check_utilization.tcl`), **open** by 0.07 points | final-07, a055101 |
 | SLVT share | at most 28% of cells | 12.45% (9,048 of 72,662, `scripts/check_slvt.tcl`) | final-07, a055101 |
 | clock tree (plan) | skew 59 ps, insertion 350 ps at SS | `scripts/check_clock_tree.tcl`: register arrivals 337.7 to 471.1 ps (skew 133.3 ps), SRAM clock pins 374.4 to 424.3 ps, **open** (final-01: skew 180.6 ps, SRAM pins up to 606.6 ps) | final-07, a055101 |
@@ -122,12 +123,12 @@ another run.
 | scan | 16 chains, chain 15 the ring | `scripts/check_scan.sh` shifted all 16 chains (11,721 flops, 845 cycles) on the final netlist | final-07, a055101 |
 | macros | 14 | 8 fakeram7_256x256, 2 fakeram7_64x256, 4 fakeregfile_128x64 | |
 
-The bench figures are from the full sign-off of final-04 (commit abe4ddd),
+The bench figures are from the full sign-off of final-07 (commit a055101),
 whose `bench`, `coverage`, `mutants` and `gatesim` checks passed; its three
 surviving mutants (20, 94 and 108) are those of `runs/mutants-02.rst` and
 `runs/mutants-03.rst`. The SRAM power for the power check is an estimate
-from the stated figures and the bench's access rates (`doc/plan.rst`, Power
-grid).
+from the stated figures and the bench's counted accesses (`doc/plan.rst`,
+Power grid).
 
 ## RTL freeze
 
