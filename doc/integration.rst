@@ -491,9 +491,10 @@ figures are the reference.
    * - scan input buffer
      - final-02: every port has its buffer
    * - memory fill rate
-     - 0.401 lines a cycle with misses to ways 0 to 3 in turn (bench on
-       4e38ccb), and 0.344 to 0.382 with fills on one or two ways, against
-       the plan's 0.5
+     - 0.35 to 0.42 lines a cycle with misses to ways 0 to 3 in turn, 0.31
+       to 0.37 for random sets of an empty bank and 0.32 to 0.38 in a full
+       bank of clean lines (bench, 32 seeds each, on 15daeef), against the
+       plan's 0.5
    * - size
      - 75,181 cells besides taps against about 50,000
    * - pin placement

@@ -422,18 +422,20 @@ cycles, the bank sustains
 - one line in every two cycles, for ``PUTX`` on ``req`` and ``REP_FILL`` on
   ``snp`` arriving together, written in turn where they wait for the same
   data macros, so that neither network falls behind the other;
-- memory fills at 0.401 lines a cycle, for a ``GETS`` miss offered every two
-  cycles with consecutive misses taking ways 0, 1, 2 and 3 in turn, memory
-  answering after 20 cycles and refused misses retried after 6 to 30 cycles.
-  The rate counts the 145 answers that arrive between the first beats of
-  requests 40 and 189 of that stream, counting from 0.
+- memory fills at 0.35 to 0.42 lines a cycle, for a ``GETS`` miss offered
+  every two cycles with consecutive misses taking ways 0, 1, 2 and 3 in turn,
+  memory answering after 20 cycles and refused misses retried after 6 to 30
+  cycles. The rate divides the answers whose first beat falls after that of
+  request 40 of the stream and up to that of request 189 (counting from 0)
+  by the cycles between those two beats.
 
-Memory fills that fall on one or two ways come slower. With a miss offered
-every two cycles, memory answering after 20 cycles and refused misses retried
-after 1 to 4 cycles, the answers counted over 1,000 cycles give 0.344 to
-0.382 lines a cycle for misses to random sets of an empty bank, and 0.358 in
-a full bank of clean lines whose victims need no clearing. A miss that finds
-all 16 entries taken gets ``RETRY``.
+Memory fills that fall on one or two ways come slower on average. With a miss
+offered every two cycles, memory answering after 20 cycles and refused misses
+retried after 1 to 4 cycles, the answers counted over 1,000 cycles give 0.31
+to 0.37 lines a cycle for misses to random sets of an empty bank, and 0.32 to
+0.38 in a full bank of clean lines whose victims need no clearing. Each range
+spans 32 random draws of its workload. A miss that finds all 16 entries taken
+gets ``RETRY``.
 
 With a depth below 4 the other rates scale by depth / 4. The memory fill
 rates were measured at depth 3 only, and no scaling is claimed for them.

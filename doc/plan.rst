@@ -170,14 +170,16 @@ of fills from waiting behind a stream of fill beats.
 
 The workload run offers a ``GETS`` miss every two cycles, steers consecutive
 misses to ways 0, 1, 2 and 3 in turn and retries those that find the table
-full after 6 to 30 cycles. Its figure (``memory_fills_per_100_cycles``, 41.2)
-divides 149 answers by the span from the first beat of request 40 to that of
-request 189 (counting from 0), but 4 of those answers arrive after the span. The 145 answers
-inside it give the rate that the bank sustains, 0.401 lines a cycle. Fills
-that fall on one or two ways come slower. With refused misses retried after
-1 to 4 cycles and the answers counted over 1,000 cycles, misses to random
-sets of an empty bank give 0.344 to 0.382 lines a cycle, and a full bank of
-clean lines gives 0.358. These miss the plan's 0.5, which is listed as open.
+full after 6 to 30 cycles. Over 32 seeds the bank sustains 0.35 to 0.42
+lines a cycle, counting the answers whose first beat falls after that of
+request 40 and up to that of request 189 (counting from 0) over the cycles
+between those two beats. The run's figure (``memory_fills_per_100_cycles``)
+divides a fixed 149 answers by that span instead. Fills that fall on one or
+two ways come slower on average. With refused misses retried after 1 to 4
+cycles and the answers counted over 1,000 cycles, misses to random sets of an
+empty bank give 0.31 to 0.37 lines a cycle, and a full bank of clean lines
+0.32 to 0.38, each over 32 seeds. These miss the plan's 0.5, which is listed
+as open.
 
 Egress credits
 ~~~~~~~~~~~~~~

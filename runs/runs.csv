@@ -99,3 +99,4 @@ groute-25,2026-12-24,cf1ca41,new chain with every synthesis buffer removed at fl
 groute-26,2026-12-24,7a7834c,chain with the BIST registers' buffer trees kept at floorplan (53.57%) and the read-data keep-outs blocked in global placement; global route and repair stage at 6 threads (runs/route-12.rst),-11.1,-35,0.2,0,,65645,72662
 route-12,2026-12-24,7a7834c,detailed route of groute-26 on 14 threads; 5 violations after iteration 9 (M4 spacing at the way columns' seams); 4031 s; 44.3 GB peak (runs/route-12.rst),,,,,5,65645,72662
 final-07,2026-12-24,a055101,ECO stages (390 flavor swaps) and final stage on route-12 and GDS; full signoff run: SIGNOFF FAIL on slack, electrical, clocks and the goals row (runs/route-12.rst),-52.2,-549,-24.2,,5,65645,72662
+fills-01,2026-12-24,15daeef,bench probe: memory fill rates of three workloads over seeds 1 to 32 (runs/fills-01.rst),,,,,,,

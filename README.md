@@ -113,7 +113,7 @@ another run.
 | lines in | a line every two cycles | 66.7 per 100 cycles (178% of goal) | bench `test=workload` in the sign-off of final-07, a055101 |
 | read-hit latency | first beat within 6 cycles | 6 cycles | bench `test=workload` in the sign-off of final-07, a055101 |
 | link crossing | exactly 1 cycle | 1 cycle | bench `test=workload` in the sign-off of final-07, a055101 |
-| memory fill rate (plan) | 0.5 lines a cycle | 0.401 lines a cycle with misses to ways 0 to 3 in turn, from the 145 answers inside the bench figure's span (the figure, 41.2 per 100 cycles, counts 149), and 0.344 to 0.382 with fills on one or two ways, **open** | bench `test=workload` on 4e38ccb (0.401) |
+| memory fill rate (plan) | 0.5 lines a cycle | 0.35 to 0.42 lines a cycle with misses to ways 0 to 3 in turn (the answers whose first beat falls after request 40's and up to request 189's), 0.31 to 0.37 for random sets of an empty bank and 0.32 to 0.38 in a full bank of clean lines, 32 seeds each; the bench figure is 41.0 per 100 cycles, **open** | `runs/fills-01.rst` on 15daeef; the figure: bench `test=workload` in the sign-off of final-07, a055101 |
 | size | about 50,000 placed cells (the plan's first estimate, now corrected in `doc/plan.rst`) | 58,628 cells synthesized (signoff `size`), **over** the estimate; 72,662 placed and routed, taps, end caps and macros left out (final-07) | final-07, a055101 |
 | utilization | 53% at the start | 53.57% at floorplan, 57.26% in the final database (`scripts/check_utilization.tcl`), **open** by 0.07 points | final-07, a055101 |
 | SLVT share | at most 28% of cells | 12.45% (9,048 of 72,662, `scripts/check_slvt.tcl`) | final-07, a055101 |
