@@ -63,6 +63,70 @@ foreach {cell port} {TIEHIx1 H TIELOx1 L} {
   repair_tie_fanout -separation 2 [get_name [get_property $lib_cell library]]/${cell}_ASAP7_75t_L/$port
 }
 
+# Each scan output gets a buffer that drives its port alone. The chain's last flop also drives logic,
+# and the floorplan stage removed the tie buffers that stood before the ports, so on final-07 eight
+# scan outputs met logic with no buffer between (runs/route-12.rst). The tree stage's stitch moves
+# the buffer's input to the new last flop.
+set scan_output_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+foreach bterm [$block getBTerms] {
+  if {![string match {scan_out*} [$bterm getName]]} continue
+  set net [$bterm getNet]
+  set driver [$net getFirstOutput]
+  if {$driver ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]]
+      && [$net getITermCount] == 1 && [$net getBTermCount] == 1} {
+    continue
+  }
+  set name [string map {[ _ ] {}} [$bterm getName]]
+  set buffer [odb::dbInst_create $block $scan_output_master ${name}_buffer]
+  set port_net [odb::dbNet_create $block ${name}_port]
+  $bterm disconnect
+  $bterm connect $port_net
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $port_net
+  set port_box [$bterm getBBox]
+  $buffer setLocation [$port_box xCenter] [$port_box yCenter]
+  $buffer setPlacementStatus PLACED
+}
+
+# A net that drives many macro pins gets a buffer for each run of 16 pins along a macro edge. The
+# electrical repair walks such a net along the pin row: it strung each directory write-mask select
+# (128 mask pins of two macros) as 21 BUFx16f in series, and bist read -52.2 ps through them on
+# final-07 (runs/route-12.rst).
+set mask_group 16
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "SIGNAL"} continue
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] isBlock]} {
+      lassign [$iterm getAvgXY] found x y
+      lappend sinks [list [[$iterm getInst] getName] $x $y [[$iterm getMTerm] getName]]
+    }
+  }
+  if {[llength $sinks] < 2 * $mask_group} continue
+  # by macro, then along its edge
+  set sinks [lsort -index 0 [lsort -integer -index 2 [lsort -integer -index 1 $sinks]]]
+  set driver [$net getFirstOutput]
+  set driver_pin [get_pins "[[$driver getInst] getName]/[[$driver getMTerm] getName]"]
+  set groups {}
+  set group {}
+  foreach sink $sinks {
+    if {[llength $group] == $mask_group || ([llength $group] && [lindex $sink 0] ne [lindex $group end 0])} {
+      lappend groups $group
+      set group {}
+    }
+    lappend group $sink
+  }
+  lappend groups $group
+  foreach group $groups {
+    set pins [lmap sink $group {get_pins "[lindex $sink 0]/[lindex $sink 3]"}]
+    set x [expr {[tcl::mathop::+ {*}[lmap sink $group {lindex $sink 1}]] / [llength $group]}]
+    set y [expr {[tcl::mathop::+ {*}[lmap sink $group {lindex $sink 2}]] / [llength $group]}]
+    insert_buffer -net [get_nets -of_objects $driver_pin] -load_pins $pins -buffer_cell BUFx6f_ASAP7_75t_R \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name mask_tree -net_name mask_tree
+  }
+  puts "[$net getName]: [llength $sinks] macro pins in [llength $groups] groups"
+}
+
 # electrical repair and legal rows
 # Routed long nets read up to four times their estimate, so slew and load are repaired with margin.
 estimate_parasitics -placement

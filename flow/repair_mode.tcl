@@ -26,6 +26,18 @@ if {$::env(MODE) eq "bist"} {
 
 # Setup in func is repaired after global routing.
 # Hold is repaired to the constraints' 8 ps, with the HB delay cells as in the tree stage.
+
+# In shift the mesh inputs and scan outputs get 30 ps of hold margin. This stage repaired them to
+# zero on placement estimates, and after routing final-07 read shift hold -24.2 ps at FF on 86 snp
+# mesh inputs, whose ingress slots stand on a late leaf, and -10.6 ps at scan_out[15]
+# (runs/route-12.rst). The margin holds in this session only; sign-off reads the constraints as
+# written.
+if {$::env(MODE) eq "shift"} {
+  set margin_reference [at_mean_arrival test_clk]
+  set_input_delay {*}$margin_reference -min -30 [get_ports -filter "direction == input" mesh_*]
+  set_output_delay {*}$margin_reference -min -30 [get_ports scan_out*]
+}
+
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 repair_timing -hold -hold_margin 0 -verbose
 detailed_placement
