@@ -9,9 +9,15 @@ read_sdc flow/sdc/func.sdc
 # The repair stages can move a port to a new net and leave the port's name on the net it left, and
 # write_verilog then writes both under the port's name, which joins them: on final-07, the buffer
 # chain behind scan_out[3] read as a loop and two drivers in sign-off's structure and equiv checks
-# (runs/route-12.rst). Such a net takes a name of its own.
+# (runs/route-12.rst). Such a net takes a name of its own, as does a net that carries an
+# instance's name (see extract.tcl), before the database and netlist are written.
 set block [ord::get_db_block]
 foreach net [$block getNets] {
+  if {[$block findInst [$net getName]] ne "NULL"} {
+    puts "net [$net getName] carries an instance's name, renamed [$net getName]_net"
+    $net rename [$net getName]_net
+    continue
+  }
   set name [string map {\\ {}} [$net getName]]
   set bterm [$block findBTerm $name]
   if {$bterm eq "NULL" || [$bterm getNet] eq $net} continue
