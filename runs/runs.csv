@@ -100,3 +100,7 @@ groute-26,2026-12-24,7a7834c,chain with the BIST registers' buffer trees kept at
 route-12,2026-12-24,7a7834c,detailed route of groute-26 on 14 threads; 5 violations after iteration 9 (M4 spacing at the way columns' seams); 4031 s; 44.3 GB peak (runs/route-12.rst),,,,,5,65645,72662
 final-07,2026-12-24,a055101,ECO stages (390 flavor swaps) and final stage on route-12 and GDS; full signoff run: SIGNOFF FAIL on slack, electrical, clocks and the goals row (runs/route-12.rst),-52.2,-549,-24.2,,5,65645,72662
 fills-01,2026-12-24,15daeef,bench probe: memory fill rates of three workloads over seeds 1 to 32 (runs/fills-01.rst),,,,,,,
+groute-27,2026-12-24,c68d953,chain from pdn.odb with a buffer at each scan output and a buffer per 16 mask pins on the directory mask selects; bist 0.0 ps after the tree stage; global route and repair stage at 6 threads (runs/route-13.rst),-14.2,-31,0.1,0,,65645,
+groute-28,2026-12-24,c68d953 + trial tree stage,groute-27's placement with far-spread clock leaves split (7 leaves; 31 buffers); hold -5.9 ps; not taken (runs/route-13.rst),-14.6,-27,-5.9,,,65645,
+route-13,2026-12-24,c68d953,detailed route of groute-27 on 14 threads; 4 violations after iteration 9 (M4 spacing at the way columns' seams); 3839 s (runs/route-13.rst),,,,,4,65645,72651
+final-08,2026-12-24,4bedaa7,ECO stages (314 flavor swaps) and final stage on route-13 and GDS; full signoff run: SIGNOFF FAIL on electrical's stale port-buffer row; routing, slack, clocks and goals open (runs/route-13.rst),-54.2,-361,-13.5,,4,65645,72651

@@ -11,8 +11,8 @@ ASAP7 at 850 MHz, with 14 SRAM macros.
 
 ![Bank floorplan with cells by unit](doc/layout.png)
 
-The picture is drawn by `make picture` from final-07 (commit a055101,
-route-12, frozen outline, 5 routing violations left, `runs/route-12.rst`):
+The picture is drawn by `make picture` from final-08 (commit 4bedaa7,
+route-13, frozen outline, 4 routing violations left, `runs/route-13.rst`):
 the data ways 0 to 3 and 4 to 7 in mirrored column pairs at the west and
 east edges, the tag macros and directory register files against the inner
 walls, standard cells coloured by unit (grey for the glue logic that
@@ -21,41 +21,41 @@ fill the north band, and the link stage sits in its fence at the centre.
 
 ## Status
 
-The bank is **not signed off**. The last full sign-off is that of final-07
-(commit a055101, `runs/route-12.rst`): route-12, the detailed route of the
-chain of 7a7834c in the frozen outline, after the ECO and final stages.
-It ends `SIGNOFF FAIL` (22 passed; failed: rtl, clocks, electrical;
-open: routing, slack, goals); every miss stands in `signoff/pending` with
-its figure and cause, and `runs/signoff.csv` holds the run's figures. All
-timing, power and drop figures are estimates (typical-only SRAM views).
+The bank is **not signed off**. The last full sign-off is that of final-08
+(commit 4bedaa7, `runs/route-13.rst`): route-13, the detailed route of the
+chain of c68d953 in the frozen outline, after the ECO and final stages.
+It ends `SIGNOFF FAIL` (23 passed; failed: electrical, only on its port-buffer row, which had gone stale and is now removed; open: routing, slack, clocks, goals); every miss stands in
+`signoff/pending` with its figure and cause, and `runs/signoff.csv` holds
+the run's figures. All timing, power and drop figures are estimates
+(typical-only SRAM views).
 
-- Routing: the route converged (5 violations after iteration 9, 4,031 s
-  on 14 threads). The hotspot at tag 1's read data that stopped route-08,
-  route-10 and route-11 is gone: the read-data keep-outs are placement
-  blockages during global placement, so legalisation no longer packs the
-  cells that stood in them along their edges. The five left are M4 spacing
-  at the seams of the way columns, route-07's class.
-- Setup: func -28.2 ps on 5 endpoints (TNS -0.045 ns); bist -52.2 ps on
-  24, into directory 2's mask pins through about 20 load buffers in series.
-  The BIST select's own paths are timed in bist (3,233 endpoints, worst
-  -46.8 ps at SS, hold +16.2 ps at FF) and have none in func, where the
-  select is held at 0 (`scripts/select_paths.tcl`, `runs/route-12.rst`).
-- Hold: -14.9 ps at FF in func and bist, -24.2 ps at FF in shift on the
-  `snp` ingress inputs, output hold -10.6 ps on `scan_out[15]`.
-- Electrical: 28 slew misses at SS (508 on final-04), and 8 scan outputs
-  without a port buffer since the floorplan stage removes synthesis
-  buffers (cf1ca41).
-- Passed: lock, size, structure, design, bench, equiv, placement,
-  crossings, coverage, gatesim, mutants, lvs, grid, drc, power (43.1 mW),
-  macros, parasitics, corners and ir (VDD 1.52%, VSS 1.45%). `rtl` passes
-  every item and fails only on its two pending rows, which were stale and
-  are now removed: synthesis keeps every register since b6774d4.
-- Own checks: SLVT share 12.45% passes; the starting utilization is
-  53.57%, 0.07 points outside the half point; the clock tree check now
-  runs and reads skew 133.3 ps and insertion 471.1 ps against 58.8 and
+- This pass (c68d953) gives each scan output a buffer that drives its port
+  alone, gives the directory write-mask selects a buffer per 16 mask pins
+  instead of the electrical repair's 21 buffers in series, and lowers the
+  shift hold repair's input and output delays by 30 ps at the tree stage
+  (which added nothing). The port buffers pass, and bist no longer misses
+  on the mask selects.
+- Routing: 4 violations after iteration 9 (3,839 s on 14 threads), M4
+  spacing at the seams of the way columns, route-07's class.
+- Setup: -54.2 ps in func and bist on 27 and 29 endpoints, one path class
+  from `u_pipeline.p1_q` into the egress flit registers with the capture
+  clock 62 ps early (final-07: func -28.2 ps on 5, bist -52.2 ps).
+- Hold: -5.6 ps at FF in func and bist (final-07: -14.9 ps); shift -13.5,
+  -7.9 and -11.5 ps at SS, TT and FF on the `snp` ingress inputs; output
+  hold -3.6 ps on 4 ring outputs.
+- Electrical: 58 slew misses at SS, worst 444 ps (final-07: 28, worst
+  853 ps). Clocks: port skew 71.9 ps against 58.8, clock slew 1,151 pins
+  over 60 ps at TT, worst 394.0 ps.
+- Passed: lock, size, structure, design, equiv, bench, coverage, mutants
+  (survivors 20, 94, 108), gatesim, lvs, rtl, drc, crossings, placement,
+  grid, parasitics, corners, power (43.0 mW), macros, ir (VDD 1.53%,
+  9.64 mV; VSS 1.45%, 9.15 mV), exceptions, constrained and sdc.
+- Own checks: SLVT share 12.51% and the scan shift pass; the starting
+  utilization is 53.57%, 0.07 points outside the half point; the clock
+  tree check reads skew 135.5 ps and insertion 472.5 ps against 58.8 and
   350.
 
-This pass also mended CI, which failed on 138b028: Icarus could not parse
+The fourteenth pass (`runs/route-12.rst`) mended CI, which failed on 138b028: Icarus could not parse
 the BIST select assertion (cf1ca41 rewrites it, same property), and the
 netlist of d0c74f7 started at 54.01% in the frozen core, outside the
 floorplan check's point (the floorplan stage now removes synthesis's
@@ -73,6 +73,9 @@ the workload counts at the macros' enables (9.6 mW for the 14 macros).
 
 Earlier passes, each with its record:
 
+- Fourteenth (`runs/route-12.rst`): the read-data keep-outs blocked in
+  global placement; route-12 converged to 5 violations, and final-07's
+  sign-off failed rtl, clocks and electrical.
 - Thirteenth (`runs/route-10.rst`): d0c74f7 laid out from synthesis;
   route-10 and route-11 stopped at tag 1's read data (541 and 121
   violations).
@@ -101,30 +104,30 @@ Earlier passes, each with its record:
   rounds.
 - The BIST review's findings are settled (`doc/design_review.rst`).
 
-The table gives the sign-off figures of final-07 unless a row names
+The table gives the sign-off figures of final-08 unless a row names
 another run.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| clock | 850 MHz (1.176 ns) at SS 0.63 V 100 C, 5% OCV | signoff: setup WNS -28.2 ps in func on 5 of 26,459 endpoints (TNS -0.045 ns), -52.2 ps in bist on 24 (TNS -0.55 ns), **open** (final-04: -40.0 ps; final-01: -818.0 ps); an estimate | final-07, a055101 |
-| hold | 8 ps, SS and FF | signoff: -14.9 ps at FF in func and bist, -24.2 ps at FF in shift, output hold -10.6 ps in shift, **open** (final-04: -11.1 and -27.3 ps; final-01: -87.3 ps) | final-07, a055101 |
-| lookup rate | a lookup a cycle, scaled by depth/4 | 100 lookups per 100 cycles at depth 3 (133% of goal) | bench `test=workload` in the sign-off of final-07, a055101 |
-| lines out | a line every two cycles | 50 per 100 cycles (133% of goal) | bench `test=workload` in the sign-off of final-07, a055101 |
-| lines in | a line every two cycles | 66.7 per 100 cycles (178% of goal) | bench `test=workload` in the sign-off of final-07, a055101 |
-| read-hit latency | first beat within 6 cycles | 6 cycles | bench `test=workload` in the sign-off of final-07, a055101 |
-| link crossing | exactly 1 cycle | 1 cycle | bench `test=workload` in the sign-off of final-07, a055101 |
-| memory fill rate (plan) | 0.5 lines a cycle | 0.35 to 0.42 lines a cycle with misses to ways 0 to 3 in turn (the answers whose first beat falls after request 40's and up to request 189's), 0.31 to 0.37 for random sets of an empty bank and 0.32 to 0.38 in a full bank of clean lines, 32 seeds each; the bench figure is 41.0 per 100 cycles, **open** | `runs/fills-01.rst` on 15daeef; the figure: bench `test=workload` in the sign-off of final-07, a055101 |
-| size | about 50,000 placed cells (the plan's first estimate, now corrected in `doc/plan.rst`) | 58,628 cells synthesized (signoff `size`), **over** the estimate; 72,662 placed and routed, taps, end caps and macros left out (final-07) | final-07, a055101 |
-| utilization | 53% at the start | 53.57% at floorplan, 57.26% in the final database (`scripts/check_utilization.tcl`), **open** by 0.07 points | final-07, a055101 |
-| SLVT share | at most 28% of cells | 12.45% (9,048 of 72,662, `scripts/check_slvt.tcl`) | final-07, a055101 |
-| clock tree (plan) | skew 59 ps, insertion 350 ps at SS | `scripts/check_clock_tree.tcl`: register arrivals 337.7 to 471.1 ps (skew 133.3 ps), SRAM clock pins 374.4 to 424.3 ps, **open** (final-01: skew 180.6 ps, SRAM pins up to 606.6 ps) | final-07, a055101 |
-| power | from the workload's peak window | signoff `power` passes, 43.1 mW with the counted SRAM powers of d0c74f7 (9.6 mW for the macros); an estimate, since the SRAM figures are stated powers and the SRAM views typical only (final-04: 39.6 mW on the plan's SRAM figures) | final-07, a055101 |
-| static IR drop | 2.4% at peak power (3% at 1.25 times) | signoff `ir`: VDD 1.52% (9.55 mV), VSS 1.45% (9.14 mV), both within the limit; estimates (final-06: 2.01% and 1.70%; final-01 had VSS at 3.73%) | final-07, a055101 |
-| scan | 16 chains, chain 15 the ring | `scripts/check_scan.sh` shifted all 16 chains (11,721 flops, 845 cycles) on the final netlist | final-07, a055101 |
+| clock | 850 MHz (1.176 ns) at SS 0.63 V 100 C, 5% OCV | signoff: setup WNS -54.2 ps in func on 27 of 26,459 endpoints (TNS -0.36 ns), -54.2 ps in bist on 29 (TNS -0.38 ns), **open** (final-07: -28.2 and -52.2 ps; final-01: -818.0 ps); an estimate | final-08, 4bedaa7 |
+| hold | 8 ps, SS and FF | signoff: -5.6 ps at FF in func and bist, -13.5 ps at SS in shift, output hold -3.6 ps in shift, **open** (final-07: -14.9, -24.2 and -10.6 ps; final-01: -87.3 ps) | final-08, 4bedaa7 |
+| lookup rate | a lookup a cycle, scaled by depth/4 | 100 lookups per 100 cycles at depth 3 (133% of goal) | bench `test=workload` in the sign-offs of final-07 (a055101) and final-08 (4bedaa7) |
+| lines out | a line every two cycles | 50 per 100 cycles (133% of goal) | bench `test=workload` in the sign-offs of final-07 (a055101) and final-08 (4bedaa7) |
+| lines in | a line every two cycles | 66.7 per 100 cycles (178% of goal) | bench `test=workload` in the sign-offs of final-07 (a055101) and final-08 (4bedaa7) |
+| read-hit latency | first beat within 6 cycles | 6 cycles | bench `test=workload` in the sign-offs of final-07 (a055101) and final-08 (4bedaa7) |
+| link crossing | exactly 1 cycle | 1 cycle | bench `test=workload` in the sign-offs of final-07 (a055101) and final-08 (4bedaa7) |
+| memory fill rate (plan) | 0.5 lines a cycle | 0.35 to 0.42 lines a cycle with misses to ways 0 to 3 in turn (the answers whose first beat falls after request 40's and up to request 189's), 0.31 to 0.37 for random sets of an empty bank and 0.32 to 0.38 in a full bank of clean lines, 32 seeds each; the bench figure is 41.0 per 100 cycles, **open** | `runs/fills-01.rst` on 15daeef; the figure: bench `test=workload` in the sign-offs of final-07 (a055101) and final-08 (4bedaa7) |
+| size | about 50,000 placed cells (the plan's first estimate, now corrected in `doc/plan.rst`) | 58,628 cells synthesized (signoff `size`), **over** the estimate; 72,651 placed and routed, taps, end caps and macros left out (final-08) | final-08, 4bedaa7 |
+| utilization | 53% at the start | 53.57% at floorplan, 57.23% in the final database (`scripts/check_utilization.tcl`), **open** by 0.07 points | final-08, 4bedaa7 |
+| SLVT share | at most 28% of cells | 12.51% (9,092 of 72,651, `scripts/check_slvt.tcl`) | final-08, 4bedaa7 |
+| clock tree (plan) | skew 59 ps, insertion 350 ps at SS | `scripts/check_clock_tree.tcl`: register arrivals 337.0 to 472.5 ps (skew 135.5 ps), SRAM clock pins 371.5 to 427.7 ps, **open** (final-07: skew 133.3 ps; final-01: 180.6 ps) | final-08, 4bedaa7 |
+| power | from the workload's peak window | signoff `power` passes, 43.0 mW with the counted SRAM powers of d0c74f7 (11.6 mW in the macros as the check reports them); an estimate, since the SRAM figures are stated powers and the SRAM views typical only (final-07: 43.1 mW) | final-08, 4bedaa7 |
+| static IR drop | 2.4% at peak power (3% at 1.25 times) | signoff `ir`: VDD 1.53% (9.64 mV), VSS 1.45% (9.15 mV), both within the limit; estimates (final-07: 1.52% and 1.45%; final-01 had VSS at 3.73%) | final-08, 4bedaa7 |
+| scan | 16 chains, chain 15 the ring | `scripts/check_scan.sh` shifted all 16 chains (845 cycles) on the final netlist | final-08, 4bedaa7 |
 | macros | 14 | 8 fakeram7_256x256, 2 fakeram7_64x256, 4 fakeregfile_128x64 | |
 
-The bench figures are from the full sign-off of final-07 (commit a055101),
-whose `bench`, `coverage`, `mutants` and `gatesim` checks passed; its three
+The bench figures are from the full sign-offs of final-07 (commit a055101)
+and final-08 (commit 4bedaa7), whose `bench`, `coverage`, `mutants` and `gatesim` checks passed; their three
 surviving mutants (20, 94 and 108) are those of `runs/mutants-02.rst` and
 `runs/mutants-03.rst`. The SRAM power for the power check is an estimate
 from the stated figures and the bench's counted accesses (`doc/plan.rst`,
