@@ -24,8 +24,10 @@ fill the north band, and the link stage sits in its fence at the centre.
 The bank is **not signed off**. The last full sign-off is that of final-08
 (commit 4bedaa7, `runs/route-13.rst`): route-13, the detailed route of the
 chain of c68d953 in the frozen outline, after the ECO and final stages.
-It ends `SIGNOFF FAIL` (23 passed; failed: electrical, only on its port-buffer row, which had gone stale and is now removed; open: routing, slack, clocks, goals); every miss stands in
-`signoff/pending` with its figure and cause, and `runs/signoff.csv` holds
+It ends `SIGNOFF FAIL` (23 passed; failed: electrical, only on its
+port-buffer row, which had gone stale and is now removed; open: routing,
+slack, clocks, goals); every miss stands in `signoff/pending` with its
+figure and cause, and `runs/signoff.csv` holds
 the run's figures. All timing, power and drop figures are estimates
 (typical-only SRAM views).
 
@@ -34,7 +36,9 @@ the run's figures. All timing, power and drop figures are estimates
   instead of the electrical repair's 21 buffers in series, and lowers the
   shift hold repair's input and output delays by 30 ps at the tree stage
   (which added nothing). The port buffers pass, and bist no longer misses
-  on the mask selects.
+  on the mask selects. The mask tree buffers and their nets shared names,
+  which the SPEF reader and the netlist could not tell apart; the
+  extraction and the final stage rename such nets (30629b3, 4bedaa7).
 - Routing: 4 violations after iteration 9 (3,839 s on 14 threads), M4
   spacing at the seams of the way columns, route-07's class.
 - Setup: -54.2 ps in func and bist on 27 and 29 endpoints, one path class
@@ -55,8 +59,8 @@ the run's figures. All timing, power and drop figures are estimates
   tree check reads skew 135.5 ps and insertion 472.5 ps against 58.8 and
   350.
 
-The fourteenth pass (`runs/route-12.rst`) mended CI, which failed on 138b028: Icarus could not parse
-the BIST select assertion (cf1ca41 rewrites it, same property), and the
+The fourteenth pass (`runs/route-12.rst`) mended CI, which failed on
+138b028: Icarus could not parse the BIST select assertion (cf1ca41 rewrites it, same property), and the
 netlist of d0c74f7 started at 54.01% in the frozen core, outside the
 floorplan check's point (the floorplan stage now removes synthesis's
 buffers, keeping those in the BIST registers' fanout, 7a7834c). A port
