@@ -146,7 +146,9 @@ it holds a credit, and may use a credit from the cycle after its pulse. The
 port budgets allow for no router that uses it in the cycle of the pulse.
 After a core reset the router holds none, and the bank returns
 ``INGRESS_DEPTH`` credits a network, one a cycle, once it is ready. With
-``HOLD`` clear the first pulses come 132 cycles after ``rst_n`` rises. A
+``HOLD`` clear the first pulses come 132 cycles after ``rst_n`` rises, unless
+a BIST start or array access is accepted just before. The pulses then wait
+until the access is done, or until BIST and its closing sweep are. A
 flit sent in the cycle of that first pulse is taken, but it costs the router
 a credit until the next core reset, because the bank normally frees its slot
 in a cycle that already returns a credit and sends one pulse for both.

@@ -243,8 +243,9 @@ The BIST select register follows the BIST sequencer's state. It rises when a
 BIST run or an array access starts and falls when the sequencer returns to
 idle, on the same clock edge as the test controls that it passes to the
 macros, so ``bist`` times its switching like any other register. A live bank
-answers every BIST start and array access with ``RING_ERROR``, so in ``func``
-the select stays 0. An assertion in ``komarom_bank`` checks this in every
+answers every BIST start and array access with ``RING_ERROR``, and a bank
+that is taking one does not go live until it is done, so in ``func`` the
+select stays 0. An assertion in ``komarom_bank`` checks this in every
 testbench run.
 
 Sixteen scan chains are stitched after placement. Chain 15 holds the ring

@@ -144,6 +144,7 @@ module komarom_bank
   logic        array_write;
   logic [14:0] array_addr;
   logic [31:0] array_wdata;
+  logic        maintenance_claim;
   logic        bist_running;
   logic        bist_done;
   logic        bist_failed;
@@ -199,6 +200,7 @@ module komarom_bank
     .array_write        (array_write),
     .array_addr         (array_addr),
     .array_wdata        (array_wdata),
+    .claim              (maintenance_claim),
     .bist_running       (bist_running),
     .bist_done          (bist_done),
     .bist_failed        (bist_failed),
@@ -276,6 +278,7 @@ module komarom_bank
     .hold          (hold),
     .bist_running  (bist_running),
     .bist_done     (bist_done),
+    .claim         (maintenance_claim),
     .ready         (ready),
     .live          (live),
     .accept        (accept),

@@ -34,6 +34,7 @@ module komarom_core_regs
   output logic        array_write,
   output logic [14:0] array_addr,
   output logic [31:0] array_wdata,
+  output logic        claim,
   input  logic        bist_running,
   input  logic        bist_done,
   input  logic        bist_failed,
@@ -173,6 +174,12 @@ module komarom_core_regs
   end
 
   assign accepted = state_q == REGS_DECODE && access_write_q && decode_status == RING_OK;
+
+  // A BIST start or array access from its acceptance until BIST runs or the access is done. The
+  // sequencer does not go live meanwhile, so taking one and going live never fall in one cycle.
+  assign claim = (accepted && ((access_reg_q == REG_BIST_CMD && access_data_q[0]) ||
+                               access_reg_q == REG_ARRAY_ADDR || access_reg_q == REG_ARRAY_DATA)) ||
+                 state_q == REGS_ARRAY || bist_start_q;
 
   // access sequence
   always_ff @(posedge clk) begin

@@ -3,7 +3,8 @@
 // After a core reset, and again after BIST, every directory row is written with all ways
 // invalid and LRU ranks equal to the way numbers, one row a cycle. The bank is then ready.
 // Unless HOLD is set it returns INGRESS_DEPTH credits on each network, one a cycle, and is
-// live from the first of them until the next core reset.
+// live from the first of them until the next core reset. It does not go live while a BIST start
+// or array access is being taken (claim), so that one is done, and BIST swept after, first.
 module komarom_sequencer
   import komarom_pkg::*;
 (
@@ -12,6 +13,7 @@ module komarom_sequencer
   input  logic                 hold,
   input  logic                 bist_running,
   input  logic                 bist_done,
+  input  logic                 claim,
   output logic                 ready,
   output logic                 live,
   output logic                 accept,
@@ -51,7 +53,7 @@ module komarom_sequencer
         STATE_READY: begin
           if (bist_done) begin
             state_q <= STATE_SWEEP;
-          end else if (!hold && !bist_running) begin
+          end else if (!hold && !bist_running && !claim) begin
             state_q <= STATE_RETURN;
             live_q <= 1'b1;
           end
