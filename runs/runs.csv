@@ -104,3 +104,4 @@ groute-27,2026-12-24,c68d953,chain from pdn.odb with a buffer at each scan outpu
 groute-28,2026-12-24,c68d953 + trial tree stage,groute-27's placement with far-spread clock leaves split (7 leaves; 31 buffers); hold -5.9 ps; not taken (runs/route-13.rst),-14.6,-27,-5.9,,,65645,
 route-13,2026-12-24,c68d953,detailed route of groute-27 on 14 threads; 4 violations after iteration 9 (M4 spacing at the way columns' seams); 3839 s (runs/route-13.rst),,,,,4,65645,72651
 final-08,2026-12-24,4bedaa7,ECO stages (314 flavor swaps) and final stage on route-13 and GDS; full signoff run: SIGNOFF FAIL on electrical's stale port-buffer row; routing, slack, clocks and goals open (runs/route-13.rst),-54.2,-361,-13.5,,4,65645,72651
+window-01,2026-12-25,7b7f670,bench case: BIST_CMD and array writes stepped across the cycle in which the bank goes live (runs/window-01.rst),,,,,,,

@@ -113,10 +113,19 @@ module komarom_tb;
     forever #(clock_period / 2.0) clk = ~clk;
   end
 
+  // A test may set ring_stall to hold the ring clock low once for that many ns.
+  real ring_stall = 0.0;
+
   initial begin
     ring_clk = 0;
     #0.3;
-    forever #5.0 ring_clk = ~ring_clk;
+    forever begin
+      #5.0 ring_clk = ~ring_clk;
+      if (!ring_clk && ring_stall > 0.0) begin
+        #(ring_stall);
+        ring_stall = 0.0;
+      end
+    end
   end
 
   initial begin
@@ -804,9 +813,7 @@ module komarom_tb;
     return cluster;
   endfunction
 
-  // Drive a core reset of the given length, asserted between clock edges.
-  task automatic core_reset_pulse(int hold_cycles, int router_offset = 0);
-    #(clock_period * 0.37);
+  function automatic void core_reset_assert();
     rst_n = 0;
     router_rst_n = 0;
     bank_live = 0;
@@ -816,6 +823,12 @@ module komarom_tb;
     model.reset_state();
     traffic_on = 0;
     for (int n = 0; n < 3; n++) egress_block[n] = 0;
+  endfunction
+
+  // Drive a core reset of the given length, asserted between clock edges.
+  task automatic core_reset_pulse(int hold_cycles, int router_offset = 0);
+    #(clock_period * 0.37);
+    core_reset_assert();
     if (router_offset < 0) begin
       repeat (hold_cycles + router_offset) step();
       #(clock_period * 0.2);
@@ -2987,6 +3000,271 @@ module komarom_tb;
   endfunction
 
   // ------------------------------------------------------------------------------------------
+  // BIST start and array access where the bank goes live
+
+  localparam longint RING_PS = 10000;
+  localparam int WINDOW_FIRST = 110;
+  localparam int WINDOW_LAST = 140;
+  localparam int WINDOW_RING_CYCLES = 20;
+  localparam int END_STEPS = 4;
+
+  function automatic longint clock_ps();
+    return 2 * longint'(clock_period * 500.0);
+  endfunction
+
+  function automatic longint now_ps();
+    return longint'($realtime * 1000.0);
+  endfunction
+
+  // the clk edge at which cycle becomes c
+  function automatic longint edge_ps(int c);
+    return clock_ps() / 2 + longint'(c - 1) * clock_ps();
+  endfunction
+
+  function automatic longint clock_pattern_ps();
+    longint a = clock_ps();
+    longint b = RING_PS;
+    while (b != 0) begin
+      longint rest = a % b;
+      a = b;
+      b = rest;
+    end
+    return clock_ps() / a * RING_PS;
+  endfunction
+
+  // Each case starts where the edges of clk and ring_clk repeat their pattern, so that a release
+  // moved by whole core periods moves by exactly that many cycles against a ring frame.
+  task automatic wait_clock_pattern();
+    longint pattern = clock_pattern_ps();
+    longint now = now_ps();
+    #(((now / pattern + 1) * pattern - now) / 1000.0);
+  endtask
+
+  // A core reset and a ring write whose frame goes out offset clk edges after rst_n rises, rst_n
+  // rising 0.66 of a period after an edge as in core_reset_pulse. The frame leaves on the
+  // falling ring edge after the rising one that takes the command, 10.3 ns into the pattern and
+  // a ring period later for each ring cycle waited. Phase 1 waits one cycle more, which moves
+  // the frame about half a core period against the clk edges.
+  task automatic window_write(logic [7:0] register, logic [31:0] data, int offset, int phase,
+                              output logic [1:0] status, output longint frame_ps);
+    longint last_edge_ps;
+    longint release_ps;
+    logic [31:0] read_data;
+    wait_clock_pattern();
+    frame_ps = now_ps() + 10300 + RING_PS * (WINDOW_RING_CYCLES + phase);
+    last_edge_ps = frame_ps - (frame_ps - clock_ps() / 2) % clock_ps();
+    release_ps = last_edge_ps - offset * clock_ps() + clock_ps() * 66 / 100;
+    fork
+      begin
+        #1.0;
+        core_reset_assert();
+        #((release_ps - now_ps()) / 1000.0);
+        rst_n = 1;
+        router_rst_n = 1;
+      end
+      begin
+        ring_step_wait(WINDOW_RING_CYCLES + phase);
+        ring_access(1, register, data, status, read_data);
+      end
+    join
+  endtask
+
+  task automatic check_refused(string name, int credit_cycle, logic [31:0] expected_status);
+    logic [31:0] value;
+    wait_live(2000, 0);
+    check(first_credit_cycle == credit_cycle,
+          $sformatf("%s: refused, yet the first credit came in cycle %0d, not %0d", name,
+                    first_credit_cycle, credit_cycle));
+    ring_read(REG_STATUS, value);
+    check(value[4:0] == expected_status[4:0],
+          $sformatf("%s: refused, then STATUS %h, expected %h under mask 1f", name, value,
+                    expected_status));
+  endtask
+
+  // The cycle of each STATUS read is noted before it is sent, so a read that still shows BIST
+  // running or the sweep not done puts the first credit after that cycle.
+  task automatic check_bist_taken(string name);
+    logic [31:0] value;
+    int asked;
+    int busy_cycle;
+    int reads = 0;
+    bit live_seen = 0;
+    check(first_credit_cycle < 0,
+          $sformatf("%s: BIST_CMD taken, yet the first credit came in cycle %0d", name,
+                    first_credit_cycle));
+    busy_cycle = cycle;
+    ring_read(REG_STATUS, value);
+    check(value[2] && !value[1],
+          $sformatf("%s: STATUS %h just after BIST_CMD was taken", name, value));
+
+    // poll until BIST and its sweep are over
+    while (!(value[3] && value[0] && !value[2]) && reads < 100) begin
+      ring_step_wait(20);
+      asked = cycle;
+      ring_read(REG_STATUS, value);
+      reads++;
+      if (value[2] || !value[0]) begin
+        busy_cycle = asked;
+        if (value[1] && !live_seen) begin
+          fail($sformatf("%s: STATUS %h, live during BIST or its sweep", name, value));
+          live_seen = 1;
+        end
+      end
+    end
+    check(value[3] && value[0] && !value[2],
+          $sformatf("%s: STATUS %h, BIST not over after %0d reads", name, value, reads));
+
+    // then the credits
+    wait_live(2000, 0);
+    check(first_credit_cycle > busy_cycle,
+          $sformatf("%s: first credit in cycle %0d, but STATUS sent in cycle %0d showed BIST or its sweep",
+                    name, first_credit_cycle, busy_cycle));
+    ring_expect_read(REG_STATUS, 32'h0b, 32'h1f);
+  endtask
+
+  // An access taken just before the first credits holds them back until it is done.
+  task automatic check_array_taken(string name, int usual_cycle);
+    wait_live(2000, 0);
+    check(first_credit_cycle > usual_cycle,
+          $sformatf("%s: taken, yet the first credit came in cycle %0d, not after %0d",
+                    name, first_credit_cycle, usual_cycle));
+    ring_expect_read(REG_STATUS, 32'h03, 32'h1f);
+  endtask
+
+  // BIST started in a held bank, and HOLD cleared while it runs. A second BIST_CMD write
+  // follows unless second_frame_ps is 0, its frame sent that long after the case starts. Frames
+  // leave on ring edges only, so the ring clock is stalled for part of a ring period to place
+  // this one to the ps; stall_ps returns the stall.
+  task automatic bist_end_case(longint second_frame_ps, output logic [1:0] status,
+                               output longint start_ps, output longint stall_ps);
+    longint gap_ps;
+    logic [31:0] read_data;
+    wait_clock_pattern();
+    start_ps = now_ps();
+    stall_ps = 0;
+    status = RING_OK;
+
+    // first run
+    ring_write(REG_HOLD, 1);
+    hold_expected = 1;
+    core_reset_pulse(10, 0);
+    wait_cycles(SETS + 20);
+    ring_write(REG_BIST_CMD, 1);
+    hold_expected = 0;
+    ring_write(REG_HOLD, 0);
+    if (second_frame_ps == 0) return;
+
+    // second write; ring_write returned 1 ns after a rising edge, so the earliest frame
+    // leaves 14 ns from now
+    gap_ps = start_ps + second_frame_ps - (now_ps() + 14000);
+    if (gap_ps < 0) begin
+      fail($sformatf("second BIST_CMD frame due %0d ps before the first run was set up", -gap_ps));
+      return;
+    end
+    stall_ps = gap_ps % RING_PS;
+    ring_stall = stall_ps / 1000.0;
+    ring_step_wait(int'(gap_ps / RING_PS));
+    ring_access(1, REG_BIST_CMD, 1, status, read_data);
+  endtask
+
+  task automatic test_bist_window();
+    int usual_delay;
+    int usual_cycle;
+    int taken;
+    logic [1:0] status;
+    longint frame_ps;
+    longint lead_ps = -1;
+    longint start_ps;
+    longint stall_ps;
+    longint credit_after_ps;
+    string name;
+
+    // test=bist leaves the bank live, so a core reset measures the usual first credit
+    core_reset_pulse(10, 0);
+    wait_live();
+    usual_delay = first_credit_cycle - core_release_cycle;
+
+    // BIST_CMD writes across the first credit return
+    for (int phase = 0; phase < 2; phase++) begin
+      taken = 0;
+      for (int offset = WINDOW_FIRST; offset <= WINDOW_LAST; offset++) begin
+        name = $sformatf("BIST_CMD at offset %0d, ring phase %0d", offset, phase);
+        window_write(REG_BIST_CMD, 1, offset, phase, status, frame_ps);
+        usual_cycle = core_release_cycle + usual_delay;
+        if (trace) $display("%t %s: status %0d", $realtime, name, status);
+        if (status == RING_OK) begin
+          taken++;
+          if (lead_ps < 0) lead_ps = edge_ps(usual_cycle) - frame_ps;
+          check_bist_taken(name);
+        end else if (status == RING_ERROR) begin
+          check_refused(name, usual_cycle, 32'h03);
+        end else begin
+          fail($sformatf("%s: answered %0d", name, status));
+        end
+      end
+      check(taken > 0, $sformatf("no BIST_CMD write at offsets %0d to %0d, ring phase %0d, was taken",
+                                 WINDOW_FIRST, WINDOW_LAST, phase));
+    end
+
+    // ARRAY_ADDR writes likewise on both phases, and ARRAY_DATA writes on one
+    for (int sweep = 0; sweep < 3; sweep++) begin
+      int phase = sweep % 2;
+      logic [7:0] register = sweep < 2 ? REG_ARRAY_ADDR : REG_ARRAY_DATA;
+      string register_name = sweep < 2 ? "ARRAY_ADDR" : "ARRAY_DATA";
+      taken = 0;
+      for (int offset = WINDOW_FIRST; offset <= WINDOW_LAST; offset++) begin
+        name = $sformatf("%s at offset %0d, ring phase %0d", register_name, offset, phase);
+        window_write(register, {17'b0, 3'd1, 8'(offset), 4'd8}, offset, phase, status, frame_ps);
+        usual_cycle = core_release_cycle + usual_delay;
+        if (trace) $display("%t %s: status %0d", $realtime, name, status);
+        if (status == RING_OK) begin
+          taken++;
+          check_array_taken(name, usual_cycle);
+        end else if (status == RING_ERROR) begin
+          check_refused(name, usual_cycle, 32'h03);
+        end else begin
+          fail($sformatf("%s: answered %0d", name, status));
+        end
+      end
+      check(taken > 0, $sformatf("no %s write at offsets %0d to %0d, ring phase %0d, was taken",
+                                 register_name, WINDOW_FIRST, WINDOW_LAST, phase));
+    end
+
+    // A second BIST_CMD write across the end of a run. A first case without it finds where the
+    // credits come, and the writes are aimed as far ahead of them as the taken reset-window
+    // write was ahead of the usual first credit.
+    if (lead_ps < 0) begin
+      fail("no BIST_CMD write was taken after reset, so the end of a run was not tried");
+      return;
+    end
+    bist_end_case(0, status, start_ps, stall_ps);
+    wait_live(6000, 0);
+    credit_after_ps = edge_ps(first_credit_cycle) - start_ps;
+    ring_expect_read(REG_STATUS, 32'h0b, 32'h1f);
+    taken = 0;
+    for (int shift = -END_STEPS; shift <= END_STEPS; shift++) begin
+      name = $sformatf("second BIST_CMD %0d cycles from the end of a run", shift);
+      bist_end_case(credit_after_ps - lead_ps + shift * clock_ps(), status, start_ps, stall_ps);
+      usual_cycle = int'((start_ps + credit_after_ps - clock_ps() / 2) / clock_ps()) + 1;
+      if (trace) $display("%t %s: status %0d", $realtime, name, status);
+      if (status == RING_OK) begin
+        taken++;
+        check_bist_taken(name);
+      end else if (status == RING_ERROR) begin
+        check_refused(name, usual_cycle, 32'h0b);
+      end else begin
+        fail($sformatf("%s: answered %0d", name, status));
+      end
+
+      // ring edges back where the pattern has them
+      ring_stall = ((RING_PS - stall_ps) % RING_PS) / 1000.0;
+      ring_step_wait(2);
+    end
+    check(taken > 0, $sformatf("no second BIST_CMD write within %0d cycles of the end of a run was taken",
+                               END_STEPS));
+  endtask
+
+  // ------------------------------------------------------------------------------------------
   // run control
 
   initial begin
@@ -3077,7 +3355,10 @@ module komarom_tb;
       "datapath": test_datapath();
       "resets": test_resets();
       "ring": test_ring();
-      "bist": test_bist();
+      "bist": begin
+        test_bist();
+        test_bist_window();
+      end
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
@@ -3086,8 +3367,8 @@ module komarom_tb;
   // watchdog
   initial begin
     #60000.0;
-    // test=bist runs BIST nine times and gets twice as long
-    if (test_name == "bist") #60000.0;
+    // test=bist runs BIST 22 times and resets the core some 170 times, so it gets seven times as long
+    if (test_name == "bist") #360000.0;
     fail($sformatf("watchdog: test %s still running after %0t", test_name, $realtime));
     finish_run();
   end
