@@ -157,7 +157,9 @@ from the rtl check of final-04, `runs/eco-03.rst`), and d0c74f7 (a table entry's
 write handed back to the table while `req` egress is held, from a bench case in which held `req`
 egress stopped all `req` and `snp` ingress, `runs/route-10.rst`), and cf1ca41 (that change's
 assertion rewritten in a form that Icarus reads, the same property, from CI's reset-x step,
-`runs/route-12.rst`). At 53% utilization the frozen
+`runs/route-12.rst`), and 7b7f670 (the bank no longer goes live while it takes a BIST start or
+array access, from a bench case in which a BIST start decoded in the last cycle before the bank
+went live ran in a live bank, `runs/window-01.rst`). At 53% utilization the frozen
 netlist, with its flops swapped to scan flops, gives this outline:
 
 | | width (um) | height (um) | area (um2) |
