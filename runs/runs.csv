@@ -105,3 +105,6 @@ groute-28,2026-12-24,c68d953 + trial tree stage,groute-27's placement with far-s
 route-13,2026-12-24,c68d953,detailed route of groute-27 on 14 threads; 4 violations after iteration 9 (M4 spacing at the way columns' seams); 3839 s (runs/route-13.rst),,,,,4,65645,72651
 final-08,2026-12-24,4bedaa7,ECO stages (314 flavor swaps) and final stage on route-13 and GDS; full signoff run: SIGNOFF FAIL on electrical's stale port-buffer row; routing, slack, clocks and goals open (runs/route-13.rst),-54.2,-361,-13.5,,4,65645,72651
 window-01,2026-12-25,7b7f670,bench case: BIST_CMD and array writes stepped across the cycle in which the bank goes live (runs/window-01.rst),,,,,,,
+groute-29,2026-12-25,7b7f670,chain from synthesis for the BIST claim; bist -18.4 ps after the tree stage; global route and repair stage at 6 threads (runs/route-14.rst),-12.7,-39,-0.6,0,,65645,
+route-14,2026-12-25,7b7f670,detailed route of groute-29 on 14 threads (a first attempt was killed out of memory with a Verilator build beside it); 4 violations after iteration 9 (M4 spacing at the way columns' seams); 3506 s (runs/route-14.rst),,,,,4,65645,75422
+final-09,2026-12-25,7b7f670,ECO stages (313 flavor swaps) and final stage on route-14 and GDS; full signoff run at 33cb0f0: SIGNOFF FAIL on slack's stale output hold row; routing, clocks, electrical and goals open; bist setup -122.2 ps (runs/route-14.rst),-122.2,-1040,-9.3,,4,65645,75422

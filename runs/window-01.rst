@@ -87,6 +87,11 @@ which the ``design`` check refuses (at most 12 runs), so it was folded into
 ``+test=bist``, whose watchdog allows 420 us. That first version also failed
 on 9a7a41a, before the fix, with the same 15 errors.
 
+After final-09's sign-off runs had built their benches, the answer checks
+were gathered into two shared tasks, which changed only the wording of two
+messages. The bench then ran again as above: 293,069 cycles on 7b7f670, and
+the same 15 errors with the patch and the assertion off.
+
 Not covered
 -----------
 

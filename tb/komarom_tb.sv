@@ -3114,21 +3114,21 @@ module komarom_tb;
     check(value[3] && value[0] && !value[2],
           $sformatf("%s: STATUS %h, BIST not over after %0d reads", name, value, reads));
 
-    // then the credits
+    check_credit_after(name, busy_cycle, "when STATUS last showed BIST or its sweep", 32'h0b);
+  endtask
+
+  task automatic check_credit_after(string name, int after_cycle, string reason,
+                                    logic [31:0] expected_status);
     wait_live(2000, 0);
-    check(first_credit_cycle > busy_cycle,
-          $sformatf("%s: first credit in cycle %0d, but STATUS sent in cycle %0d showed BIST or its sweep",
-                    name, first_credit_cycle, busy_cycle));
-    ring_expect_read(REG_STATUS, 32'h0b, 32'h1f);
+    check(first_credit_cycle > after_cycle,
+          $sformatf("%s: first credit in cycle %0d, not after cycle %0d %s", name,
+                    first_credit_cycle, after_cycle, reason));
+    ring_expect_read(REG_STATUS, expected_status, 32'h1f);
   endtask
 
   // An access taken just before the first credits holds them back until it is done.
   task automatic check_array_taken(string name, int usual_cycle);
-    wait_live(2000, 0);
-    check(first_credit_cycle > usual_cycle,
-          $sformatf("%s: taken, yet the first credit came in cycle %0d, not after %0d",
-                    name, first_credit_cycle, usual_cycle));
-    ring_expect_read(REG_STATUS, 32'h03, 32'h1f);
+    check_credit_after(name, usual_cycle, "of the usual first credit, though the access was taken", 32'h03);
   endtask
 
   // BIST started in a held bank, and HOLD cleared while it runs. A second BIST_CMD write
@@ -3167,6 +3167,21 @@ module komarom_tb;
     ring_access(1, REG_BIST_CMD, 1, status, read_data);
   endtask
 
+  // A write is either taken and checked as such, or refused with the first credit on time.
+  task automatic check_window_answer(string name, logic [1:0] status, bit array, int usual_cycle,
+                                     logic [31:0] refused_status, inout int taken);
+    if (trace) $display("%t %s: status %0d", $realtime, name, status);
+    if (status == RING_OK) begin
+      taken++;
+      if (array) check_array_taken(name, usual_cycle);
+      else check_bist_taken(name);
+    end else if (status == RING_ERROR) begin
+      check_refused(name, usual_cycle, refused_status);
+    end else begin
+      fail($sformatf("%s: answered %0d", name, status));
+    end
+  endtask
+
   task automatic test_bist_window();
     int usual_delay;
     int usual_cycle;
@@ -3191,16 +3206,8 @@ module komarom_tb;
         name = $sformatf("BIST_CMD at offset %0d, ring phase %0d", offset, phase);
         window_write(REG_BIST_CMD, 1, offset, phase, status, frame_ps);
         usual_cycle = core_release_cycle + usual_delay;
-        if (trace) $display("%t %s: status %0d", $realtime, name, status);
-        if (status == RING_OK) begin
-          taken++;
-          if (lead_ps < 0) lead_ps = edge_ps(usual_cycle) - frame_ps;
-          check_bist_taken(name);
-        end else if (status == RING_ERROR) begin
-          check_refused(name, usual_cycle, 32'h03);
-        end else begin
-          fail($sformatf("%s: answered %0d", name, status));
-        end
+        if (status == RING_OK && lead_ps < 0) lead_ps = edge_ps(usual_cycle) - frame_ps;
+        check_window_answer(name, status, 0, usual_cycle, 32'h03, taken);
       end
       check(taken > 0, $sformatf("no BIST_CMD write at offsets %0d to %0d, ring phase %0d, was taken",
                                  WINDOW_FIRST, WINDOW_LAST, phase));
@@ -3216,15 +3223,7 @@ module komarom_tb;
         name = $sformatf("%s at offset %0d, ring phase %0d", register_name, offset, phase);
         window_write(register, {17'b0, 3'd1, 8'(offset), 4'd8}, offset, phase, status, frame_ps);
         usual_cycle = core_release_cycle + usual_delay;
-        if (trace) $display("%t %s: status %0d", $realtime, name, status);
-        if (status == RING_OK) begin
-          taken++;
-          check_array_taken(name, usual_cycle);
-        end else if (status == RING_ERROR) begin
-          check_refused(name, usual_cycle, 32'h03);
-        end else begin
-          fail($sformatf("%s: answered %0d", name, status));
-        end
+        check_window_answer(name, status, 1, usual_cycle, 32'h03, taken);
       end
       check(taken > 0, $sformatf("no %s write at offsets %0d to %0d, ring phase %0d, was taken",
                                  register_name, WINDOW_FIRST, WINDOW_LAST, phase));
@@ -3246,15 +3245,7 @@ module komarom_tb;
       name = $sformatf("second BIST_CMD %0d cycles from the end of a run", shift);
       bist_end_case(credit_after_ps - lead_ps + shift * clock_ps(), status, start_ps, stall_ps);
       usual_cycle = int'((start_ps + credit_after_ps - clock_ps() / 2) / clock_ps()) + 1;
-      if (trace) $display("%t %s: status %0d", $realtime, name, status);
-      if (status == RING_OK) begin
-        taken++;
-        check_bist_taken(name);
-      end else if (status == RING_ERROR) begin
-        check_refused(name, usual_cycle, 32'h0b);
-      end else begin
-        fail($sformatf("%s: answered %0d", name, status));
-      end
+      check_window_answer(name, status, 0, usual_cycle, 32'h0b, taken);
 
       // ring edges back where the pattern has them
       ring_stall = ((RING_PS - stall_ps) % RING_PS) / 1000.0;

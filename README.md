@@ -11,8 +11,8 @@ ASAP7 at 850 MHz, with 14 SRAM macros.
 
 ![Bank floorplan with cells by unit](doc/layout.png)
 
-The picture is drawn by `make picture` from final-08 (commit 4bedaa7,
-route-13, frozen outline, 4 routing violations left, `runs/route-13.rst`):
+The picture is drawn by `make picture` from final-09 (commit 7b7f670,
+route-14, frozen outline, 4 routing violations left, `runs/route-14.rst`):
 the data ways 0 to 3 and 4 to 7 in mirrored column pairs at the west and
 east edges, the tag macros and directory register files against the inner
 walls, standard cells coloured by unit (grey for the glue logic that
@@ -21,43 +21,47 @@ fill the north band, and the link stage sits in its fence at the centre.
 
 ## Status
 
-The bank is **not signed off**. The last full sign-off is that of final-08
-(commit 4bedaa7, `runs/route-13.rst`): route-13, the detailed route of the
-chain of c68d953 in the frozen outline, after the ECO and final stages.
-It ends `SIGNOFF FAIL` (23 passed; failed: electrical, only on its
-port-buffer row, which had gone stale and is now removed; open: routing,
-slack, clocks, goals); every miss stands in `signoff/pending` with its
-figure and cause, and `runs/signoff.csv` holds
-the run's figures. All timing, power and drop figures are estimates
-(typical-only SRAM views).
+The bank is **not signed off**. The last full sign-off is that of final-09
+(`runs/route-14.rst`): the RTL and flow of 7b7f670, laid out again from
+synthesis (route-14), after the ECO and final stages. It ended
+`SIGNOFF FAIL` (23 passed; failed: slack, only on its output hold row, which
+had gone stale and is now removed; open: routing, clocks, electrical,
+goals). With the row removed, `signoff run --only slack` on the same
+database ends open. Every miss stands in `signoff/pending` with its figure
+and cause, and `runs/signoff.csv` holds the run's figures. All timing,
+power and drop figures are estimates (typical-only SRAM views).
 
-- This pass (c68d953) gives each scan output a buffer that drives its port
-  alone, gives the directory write-mask selects a buffer per 16 mask pins
-  instead of the electrical repair's 21 buffers in series, and lowers the
-  shift hold repair's input and output delays by 30 ps at the tree stage
-  (which added nothing). The port buffers pass, and bist no longer misses
-  on the mask selects. The mask tree buffers and their nets shared names,
-  which the SPEF reader and the netlist could not tell apart; the
-  extraction and the final stage rename such nets (30629b3, 4bedaa7).
-- Routing: 4 violations after iteration 9 (3,839 s on 14 threads), M4
+- This pass (7b7f670) keeps the go-live decision apart from the acceptance
+  of a BIST start or array access. The core registers claim such an access
+  from its acceptance until BIST runs or the access is done, and the
+  sequencer does not go live meanwhile, so an access taken as the sweep
+  ends holds the first credits back. `test=bist` steps the writes one core
+  cycle at a time across the first credit return and across the end of a
+  BIST run (`runs/window-01.rst`). No earlier layout patch was needed,
+  since every stage is scripted and ran again.
+- Routing: 4 violations after iteration 9 (3,506 s on 14 threads), M4
   spacing at the seams of the way columns, route-07's class.
-- Setup: -54.2 ps in func and bist on 27 and 29 endpoints, one path class
-  from `u_pipeline.p1_q` into the egress flit registers with the capture
-  clock 62 ps early (final-07: func -28.2 ps on 5, bist -52.2 ps).
-- Hold: -5.6 ps at FF in func and bist (final-07: -14.9 ps); shift -13.5,
-  -7.9 and -11.5 ps at SS, TT and FF on the `snp` ingress inputs; output
-  hold -3.6 ps on 4 ring outputs.
-- Electrical: 58 slew misses at SS, worst 444 ps (final-07: 28, worst
-  853 ps). Clocks: port skew 71.9 ps against 58.8, clock slew 1,151 pins
-  over 60 ps at TT, worst 394.0 ps.
+- Setup: -23.4 ps in func on 6 endpoints (`u_pipeline.p1_q` into the
+  egress flit registers, final-08's class), and -122.2 ps in bist on 33,
+  from the BIST select register across the block to way 4's write data.
+  The ECO stage's bist passes read the bist constraints over func's, which
+  leaves func's hold of the BIST select in force, so they never timed
+  these paths. The flow is unchanged in this pass.
+- Hold: -5.0 ps at FF in func, -5.9 ps in bist; shift -4.3, -1.9 and
+  -9.3 ps at SS, TT and FF on mesh inputs (399 endpoints at FF). Output
+  hold passes.
+- Electrical: 136 slew misses at SS, worst 544 ps at a way multiplexer gate
+  (final-08: 58, worst 444 ps). Clocks: port skew 68.0 ps against 58.8,
+  clock slew 1,299 pins over 60 ps at TT, worst 493.9 ps at a table entry
+  register.
 - Passed: lock, size, structure, design, equiv, bench, coverage, mutants
   (survivors 20, 94, 108), gatesim, lvs, rtl, drc, crossings, placement,
-  grid, parasitics, corners, power (43.0 mW), macros, ir (VDD 1.53%,
-  9.64 mV; VSS 1.45%, 9.15 mV), exceptions, constrained and sdc.
-- Own checks: SLVT share 12.51% and the scan shift pass; the starting
-  utilization is 53.57%, 0.07 points outside the half point; the clock
-  tree check reads skew 135.5 ps and insertion 472.5 ps against 58.8 and
-  350.
+  grid, parasitics, corners, power (43.9 mW), macros, ir (VDD 1.62%,
+  10.2 mV; VSS 1.59%, 9.99 mV), exceptions, constrained and sdc.
+- Own checks: SLVT share 12.09% and the scan shift pass; the starting
+  utilization is 53.56%, 0.06 points outside the half point; the clock
+  tree check reads skew 225.1 ps and insertion 602.0 ps against 58.8 and
+  350, the table's entry registers being the latest.
 
 The fourteenth pass (`runs/route-12.rst`) mended CI, which failed on
 138b028: Icarus could not parse the BIST select assertion (cf1ca41 rewrites it, same property), and the
@@ -77,6 +81,10 @@ the workload counts at the macros' enables (9.6 mW for the 14 macros).
 
 Earlier passes, each with its record:
 
+- Fifteenth (`runs/route-13.rst`): a buffer at each scan output, a buffer
+  per 16 mask pins on the directory mask selects, and nets renamed where
+  they carry an instance's name (30629b3, 4bedaa7); final-08's sign-off
+  read setup -54.2 ps in func and bist and clock skew 135.5 ps.
 - Fourteenth (`runs/route-12.rst`): the read-data keep-outs blocked in
   global placement; route-12 converged to 5 violations, and final-07's
   sign-off failed rtl, clocks and electrical.
@@ -108,30 +116,30 @@ Earlier passes, each with its record:
   rounds.
 - The BIST review's findings are settled (`doc/design_review.rst`).
 
-The table gives the sign-off figures of final-08 unless a row names
+The table gives the sign-off figures of final-09 unless a row names
 another run.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| clock | 850 MHz (1.176 ns) at SS 0.63 V 100 C, 5% OCV | signoff: setup WNS -54.2 ps in func on 27 of 26,459 endpoints (TNS -0.36 ns), -54.2 ps in bist on 29 (TNS -0.38 ns), **open** (final-07: -28.2 and -52.2 ps; final-01: -818.0 ps); an estimate | final-08, 4bedaa7 |
-| hold | 8 ps, SS and FF | signoff: -5.6 ps at FF in func and bist, -13.5 ps at SS in shift, output hold -3.6 ps in shift, **open** (final-07: -14.9, -24.2 and -10.6 ps; final-01: -87.3 ps) | final-08, 4bedaa7 |
-| lookup rate | a lookup a cycle, scaled by depth/4 | 100 lookups per 100 cycles at depth 3 (133% of goal) | bench `test=workload` in the sign-offs of final-07 (a055101) and final-08 (4bedaa7) |
-| lines out | a line every two cycles | 50 per 100 cycles (133% of goal) | bench `test=workload` in the sign-offs of final-07 (a055101) and final-08 (4bedaa7) |
-| lines in | a line every two cycles | 66.7 per 100 cycles (178% of goal) | bench `test=workload` in the sign-offs of final-07 (a055101) and final-08 (4bedaa7) |
-| read-hit latency | first beat within 6 cycles | 6 cycles | bench `test=workload` in the sign-offs of final-07 (a055101) and final-08 (4bedaa7) |
-| link crossing | exactly 1 cycle | 1 cycle | bench `test=workload` in the sign-offs of final-07 (a055101) and final-08 (4bedaa7) |
-| memory fill rate (plan) | 0.5 lines a cycle | 0.35 to 0.42 lines a cycle with misses to ways 0 to 3 in turn (the answers whose first beat falls after request 40's and up to request 189's), 0.31 to 0.37 for random sets of an empty bank and 0.32 to 0.38 in a full bank of clean lines, 32 seeds each; the bench figure is 41.0 per 100 cycles, **open** | `runs/fills-01.rst` on 15daeef; the figure: bench `test=workload` in the sign-offs of final-07 (a055101) and final-08 (4bedaa7) |
-| size | about 50,000 placed cells (the plan's first estimate, now corrected in `doc/plan.rst`) | 58,628 cells synthesized (signoff `size`), **over** the estimate; 72,651 placed and routed, taps, end caps and macros left out (final-08) | final-08, 4bedaa7 |
-| utilization | 53% at the start | 53.57% at floorplan, 57.23% in the final database (`scripts/check_utilization.tcl`), **open** by 0.07 points | final-08, 4bedaa7 |
-| SLVT share | at most 28% of cells | 12.51% (9,092 of 72,651, `scripts/check_slvt.tcl`) | final-08, 4bedaa7 |
-| clock tree (plan) | skew 59 ps, insertion 350 ps at SS | `scripts/check_clock_tree.tcl`: register arrivals 337.0 to 472.5 ps (skew 135.5 ps), SRAM clock pins 371.5 to 427.7 ps, **open** (final-07: skew 133.3 ps; final-01: 180.6 ps) | final-08, 4bedaa7 |
-| power | from the workload's peak window | signoff `power` passes, 43.0 mW with the counted SRAM powers of d0c74f7 (11.6 mW in the macros as the check reports them); an estimate, since the SRAM figures are stated powers and the SRAM views typical only (final-07: 43.1 mW) | final-08, 4bedaa7 |
-| static IR drop | 2.4% at peak power (3% at 1.25 times) | signoff `ir`: VDD 1.53% (9.64 mV), VSS 1.45% (9.15 mV), both within the limit; estimates (final-07: 1.52% and 1.45%; final-01 had VSS at 3.73%) | final-08, 4bedaa7 |
-| scan | 16 chains, chain 15 the ring | `scripts/check_scan.sh` shifted all 16 chains (845 cycles) on the final netlist | final-08, 4bedaa7 |
+| clock | 850 MHz (1.176 ns) at SS 0.63 V 100 C, 5% OCV | signoff: setup WNS -23.4 ps in func on 6 of 26,459 endpoints (TNS -0.095 ns), -122.2 ps in bist on 33 of 26,716 (TNS -1.04 ns), **open** (final-08: -54.2 ps in both; final-01: -818.0 ps); an estimate | final-09, 7b7f670 |
+| hold | 8 ps, SS and FF | signoff: -5.0 ps at FF in func, -5.9 ps in bist, -9.3 ps at FF in shift, output hold met, **open** (final-08: -5.6, -13.5 and -3.6 ps; final-01: -87.3 ps) | final-09, 7b7f670 |
+| lookup rate | a lookup a cycle, scaled by depth/4 | 100 lookups per 100 cycles at depth 3 (133% of goal) | bench `test=workload` in the sign-offs of final-08 (4bedaa7) and final-09 (7b7f670) |
+| lines out | a line every two cycles | 50 per 100 cycles (133% of goal) | bench `test=workload` in the sign-offs of final-08 (4bedaa7) and final-09 (7b7f670) |
+| lines in | a line every two cycles | 66.7 per 100 cycles (178% of goal) | bench `test=workload` in the sign-offs of final-08 (4bedaa7) and final-09 (7b7f670) |
+| read-hit latency | first beat within 6 cycles | 6 cycles | bench `test=workload` in the sign-offs of final-08 (4bedaa7) and final-09 (7b7f670) |
+| link crossing | exactly 1 cycle | 1 cycle | bench `test=workload` in the sign-offs of final-08 (4bedaa7) and final-09 (7b7f670) |
+| memory fill rate (plan) | 0.5 lines a cycle | 0.35 to 0.42 lines a cycle with misses to ways 0 to 3 in turn (the answers whose first beat falls after request 40's and up to request 189's), 0.31 to 0.37 for random sets of an empty bank and 0.32 to 0.38 in a full bank of clean lines, 32 seeds each; the bench figure is 41.0 per 100 cycles, **open** | `runs/fills-01.rst` on 15daeef; the figure: bench `test=workload` in the sign-offs of final-08 (4bedaa7) and final-09 (7b7f670) |
+| size | about 50,000 placed cells (the plan's first estimate, now corrected in `doc/plan.rst`) | 59,133 cells synthesized (signoff `size`), **over** the estimate; 75,422 placed and routed, taps, end caps and macros left out | final-09, 7b7f670 |
+| utilization | 53% at the start | 53.56% at floorplan, 57.61% in the final database (`scripts/check_utilization.tcl`), **open** by 0.06 points | final-09, 7b7f670 |
+| SLVT share | at most 28% of cells | 12.09% (9,122 of 75,422, `scripts/check_slvt.tcl`) | final-09, 7b7f670 |
+| clock tree (plan) | skew 59 ps, insertion 350 ps at SS | `scripts/check_clock_tree.tcl`: register arrivals 376.9 to 602.0 ps (skew 225.1 ps), SRAM clock pins 439.8 to 522.0 ps, **open** (final-08: skew 135.5 ps; final-01: 180.6 ps) | final-09, 7b7f670 |
+| power | from the workload's peak window | signoff `power` passes, 43.9 mW with the counted SRAM powers of d0c74f7; an estimate, since the SRAM figures are stated powers and the SRAM views typical only (final-08: 43.0 mW) | final-09, 7b7f670 |
+| static IR drop | 2.4% at peak power (3% at 1.25 times) | signoff `ir`: VDD 1.62% (10.2 mV), VSS 1.59% (9.99 mV), both within the limit; estimates (final-08: 1.53% and 1.45%; final-01 had VSS at 3.73%) | final-09, 7b7f670 |
+| scan | 16 chains, chain 15 the ring | `scripts/check_scan.sh` shifted all 16 chains (11,721 flops, 845 cycles) on the final netlist | final-09, 7b7f670 |
 | macros | 14 | 8 fakeram7_256x256, 2 fakeram7_64x256, 4 fakeregfile_128x64 | |
 
-The bench figures are from the full sign-offs of final-07 (commit a055101)
-and final-08 (commit 4bedaa7), whose `bench`, `coverage`, `mutants` and `gatesim` checks passed; their three
+The bench figures are from the full sign-offs of final-08 (commit 4bedaa7)
+and final-09 (run at commit 33cb0f0), whose `bench`, `coverage`, `mutants` and `gatesim` checks passed; their three
 surviving mutants (20, 94 and 108) are those of `runs/mutants-02.rst` and
 `runs/mutants-03.rst`. The SRAM power for the power check is an estimate
 from the stated figures and the bench's counted accesses (`doc/plan.rst`,
