@@ -128,7 +128,13 @@ goals         OPEN     8 of 9: memory fills 41 per 100 cycles against 50, on
 The verdict: ``SIGNOFF FAIL komarom_bank (not signed off): 23 passed;
 failed: slack; open: routing, clocks, electrical, goals``. With the output
 hold row removed, ``signoff run --only slack`` on the same database ended
-``OPEN slack 65 of 72``.
+``OPEN slack 65 of 72``. A second full run on the same database with the
+pending list of 3556f83 (``signoff run signoff/komarom_bank.toml --out
+build/signoff/komarom_bank-2 -j 15``, without ``--record``; a clean clone's
+CI ran beside it for 36 minutes) took 6,021 s and ended ``SIGNOFF OPEN
+komarom_bank (not signed off): 24 passed; open: routing, slack, clocks,
+electrical, goals``, its record group matching ``runs/signoff.csv`` (45 of
+45).
 
 Own checks: the scan shift (16 chains, 11,721 flops, 845 cycles), the
 four-state reset check and the three proof cases pass; SLVT is 12.09%

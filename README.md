@@ -26,8 +26,9 @@ The bank is **not signed off**. The last full sign-off is that of final-09
 synthesis (route-14), after the ECO and final stages. It ended
 `SIGNOFF FAIL` (23 passed; failed: slack, only on its output hold row, which
 had gone stale and is now removed; open: routing, clocks, electrical,
-goals). With the row removed, `signoff run --only slack` on the same
-database ends open. Every miss stands in `signoff/pending` with its figure
+goals). A second full run on the same database with the row removed ended
+`SIGNOFF OPEN` (24 passed; open: routing, slack, clocks, electrical,
+goals), which is the state of this commit. Every miss stands in `signoff/pending` with its figure
 and cause, and `runs/signoff.csv` holds the run's figures. All timing,
 power and drop figures are estimates (typical-only SRAM views).
 
