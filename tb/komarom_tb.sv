@@ -1956,7 +1956,7 @@ module komarom_tb;
       way7_lines = fills;
     end
 
-    // Memory fill streams into way 0. Every fill opens a set and the test uses 127 of the 128,
+    // Memory fill streams into way 0. Every fill opens a set and the test uses all 128 sets,
     // so each stream has 14 fills, fewer than the table's 16 entries.
     begin
       logic [43:0] target;
@@ -2212,6 +2212,79 @@ module komarom_tb;
                       req_done, snp_done));
       wait_quiet();
       read_back(upper);
+    end
+
+    // A read of way 0 in another set waits in the job queue for rsp credits while a miss in a
+    // full set is looked up. Only reads and writes of the miss's own set may keep a way out of
+    // the victim choice, so the miss must still evict the line of LRU rank 7 in way 0.
+    begin
+      logic [43:0] victim;
+      logic [43:0] next_oldest;
+      logic [43:0] elsewhere;
+      request_record hit;
+      request_record miss;
+      request_record reread;
+      int reader = -1;
+      int start;
+      int snooped;
+      int waited = 0;
+
+      victim_set(remote, other, victim, next_oldest);
+      elsewhere = way0_lines[0];
+      for (int index = 0; index < 8 && reader < 0; index++)
+        if (model.line(elsewhere).core_state[core_in(hc, index)] == CORE_INVALID)
+          reader = core_in(hc, index);
+      wait_quiet();
+
+      // rsp credits spent, then the read hit
+      egress_block[NETWORK_RSP] = 1;
+      for (int i = 0; i < ROUTER_DEPTH; i++)
+        void'(model.core_request(core_in(remote, i), new_home_line(set_of(elsewhere)), OP_PUTS));
+      wait_cycles(40);
+      hit = model.core_request(reader, elsewhere, OP_GETS);
+      while (hit.port_cycle < 0 && waited < 100) begin
+        step();
+        waited++;
+      end
+      wait_cycles(8);
+      check(hit.port_cycle >= 0 && !hit.done,
+            "victim choice: read hit of way 0 was answered or not taken while rsp egress was full");
+
+      // the miss
+      start = model.log_message.size();
+      miss = model.core_request(core_in(hc, 7), new_home_line(set_of(victim)), OP_GETS);
+      waited = 0;
+      while (waited < 100 && model.find(OP_SNP_INV, victim, -1, start) < 0 &&
+             model.find(OP_SNP_INV, next_oldest, -1, start) < 0) begin
+        step();
+        waited++;
+      end
+      snooped = model.find(OP_SNP_INV, victim, 200 + remote, start);
+      if (snooped >= 0)
+        $display("victim choice: SNP_INV of the way 0 line %0d cycles after the miss reached the port",
+                 model.log_cycle[snooped] - miss.port_cycle);
+      check(snooped >= 0,
+            $sformatf("victim choice: miss in set %0d with a read of way 0 in set %0d queued did not evict line %h of LRU rank 7",
+                      set_of(victim), set_of(elsewhere), victim));
+      check(model.find(OP_SNP_INV, next_oldest, -1, start) < 0,
+            $sformatf("victim choice: miss in set %0d evicted line %h of LRU rank 6", set_of(victim),
+                      next_oldest));
+      release_egress(NETWORK_RSP);
+      wait_done(hit);
+      wait_done(miss);
+      wait_quiet();
+
+      // the line of rank 6 still hits, the evicted one comes from memory
+      reread = model.core_request(core_in(hc, 0), next_oldest, OP_GETS);
+      wait_done(reread);
+      check(!reread.saw_memory_read,
+            $sformatf("victim choice: line %h of LRU rank 6 was read from memory after the miss",
+                      next_oldest));
+      reread = model.core_request(core_in(remote, 1), victim, OP_GETS);
+      wait_done(reread);
+      check(reread.saw_memory_read,
+            $sformatf("victim choice: line %h of LRU rank 7 still hit after the miss", victim));
+      wait_quiet();
     end
     check_counters();
   endtask
@@ -2799,6 +2872,7 @@ module komarom_tb;
     int owner;
     int reader;
     int start;
+    int merged_macros [2] = '{6, 9};
 
     // HOLD set while the core is in reset, BIST much later
     bring_up(1);
@@ -2861,6 +2935,28 @@ module komarom_tb;
       array_check(macro, row, word, pattern);
       if (macro < 10) array_check(macro, (row + 1) % rows, word, 0);
       array_write(macro, row, word, 0);
+    end
+
+    // Data and tag macros have no write mask, so an array write merges its word into the row
+    // read just before. Words with bit 31 set must come back whole after later writes of other
+    // words of the row.
+    foreach (merged_macros[m]) begin
+      int macro = merged_macros[m];
+      int row = macro < 8 ? 200 : 50;
+      logic [31:0] expected [8];
+      foreach (expected[k]) expected[k] = 0;
+      expected[1] = 32'h8000_0000;
+      expected[4] = 32'hffff_ffff;
+      expected[6] = 32'hc5a3_9e17 ^ macro;
+      array_write(macro, row, 1, expected[1]);
+      array_write(macro, row, 4, expected[4]);
+      array_write(macro, row, 6, expected[6]);
+      expected[2] = 32'h0f1e_2d3c;
+      array_write(macro, row, 2, expected[2]);
+      foreach (expected[k]) array_check(macro, row, k, expected[k]);
+
+      // row back to zeros
+      foreach (expected[k]) if (expected[k] != 0) array_write(macro, row, k, 0);
     end
 
     // a tag with bad parity in a valid way, and two directory entries that differ in their
