@@ -141,9 +141,17 @@ with the array merge patch, each with the same errors as above. With the
 victim choice patch ``test=workload`` passed with 39.2 memory fills per 100
 cycles against 41.0 on the unmodified RTL.
 
-We did not run CI's function step (``signoff run`` with coverage and the
-mutant sample), so no coverage or mutant counts are given for this change.
-No simulator other than Verilator was run.
+Both patches applied together to a worktree of c716e7c, the commit of
+these tests, gave the same three errors in ``test=datapath`` and the same
+first five errors in ``test=bist`` (the runner prints five). CI's function
+step on a clean clone of c716e7c (``signoff run signoff/komarom_bank.toml
+--only lock,design,bench,coverage,mutants``, 247 s) passed with the bench at
+12 of 12 runs, 98.39% of lines and 97.61% of branches covered, and 29 of 30
+mutants caught over all modules and 18 of 20 in control logic. Its
+survivors are 20, 94 and 108, for the reasons in ``runs/mutants-03.rst``,
+and mutant 106 is proved equivalent as before. The whole of CI (``.ci/run``
+on that clean clone with an empty HOME) passed 9 of 9 steps. No simulator other than
+Verilator was run, and the gate-level bench was not run for this change.
 
 Weaknesses of the bench
 -----------------------

@@ -109,3 +109,4 @@ groute-29,2026-12-25,7b7f670,chain from synthesis for the BIST claim; bist -18.4
 route-14,2026-12-25,7b7f670,detailed route of groute-29 on 14 threads (a first attempt was killed out of memory with a Verilator build beside it); 4 violations after iteration 9 (M4 spacing at the way columns' seams); 3506 s (runs/route-14.rst),,,,,4,65645,75422
 final-09,2026-12-25,7b7f670,ECO stages (313 flavor swaps) and final stage on route-14 and GDS; full signoff run at 33cb0f0: SIGNOFF FAIL on slack's stale output hold row; routing, clocks, electrical and goals open; bist setup -122.2 ps (runs/route-14.rst),-122.2,-1040,-9.3,,4,65645,75422
 final-09b,2026-12-25,3556f83,second full signoff run of final-09 with the stale output hold row removed: SIGNOFF OPEN with 24 passed (runs/route-14.rst),-122.2,-1040,-9.3,,4,65645,75422
+mutants-04,2026-12-26,c716e7c,bench cases: victim choice with a read of the LRU way queued in another set and array writes that keep bit 31 of the other words (runs/mutants-04.rst),,,,,,,

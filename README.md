@@ -32,7 +32,17 @@ goals), which is the state of this commit. Every miss stands in `signoff/pending
 and cause, and `runs/signoff.csv` holds the run's figures. All timing,
 power and drop figures are estimates (typical-only SRAM views).
 
-- This pass (7b7f670) keeps the go-live decision apart from the acceptance
+- Since final-09 the bench has two more checks, and the RTL and flow are
+  unchanged (`runs/mutants-04.rst`). `test=datapath` checks that a miss in
+  a full set evicts its way of highest LRU rank while a read of that way in
+  another set waits in the job queue, and `test=bist` checks that an array
+  write of one word leaves every other word of a data way or tag row whole,
+  bit 31 included. Each fails on a one-line fault that had passed every run
+  (`tests/cases/mutant_pending_any_slot.patch`,
+  `tests/cases/mutant_merge_bit31_dropped.patch`). CI's function step on
+  c716e7c passed with the same three surviving mutants. No layout or full
+  sign-off was run for this change.
+- The pass of final-09 (7b7f670) keeps the go-live decision apart from the acceptance
   of a BIST start or array access. The core registers claim such an access
   from its acceptance until BIST runs or the access is done, and the
   sequencer does not go live meanwhile, so an access taken as the sweep
