@@ -121,7 +121,8 @@ module komarom_core_regs
   end
 
   // decode
-  assign maintenance = ready && !live && !bist_running;
+  // Not in the cycle of BIST's done pulse, in which the sequencer starts the closing sweep.
+  assign maintenance = ready && !live && !bist_running && !bist_done;
   assign done_visible = done_q && ready;
   assign failed_visible = done_visible && bist_failed;
   assign counter_read = !access_write_q && access_reg_q >= REG_COUNT_LOOKUPS && access_reg_q <= REG_COUNT_PARITY_ERRORS;

@@ -3227,18 +3227,23 @@ module komarom_tb;
     check_credit_after(name, usual_cycle, "of the usual first credit, though the access was taken", 32'h03);
   endtask
 
-  // BIST started in a held bank, and HOLD cleared while it runs. A second BIST_CMD write
-  // follows unless second_frame_ps is 0, its frame sent that long after the case starts. Frames
-  // leave on ring edges only, so the ring clock is stalled for part of a ring period to place
-  // this one to the ps; stall_ps returns the stall.
+  // BIST started in a held bank, and HOLD cleared while it runs unless keep_hold is set. A
+  // second access (a BIST_CMD write of 1 by default) follows unless second_frame_ps is 0, its
+  // frame sent that long after the case starts. Frames leave on ring edges only, so the ring
+  // clock is stalled for part of a ring period to place this one to the ps; stall_ps returns the
+  // stall.
   task automatic bist_end_case(longint second_frame_ps, output logic [1:0] status,
-                               output longint start_ps, output longint stall_ps);
+                               output logic [31:0] read_data, output longint start_ps,
+                               output longint stall_ps, input bit keep_hold = 0,
+                               input bit second_write = 1,
+                               input logic [7:0] second_register = REG_BIST_CMD,
+                               input logic [31:0] second_data = 1);
     longint gap_ps;
-    logic [31:0] read_data;
     wait_clock_pattern();
     start_ps = now_ps();
     stall_ps = 0;
     status = RING_OK;
+    read_data = '0;
 
     // first run
     ring_write(REG_HOLD, 1);
@@ -3246,21 +3251,23 @@ module komarom_tb;
     core_reset_pulse(10, 0);
     wait_cycles(SETS + 20);
     ring_write(REG_BIST_CMD, 1);
-    hold_expected = 0;
-    ring_write(REG_HOLD, 0);
+    if (!keep_hold) begin
+      hold_expected = 0;
+      ring_write(REG_HOLD, 0);
+    end
     if (second_frame_ps == 0) return;
 
-    // second write; ring_write returned 1 ns after a rising edge, so the earliest frame
+    // second access; ring_write returned 1 ns after a rising edge, so the earliest frame
     // leaves 14 ns from now
     gap_ps = start_ps + second_frame_ps - (now_ps() + 14000);
     if (gap_ps < 0) begin
-      fail($sformatf("second BIST_CMD frame due %0d ps before the first run was set up", -gap_ps));
+      fail($sformatf("second access frame due %0d ps before the first run was set up", -gap_ps));
       return;
     end
     stall_ps = gap_ps % RING_PS;
     ring_stall = stall_ps / 1000.0;
     ring_step_wait(int'(gap_ps / RING_PS));
-    ring_access(1, REG_BIST_CMD, 1, status, read_data);
+    ring_access(second_write, second_register, second_data, status, read_data);
   endtask
 
   // A write is either taken and checked as such, or refused with the first credit on time.
@@ -3288,6 +3295,7 @@ module komarom_tb;
     longint start_ps;
     longint stall_ps;
     longint credit_after_ps;
+    logic [31:0] read_data;
     string name;
 
     // test=bist leaves the bank live, so a core reset measures the usual first credit
@@ -3332,14 +3340,15 @@ module komarom_tb;
       fail("no BIST_CMD write was taken after reset, so the end of a run was not tried");
       return;
     end
-    bist_end_case(0, status, start_ps, stall_ps);
+    bist_end_case(0, status, read_data, start_ps, stall_ps);
     wait_live(6000, 0);
     credit_after_ps = edge_ps(first_credit_cycle) - start_ps;
     ring_expect_read(REG_STATUS, 32'h0b, 32'h1f);
     taken = 0;
     for (int shift = -END_STEPS; shift <= END_STEPS; shift++) begin
       name = $sformatf("second BIST_CMD %0d cycles from the end of a run", shift);
-      bist_end_case(credit_after_ps - lead_ps + shift * clock_ps(), status, start_ps, stall_ps);
+      bist_end_case(credit_after_ps - lead_ps + shift * clock_ps(), status, read_data, start_ps,
+                    stall_ps);
       usual_cycle = int'((start_ps + credit_after_ps - clock_ps() / 2) / clock_ps()) + 1;
       check_window_answer(name, status, 0, usual_cycle, 32'h0b, taken);
 
@@ -3349,6 +3358,169 @@ module komarom_tb;
     end
     check(taken > 0, $sformatf("no second BIST_CMD write within %0d cycles of the end of a run was taken",
                                END_STEPS));
+
+    // The cycle of BIST's done pulse comes SETS + 1 cycles before the one that step 0 above hits,
+    // because the closing sweep and the ready cycle after it lie between.
+    bist_done_cases(credit_after_ps - lead_ps - (SETS + 1) * clock_ps());
+  endtask
+
+  // ------------------------------------------------------------------------------------------
+  // BIST start and array access at the end of March
+
+  localparam int DONE_PHASES = 2;
+  localparam int DONE_SEARCH_STEPS = 2;
+  localparam int DONE_STEPS = 2;
+  localparam int READBACK_ROWS = 6;
+  localparam logic [31:0] DONE_ARRAY_ADDR = {17'b0, 3'd1, 8'd100, 4'd12};
+  localparam logic [31:0] DONE_ARRAY_DATA = 32'h5a5a_a5a5;
+
+  // A swept directory row holds eight invalid entries of even parity whose LRU ranks are 0 to 7
+  // once each. The entries come in way order.
+  function automatic string directory_row_fault(logic [31:0] entries [8]);
+    logic [7:0] ranks = '0;
+    string text = "";
+    foreach (entries[way]) begin
+      if (entries[way][DIR_STATE_LSB +: 3] != ST_INVALID)
+        return $sformatf("way %0d in state %0d", way, entries[way][DIR_STATE_LSB +: 3]);
+      if (^entries[way] !== 1'b0)
+        return $sformatf("way %0d with odd parity (%h)", way, entries[way]);
+      ranks[entries[way][DIR_LRU_LSB +: 3]] = 1'b1;
+    end
+    if (ranks == 8'hff) return "";
+    foreach (entries[way]) text = {text, $sformatf(" %0d", entries[way][DIR_LRU_LSB +: 3])};
+    return {"LRU ranks", text};
+  endfunction
+
+  // Rows 0 to 5 of the four directory files, read on the ring. A write taken s cycles after the
+  // done pulse (s of 0 to 2) leaves rows s + 1 and s + 2 unswept, so these rows cover every step.
+  task automatic check_directory_ring(string name);
+    for (int row = 0; row < READBACK_ROWS; row++) begin
+      logic [31:0] entries [8];
+      string fault;
+      foreach (entries[way]) begin
+        ring_write(REG_ARRAY_ADDR, {17'b0, 3'(way % 2), 8'(row), 4'(10 + way / 2)});
+        ring_read(REG_ARRAY_DATA, entries[way]);
+      end
+      fault = directory_row_fault(entries);
+      check(fault == "", $sformatf("%s: directory row %0d on the ring: %s", name, row, fault));
+    end
+  endtask
+
+  // One BIST run in a held bank with an access whose frame leaves frame_ps after the case
+  // starts. STATUS is polled without a pause, because a March beside the sweep would show
+  // running and not ready for only SETS cycles.
+  task automatic done_window_step(string name, bit write, logic [7:0] register, logic [31:0] data,
+                                  longint frame_ps, output logic [1:0] status,
+                                  output logic [31:0] read_data);
+    logic [31:0] value;
+    longint start_ps;
+    longint stall_ps;
+    int answer_cycle;
+    int over_cycle;
+    int reads = 0;
+    bit unready_seen = 0;
+    bit live_seen = 0;
+
+    bist_end_case(frame_ps, status, read_data, start_ps, stall_ps, 1, write, register, data);
+    answer_cycle = cycle;
+    if (trace) $display("%t %s: status %0d data %h", $realtime, name, status, read_data);
+    if (write ? !(status inside {RING_OK, RING_ERROR}) : status != RING_OK)
+      fail($sformatf("%s: answered %0d", name, status));
+
+    // poll until BIST and its sweep are over
+    do begin
+      ring_read(REG_STATUS, value);
+      reads++;
+      if (value[2] && !value[0] && !unready_seen) begin
+        fail($sformatf("%s: STATUS %h, BIST running in a bank that is not ready", name, value));
+        unready_seen = 1;
+      end
+      if (value[1] && !live_seen) begin
+        fail($sformatf("%s: STATUS %h, live with HOLD set", name, value));
+        live_seen = 1;
+      end
+    end while (!(value[3] && value[0] && !value[2]) && reads < 200);
+    over_cycle = cycle;
+    check(value[4:0] == 5'h09, $sformatf("%s: STATUS %h after BIST, expected 09 under mask 1f", name,
+                                         value));
+    ring_expect_read(REG_BIST_RESULT, 32'h1, 32'h3);
+
+    // A refused write changes nothing and leaves the run its usual length, far short of a March.
+    if (write && status == RING_ERROR) begin
+      check(over_cycle - answer_cycle < 3 * SETS,
+            $sformatf("%s: refused, yet BIST was over only %0d cycles after the answer", name,
+                      over_cycle - answer_cycle));
+      ring_expect_read(REG_ARRAY_ADDR, 0);
+      ring_expect_read(REG_ARRAY_DATA, 0);
+    end else if (write && register == REG_ARRAY_ADDR) begin
+      ring_expect_read(REG_ARRAY_ADDR, data & 32'h7fff);
+    end else if (write && register == REG_ARRAY_DATA) begin
+      ring_expect_read(REG_ARRAY_DATA, data);
+    end
+    if (write) check_directory_ring(name);
+
+    // ring edges back where the pattern has them
+    ring_stall = ((RING_PS - stall_ps) % RING_PS) / 1000.0;
+    ring_step_wait(2);
+  endtask
+
+  // ARRAY_ADDR, ARRAY_DATA and a second BIST_CMD write stepped one core cycle at a time across
+  // the end of March, with HOLD set, at DONE_PHASES ring phases spread over a core period.
+  // Every step must be refused, or taken with the directory swept all the same.
+  // Around the done pulse both neighbours refuse too (BIST running before it, the sweep after),
+  // so answers alone cannot show that a sweep crossed it. STATUS reads sent at the same frame
+  // times find it first, and a phase without that proof fails.
+  task automatic bist_done_cases(longint aim_ps);
+    logic [7:0] registers [3] = '{REG_ARRAY_ADDR, REG_ARRAY_DATA, REG_BIST_CMD};
+    string register_names [3] = '{"ARRAY_ADDR", "ARRAY_DATA", "BIST_CMD"};
+    logic [31:0] values [3] = '{DONE_ARRAY_ADDR, DONE_ARRAY_DATA, 32'h1};
+    logic [1:0] status;
+    logic [31:0] read_data;
+    string name;
+
+    for (int phase = 0; phase < DONE_PHASES; phase++) begin
+      longint phase_ps = aim_ps + phase * clock_ps() / DONE_PHASES;
+      logic [2:0] seen [2 * DONE_SEARCH_STEPS + 1];
+      int done_step = 2 * DONE_SEARCH_STEPS;
+      string reads = "";
+
+      // done pulse: BIST running one step before, ready and not running at it, not ready after
+      for (int shift = -DONE_SEARCH_STEPS; shift <= DONE_SEARCH_STEPS; shift++) begin
+        name = $sformatf("STATUS read %0d cycles from the aim, ring phase %0d", shift, phase);
+        done_window_step(name, 0, REG_STATUS, 0, phase_ps + shift * clock_ps(), status, read_data);
+        seen[shift + DONE_SEARCH_STEPS] = read_data[2:0];
+        reads = {reads, $sformatf(" %0d:%h", shift, read_data[2:0])};
+      end
+      for (int shift = -DONE_SEARCH_STEPS + 1; shift < DONE_SEARCH_STEPS; shift++)
+        if (seen[shift + DONE_SEARCH_STEPS - 1] == 3'b101 && seen[shift + DONE_SEARCH_STEPS] == 3'b001 &&
+            seen[shift + DONE_SEARCH_STEPS + 1] == 3'b000)
+          done_step = shift;
+      $display("done window, ring phase %0d, STATUS bits 2:0 by step:%s", phase, reads);
+      if (done_step == 2 * DONE_SEARCH_STEPS) begin
+        fail($sformatf("ring phase %0d: no STATUS read fell between BIST running and the closing sweep, so no write was tried",
+                       phase));
+        continue;
+      end
+
+      foreach (registers[r]) begin
+        string answers = "";
+        for (int shift = -DONE_STEPS; shift <= DONE_STEPS; shift++) begin
+          name = $sformatf("%s %0d cycles from the done pulse, ring phase %0d", register_names[r],
+                           shift, phase);
+          done_window_step(name, 1, registers[r], values[r],
+                           phase_ps + (done_step + shift) * clock_ps(), status, read_data);
+          if (status == RING_OK) answers = {answers, $sformatf(" %0d:taken", shift)};
+          else if (status == RING_ERROR) answers = {answers, $sformatf(" %0d:refused", shift)};
+          else answers = {answers, $sformatf(" %0d:status %0d", shift, status)};
+        end
+        $display("done window, ring phase %0d, %s by step:%s", phase, register_names[r], answers);
+      end
+    end
+
+    // back to a live bank
+    hold_expected = 0;
+    ring_write(REG_HOLD, 0);
+    wait_live(2000, 0);
   endtask
 
   // ------------------------------------------------------------------------------------------
@@ -3454,8 +3626,9 @@ module komarom_tb;
   // watchdog
   initial begin
     #60000.0;
-    // test=bist runs BIST 22 times and resets the core some 170 times, so it gets seven times as long
-    if (test_name == "bist") #360000.0;
+    // test=bist runs BIST 62 times, resets the core some 210 times and reads six directory rows
+    // on the ring after each of 30 writes, so it gets 1 ms in all
+    if (test_name == "bist") #940000.0;
     fail($sformatf("watchdog: test %s still running after %0t", test_name, $realtime));
     finish_run();
   end
