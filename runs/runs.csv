@@ -110,3 +110,7 @@ route-14,2026-12-25,7b7f670,detailed route of groute-29 on 14 threads (a first a
 final-09,2026-12-25,7b7f670,ECO stages (313 flavor swaps) and final stage on route-14 and GDS; full signoff run at 33cb0f0: SIGNOFF FAIL on slack's stale output hold row; routing, clocks, electrical and goals open; bist setup -122.2 ps (runs/route-14.rst),-122.2,-1040,-9.3,,4,65645,75422
 final-09b,2026-12-25,3556f83,second full signoff run of final-09 with the stale output hold row removed: SIGNOFF OPEN with 24 passed (runs/route-14.rst),-122.2,-1040,-9.3,,4,65645,75422
 mutants-04,2026-12-26,c716e7c,bench cases: victim choice with a read of the LRU way queued in another set and array writes that keep bit 31 of the other words (runs/mutants-04.rst),,,,,,,
+window-02,2026-12-26,8d0abfb,bench case: ARRAY_ADDR; ARRAY_DATA and BIST_CMD writes stepped across BIST's done pulse with HOLD set; 10 errors with the fix undone; test=bist passes in 711521 cycles (runs/window-02.rst),,,,,,,
+groute-30,2026-12-26,8d0abfb,chain from synthesis for the done-pulse refusal; func -42.5 ps after the tree stage; repair stage ends at way 5's BIST compare; global route and repair stage at 6 threads (runs/route-15.rst),-87.7,-285,-0.2,0,,65645,
+route-15,2026-12-26,8d0abfb,detailed route of groute-30 on 14 threads; 4 violations after iteration 9 (M4 spacing at the way columns' seams); 3419 s; 44.0 GB peak (runs/route-15.rst),,,,,4,65645,72643
+final-10,2026-12-26,8d0abfb,ECO stages (407 flavor swaps) and final stage on route-15 and GDS; full signoff run: SIGNOFF FAIL on clocks' stale port skew row; routing; slack; electrical and goals open; setup -108.9 ps at way 5's BIST compare (runs/route-15.rst),-108.9,-191,-8.3,,4,65645,72643

@@ -11,8 +11,8 @@ ASAP7 at 850 MHz, with 14 SRAM macros.
 
 ![Bank floorplan with cells by unit](doc/layout.png)
 
-The picture is drawn by `make picture` from final-09 (commit 7b7f670,
-route-14, frozen outline, 4 routing violations left, `runs/route-14.rst`):
+The picture is drawn by `make picture` from final-10 (commit 8d0abfb,
+route-15, frozen outline, 4 routing violations left, `runs/route-15.rst`):
 the data ways 0 to 3 and 4 to 7 in mirrored column pairs at the west and
 east edges, the tag macros and directory register files against the inner
 walls, standard cells coloured by unit (grey for the glue logic that
@@ -21,87 +21,69 @@ fill the north band, and the link stage sits in its fence at the centre.
 
 ## Status
 
-The bank is **not signed off**. The last full sign-off is that of final-09
-(`runs/route-14.rst`): the RTL and flow of 7b7f670, laid out again from
-synthesis (route-14), after the ECO and final stages. It ended
-`SIGNOFF FAIL` (23 passed; failed: slack, only on its output hold row, which
-had gone stale and is now removed; open: routing, clocks, electrical,
-goals). A second full run on the same database with the row removed ended
-`SIGNOFF OPEN` (24 passed; open: routing, slack, clocks, electrical,
-goals), which is the state of this commit. Every miss stands in `signoff/pending` with its figure
-and cause, and `runs/signoff.csv` holds the run's figures. All timing,
-power and drop figures are estimates (typical-only SRAM views).
+The bank is **not signed off**. The last full sign-off is that of final-10
+(`runs/route-15.rst`): the RTL and flow of 8d0abfb, laid out again from
+synthesis (route-15), after the ECO and final stages. Its recorded run
+ended `SIGNOFF FAIL` (23 passed; failed: clocks, only on its port skew
+row, which had gone stale because port skew now passes; open: routing,
+slack, electrical, goals), and the port skew row was then removed. Every miss stands in `signoff/pending`
+with its figure and cause, and `runs/signoff.csv` holds the recorded run's
+figures. All timing, power and drop figures are estimates (typical-only
+SRAM views).
 
-- Since final-09 the bench has two more checks, and the RTL and flow are
-  unchanged (`runs/mutants-04.rst`). `test=datapath` checks that a miss in
-  a full set evicts its way of highest LRU rank while a read of that way in
-  another set waits in the job queue, and `test=bist` checks that an array
-  write of one word leaves every other word of a data way or tag row whole,
-  bit 31 included. Each fails on a one-line fault that had passed every run
-  (`tests/cases/mutant_pending_any_slot.patch`,
-  `tests/cases/mutant_merge_bit31_dropped.patch`). CI's function step on
-  c716e7c passed with the same three surviving mutants. No layout or full
-  sign-off was run for this change.
-- The pass of final-09 (7b7f670) keeps the go-live decision apart from the acceptance
-  of a BIST start or array access. The core registers claim such an access
-  from its acceptance until BIST runs or the access is done, and the
-  sequencer does not go live meanwhile, so an access taken as the sweep
-  ends holds the first credits back. `test=bist` steps the writes one core
-  cycle at a time across the first credit return and across the end of a
-  BIST run (`runs/window-01.rst`). No earlier layout patch was needed,
-  since every stage is scripted and ran again.
-- Routing: 4 violations after iteration 9 (3,506 s on 14 threads), M4
+- 8d0abfb: the core registers refuse a BIST start or array access decoded
+  in the cycle of BIST's done pulse, in which the sequencer starts the
+  closing sweep. Taken there, an array access kept rows 1 and 2 of the
+  directory from being swept (all LRU ranks 0), and a second BIST start
+  ran March beside the sweep. `test=bist` steps the three writes one core
+  cycle at a time across the pulse and reads the first directory rows back
+  on the ring (`runs/window-02.rst`). Every stage of the flow is scripted
+  and ran again from synthesis; no layout patch or ECO script of an
+  earlier layout exists outside the flow.
+- Routing: 4 violations after iteration 9 (3,419 s on 14 threads), M4
   spacing at the seams of the way columns, route-07's class.
-- Setup: -23.4 ps in func on 6 endpoints (`u_pipeline.p1_q` into the
-  egress flit registers, final-08's class), and -122.2 ps in bist on 33,
-  from the BIST select register across the block to way 4's write data.
-  The ECO stage's bist passes read the bist constraints over func's, which
-  leaves func's hold of the BIST select in force, so they never timed
-  these paths. The flow is unchanged in this pass.
-- Hold: -5.0 ps at FF in func, -5.9 ps in bist; shift -4.3, -1.9 and
-  -9.3 ps at SS, TT and FF on mesh inputs (399 endpoints at FF). Output
-  hold passes.
-- Electrical: 136 slew misses at SS, worst 544 ps at a way multiplexer gate
-  (final-08: 58, worst 444 ps). Clocks: port skew 68.0 ps against 58.8,
-  clock slew 1,299 pins over 60 ps at TT, worst 493.9 ps at a table entry
-  register.
+- Setup: -108.9 ps in func on 4 endpoints and in bist on 5, from way 5's
+  read data through its BIST compare to `u_way5.u_compare.test_fail`,
+  which placement put in the south band, about 100 um from way 5. The ECO
+  stage's bist passes read the bist constraints over func's, so they time
+  func again; the flow is unchanged in this pass.
+- Hold: -6.2 ps at FF in func, -8.3 ps in bist and shift (497 endpoints at
+  FF in shift, mostly mesh inputs), and -1.0 ps at TT in every mode. A new
+  removal miss of -1.6 ps in shift at SS, from `ring_rst_n` to the ring
+  reset synchronizer, has its own pending row.
+- Electrical: 30 slew misses at SS, worst 581 ps at a way multiplexer gate
+  (final-09: 136, worst 544 ps). Clocks: clock slew 666 pins over 60 ps at
+  TT, worst 183.1 ps at a table entry register (final-09: 1,299 pins,
+  493.9 ps). Port skew passes at 53.6 ps against 58.8.
 - Passed: lock, size, structure, design, equiv, bench, coverage, mutants
   (survivors 20, 94, 108), gatesim, lvs, rtl, drc, crossings, placement,
-  grid, parasitics, corners, power (43.9 mW), macros, ir (VDD 1.62%,
-  10.2 mV; VSS 1.59%, 9.99 mV), exceptions, constrained and sdc.
-- Own checks: SLVT share 12.09% and the scan shift pass; the starting
+  grid, parasitics, corners, power (42.2 mW), macros, ir (VDD 1.56%,
+  9.80 mV; VSS 1.48%, 9.35 mV), exceptions, constrained and sdc.
+- Own checks: SLVT share 12.17% and the scan shift pass; the starting
   utilization is 53.56%, 0.06 points outside the half point; the clock
-  tree check reads skew 225.1 ps and insertion 602.0 ps against 58.8 and
-  350, the table's entry registers being the latest.
-
-The fourteenth pass (`runs/route-12.rst`) mended CI, which failed on
-138b028: Icarus could not parse the BIST select assertion (cf1ca41 rewrites it, same property), and the
-netlist of d0c74f7 started at 54.01% in the frozen core, outside the
-floorplan check's point (the floorplan stage now removes synthesis's
-buffers, keeping those in the BIST registers' fanout, 7a7834c). A port
-name left on an internal net made the final netlist read as a loop on
-`scan_out[3]`; the final stage renames such nets (a055101).
-
-The thirteenth pass (`runs/route-10.rst`) changed the RTL, the
-constraints and the sign-off configuration together (d0c74f7): a table
-entry's memory write that finds fewer than three `req` credits goes back
-to the table, so held `req` egress no longer stops `req` and `snp`
-ingress; the BIST select is free in `bist` and held at 0 only in `func`,
-with an assertion behind it; and the SRAM powers follow the accesses that
-the workload counts at the macros' enables (9.6 mW for the 14 macros).
+  tree check reads skew 135.8 ps and insertion 438.3 ps against 58.8 and
+  350.
 
 Earlier passes, each with its record:
 
+- Sixteenth (`runs/route-14.rst`, `runs/window-01.rst`,
+  `runs/mutants-04.rst`): 7b7f670 kept the go-live decision apart from the
+  acceptance of a BIST start or array access; final-09's sign-off read
+  setup -23.4 ps in func and -122.2 ps in bist, port skew 68.0 ps, and
+  ended `SIGNOFF OPEN`. The bench then gained the victim-choice and array
+  merge checks.
 - Fifteenth (`runs/route-13.rst`): a buffer at each scan output, a buffer
   per 16 mask pins on the directory mask selects, and nets renamed where
   they carry an instance's name (30629b3, 4bedaa7); final-08's sign-off
   read setup -54.2 ps in func and bist and clock skew 135.5 ps.
 - Fourteenth (`runs/route-12.rst`): the read-data keep-outs blocked in
   global placement; route-12 converged to 5 violations, and final-07's
-  sign-off failed rtl, clocks and electrical.
-- Thirteenth (`runs/route-10.rst`): d0c74f7 laid out from synthesis;
-  route-10 and route-11 stopped at tag 1's read data (541 and 121
-  violations).
+  sign-off failed rtl, clocks and electrical. CI, which failed on 138b028,
+  was mended (cf1ca41, 7a7834c, a055101).
+- Thirteenth (`runs/route-10.rst`): d0c74f7 changed the RTL, the
+  constraints and the sign-off configuration together and was laid out
+  from synthesis; route-10 and route-11 stopped at tag 1's read data (541
+  and 121 violations).
 - Twelfth (`runs/eco-05.rst`): final-05 in sign-off's slack, electrical
   and clocks groups (setup -23.2 ps, hold -11.1 and -19.0 ps, 385 slew
   misses), two ECO routers that failed on this block, and the repair
@@ -127,32 +109,32 @@ Earlier passes, each with its record:
   rounds.
 - The BIST review's findings are settled (`doc/design_review.rst`).
 
-The table gives the sign-off figures of final-09 unless a row names
+The table gives the sign-off figures of final-10 unless a row names
 another run.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| clock | 850 MHz (1.176 ns) at SS 0.63 V 100 C, 5% OCV | signoff: setup WNS -23.4 ps in func on 6 of 26,459 endpoints (TNS -0.095 ns), -122.2 ps in bist on 33 of 26,716 (TNS -1.04 ns), **open** (final-08: -54.2 ps in both; final-01: -818.0 ps); an estimate | final-09, 7b7f670 |
-| hold | 8 ps, SS and FF | signoff: -5.0 ps at FF in func, -5.9 ps in bist, -9.3 ps at FF in shift, output hold met, **open** (final-08: -5.6, -13.5 and -3.6 ps; final-01: -87.3 ps) | final-09, 7b7f670 |
-| lookup rate | a lookup a cycle, scaled by depth/4 | 100 lookups per 100 cycles at depth 3 (133% of goal) | bench `test=workload` in the sign-offs of final-08 (4bedaa7) and final-09 (7b7f670) |
-| lines out | a line every two cycles | 50 per 100 cycles (133% of goal) | bench `test=workload` in the sign-offs of final-08 (4bedaa7) and final-09 (7b7f670) |
-| lines in | a line every two cycles | 66.7 per 100 cycles (178% of goal) | bench `test=workload` in the sign-offs of final-08 (4bedaa7) and final-09 (7b7f670) |
-| read-hit latency | first beat within 6 cycles | 6 cycles | bench `test=workload` in the sign-offs of final-08 (4bedaa7) and final-09 (7b7f670) |
-| link crossing | exactly 1 cycle | 1 cycle | bench `test=workload` in the sign-offs of final-08 (4bedaa7) and final-09 (7b7f670) |
-| memory fill rate (plan) | 0.5 lines a cycle | 0.35 to 0.42 lines a cycle with misses to ways 0 to 3 in turn (the answers whose first beat falls after request 40's and up to request 189's), 0.31 to 0.37 for random sets of an empty bank and 0.32 to 0.38 in a full bank of clean lines, 32 seeds each; the bench figure is 41.0 per 100 cycles, **open** | `runs/fills-01.rst` on 15daeef; the figure: bench `test=workload` in the sign-offs of final-08 (4bedaa7) and final-09 (7b7f670) |
-| size | about 50,000 placed cells (the plan's first estimate, now corrected in `doc/plan.rst`) | 59,133 cells synthesized (signoff `size`), **over** the estimate; 75,422 placed and routed, taps, end caps and macros left out | final-09, 7b7f670 |
-| utilization | 53% at the start | 53.56% at floorplan, 57.61% in the final database (`scripts/check_utilization.tcl`), **open** by 0.06 points | final-09, 7b7f670 |
-| SLVT share | at most 28% of cells | 12.09% (9,122 of 75,422, `scripts/check_slvt.tcl`) | final-09, 7b7f670 |
-| clock tree (plan) | skew 59 ps, insertion 350 ps at SS | `scripts/check_clock_tree.tcl`: register arrivals 376.9 to 602.0 ps (skew 225.1 ps), SRAM clock pins 439.8 to 522.0 ps, **open** (final-08: skew 135.5 ps; final-01: 180.6 ps) | final-09, 7b7f670 |
-| power | from the workload's peak window | signoff `power` passes, 43.9 mW with the counted SRAM powers of d0c74f7; an estimate, since the SRAM figures are stated powers and the SRAM views typical only (final-08: 43.0 mW) | final-09, 7b7f670 |
-| static IR drop | 2.4% at peak power (3% at 1.25 times) | signoff `ir`: VDD 1.62% (10.2 mV), VSS 1.59% (9.99 mV), both within the limit; estimates (final-08: 1.53% and 1.45%; final-01 had VSS at 3.73%) | final-09, 7b7f670 |
-| scan | 16 chains, chain 15 the ring | `scripts/check_scan.sh` shifted all 16 chains (11,721 flops, 845 cycles) on the final netlist | final-09, 7b7f670 |
+| clock | 850 MHz (1.176 ns) at SS 0.63 V 100 C, 5% OCV | signoff: setup WNS -108.9 ps in func on 4 of 26,459 endpoints (TNS -0.157 ns) and in bist on 5 of 26,716 (TNS -0.191 ns), **open** (final-09: -23.4 and -122.2 ps; final-01: -818.0 ps); an estimate | final-10, 8d0abfb |
+| hold | 8 ps, SS and FF | signoff: -6.2 ps at FF in func, -8.3 ps at FF in bist and shift, -1.0 ps at TT, removal -1.6 ps in shift at SS, output hold met, **open** (final-09: -5.0, -5.9 and -9.3 ps; final-01: -87.3 ps) | final-10, 8d0abfb |
+| lookup rate | a lookup a cycle, scaled by depth/4 | 100 lookups per 100 cycles at depth 3 (133% of goal) | bench `test=workload` in the sign-offs of final-09 (7b7f670) and final-10 (8d0abfb) |
+| lines out | a line every two cycles | 50 per 100 cycles (133% of goal) | bench `test=workload` in the sign-offs of final-09 (7b7f670) and final-10 (8d0abfb) |
+| lines in | a line every two cycles | 66.7 per 100 cycles (178% of goal) | bench `test=workload` in the sign-offs of final-09 (7b7f670) and final-10 (8d0abfb) |
+| read-hit latency | first beat within 6 cycles | 6 cycles | bench `test=workload` in the sign-offs of final-09 (7b7f670) and final-10 (8d0abfb) |
+| link crossing | exactly 1 cycle | 1 cycle | bench `test=workload` in the sign-offs of final-09 (7b7f670) and final-10 (8d0abfb) |
+| memory fill rate (plan) | 0.5 lines a cycle | 0.35 to 0.42 lines a cycle with misses to ways 0 to 3 in turn (the answers whose first beat falls after request 40's and up to request 189's), 0.31 to 0.37 for random sets of an empty bank and 0.32 to 0.38 in a full bank of clean lines, 32 seeds each; the bench figure is 41.0 per 100 cycles, **open** | `runs/fills-01.rst` on 15daeef; the figure: bench `test=workload` in the sign-offs of final-09 (7b7f670) and final-10 (8d0abfb) |
+| size | about 50,000 placed cells (the plan's first estimate, now corrected in `doc/plan.rst`) | 59,243 cells synthesized (signoff `size`), **over** the estimate; 72,643 placed and routed, taps, end caps and macros left out | final-10, 8d0abfb |
+| utilization | 53% at the start | 53.56% at floorplan, 57.08% in the final database (`scripts/check_utilization.tcl`), **open** by 0.06 points | final-10, 8d0abfb |
+| SLVT share | at most 28% of cells | 12.17% (8,839 of 72,643, `scripts/check_slvt.tcl`) | final-10, 8d0abfb |
+| clock tree (plan) | skew 59 ps, insertion 350 ps at SS | `scripts/check_clock_tree.tcl`: register arrivals 302.5 to 438.3 ps (skew 135.8 ps), SRAM clock pins 345.4 to 415.1 ps, **open** (final-09: skew 225.1 ps; final-01: 180.6 ps) | final-10, 8d0abfb |
+| power | from the workload's peak window | signoff `power` passes, 42.2 mW with the counted SRAM powers of d0c74f7; an estimate, since the SRAM figures are stated powers and the SRAM views typical only (final-09: 43.9 mW) | final-10, 8d0abfb |
+| static IR drop | 2.4% at peak power (3% at 1.25 times) | signoff `ir`: VDD 1.56% (9.80 mV), VSS 1.48% (9.35 mV), both within the limit; estimates (final-09: 1.62% and 1.59%; final-01 had VSS at 3.73%) | final-10, 8d0abfb |
+| scan | 16 chains, chain 15 the ring | `scripts/check_scan.sh` shifted all 16 chains (11,721 flops, 845 cycles) on the final netlist | final-10, 8d0abfb |
 | macros | 14 | 8 fakeram7_256x256, 2 fakeram7_64x256, 4 fakeregfile_128x64 | |
 
-The bench figures are from the full sign-offs of final-08 (commit 4bedaa7)
-and final-09 (run at commit 33cb0f0), whose `bench`, `coverage`, `mutants` and `gatesim` checks passed; their three
-surviving mutants (20, 94 and 108) are those of `runs/mutants-02.rst` and
-`runs/mutants-03.rst`. The SRAM power for the power check is an estimate
+The bench figures are from the full sign-offs of final-09 (run at commit
+33cb0f0) and final-10 (8d0abfb), whose `bench`, `coverage`, `mutants` and
+`gatesim` checks passed; their three surviving mutants (20, 94 and 108)
+are those of `runs/mutants-02.rst` to `runs/mutants-04.rst`. The SRAM power for the power check is an estimate
 from the stated figures and the bench's counted accesses (`doc/plan.rst`,
 Power grid).
 
@@ -178,7 +160,9 @@ egress stopped all `req` and `snp` ingress, `runs/route-10.rst`), and cf1ca41 (t
 assertion rewritten in a form that Icarus reads, the same property, from CI's reset-x step,
 `runs/route-12.rst`), and 7b7f670 (the bank no longer goes live while it takes a BIST start or
 array access, from a bench case in which a BIST start decoded in the last cycle before the bank
-went live ran in a live bank, `runs/window-01.rst`). At 53% utilization the frozen
+went live ran in a live bank, `runs/window-01.rst`), and 8d0abfb (no BIST start or array access is
+taken in the cycle of BIST's done pulse, from a bench case in which an array write taken there left
+two directory rows unswept, `runs/window-02.rst`). At 53% utilization the frozen
 netlist, with its flops swapped to scan flops, gives this outline:
 
 | | width (um) | height (um) | area (um2) |
@@ -204,8 +188,8 @@ proof case, the bench from all-ones and random register starts
 floorplan and scan-chain check and its proof case, and `signoff --early` on
 the placed database, then prints a pass and fail count.
 
-`make signoff` rebuilds the block from a clean checkout to GDS (about five
-hours, most of it in detailed routing on 14 threads), then runs `signoff run` in full and the project's
+`make signoff` rebuilds the block from a clean checkout to GDS (1 h 42 min
+for final-10, an hour of it in detailed routing on 14 threads), then runs `signoff run` in full and the project's
 own checks with their proof cases (`scripts/signoff.sh`). An own check that
 fails counts as open when `signoff/pending` lists its name.
 
