@@ -133,7 +133,13 @@ goals         OPEN     8 of 9: memory fills 41 per 100 cycles against 50, on
 
 The verdict: ``SIGNOFF FAIL komarom_bank (not signed off): 23 passed;
 failed: clocks; open: routing, slack, electrical, goals``. The port skew
-row was then removed from ``signoff/pending``.
+row was then removed from ``signoff/pending``, and a second full run on the
+same database (``signoff run signoff/komarom_bank.toml --out
+build/signoff/komarom_bank-2 -j 15``, without ``--record``; a clean clone's
+CI of 56e6ca2 ran beside it for 34 minutes) took 3,924 s and ended
+``SIGNOFF OPEN komarom_bank (not signed off): 24 passed; open: routing,
+slack, clocks, electrical, goals``, with the same setup, hold and power
+figures. That clean clone's CI passed 9 of 9.
 
 Own checks: the scan shift (16 chains, 11,721 flops, 845 cycles), the
 four-state reset check (408 checks) and the proof cases pass; SLVT is

@@ -114,3 +114,4 @@ window-02,2026-12-26,8d0abfb,bench case: ARRAY_ADDR; ARRAY_DATA and BIST_CMD wri
 groute-30,2026-12-26,8d0abfb,chain from synthesis for the done-pulse refusal; func -42.5 ps after the tree stage; repair stage ends at way 5's BIST compare; global route and repair stage at 6 threads (runs/route-15.rst),-87.7,-285,-0.2,0,,65645,
 route-15,2026-12-26,8d0abfb,detailed route of groute-30 on 14 threads; 4 violations after iteration 9 (M4 spacing at the way columns' seams); 3419 s; 44.0 GB peak (runs/route-15.rst),,,,,4,65645,72643
 final-10,2026-12-26,8d0abfb,ECO stages (407 flavor swaps) and final stage on route-15 and GDS; full signoff run: SIGNOFF FAIL on clocks' stale port skew row; routing; slack; electrical and goals open; setup -108.9 ps at way 5's BIST compare (runs/route-15.rst),-108.9,-191,-8.3,,4,65645,72643
+final-10b,2026-12-26,56e6ca2,second full signoff run of final-10 with the stale port skew row removed: SIGNOFF OPEN with 24 passed (runs/route-15.rst),-108.9,-191,-8.3,,4,65645,72643

@@ -26,7 +26,9 @@ The bank is **not signed off**. The last full sign-off is that of final-10
 synthesis (route-15), after the ECO and final stages. Its recorded run
 ended `SIGNOFF FAIL` (23 passed; failed: clocks, only on its port skew
 row, which had gone stale because port skew now passes; open: routing,
-slack, electrical, goals), and the port skew row was then removed. Every miss stands in `signoff/pending`
+slack, electrical, goals). With that row removed, a second full run on
+the same database ended `SIGNOFF OPEN` (24 passed; open: routing, slack,
+clocks, electrical, goals), which is the state of this commit. Every miss stands in `signoff/pending`
 with its figure and cause, and `runs/signoff.csv` holds the recorded run's
 figures. All timing, power and drop figures are estimates (typical-only
 SRAM views).
